@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later by
+reading the plan against the requirements. Every finding that held is
+listed below with its fix and the test or run that covers it. The
+specification carries each fix.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All engines send raw tiles. One credited sector register per engine
+       returns its credit after 3 to 5 cycles, so the east bus runs at
+       about a third of its rate.
+     - critical
+     - The sector path has no credits. One registered stall holds every
+       stage through clock gates, with one skid entry at the east
+       register.
+     - workload run, incompressible phase (``tile_bytes_per_cycle``);
+       random run with random ``out_ready``
+   * - R2
+     - After a long east stall with the input backlogged, each refilled
+       staging slot lands in the RAM that pass 2 reads two tiles later,
+       and the rate falls to about two thirds while the backlog lasts.
+       The packed pair has the same loss.
+     - critical
+     - Pass 2's staging reads win, and a write buffer in ``czc_tile_in``
+       absorbs the writer's phase. The packed pair has a small buffer on
+       one side.
+     - workload run, stall-and-release phase; cycle model tests
+   * - R3
+     - One stream at full rate took 33 cycles from first beat to first
+       sector, because pass 2 waited for the plane word and met the
+       writer's next tile.
+     - critical
+     - Pass 2 reads staging in the cycle after the last write, the plane
+       counts join at ``czc_group_pack``, and the packed RAM's output
+       feeds the sector register. Budget 24 cycles.
+     - workload run (``latency_cycles``); cycle model latency test
+   * - R4
+     - Tile w = (32,32,0,0,0,0,32,32) leaves a 144-bit tail while the next
+       tile's header and a full chunk arrive, so the window needs 544 to
+       655 bits and stalls a cycle.
+     - major
+     - Each tile starts in an empty window, and the last part-word moves
+       to a tail register that is written in the next cycle.
+     - bench run ``r4``; model case in tests/cases
+   * - R5
+     - A one-cycle reset in mid-tile reset the engines before the
+       ingress, so stale beats reached a fresh engine, and ``in_ready``
+       still read 1 in the first reset cycle.
+     - major
+     - The spine is reset from the first stage and released one cycle
+       after the engines, and ``in_ready`` is cleared from the first
+       stage.
+     - bench run ``reset``
+   * - R6
+     - A sender that resumes in mid-tile after reset shifts the framing
+       of every later tile.
+     - major
+     - Tiles are framed by ``in_last``, and a frame of any length other
+       than four beats is dropped whole.
+     - bench run ``framing``
+   * - R7
+     - The spine's register list is about 10,000 flops, so its band is
+       about 30 um and not 10.
+     - major
+     - The spine is budgeted from its register list, with a band of about
+       30 um and a port block at each end.
+     - trial synthesis cell count and the top's first placement
+   * - R8
+     - An SRAM pair draws about 3.9 W/mm2, and a bump pitch of 50 um
+       gives 3.1 to 6.5% drop over it.
+     - major
+     - Bumps at most 40 um apart per rail with a pair over every SRAM
+       pair and metadata SRAM, and the 3% budget split 0.5% engine and
+       2.5% top.
+     - signoff ir at both levels and the flat drop script
+   * - R9
+     - An average cell area under-sized the engine outline.
+     - minor
+     - The outline is derived from trial synthesis.
+     - floorplan check script at placement
+   * - R10
+     - Boundary hold between engine port registers and spine registers
+       has about 10 ps of margin at FF.
+     - minor
+     - Hold on the boundary bits is fixed on the spine side, and the
+       spine's boundary registers are balanced to the engine port
+       registers' mean arrival.
+     - FF hold in the flat timing run, hold-buffer area script
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - All tiles raw at full input with ``out_ready`` low one cycle in
+       five. Pass 2 reads four of every five cycles, the writer gets four
+       writes in five, and with staging nearly empty the spine keeps
+       sending, so any write buffer of 4 to 8 beats overflows.
+     - critical
+     - The staging write wins whenever the write buffer is full and a
+       beat arrives, and pass 2 loses that cycle.
+     - bench run ``stall``; cycle model test
+   * - S2
+     - A reset during an east stall cannot clear valid bits whose clocks
+       the stall has stopped, so old sectors leave after the reset.
+     - critical
+     - Every sector-path clock gate is held open while its stage is in
+       reset.
+     - bench run ``reset`` (reset during an east stall)
+   * - S3
+     - The rule that dropped beats up to the first ``in_last`` after reset
+       discarded the first complete tile or configuration packet.
+     - major
+     - The rule is removed. The beat count starts at zero and a fragment
+       is dropped as a short frame.
+     - bench runs ``reset`` and ``framing``
+   * - S4
+     - During a stall, pass 2's writes to a packed RAM replace the read
+       word that the stalled sector register has not taken.
+     - major
+     - The packed RAM output is captured in a holding register in the
+       cycle after every read, whatever the stall.
+     - bench run ``stall``
+   * - S5
+     - A badly framed tile whose first beats already reached the engine
+       either shifts later tiles or leaks credits until the stream hangs.
+     - major
+     - An abort on the tile interface makes the engine discard the
+       partial tile and return a credit for each of its beats.
+     - bench run ``framing`` (hundreds of bad frames); cycle model test
+   * - S6
+     - With 128 credits plus an 8-beat write buffer, 66 tiles can be in
+       flight with 6-bit tile ids, and a waiting tile's header is
+       overwritten.
+     - major
+     - The 128 credits cover staging and the write buffer together, so
+       at most 64 tiles are in flight.
+     - bench run ``stall`` (stall from before the first tile); cycle
+       model test

@@ -1,0 +1,432 @@
+=========================
+Chalet-ZC specification
+=========================
+
+Chalet-ZC compresses FP32 depth tiles on their way from the L2 to one GDDR7
+channel. Four engines each take one 256-bit write stream from the west edge.
+A spine runs between them from west to east. It decodes in-band
+configuration, feeds tile beats to the engines, and compacts their 32-byte
+sectors onto a 1024-bit bus that leaves on the east edge. Everything runs on
+one clock, ``clk``, at 889 ps (1.125 GHz) in ASAP7.
+
+The ports and registers are listed in the interface document
+(Chalet-ZC interface). This document gives the function, the
+microarchitecture, the memories and their access plans, the budgets and the
+floorplan.
+
+Rates
+=====
+
+A tile is 32 FP32 samples in four beats of eight, with 48 bits of address
+sideband. Each engine accepts one beat per cycle and finishes a tile every
+four cycles, so the four engines take 128 bytes per cycle. A tile that does
+not compress leaves as four 32-byte sectors, so at full rate with nothing
+compressing each engine sends one sector per cycle and the east bus is full.
+
+Samples are numbered by row and column. Beat ``y`` holds row ``y``, and
+sample ``x`` (0 to 7) of a row is in beat bits ``32x+31`` down to ``32x``.
+The four-sample groups are the two halves of a row. Group ``g`` (0 to 7) is
+row ``g/2``, columns ``4(g%2)`` to ``4(g%2)+3``, so each beat carries two
+groups.
+
+Compression
+===========
+
+Integer map
+-----------
+
+Each sample ``s`` is mapped to an unsigned 32-bit value ``u`` whose integer
+order is the float order::
+
+    u = s[31] ? ~s : s ^ 32'h8000_0000
+    s = u[31] ? u ^ 32'h8000_0000 : ~u      (inverse)
+
+Negative zero maps just below positive zero. NaNs and infinities need no
+special case, because the map is a bijection on all 32-bit patterns.
+
+Plane prediction
+----------------
+
+The anchor and gradients are taken from the mapped samples, modulo
+:math:`2^{32}`::
+
+    a  = u(0,0)
+    gx = u(1,0) - u(0,0)
+    gy = u(0,1) - u(0,0)
+    p(x,y) = a + x*gx + y*gy
+    r(x,y) = u(x,y) ^ p(x,y)
+
+The residuals at (0,0), (1,0) and (0,1) are always zero. The products
+``x*gx`` (x up to 7) and ``y*gy`` (y up to 3) are formed from shifts and one
+add or subtract each, so no multiplier is needed.
+
+Plane counts and size
+---------------------
+
+For group ``g`` the plane count ``w[g]`` (0 to 32) is the bit length of the
+OR of its four residuals, that is 32 minus its count of leading zeros. The
+compressed size is::
+
+    bits    = 144 + 4 * (w[0] + ... + w[7])        (144 to 1168)
+    sectors = ceil(bits / 256)                      (1 to 5)
+
+A tile is compressed when compression is enabled for its stream and
+``sectors`` is at most the stream's ``max_sectors``. Otherwise it is raw.
+
+Compressed tile format
+----------------------
+
+The compressed tile is a bit string, numbered from bit 0, which is sent in
+``sectors`` sectors of 256 bits. Sector ``k`` carries bits ``256k+255`` to
+``256k`` of the string, with string bit ``256k+i`` in sector data bit ``i``.
+Bits beyond ``bits`` in the last sector are zero.
+
+============  ==========================================================
+bits          field
+============  ==========================================================
+5 to 0        ``w[0]``
+...           ``w[g]`` in bits ``6g+5`` to ``6g``
+47 to 42      ``w[7]``
+79 to 48      ``a``
+111 to 80     ``gx``
+143 to 112    ``gy``
+144 onward    group 0 to group 7, each as its four residuals in column
+              order, each residual at ``w[g]`` bits, least significant bit
+              first
+============  ==========================================================
+
+Residual ``j`` (column ``4(g%2)+j``) of group ``g`` starts at bit
+``144 + 4*(w[0]+...+w[g-1]) + j*w[g]``. A group with ``w[g] = 0`` takes no
+bits.
+
+A raw tile is sent as four sectors, sector ``k`` holding beat ``k`` exactly
+as it arrived.
+
+Size codes
+----------
+
+Each sector carries its tile's size code and its own index (0 to 3) within
+the tile. The two-bit size code is the number of sectors sent, modulo 4.
+
+=====  ==========================================
+code   meaning
+=====  ==========================================
+1      compressed, one sector
+2      compressed, two sectors
+3      compressed, three sectors
+0      raw, four sectors of the original 128 bytes
+=====  ==========================================
+
+Configuration
+=============
+
+Each stream has its own configuration registers in the spine (listed in the
+interface document). A configuration packet is a single beat with
+``in_cfg`` and ``in_last`` both set. A beat with ``in_cfg`` set and
+``in_last`` clear is accepted and ignored. Configuration beats are not tile
+beats, so they never count towards a tile's four beats and are never sent
+to an engine.
+
+The configuration values travel with every tile beat to the engine, which
+samples them on the tile's first beat. A packet therefore applies to every
+tile of its stream whose first beat arrives after it, and to no earlier
+tile, even when the packet arrives between two beats of one tile.
+
+Tile framing
+============
+
+Each stream's tile beats (``in_cfg`` clear) are counted by the ingress. A
+frame ends with ``in_last``. A frame of exactly four beats is a tile. Any
+other frame is dropped whole:
+
+* a short frame, whose ``in_last`` falls on its first, second or third beat;
+* a long frame, with no ``in_last`` on its fourth beat. Its beats up to and
+  including the next ``in_last`` are dropped.
+
+A configuration packet that arrives while a long frame is being dropped is
+applied as usual and does not end the drop. The beat count starts at zero
+after reset. A sender that resumes in
+mid-tile after a reset sends a fragment of at most three beats that ends in
+``in_last``, and that fragment is dropped as a short frame. The first
+complete tile or configuration packet after a reset is kept.
+
+Because the ingress forwards beats to the engine as they arrive, a frame
+can be found bad after some of its beats have reached the engine. The
+ingress then sends an abort on the tile interface in place of the beat that
+showed the fault, and drops the rest of the frame. On an abort the engine
+discards the partial tile: its beat counter returns to zero, the tile id is
+kept for the next tile, the pass 1 state of the tile is cleared, and one
+credit is returned for each beat of the tile that it received. Beats of the
+aborted tile still waiting in the write buffer are written to the staging
+positions that the next tile will overwrite, so they need no removal.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, because no ASAP7 scan flop has an
+asynchronous reset. It resets control state only. A pulse of one cycle is a
+full reset, and a reset drops every tile and sector in flight.
+
+``rst_n`` is registered at the port (reset stage 0). The engines get it
+through two more stages, one in the spine and one at the engine port, so an
+engine is in reset from two cycles after stage 0 falls until two cycles
+after it rises. The spine's port logic and every spine pipeline valid bit
+are reset while any of stage 0, the two engine stages and one further stage
+is low. The spine therefore enters reset no later than the engines and
+leaves it one cycle after them. The ``in_ready`` registers take ``rst_n``
+from the pin at the same edge as stage 0, so ``in_ready`` is low in the
+first cycle in which stage 0 is low and no transfer is accepted in any cycle
+in which the spine is in reset, and
+``out_valid`` stays low until a tile accepted after the reset is ready.
+
+Every stage of the sector path is clock gated by the registered stall. A
+synchronous reset cannot act on a flop whose clock is stopped, so every
+clock gate on the sector path is held open while its stage is in reset
+(clock gate enable is ``advance | reset``). A reset during an east stall
+therefore clears every sector valid bit, and at power-up with ``out_ready``
+low no valid bit stays unknown.
+
+Credits and tile ids
+====================
+
+The spine holds one credit counter per engine, which starts at 128 and is
+restored to 128 by reset. It sends a tile beat to its engine only with a
+credit in hand, and the engine returns one credit when pass 2 has read a
+beat from staging, and one for each beat of an aborted tile. The 128
+credits cover staging (2 RAMs of 16 slots of 4 beats) and the write buffer
+together, so the write buffer adds no credits. Every beat that the engine
+holds therefore has a free staging position waiting for it, and the write
+buffer only absorbs the phase between the writer and pass 2's reads.
+
+At most 32 tiles are in staging and the write buffer, and pass 2 starts a
+tile only when its packed slot (the slot of the tile 32 ids earlier) has
+been drained by ``czc_sector_out``, including that tile's header word read.
+At most 64 tiles are therefore in flight, and the 6-bit tile id never
+names two live tiles.
+
+Engine (czc_engine)
+===================
+
+The engine makes two passes over each tile. Pass 1 runs on the write side
+as beats arrive and computes the plane counts, so the raw or compressed
+decision and every group's bit offset are known before packing starts.
+Pass 2 reads the tile back from staging in the cycle after its last beat is
+written, computes the residuals again and packs them. A raw tile is copied
+from staging by pass 2 and never needs a second read.
+
+=================  =========================================================
+unit               job
+=================  =========================================================
+czc_tile_in        tile port register, write buffer, beat and tile counters,
+                   tile id, staging write, credit return
+czc_plane_stats    pass 1: integer map, gradients and their multiples,
+                   prediction, XOR, plane count per group, size code
+czc_plane_predict  map, prediction and XOR for one beat, used by both passes
+czc_meta_buf       the 128x64 metadata SRAM and its arbitration
+czc_stage_buf      the two staging SRAMs and their arbitration
+czc_residual       pass 2: reads beats back, computes residuals, passes raw
+                   beats through
+czc_group_pack     strips each group to ``w`` bits and joins the two groups
+                   of a beat into one chunk of up to 256 bits
+czc_window_pack    the packer window, the running offset, header insertion
+                   and packed word writes
+czc_packed_buf     the two packed SRAMs and their arbitration
+czc_sector_out     reads a tile's packed words and header word and sends
+                   sectors to the spine
+=================  =========================================================
+
+Memories and their access plans
+===============================
+
+Every memory is a single-port SRAM behind a wrapper (``czc_sram_64x256``,
+``czc_sram_128x64``). Read data is valid only in the cycle after the read,
+and is undefined after a write or an idle cycle, so every SRAM output is
+registered beside the macro in that cycle.
+
+Staging
+-------
+
+Tile id ``k`` goes to staging RAM ``k mod 2``, slot ``(k/2) mod 16``, word
+``4*slot + beat``. Pass 2's reads win over writes, and a write that meets a
+read waits in ``czc_tile_in``'s write buffer. When the write buffer is full
+and another beat arrives, the write wins and pass 2 loses that cycle, so the
+buffer never overflows whatever the phase of the two.
+
+Packed
+------
+
+The same slot mapping holds for the packed pair. Pass 2 starts a tile only
+when its packed slot has been drained. A tile's packed words are written in
+order from word 0, and ``czc_sector_out`` reads them in order. One side has
+a small buffer so that neither pass 2 nor ``czc_sector_out`` loses cycles
+once the east bus is released. A word that ``czc_sector_out`` is waiting
+for is forwarded from the write path. The packed RAM output is captured in
+a holding register in the cycle after every read, whatever the stall, so a
+later write to that RAM during a stall cannot replace the word.
+
+Metadata
+--------
+
+Tile id ``k`` owns words ``2k`` (the plane word) and ``2k+1`` (the header
+word). Pass 1 writes both at tile end, pass 2 reads the plane word and
+``czc_sector_out`` reads the header word. Writes win, the two readers
+alternate, and each reader prefetches one tile ahead. Pass 1 forwards the
+plane word straight to pass 2 when the metadata read would be late.
+
+==============  ===========================================================
+word            bits
+==============  ===========================================================
+plane (2k)      47:0 plane counts (``w[g]`` at ``6g+5:6g``), 49:48 size code,
+                50 raw, 63:51 zero
+header (2k+1)   47:0 sideband address, 49:48 size code, 63:50 zero
+==============  ===========================================================
+
+Sectors
+-------
+
+The sector path has no credits. One registered copy of ``out_ready``
+(the stall, set when ``out_ready`` was low) stalls every stage from the
+packed read to the east register through their clock gates. The east
+register has one skid entry for the cycle in which the stall is not yet
+registered, and a stalled ``czc_sector_out`` issues no new packed read.
+
+Spine (chalet_zc)
+=================
+
+==============  ===========================================================
+unit            job
+==============  ===========================================================
+czc_ingress     west port registers with a two-entry skid buffer,
+                registered ``in_ready``, tile framing by ``in_last``,
+                configuration decode, per-stream configuration registers,
+                credit counter, pipeline stages to the engine (one instance
+                per stream)
+czc_egress      sector registers beside each engine, compaction of up to
+                four sectors a cycle into lanes 0 upward, east port
+                registers with one skid entry, the registered stall to the
+                engines
+czc_reset_pipe  ``rst_n`` port register and the reset distribution stages
+==============  ===========================================================
+
+Sectors of one cycle are compacted into lanes 0 upward in engine order
+(engine 0 first). A stream's sectors leave in order, tile by tile, and
+sectors of different streams are independent.
+
+Latency
+=======
+
+Latency is counted from the cycle in which a tile's first beat is accepted
+on the west edge (``in_valid`` and ``in_ready`` high at the clock edge) to
+the cycle in which its first sector is transferred on the east edge, with
+``out_ready`` high. The limit is 32 cycles, for the first tile of an idle
+design and for every tile of a stream at full rate.
+
+===============================================================  ======
+step                                                             cycles
+===============================================================  ======
+west register and two spine stages to the engine port             3
+engine port register, write buffer bypass, staging write, beat 0   2
+the other three beats                                              3
+staging read of beat 0 and its output register                     2
+pass 2 residuals                                                   3
+group pack, window, packed write (a one-sector tile waits for
+three more chunks)                                                 6
+packed read into its holding register and the sector register      2
+engine output to spine register, compaction, east register         3
+total                                                             24
+===============================================================  ======
+
+The engine's own share is counted from the cycle in which ``tile_valid``
+with beat 0 is on its input pins to the cycle in which ``sector_valid``
+with sector 0 is on its output pins, and must be at most 22 cycles.
+Pass 1 delivers the plane word to ``czc_group_pack`` within 7 cycles of the
+tile's last beat, forwarded or through the metadata SRAM.
+
+Engine internal interfaces
+==========================
+
+The engine is built as a front (``czc_tile_in``, ``czc_plane_stats``,
+``czc_plane_predict``, ``czc_meta_buf``, ``czc_stage_buf``,
+``czc_residual``) and a back (``czc_group_pack``, ``czc_window_pack``,
+``czc_packed_buf``, ``czc_sector_out``), joined by the pass 2 stream, the
+slot handshake and the header read port. All of these signals are
+registered at their source.
+
+Pass 2 stream (front to back)
+-----------------------------
+
+One beat per cycle at most. A tile's beats come in order 0 to 3, possibly
+with idle cycles between them, and tiles come in id order. Every field is
+valid with every beat, beat 0 included.
+
+==============  =====  ====================================================
+signal          width  function
+==============  =====  ====================================================
+p2_valid        1      a beat is present
+p2_beat         2      beat number
+p2_tile         6      tile id
+p2_data         256    residuals in sample order (a raw tile: the beat as
+                       received)
+p2_raw          1      the tile is raw
+p2_size         2      the tile's size code
+p2_counts       48     plane counts, ``w[g]`` at ``6g+5:6g``
+p2_anchor       32     ``a``
+p2_gx           32     ``gx``
+p2_gy           32     ``gy``
+==============  =====  ====================================================
+
+Slot handshake
+--------------
+
+``p2_start`` (front to back) is a one-cycle pulse in the cycle in which
+pass 2 commits to a new tile, before its first staging read.
+``p2_start_ok`` (back to front) is high when one more tile may start, that
+is when fewer than 32 tiles have been started and not yet drained from the
+packed RAMs, counting a ``p2_start`` in the same cycle. The front starts a
+tile only in a cycle in which ``p2_start_ok`` is high.
+
+Header read port (back to front)
+--------------------------------
+
+``czc_sector_out`` asks ``czc_meta_buf`` for a tile's header word.
+
+==============  =====  ====================================================
+signal          width  function
+==============  =====  ====================================================
+hdr_req         1      (back) request, held until granted
+hdr_tile        6      (back) tile id, held with ``hdr_req``
+hdr_grant       1      (front) the read is issued in this cycle
+hdr_rvalid      1      (front) exactly two cycles after ``hdr_grant``
+hdr_addr        48     (front) sideband, with ``hdr_rvalid``
+hdr_size        2      (front) size code, with ``hdr_rvalid``
+==============  =====  ====================================================
+
+The front presents beat 0 of tile ``k`` on the pass 2 stream only after
+tile ``k``'s header word has been written, so a header request made after
+that beat always reads the right word.
+
+Measured figures
+================
+
+The testbench's workload run prints two figures.
+
+``tile_bytes_per_cycle`` is the lowest of three phases, each with every
+stream offering beats back to back and ``out_ready`` high:
+
+* incompressible tiles (every tile raw);
+* mixed tiles, a fixed sequence of sizes from one to four sectors;
+* recovery after a stall of 300 cycles with ``out_ready`` low, with
+  incompressible tiles so that no size effect hides a lost cycle, the streams
+  still offering at full rate.
+
+Each phase sends a sequence of tile kinds that repeats with period ``P``
+tiles. With ``T[k]`` the cycle in which tile ``k`` of a stream has its last
+sector transferred, a stream's rate over ``N`` tiles (``N`` a multiple of
+``P``, at least 128, starting after at least 16 tiles) is
+``128 * N / (T[k+N] - T[k])`` bytes per cycle, and the phase's figure is
+the sum over the four streams. In the recovery phase ``k`` is the first
+tile completed after ``out_ready`` rises. A design without lost cycles
+repeats every ``4P`` cycles, so it reads exactly 128.
+
+``latency_cycles`` is the largest latency (see Latency) of the first tile
+after reset in an idle design and of every tile of the first two phases.
