@@ -251,18 +251,22 @@ Tile id ``k`` goes to staging RAM ``k mod 2``, slot ``(k/2) mod 16``, word
 read waits in ``czc_tile_in``'s write buffer. When the write buffer is full
 and another beat arrives, the write wins and pass 2 loses that cycle, so the
 buffer never overflows whatever the phase of the two.
+The write buffer holds 6 beats (see Cycle model).
 
 Packed
 ------
 
 The same slot mapping holds for the packed pair. Pass 2 starts a tile only
 when its packed slot has been drained. A tile's packed words are written in
-order from word 0, and ``czc_sector_out`` reads them in order. One side has
-a small buffer so that neither pass 2 nor ``czc_sector_out`` loses cycles
-once the east bus is released. A word that ``czc_sector_out`` is waiting
+order from word 0, and ``czc_sector_out`` reads them in order. A write
+buffer of 2 words in front of each packed RAM keeps both pass 2 and
+``czc_sector_out`` at full rate once the east bus is released. A read wins
+over a write unless that RAM's buffer is full and another word arrives. A word that ``czc_sector_out`` is waiting
 for is forwarded from the write path. The packed RAM output is captured in
-a holding register in the cycle after every read, whatever the stall, so a
-later write to that RAM during a stall cannot replace the word.
+the cycle after every read, whatever the stall. It goes to the sector
+register when the sector path advances, and to a holding register beside
+it when the path is stalled, so a later write to that RAM during a stall
+cannot replace the word.
 
 Metadata
 --------
@@ -289,6 +293,209 @@ The sector path has no credits. One registered copy of ``out_ready``
 packed read to the east register through their clock gates. The east
 register has one skid entry for the cycle in which the stall is not yet
 registered, and a stalled ``czc_sector_out`` issues no new packed read.
+
+Cycle model
+===========
+
+The cycle model (``model/czc_cycle.py``) follows one engine and its ingress
+edge by edge. It carries tile ids, beat and word positions and timestamps,
+not data, and checks every staging, packed and metadata access against the
+tile that should own the position. Each register of the latency table is
+one edge in the model, so an idle one-sector tile moves as follows (edge
+``E0`` is the acceptance of its first beat on the west edge).
+
+====================================================  ===============
+event                                                 edge
+====================================================  ===============
+west register, spine stages, engine port register     E0 to E3
+staging writes of beats 0 to 3 (write buffer bypass)  E4 to E7
+pass 2 staging reads of beats 0 to 3                  E8 to E11
+pass 1 plane word ready, metadata writes              E9, E10 and E11
+plane word forwarded to pass 2                        E10
+beat 0 on the pass 2 stream                           E12
+group pack and window of beat 3                       E16, E17
+packed write of the only word (tail)                  E18
+packed read, sector register                          E19, E20
+spine register, compaction, east register             E21 to E23
+first sector transferred                              E24
+====================================================  ===============
+
+The model is parametrised by the write buffer depths, the credit loop, the
+pass 2 pipeline length, the number of prefetch registers and the
+arbitration rules, so each rule can be run in its failing and its fixed
+form. The tests in ``tests/test_cycle.py`` run every case below in about
+two seconds.
+
+Decisions the model makes
+-------------------------
+
+Where the specification leaves a choice, the model takes the following one,
+and the RTL must take the same one for the figures to hold.
+
+* The credit loop ``L`` runs from a pass 2 staging read to the staging
+  write of the beat that its credit releases. With ``tile_credit``, a spine
+  register and the counter (3 edges), the west register to engine port
+  path (3 edges) and the write, ``L`` is 7 cycles.
+* The packed buffer is on the write side, one small FIFO in front of each
+  packed RAM. A read wins over a write unless that RAM's FIFO is full and
+  another word arrives. A buffer on the read side cannot help, because
+  ``czc_sector_out`` reads at the bus rate and never gets ahead.
+* ``czc_sector_out`` sees a word one cycle after the write path presents
+  it. A word still in a packed FIFO is forwarded from there.
+* The plane word reader holds up to two words for tiles whose beat 0 is
+  not yet on the pass 2 stream (the tile being read and the next one). The
+  header reader holds up to two header words for tiles whose first packed
+  read has not been issued. The header reader is part of
+  ``czc_sector_out`` and makes no new request while the stall is set.
+* The packed RAM output goes straight to the sector register when the
+  sector path advances, and to the holding register when it is stalled.
+  The holding register is therefore a second entry beside the sector
+  register, not a stage in series with it. A read issued in the last cycle
+  before the stall is registered needs it (202 times in case 1 below), and
+  a stage in series would add one cycle to the latency.
+
+Staging write buffer
+--------------------
+
+After a long east stall both staging RAMs are full and every credit is out.
+Each credit that pass 2 returns brings a beat back ``L`` cycles later, into
+the RAM of the tile just read. Pass 2 alternates RAMs every four cycles, so
+the writer is free of conflicts only when it runs exactly four cycles out
+of phase with pass 2. The write buffer supplies that delay. It settles at a
+fixed occupancy, and zero loss needs a depth of at least
+``(12 - L) mod 8`` beats.
+
+The table gives the cycles lost over the 128 raw tiles that follow the
+release, the worst over stalls of 250, 275 and 300 cycles each started at
+eight phases, with a packed buffer of two words per RAM.
+
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+L     0    1    2    3    4    5    6    7    8
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+6     119  144  10   41   72   118  0    0    0
+7     180  57   73   73   164  0    0    0    0
+8     74   87   74   105  0    0    0    0    0
+9     119  118  105  0    0    0    0    0    0
+10    166  105  0    0    0    0    0    0    0
+11    120  0    0    0    0    0    0    0    0
+12    0    0    0    0    0    0    0    0    0
+13    27   45   69   1    18   13   9    0    0
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+We set the depth to 6 beats. It covers every loop from 6 to 12 cycles,
+which leaves a cycle of margin below the planned loop of 7 and five above
+it. A buffer that is too short is worse than none, because it stays full
+and the write-wins rule then takes a pass 2 cycle on every conflict. The
+128 credits cover the write buffer, so the depth adds no credits.
+
+Without the buffer every conflicting write wins, and pass 2 loses the
+cycle. Over 256 tiles after the release the rate is then 0.81, 0.73, 0.76
+and 0.70 beats per cycle for loops of 6, 7, 8 and 9 cycles, and 0.54 when
+the packed buffer is also missing. It stays there for as long as the input
+is backlogged.
+
+Packed write buffer
+-------------------
+
+The packed pair has the same hazard, through a different loop:
+``czc_sector_out`` drains tile ``k``, pass 2 starts tile ``k+32`` in the
+next cycle, and its words reach the packed RAM of tile ``k`` eight cycles
+later, while ``czc_sector_out`` reads tile ``k+2`` from it.
+
+=====================================  =====  =====  =====  =====
+cycles lost over 128 tiles, raw        0      1      2      3
+=====================================  =====  =====  =====  =====
+3 residual stages (planned)            441    0      0      0
+4 residual stages                      0      0      0      0
+5 residual stages                      31     0      0      0
+6 residual stages                      65     31     0      0
+=====================================  =====  =====  =====  =====
+
+The column is the depth in words per RAM. We set it to 2 words per RAM, so
+up to three more pass 2 stages cost nothing. With a mix of one- to
+four-sector tiles ``czc_sector_out`` still loses some reads to writes (up
+to 109 in a run of 280 tiles at depth 2), but the east bus has slack with
+compressed tiles and the rate does not drop.
+
+Metadata arbitration
+--------------------
+
+At full rate pass 2 reads each tile right behind the writer, so pass 1
+forwards every plane word and the metadata RAM sees three accesses per
+tile. In the recovery after a stall pass 2 runs 32 tiles behind pass 1 and
+reads every plane word from the RAM. Over 512 cycles of that phase the RAM
+is busy in every cycle: 256 writes, 128 plane reads and 128 header reads,
+with 128 reader conflicts settled by alternation. No plane word is late,
+and both readers have at least one cycle of slack in every run.
+
+=========================================  ===============  =============
+prefetch                                   late plane word  cycles lost
+=========================================  ===============  =============
+two plane and two header registers         0                0
+one plane register                         150              0
+one header register                        0                149
+=========================================  ===============  =============
+
+A fixed priority for the header reader keeps up as well. We keep
+alternation, which bounds the wait of each reader to one access.
+
+The front presents beat 0 on the pass 2 stream one cycle after its header
+word is written (E12 against E11), so the pass 2 path must not lose a
+residual stage without moving the metadata writes earlier.
+
+Latency
+-------
+
+=======================================  ======  =======
+case                                     model   table
+=======================================  ======  =======
+idle, one-sector tile                    24      24
+idle, raw or three-sector tile           21
+full rate, raw tiles                     21
+full rate, mixed sizes                   24
+full rate, R4 tile and one-sector tile   24
+=======================================  ======  =======
+
+Every figure is within the limit of 32 cycles. The engine's own share for
+the idle one-sector tile is 18 cycles (``tile_valid`` on its pins after E2,
+``sector_valid`` after E20), against 22. The plane word reaches pass 2
+three cycles after the last staging write.
+
+In the recovery the write buffer keeps its occupancy while the input stays
+backlogged, so tiles accepted then wait for the backlog. The latency limit
+does not apply to them.
+
+Cases
+-----
+
+=======================================  ================================================
+case                                     result
+=======================================  ================================================
+every tile raw, full input, out_ready    write wins when full: no overflow at depths 4, 6
+low one cycle in five                    and 8 (the buffer reaches its depth, so the rule
+                                         is used), all 1,200 sectors leave in order, and
+                                         pass 2 gives up 98 cycles in 2,000 at depth 6.
+                                         Reads always win: the buffer overflows at cycle
+                                         520 to 532 at every depth.
+out_ready low from before the first      128 credits: 64 tiles enter (32 started, 32 in
+tile                                     staging), no error, and all leave after the
+                                         release. 128 credits plus an 8-beat buffer: 66
+                                         tiles enter, ids 0 and 1 are reused while live,
+                                         2 header words and 8 staging beats are
+                                         overwritten before they are read.
+badly framed tiles                       600 frames, 303 of them short (1 to 3 beats) or
+                                         long (5 to 9 beats): 258 aborts (a one-beat
+                                         frame needs none), all 297 good tiles leave in
+                                         order, and the counter is back at 128 credits.
+R4 tile followed by a 528-bit tile,      the tail of the first and word 0 of the second
+back to back                             are written in the same cycle to different RAMs,
+                                         and the rate stays at one beat per cycle.
+=======================================  ================================================
+
+The model leaves out data, reset, configuration, scan and the other three
+engines, so the east bus is one lane and compaction is a fixed stage. Pass
+1, group pack and the window are fixed delays taken from the latency table.
+The testbench must confirm the rates on the RTL.
 
 Spine (chalet_zc)
 =================
