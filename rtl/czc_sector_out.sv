@@ -1,0 +1,239 @@
+// Sector reader that fetches tile headers, reads packed words in order and drives the sector port.
+module czc_sector_out (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         p2_valid,
+  input  logic [1:0]   p2_beat,
+  input  logic [5:0]   p2_tile,
+  input  logic         p2_start,
+  output logic         p2_start_ok,
+
+  output logic         hdr_req,
+  output logic [5:0]   hdr_tile,
+  input  logic         hdr_grant,
+  input  logic         hdr_rvalid,
+  input  logic [47:0]  hdr_addr,
+  input  logic [1:0]   hdr_size,
+
+  output logic         read_request,
+  output logic [5:0]   read_tile,
+  output logic [1:0]   read_index,
+  input  logic         read_ack,
+  input  logic [255:0] read_data,
+  input  logic [255:0] hold_data,
+
+  input  logic         sector_stall,
+  output logic         sector_valid,
+  output logic [255:0] sector_data,
+  output logic [47:0]  sector_addr,
+  output logic [1:0]   sector_index,
+  output logic [1:0]   sector_size
+);
+
+  // CLOCK GATES
+  // The issue stage and the output register move only without a stall. The read data stage
+  // and the holding stage also take the word of a read issued just before the stall.
+  logic advance_clk;
+  logic path_clk;
+  logic delivered;
+
+  czc_clock_gate advance_gate (
+    .clk(clk),
+    .enable(~sector_stall | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(advance_clk)
+  );
+
+  czc_clock_gate path_gate (
+    .clk(clk),
+    .enable(~sector_stall | delivered | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(path_clk)
+  );
+
+  // TILES SEEN ON PASS 2
+  // A header is read only after the tile's beat 0 has appeared, because the front writes the
+  // header word before that beat.
+  logic [5:0] seen_next;
+  logic       beat_zero;
+
+  assign beat_zero = p2_valid & (p2_beat == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_next <= 6'd0;
+    end else if (beat_zero) begin
+      seen_next <= p2_tile + 6'd1;
+    end
+  end
+
+  // HEADER REQUESTS
+  // At most two headers are requested or held ahead of the reader. The next request is raised
+  // in the grant cycle, because the arbiter does not take a request in its own grant cycle.
+  logic [5:0] fetch_tile;
+  logic       fetch_seen;
+  logic [1:0] claimed;
+  logic       raise;
+  logic       take;
+
+  assign fetch_tile = hdr_tile + {5'd0, hdr_req & hdr_grant};
+  assign fetch_seen = (fetch_tile != seen_next) | (beat_zero & (p2_tile == fetch_tile));
+  assign raise = (~hdr_req | hdr_grant) & fetch_seen & ((claimed != 2'd2) | take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_req <= 1'b0;
+      hdr_tile <= 6'd0;
+      claimed <= 2'd0;
+    end else begin
+      hdr_req <= raise | (hdr_req & ~hdr_grant);
+      hdr_tile <= fetch_tile;
+      claimed <= claimed + {1'b0, raise} - {1'b0, take};
+    end
+  end
+
+  // HEADER QUEUE
+  logic [47:0] queue_addr [2];
+  logic [1:0]  queue_size [2];
+  logic [1:0]  queue_count;
+  logic        queue_head;
+  logic        queue_tail;
+  logic        push;
+  logic        pop;
+
+  assign pop = take & (queue_count != 2'd0);
+  assign push = hdr_rvalid & ~(take & (queue_count == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+    end else begin
+      queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
+      queue_head <= queue_head ^ pop;
+      queue_tail <= queue_tail ^ push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_addr[queue_tail] <= hdr_addr;
+      queue_size[queue_tail] <= hdr_size;
+    end
+  end
+
+  // READER
+  logic        current_valid;
+  logic [47:0] current_addr;
+  logic [1:0]  current_size;
+  logic        done;
+
+  assign done = read_ack & (read_index == current_size - 2'd1);
+  assign take = ~sector_stall & (~current_valid | done) & ((queue_count != 2'd0) | hdr_rvalid);
+  assign read_request = current_valid & ~sector_stall;
+
+  always_ff @(posedge advance_clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      read_tile <= 6'd0;
+      read_index <= 2'd0;
+    end else begin
+      if (take) begin
+        current_valid <= 1'b1;
+      end else if (done) begin
+        current_valid <= 1'b0;
+      end
+      if (done) begin
+        read_tile <= read_tile + 6'd1;
+        read_index <= 2'd0;
+      end else if (read_ack) begin
+        read_index <= read_index + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge advance_clk) begin
+    if (take) begin
+      current_addr <= (queue_count != 2'd0) ? queue_addr[queue_head] : hdr_addr;
+      current_size <= (queue_count != 2'd0) ? queue_size[queue_head] : hdr_size;
+    end
+  end
+
+  // SLOT HANDSHAKE
+  // A tile counts until its last packed word is read, which is after its header was read.
+  logic [5:0] outstanding;
+  logic [5:0] outstanding_next;
+
+  assign outstanding_next = outstanding + {5'd0, p2_start} - {5'd0, done};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 6'd0;
+      p2_start_ok <= 1'b1;
+    end else begin
+      outstanding <= outstanding_next;
+      p2_start_ok <= outstanding_next < 6'd32;
+    end
+  end
+
+  // READ DATA STAGE
+  logic [1:0]  delivered_index;
+  logic [1:0]  delivered_size;
+  logic [47:0] delivered_addr;
+
+  always_ff @(posedge path_clk) begin
+    if (!rst_n) begin
+      delivered <= 1'b0;
+    end else begin
+      delivered <= read_ack;
+    end
+  end
+
+  always_ff @(posedge path_clk) begin
+    delivered_index <= read_index;
+    delivered_size <= current_size;
+    delivered_addr <= current_addr;
+  end
+
+  // HOLDING STAGE
+  // Holds the word of a read that was issued in the cycle before a stall. A stalled reader
+  // issues nothing, so the stage is always empty again when a new word arrives.
+  logic        hold_valid;
+  logic [1:0]  hold_index;
+  logic [1:0]  hold_size;
+  logic [47:0] hold_addr;
+
+  always_ff @(posedge path_clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= sector_stall & (hold_valid | delivered);
+    end
+  end
+
+  always_ff @(posedge path_clk) begin
+    hold_index <= delivered_index;
+    hold_size <= delivered_size;
+    hold_addr <= delivered_addr;
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge advance_clk) begin
+    if (!rst_n) begin
+      sector_valid <= 1'b0;
+    end else begin
+      sector_valid <= hold_valid | delivered;
+    end
+  end
+
+  always_ff @(posedge advance_clk) begin
+    sector_data <= hold_valid ? hold_data : read_data;
+    sector_addr <= hold_valid ? hold_addr : delivered_addr;
+    sector_index <= hold_valid ? hold_index : delivered_index;
+    sector_size <= hold_valid ? hold_size : delivered_size;
+  end
+
+endmodule
