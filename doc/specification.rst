@@ -251,7 +251,12 @@ Tile id ``k`` goes to staging RAM ``k mod 2``, slot ``(k/2) mod 16``, word
 read waits in ``czc_tile_in``'s write buffer. When the write buffer is full
 and another beat arrives, the write wins and pass 2 loses that cycle, so the
 buffer never overflows whatever the phase of the two.
-The write buffer holds 6 beats (see Cycle model).
+The write buffer holds 4 beats. Within one RAM, beats are written in
+order, but a beat for the RAM that pass 2 is not reading may pass an older
+beat for the other RAM, so tiles of the two RAMs can finish out of order and
+staged tiles are counted per RAM. The cycle model's in-order buffer needs 6
+beats (see Cycle model), and the reordering buffer needs 4, which the
+testbench's stall-and-release phase confirms at full rate.
 
 Packed
 ------
@@ -273,8 +278,11 @@ Metadata
 
 Tile id ``k`` owns words ``2k`` (the plane word) and ``2k+1`` (the header
 word). Pass 1 writes both at tile end, pass 2 reads the plane word and
-``czc_sector_out`` reads the header word. Writes win, the two readers
-alternate, and each reader prefetches one tile ahead. Pass 1 forwards the
+``czc_sector_out`` reads the header word. Writes win and the two readers
+alternate. Pass 2 keeps a queue of three plane words, and
+``czc_sector_out`` requests headers up to two tiles beyond the tile that
+it is sending, because one tile of prefetch lost cycles at full rate with
+raw tiles. Pass 1 forwards the
 plane word straight to pass 2 when the metadata read would be late.
 
 ==============  ===========================================================
@@ -528,20 +536,22 @@ the cycle in which its first sector is transferred on the east edge, with
 ``out_ready`` high. The limit is 32 cycles, for the first tile of an idle
 design and for every tile of a stream at full rate.
 
-===============================================================  ======
-step                                                             cycles
-===============================================================  ======
-west register and two spine stages to the engine port             3
-engine port register, write buffer bypass, staging write, beat 0   2
-the other three beats                                              3
-staging read of beat 0 and its output register                     2
-pass 2 residuals                                                   3
-group pack, window, packed write (a one-sector tile waits for
-three more chunks)                                                 6
-packed read into its holding register and the sector register      2
-engine output to spine register, compaction, east register         3
-total                                                             24
-===============================================================  ======
+The plan's budget was 24 cycles. The implementation spends them as
+follows, for a one-sector tile, which waits longest for its only word.
+
+=============================================================  ======
+step                                                           cycles
+=============================================================  ======
+west register and two spine stages to the engine pins          3
+engine port register to beat 0 on the pass 2 stream (staging
+writes, staging reads, residuals, plane word joined)           11
+pass 2 stream to ``sector_valid`` (group pack, window, packed
+write, packed read, sector register)                           at most 10
+engine output to spine register, compaction, east register     3
+total                                                          at most 27
+=============================================================  ======
+
+The testbench measures 26 cycles at most (see Measured figures).
 
 The engine's own share is counted from the cycle in which ``tile_valid``
 with beat 0 is on its input pins to the cycle in which ``sector_valid``
@@ -585,8 +595,8 @@ p2_gy           32     ``gy``
 Slot handshake
 --------------
 
-``p2_start`` (front to back) is a one-cycle pulse in the cycle in which
-pass 2 commits to a new tile, before its first staging read.
+``p2_start`` (front to back) is a one-cycle pulse in the cycle of a new
+tile's first staging read.
 ``p2_start_ok`` (back to front) is high when one more tile may start, that
 is when fewer than 32 tiles have been started and not yet drained from the
 packed RAMs, counting a ``p2_start`` in the same cycle. The front starts a

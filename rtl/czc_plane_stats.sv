@@ -112,7 +112,12 @@ module czc_plane_stats (
   always_ff @(posedge clk) begin
     if (width_live) begin
       sum <= (width_beat == 2'd0 ? 9'd0 : sum) + 9'(width_low) + 9'(width_high);
-      counts[12*width_beat +: 12] <= {width_high, width_low};
+      case (width_beat)
+        2'd0: counts[11:0] <= {width_high, width_low};
+        2'd1: counts[23:12] <= {width_high, width_low};
+        2'd2: counts[35:24] <= {width_high, width_low};
+        default: counts[47:36] <= {width_high, width_low};
+      endcase
       sum_tile <= width_tile;
     end
   end

@@ -1,0 +1,16 @@
+# TECHNOLOGY AND CELLS
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+
+# CORNERS
+suppress_message STA 1212
+# A standard-cell library goes first, so that the session's units are ps and fF.
+define_corners ss ff
+foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner ff $lib
+}
