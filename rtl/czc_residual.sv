@@ -60,9 +60,11 @@ module czc_residual (
   logic [5:0]  fill_tile;
   logic        plane_req;
   logic [1:0]  in_flight;
-  logic [5:0]  fetch_tile;
-  logic [5:0]  fetch_tile_next;
-  logic [5:0]  written_gap_next;  // negative while a forwarded word is not yet written
+  logic [2:0]  plane_taken;       // queued and in flight
+  logic [5:0]  fetch_tile;        // fill_tile plus in_flight
+  logic [5:0]  written_gap;       // negative while a forwarded word is not yet written
+  logic        fetch_after;
+  logic        fetch_now;
   logic        fetch_idle;
   logic        fetch_raise;
   logic        plane_room;
@@ -75,18 +77,20 @@ module czc_residual (
   logic [50:0] head_word;
 
   // Forward or fetch
-  assign fetch_tile = fill_tile + 6'(in_flight);
   assign fetch_idle = !plane_req && in_flight == 2'd0;
   assign plane_room = plane_fill != 2'(PLANE_DEPTH);
   assign forward = emit_valid && emit_tile == fill_tile && fetch_idle && plane_room;
 
-  // The next request is planned from registers only. A returning word moves from the
-  // flight count to the queue, so it leaves both sums unchanged, and pops are ignored.
-  assign fetch_tile_next = fetch_tile + 6'(plane_grant);
-  assign written_gap_next = written_tile - fetch_tile_next;
-  assign fetch_raise = !forward && written_gap_next != 6'd0 && !written_gap_next[5] && 3'(plane_fill) + 3'(in_flight) + 3'(plane_grant) < 3'(PLANE_DEPTH);
+  // The next request is planned from registers, with the grant of this cycle applied
+  // last. A returning word moves from the flight count to the queue, so it leaves both
+  // sums unchanged, and pops are ignored.
+  assign plane_taken = 3'(plane_fill) + 3'(in_flight);
+  assign written_gap = written_tile - fetch_tile;
+  assign fetch_now = written_gap != 6'd0 && !written_gap[5] && plane_taken < 3'(PLANE_DEPTH);
+  assign fetch_after = written_gap != 6'd0 && written_gap != 6'd1 && (!written_gap[5] || written_gap == 6'd32) && plane_taken < 3'(PLANE_DEPTH - 1);
+  assign fetch_raise = !forward && (plane_grant ? fetch_after : fetch_now);
   assign plane_ask = (plane_req && !plane_grant) || fetch_raise;
-  assign plane_ask_tile = fetch_tile_next;
+  assign plane_ask_tile = fetch_tile + 6'(plane_grant);
 
   // Queue ends
   assign push = forward || plane_rvalid;
@@ -119,6 +123,7 @@ module czc_residual (
       plane_tail <= 2'd0;
       plane_fill <= 2'd0;
       fill_tile <= 6'd0;
+      fetch_tile <= 6'd0;
       plane_req <= 1'b0;
       in_flight <= 2'd0;
     end else begin
@@ -132,6 +137,7 @@ module czc_residual (
       if (push) begin
         fill_tile <= fill_tile + 6'd1;
       end
+      fetch_tile <= fetch_tile + 6'(plane_grant) + 6'(forward);
       plane_req <= plane_ask;
       in_flight <= in_flight + 2'(plane_grant) - 2'(plane_rvalid);
     end
@@ -140,19 +146,17 @@ module czc_residual (
   // READ SEQUENCE
   logic       reading;
   logic [5:0] read_tile;
+  logic [5:0] start_tile;          // next tile to start
   logic [1:0] read_beat;
   logic       tile_read;
   logic       read_free;
-  logic [5:0] next_tile;
   logic       next_staged;
   logic       next_plane;
   logic       start;
 
-  // The next tile is taken from registers only, to keep the grant path to start short.
   assign read_done = reading && read_grant;
   assign tile_read = read_done && read_beat == 2'd3;
   assign read_free = !reading || tile_read;
-  assign next_tile = reading ? read_tile + 6'd1 : read_tile;
 
   // Pass 2 starts a tile when its plane word is queued or already being read, or when
   // pass 1 has not yet emitted the queue's next word and the queue has room for every
@@ -162,29 +166,35 @@ module czc_residual (
   logic       next_fetched;
   logic       next_forwarded;
 
-  assign fetch_gap = next_tile - fetch_tile;
-  assign forward_gap = next_tile - fill_tile;
+  assign fetch_gap = start_tile - fetch_tile;
+  assign forward_gap = start_tile - fill_tile;
   assign next_fetched = fetch_gap[5];
   assign next_forwarded = done_tile == fill_tile && forward_gap[5:2] == 4'd0 && 3'(plane_fill) + 3'(forward_gap[1:0]) <= 3'd2;
-  assign next_staged = staged_count[next_tile[0]] != next_tile[5:1] || (staged_now && staged_ram == next_tile[0]);
+  assign next_staged = staged_count[start_tile[0]] != start_tile[5:1] || (staged_now && staged_ram == start_tile[0]);
   assign next_plane = next_fetched || next_forwarded;
   assign start = read_free && next_staged && next_plane && p2_start_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_tile <= 6'd0;
+      start_tile <= 6'd0;
       read_beat <= 2'd0;
       p2_start <= 1'b0;
     end else begin
       reading <= read_free ? start : 1'b1;
-      if (tile_read) begin
-        read_tile <= next_tile;
+      if (start) begin
+        start_tile <= start_tile + 6'd1;
       end
       if (read_done) begin
         read_beat <= read_beat + 2'd1;
       end
       p2_start <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_tile <= start_tile;
     end
   end
 

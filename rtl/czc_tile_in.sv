@@ -111,7 +111,9 @@ module czc_tile_in #(
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_older [DEPTH];  // entry_older[i][j]: entry i came before entry j
   logic [DEPTH-1:0] entry_on_ram [2];
-  logic [DEPTH-1:0] entry_first [2];
+  logic [DEPTH-1:0] entry_first [2];      // registered to shorten the SRAM write data path
+  logic [DEPTH-1:0] remain_on_ram [2];
+  logic [DEPTH-1:0] first_next [2];
   logic [DEPTH-1:0] entry_free;
   logic [DEPTH-1:0] entry_alloc;
   logic [DEPTH-1:0] entry_take;
@@ -119,7 +121,7 @@ module czc_tile_in #(
   logic             arrive_ram;
   logic [1:0]       held_on_ram;
   logic [1:0]       ready_on_ram;
-  logic             oldest_ram;
+  logic             other_ram;
   logic             target;
   logic             target_held;
   logic             buffer_full;
@@ -130,43 +132,30 @@ module czc_tile_in #(
   assign arrive_ram = write_tile[0];
   assign buffer_full = &entry_valid;
 
-  // First entry of each RAM
+  // Beats per RAM
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int i = 0; i < DEPTH; i++) begin
         entry_on_ram[r][i] = entry_valid[i] && entry_place[i][2] == 1'(r);
-      end
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_first[r][i] = entry_on_ram[r][i];
-        for (int j = 0; j < DEPTH; j++) begin
-          if (entry_on_ram[r][j] && entry_older[j][i]) begin
-            entry_first[r][i] = 1'b0;
-          end
-        end
       end
       held_on_ram[r] = |entry_on_ram[r];
       ready_on_ram[r] = held_on_ram[r] || (arrive && arrive_ram == 1'(r));
     end
   end
 
-  // Oldest entry
-  always_comb begin
-    oldest_ram = arrive_ram;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] && (entry_older[i] & entry_valid & ~DEPTH'(1 << i)) == (entry_valid & ~DEPTH'(1 << i))) begin
-        oldest_ram = entry_place[i][2];
-      end
-    end
-  end
+  // Write to the RAM that pass 2 is not reading when it has a beat. With pass 2 idle,
+  // beats of the RAM that the arriving tile does not use go first, as they are older.
+  assign other_ram = !arrive_ram;
 
-  // Write to the RAM that pass 2 is not reading when it has a beat, else to the oldest.
   always_comb begin
     if (read_valid && ready_on_ram[!read_ram]) begin
       target = !read_ram;
     end else if (read_valid) begin
       target = read_ram;
+    end else if (held_on_ram[other_ram]) begin
+      target = other_ram;
     end else begin
-      target = oldest_ram;
+      target = arrive_ram;
     end
   end
 
@@ -215,6 +204,34 @@ module czc_tile_in #(
       entry_valid <= '0;
     end else begin
       entry_valid <= (entry_valid & ~entry_take) | entry_alloc;
+    end
+  end
+
+  // First entry of each RAM after this cycle
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      remain_on_ram[r] = entry_on_ram[r] & ~entry_take;
+      for (int i = 0; i < DEPTH; i++) begin
+        first_next[r][i] = remain_on_ram[r][i];
+        for (int j = 0; j < DEPTH; j++) begin
+          if (remain_on_ram[r][j] && entry_older[j][i]) begin
+            first_next[r][i] = 1'b0;
+          end
+        end
+      end
+      if (remain_on_ram[r] == '0 && arrive_ram == 1'(r)) begin
+        first_next[r] = entry_alloc;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!engine_rst_n) begin
+      entry_first[0] <= '0;
+      entry_first[1] <= '0;
+    end else begin
+      entry_first[0] <= first_next[0];
+      entry_first[1] <= first_next[1];
     end
   end
 
