@@ -90,6 +90,11 @@ $(ENGINE_OUT)/4_place.odb: $(ENGINE_OUT)/4_2_repair.odb $(ENGINE_STAMP)/detail.h
 	$(call run_stage,$(OPENROAD) flow/czc_engine/detail_place.tcl,4_3_detail_place)
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/czc_engine/picture.tcl,4_4_picture)
 
+# LANDING CHECKS
+.PHONY: check
+check:
+	bash scripts/check.sh
+
 # ENGINE TARGETS
 .PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-clean
 engine-synth: $(ENGINE_OUT)/1_synth.v

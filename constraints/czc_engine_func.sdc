@@ -18,12 +18,16 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAMs have only a typical view, so they carry twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64}]
 
 # PORT DRIVERS AND LOADS
-# The clock comes from the top's tree and has no driving cell here.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views are written without a driver on clk, because the view
+# would otherwise count the driver's delay into every arc of the engine.
+if {![info exists ::env(CZC_VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

@@ -27,3 +27,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains on the placed database"
+
+# Engine port budgets, derived in the specification (Engine port budgets)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.04, 0.18]
+output_ns = [0.0, 0.22]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
