@@ -41,6 +41,9 @@ module chalet_zc_tb;
 
   // TYPES
   typedef struct packed {
+    logic          recipe;    // a tile still to be generated, from kind and param
+    logic [2:0]    kind;
+    logic [15:0]   param;
     logic          cfg;
     logic          last;
     logic [7:0]    tag;
@@ -83,6 +86,12 @@ module chalet_zc_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_FIFTH  = 3;
   localparam int READY_SHORT  = 4;
+
+  localparam int KIND_RANDOM  = 0;
+  localparam int KIND_SIZED   = 1;
+  localparam int KIND_SUM     = 2;
+  localparam int KIND_SPECIAL = 3;
+  localparam int KIND_PAIR    = 4;
 
   localparam int MEASURE_TILES = 128;
   localparam int MEASURE_SKIP  = 16;
@@ -158,7 +167,6 @@ module chalet_zc_tb;
   int          idle_cycles;
 
   // RANDOM NUMBERS
-  // Generators below are compiled once each and draw from a local state seeded by the caller.
   function automatic logic [31:0] next_random(inout logic [63:0] state);
     state = state ^ (state << 13);
     state = state ^ (state >> 7);
@@ -191,7 +199,6 @@ module chalet_zc_tb;
   endfunction
 
   function automatic logic [255:0] random_beat(logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0]  state;
     logic [255:0] v;
     state = seed;
@@ -220,17 +227,14 @@ module chalet_zc_tb;
 
   // COMPRESSION MODEL
   function automatic logic [31:0] to_ordered(logic [31:0] s);
-    /*verilator no_inline_task*/
     return s[31] ? ~s : (s ^ 32'h8000_0000);
   endfunction
 
   function automatic logic [31:0] from_ordered(logic [31:0] u);
-    /*verilator no_inline_task*/
     return u[31] ? (u ^ 32'h8000_0000) : ~u;
   endfunction
 
   function automatic logic [5:0] bit_length(logic [31:0] v);
-    /*verilator no_inline_task*/
     for (int b = 31; b >= 0; b--)
       if (v[b])
         return 6'(b + 1);
@@ -238,17 +242,14 @@ module chalet_zc_tb;
   endfunction
 
   function automatic logic [31:0] low_mask(int w);
-    /*verilator no_inline_task*/
     return (w >= 32) ? 32'hffff_ffff : ((32'd1 << w) - 32'd1);
   endfunction
 
   function automatic logic [31:0] predict(logic [31:0] a, logic [31:0] gx, logic [31:0] gy, int i);
-    /*verilator no_inline_task*/
     return a + 32'(i % 8) * gx + 32'(i / 8) * gy;
   endfunction
 
   function automatic code_t encode(logic [1023:0] samples);
-    /*verilator no_inline_task*/
     code_t       c;
     logic [31:0] u [32];
     logic [31:0] r [32];
@@ -295,7 +296,6 @@ module chalet_zc_tb;
   } decoded_t;
 
   function automatic decoded_t decode(logic [767:0] bits);
-    /*verilator no_inline_task*/
     logic [1023:0] samples;
     bit            header_ok;
     logic [31:0]   a;
@@ -334,7 +334,6 @@ module chalet_zc_tb;
   // Plane counts travel packed, w[g] in bits 6g+5 to 6g as in the header.
   function automatic logic [1023:0] plane_tile(logic [47:0] w, logic [31:0] a, logic [31:0] gx, logic [31:0] gy,
                                               logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0]   state;
     logic [1023:0] samples;
     logic [31:0]   r [32];
@@ -360,7 +359,6 @@ module chalet_zc_tb;
 
   // Anchor near a depth in (0, 1) and small gradients, as a rasterized plane gives.
   function automatic logic [1023:0] depth_tile(logic [47:0] w, logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0] state;
     logic [31:0] a;
     logic [31:0] gx;
@@ -373,7 +371,6 @@ module chalet_zc_tb;
   endfunction
 
   function automatic logic [47:0] spread_planes(int sum, logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0] state;
     logic [47:0] w;
     int          g;
@@ -389,7 +386,6 @@ module chalet_zc_tb;
   endfunction
 
   function automatic logic [1023:0] sum_tile(int sum, logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0] state;
     state = seed;
     return depth_tile(spread_planes(sum, next_seed(state)), next_seed(state));
@@ -397,7 +393,6 @@ module chalet_zc_tb;
 
   // Sizes 1 to 3 compress, size 4 needs more than three sectors.
   function automatic logic [1023:0] sized_tile(int sectors, logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0] state;
     int          sum;
     state = seed;
@@ -411,7 +406,6 @@ module chalet_zc_tb;
   endfunction
 
   function automatic logic [1023:0] random_tile(logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0]   state;
     logic [1023:0] samples;
     state = seed;
@@ -421,7 +415,6 @@ module chalet_zc_tb;
   endfunction
 
   function automatic logic [1023:0] fill_tile(logic [127:0] pattern, int shuffle, logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0]   state;
     logic [1023:0] samples;
     state = seed;
@@ -431,7 +424,6 @@ module chalet_zc_tb;
   endfunction
 
   function automatic logic [1023:0] special_tile(int kind, logic [63:0] seed);
-    /*verilator no_inline_task*/
     logic [63:0]   state;
     logic [1023:0] samples;
     state = seed;
@@ -473,30 +465,76 @@ module chalet_zc_tb;
     return {2'(s), frame_number[s], 24'(rand32())};
   endfunction
 
-  function automatic void tile_beats(int s, logic [1023:0] samples, logic [7:0] tag, output beat_t beats [4]);
+  // TILE SOURCES
+  // Tiles are generated in two places only, because Verilator inlines every call: the driver expands queued
+  // recipes, and a server process makes the sized tiles that a run splits around configuration beats.
+  bit            tile_request;
+  int            request_kind;
+  int            request_param;
+  logic [1023:0] request_samples;
+
+  function automatic logic [1023:0] generate_tile(int kind, int param, logic [63:0] seed);
+    case (kind)
+      KIND_SIZED:   return sized_tile(param, seed);
+      KIND_SUM:     return sum_tile(param, seed);
+      KIND_SPECIAL: return special_tile(param, seed);
+      KIND_PAIR:    return depth_tile({6'd32, 6'd32, 6'd0, 6'd0, 6'd0, 6'd0, 6'd32, 6'd32}, seed);
+      default:      return random_tile(seed);
+    endcase
+  endfunction
+
+  function automatic void make_beats(int s, logic [1023:0] samples, logic [7:0] tag, output beat_t beats [4]);
     for (int k = 0; k < 4; k++) begin
-      beats[k].cfg = 1'b0;
+      beats[k] = '0;
       beats[k].last = (k == 3);
       beats[k].tag = tag;
       beats[k].addr = (k == 0) ? next_address(s) : rand48();
       beats[k].data = samples[256*k +: 256];
     end
-    tiles_sent++;
   endfunction
 
-  function automatic void send_tile(int s, logic [1023:0] samples, logic [7:0] tag = TAG_NONE);
+  function automatic void expand_recipe(int s);
+    beat_t recipe;
     beat_t beats [4];
-    tile_beats(s, samples, tag, beats);
-    for (int k = 0; k < 4; k++)
-      send_q[s].push_back(beats[k]);
+    recipe = send_q[s].pop_front();
+    make_beats(s, generate_tile(int'(recipe.kind), int'(recipe.param), seed64()), recipe.tag, beats);
+    for (int k = 3; k >= 0; k--)
+      send_q[s].push_front(beats[k]);
+  endfunction
+
+  initial begin
+    tile_request = 0;
+    forever begin
+      wait (tile_request);
+      request_samples = sized_tile(request_param, seed64());
+      tile_request = 0;
+    end
+  end
+
+  task automatic tile_beats(int s, int sectors, output beat_t beats [4]);
+    request_param = sectors;
+    tile_request = 1;
+    wait (!tile_request);
+    make_beats(s, request_samples, TAG_NONE, beats);
+    tiles_sent++;
+  endtask
+
+  function automatic void send_tile(int s, int kind, int param, logic [7:0] tag = TAG_NONE);
+    beat_t recipe;
+    recipe = '0;
+    recipe.recipe = 1'b1;
+    recipe.kind = 3'(kind);
+    recipe.param = 16'(param);
+    recipe.tag = tag;
+    send_q[s].push_back(recipe);
+    tiles_sent++;
   endfunction
 
   function automatic void send_frame(int s, int length);
     beat_t b;
+    b = '0;
     for (int k = 0; k < length; k++) begin
-      b.cfg = 1'b0;
       b.last = (k == length - 1);
-      b.tag = TAG_NONE;
       b.addr = (k == 0) ? next_address(s) : rand48();
       b.data = rand256();
       send_q[s].push_back(b);
@@ -506,9 +544,9 @@ module chalet_zc_tb;
 
   function automatic beat_t config_beat(logic enable, logic [1:0] max_sectors, logic last = 1'b1);
     beat_t b;
+    b = '0;
     b.cfg = 1'b1;
     b.last = last;
-    b.tag = TAG_NONE;
     b.addr = rand48();
     b.data = rand256();
     b.data[2:0] = {max_sectors, enable};
@@ -782,8 +820,10 @@ module chalet_zc_tb;
       idle_cycles = 0;
     else
       idle_cycles++;
-    if (idle_cycles > 2000)
+    if (idle_cycles > 2000) begin
       fail("no transfer on either edge for 2000 cycles with work pending");
+      $finish;
+    end
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
       $finish;
@@ -797,6 +837,8 @@ module chalet_zc_tb;
         offering[s] = 1'b0;
       if (!offering[s] && !hold_stream[s] && send_q[s].size() != 0)
         if (gap_percent[s] == 0 || rand_below(100) >= gap_percent[s]) begin
+          if (send_q[s][0].recipe)
+            expand_recipe(s);
           current[s] = send_q[s].pop_front();
           offering[s] = 1'b1;
         end
@@ -839,7 +881,7 @@ module chalet_zc_tb;
     endcase
   end
 
-  // SEQUENCER HELPERS
+  // SEQUENCER TASKS
   task automatic step(int n = 1);
     repeat (n)
       @(posedge clk);
@@ -892,18 +934,18 @@ module chalet_zc_tb;
     end
   endtask
 
-  function automatic void send_mixed(int s, int count, int kinds = 5);
+  function automatic void send_mixed(int s, int count);
     int kind;
     for (int i = 0; i < count; i++) begin
-      kind = rand_below(kinds);
+      kind = rand_below(5);
       if (kind == 0)
-        send_tile(s, random_tile(seed64()));
+        send_tile(s, KIND_RANDOM, 0);
       else
-        send_tile(s, sized_tile(kind, seed64()));
+        send_tile(s, KIND_SIZED, kind);
     end
   endfunction
 
-  // Rate over the tiles completed after cycle 'after', per the measured figures definition.
+  // Each stream's rate over 128 tiles, from tile 16 or from the first tile completed after cycle 'after'.
   function automatic real phase_rate(logic [7:0] tag, int after, string name);
     real rate;
     int  k;
@@ -943,16 +985,16 @@ module chalet_zc_tb;
     real lowest;
     int  latency;
 
-    send_tile(0, sized_tile(1, seed64()), TAG_IDLE);
+    send_tile(0, KIND_SIZED, 1, TAG_IDLE);
     drain();
 
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < MEASURE_SKIP + MEASURE_TILES + 4; i++)
-        send_tile(s, random_tile(seed64()), TAG_RAW);
+        send_tile(s, KIND_RANDOM, 0, TAG_RAW);
       for (int i = 0; i < MEASURE_SKIP + MEASURE_TILES + 4; i++)
-        send_tile(s, sized_tile(i % 4 + 1, seed64()), TAG_MIXED);
+        send_tile(s, KIND_SIZED, i % 4 + 1, TAG_MIXED);
       for (int i = 0; i < 200; i++)
-        send_tile(s, random_tile(seed64()), TAG_STALL);
+        send_tile(s, KIND_RANDOM, 0, TAG_STALL);
     end
     while (done_at[TAG_MIXED * 4 + 0].size() + done_at[TAG_MIXED * 4 + 1].size() +
            done_at[TAG_MIXED * 4 + 2].size() + done_at[TAG_MIXED * 4 + 3].size() < 4 * (MEASURE_SKIP + MEASURE_TILES + 4))
@@ -1001,11 +1043,11 @@ module chalet_zc_tb;
         else if (kind < 10)
           send_frame(s, (rand_below(2) != 0) ? 1 + rand_below(3) : 5 + rand_below(4));
         else if (kind < 15)
-          send_tile(s, special_tile(rand_below(SPECIAL_KINDS), seed64()));
+          send_tile(s, KIND_SPECIAL, rand_below(SPECIAL_KINDS));
         else if (kind < 35)
-          send_tile(s, random_tile(seed64()));
+          send_tile(s, KIND_RANDOM, 0);
         else
-          send_tile(s, sized_tile(1 + rand_below(4), seed64()));
+          send_tile(s, KIND_SIZED, 1 + rand_below(4));
       end
     for (int k = 0; k < 16; k++) begin
       step(300);
@@ -1020,15 +1062,15 @@ module chalet_zc_tb;
     logic [1:0] limits [5] = '{2'd1, 2'd2, 2'd3, 2'd3, 2'd0};
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < SPECIAL_KINDS; k++)
-        send_tile(s, special_tile((k + 5 * s) % SPECIAL_KINDS, seed64()));
+        send_tile(s, KIND_SPECIAL, (k + 5 * s) % SPECIAL_KINDS);
       for (int c = 0; c < 5; c++) begin
         send_config(s, c != 3, limits[c]);
         for (int k = 0; k < 8; k++)
-          send_tile(s, sum_tile(sums[(k + s) % 8], seed64()));
+          send_tile(s, KIND_SUM, sums[(k + s) % 8]);
       end
       send_config(s, 1'b1, 2'd3);
       for (int k = 0; k < SPECIAL_KINDS; k++)
-        send_tile(s, special_tile(k, seed64()));
+        send_tile(s, KIND_SPECIAL, k);
     end
     drain();
     ready_mode = READY_RANDOM;
@@ -1036,7 +1078,7 @@ module chalet_zc_tb;
     set_gaps(20);
     for (int s = 0; s < 4; s++)
       for (int k = 0; k < 3 * SPECIAL_KINDS; k++)
-        send_tile(s, special_tile(rand_below(SPECIAL_KINDS), seed64()));
+        send_tile(s, KIND_SPECIAL, rand_below(SPECIAL_KINDS));
     drain();
   endtask
 
@@ -1050,7 +1092,7 @@ module chalet_zc_tb;
     send_config(3, 1'b1, 2'd3);
     for (int s = 0; s < 4; s++)
       for (int k = 0; k < 8; k++)
-        send_tile(s, sized_tile(k % 4 + 1, seed64()));
+        send_tile(s, KIND_SIZED, k % 4 + 1);
     wait_inputs();
 
     // same cycle on every stream
@@ -1058,41 +1100,41 @@ module chalet_zc_tb;
       send_config(s, 1'b1, 2'(3 - s));
     for (int s = 0; s < 4; s++)
       for (int k = 0; k < 8; k++)
-        send_tile(s, sized_tile(k % 4 + 1, seed64()));
+        send_tile(s, KIND_SIZED, k % 4 + 1);
     wait_inputs();
 
     for (int s = 0; s < 4; s++) begin
       // packet after beat 1 disables, and the tile keeps compressing
       send_config(s, 1'b1, 2'd3);
-      tile_beats(s, sized_tile(1, seed64()), TAG_NONE, beats);
+      tile_beats(s, 1, beats);
       send_q[s].push_back(beats[0]);
       send_q[s].push_back(beats[1]);
       send_config(s, 1'b0, 2'd3);
       send_q[s].push_back(beats[2]);
       send_q[s].push_back(beats[3]);
-      send_tile(s, sized_tile(1, seed64()));
+      send_tile(s, KIND_SIZED, 1);
 
       // packet after beat 0 enables, and the tile stays raw
-      tile_beats(s, sized_tile(2, seed64()), TAG_NONE, beats);
+      tile_beats(s, 2, beats);
       send_q[s].push_back(beats[0]);
       send_config(s, 1'b1, 2'd2);
       for (int k = 1; k < 4; k++)
         send_q[s].push_back(beats[k]);
-      send_tile(s, sized_tile(2, seed64()));
+      send_tile(s, KIND_SIZED, 2);
 
       // packet before beat 3 lowers the limit
-      tile_beats(s, sized_tile(2, seed64()), TAG_NONE, beats);
+      tile_beats(s, 2, beats);
       for (int k = 0; k < 3; k++)
         send_q[s].push_back(beats[k]);
       send_config(s, 1'b1, 2'd1);
       send_q[s].push_back(beats[3]);
-      send_tile(s, sized_tile(2, seed64()));
-      send_tile(s, sized_tile(1, seed64()));
+      send_tile(s, KIND_SIZED, 2);
+      send_tile(s, KIND_SIZED, 1);
 
       // beats with in_cfg and no in_last are ignored, inside and between tiles
       send_config(s, 1'b0, 2'd0, 1'b0);
-      send_tile(s, sized_tile(1, seed64()));
-      tile_beats(s, sized_tile(1, seed64()), TAG_NONE, beats);
+      send_tile(s, KIND_SIZED, 1);
+      tile_beats(s, 1, beats);
       send_q[s].push_back(beats[0]);
       send_q[s].push_back(config_beat(1'b0, 2'd0, 1'b0));
       send_q[s].push_back(config_beat(1'b0, 2'd0, 1'b0));
@@ -1102,11 +1144,11 @@ module chalet_zc_tb;
       // the last of two packets wins, and a limit of 0 keeps every tile raw
       send_config(s, 1'b0, 2'd3);
       send_config(s, 1'b1, 2'd3);
-      send_tile(s, sized_tile(3, seed64()));
+      send_tile(s, KIND_SIZED, 3);
       send_config(s, 1'b1, 2'd0);
-      send_tile(s, sized_tile(1, seed64()));
+      send_tile(s, KIND_SIZED, 1);
       send_config(s, 1'b1, 2'd3);
-      send_tile(s, sized_tile(1, seed64()));
+      send_tile(s, KIND_SIZED, 1);
     end
     drain();
   endtask
@@ -1138,20 +1180,20 @@ module chalet_zc_tb;
     for (int s = 0; s < 4; s++)
       for (int k = 0; k < 7; k++) begin
         send_frame(s, lengths[(k + s) % 7]);
-        send_tile(s, sized_tile(1 + (k % 4), seed64()));
+        send_tile(s, KIND_SIZED, 1 + (k % 4));
       end
     drain();
 
     // configuration beats inside tiles and inside a long frame
     for (int s = 0; s < 4; s++) begin
-      tile_beats(s, sized_tile(1, seed64()), TAG_NONE, beats);
+      tile_beats(s, 1, beats);
       send_q[s].push_back(beats[0]);
       send_q[s].push_back(beats[1]);
       send_config(s, 1'b1, 2'd2);
       send_q[s].push_back(beats[2]);
       send_config(s, 1'b0, 2'd0, 1'b0);
       send_q[s].push_back(beats[3]);
-      tile_beats(s, sized_tile(3, seed64()), TAG_NONE, beats);
+      tile_beats(s, 3, beats);
       beats[3].last = 1'b0;
       tiles_sent--;
       frames_sent_bad++;
@@ -1161,7 +1203,7 @@ module chalet_zc_tb;
       send_q[s].push_back(beats[3]);
       send_q[s].push_back(beats[0]);
       send_q[s].push_back(beats[3]);
-      send_tile(s, sized_tile(3, seed64()));
+      send_tile(s, KIND_SIZED, 3);
     end
     drain();
 
@@ -1172,7 +1214,7 @@ module chalet_zc_tb;
     for (int k = 0; k < 300; k++)
       send_frame(1, lengths[k % 7]);
     for (int k = 0; k < 200; k++)
-      send_tile(1, sized_tile(1 + (k % 4), seed64()));
+      send_tile(1, KIND_SIZED, 1 + (k % 4));
     send_mixed(0, 150);
     send_mixed(2, 150);
     send_mixed(3, 150);
@@ -1225,16 +1267,16 @@ module chalet_zc_tb;
     hold_stream = 4'b0111;
     rst_n = 1'b0;
     step();
-    send_tile(3, sized_tile(1, seed64()));
+    send_tile(3, KIND_SIZED, 1);
     step(5);
     rst_n = 1'b1;
     hold_stream = 4'b0000;
-    send_tile(0, sized_tile(2, seed64()));
+    send_tile(0, KIND_SIZED, 2);
     send_config(1, 1'b0, 2'd3);
-    send_tile(1, sized_tile(1, seed64()));
+    send_tile(1, KIND_SIZED, 1);
     send_config(2, 1'b1, 2'd1);
-    send_tile(2, sized_tile(2, seed64()));
-    send_tile(2, sized_tile(1, seed64()));
+    send_tile(2, KIND_SIZED, 2);
+    send_tile(2, KIND_SIZED, 1);
     drain();
     if (tiles_checked == 0)
       fail("no tile checked");
@@ -1265,11 +1307,10 @@ module chalet_zc_tb;
   endtask
 
   task automatic run_pair();
-    logic [47:0] pair = {6'd32, 6'd32, 6'd0, 6'd0, 6'd0, 6'd0, 6'd32, 6'd32};   // w[7] down to w[0]
     real rate;
     for (int s = 0; s < 4; s++)
       for (int i = 0; i < MEASURE_SKIP + MEASURE_TILES + 4; i++)
-        send_tile(s, depth_tile(pair, seed64()), TAG_PAIR);
+        send_tile(s, KIND_PAIR, 0, TAG_PAIR);
     drain();
     rate = phase_rate(TAG_PAIR, -1, "pair");
     if (latency_max[TAG_PAIR] > 32)
@@ -1299,7 +1340,7 @@ module chalet_zc_tb;
     ready_low_cycles = 0;
     for (int s = 0; s < 4; s++)
       for (int i = 0; i < 480; i++)
-        send_tile(s, random_tile(seed64()));
+        send_tile(s, KIND_RANDOM, 0);
     step(300);
     bus_window = 1;
     step(1200);
