@@ -622,6 +622,65 @@ The front presents beat 0 of tile ``k`` on the pass 2 stream only after
 tile ``k``'s header word has been written, so a header request made after
 that beat always reads the right word.
 
+Size
+====
+
+The first synthesis of the full design (Yosys, ASAP7 LVT and RVT at SS)
+counts the cells below. The plan's estimate of 25,000 cells an engine rested
+on about 4,500 flops. The engine holds 9,491, mainly the two predictors
+(about 1,000 each), the staging write buffer, the SRAM output and holding
+registers, the packer window and the packed write buffer. We correct the
+planned size rather than cut function.
+
+=======================  =======  =======  ===========================
+level                    cells    flops    note
+=======================  =======  =======  ===========================
+czc_engine (one)         53,987   9,491    50,720 without buffers and
+                                           ties; 7,930 um2 of cells
+chalet_zc spine          29,759            4,601 um2 of cells
+whole design             245,707           four engines and the spine
+=======================  =======  =======  ===========================
+
+``PACK_WINDOW_BITS`` is 512. A chunk is up to 256 bits and the part-word
+left over is under 256 bits, so a smaller window would have to hold the
+pass 2 stream inside a tile and lose the rate, and a larger one would never
+be filled. The engine's largest units are ``czc_residual`` with its
+predictor (10,823 cells), ``czc_packed_buf`` (9,668), ``czc_plane_stats``
+with its predictor (9,189), ``czc_window_pack`` (9,048) and
+``czc_group_pack`` (7,353).
+
+Engine port budgets
+===================
+
+Every engine port faces a spine register placed beside the engine's spine
+edge, on the spine's own branch of the clock tree. Budgets are counted from
+the engine's mean register clock arrival, in ps at SS for the maximum and
+at FF for the minimum.
+
+==========================================  ============  ============
+ports                                       input max/min output max/min
+==========================================  ============  ============
+tile_*, sector_*, rst_n, scan_en            180 / 40      220 / 0
+scan_in, scan_out in mode shift             4000 / 0      4000 / 0
+==========================================  ============  ============
+
+* Input maximum: spine clock to output 81, one buffer and the boundary
+  wire 39, tap spread 15 and OCV on the unshared tree 30 give 165, so 180.
+* Input minimum: the spine's hold buffers keep every input 40 past the
+  engine's mean arrival at FF, tap spread and OCV included.
+* Output maximum: boundary wire and buffer 39, two spine hold buffers 78,
+  the spine flop's setup 43, tap spread 15 and OCV 30 give 205, so 220.
+* Output minimum: 0, because the engine holds each output until its mean
+  arrival.
+* Scan ports in mode shift: the chains run from the top's south pins to
+  the engine without a register, so they take the top's 3 ns shift budget
+  and 1 ns for the spine's wiring.
+
+``sector_stall`` comes from the spine's stall register and reaches both the
+clock gate enables and the read arbitration of ``czc_sector_out`` and
+``czc_packed_buf``, so it has the same 180 ps input budget as the other
+ports and no exception.
+
 Measured figures
 ================
 

@@ -1,0 +1,40 @@
+# Times in ps, capacitances in fF.
+
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Scan shift is on in this mode, so the scan enable is held at 1.
+set_case_analysis 1 [get_ports scan_en]
+
+# OCV
+# The engines are timed by their own views, which already hold the SRAMs' 10% derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVERS AND LOADS
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# SCAN CHAINS
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# OTHER INPUTS
+set held_inputs [get_ports {rst_n scan_en out_ready in_valid[*] in_cfg[*] in_last[*] in_data[*] in_addr[*]}]
+set_input_delay {*}$outside -max 3000 $held_inputs
+set_input_delay {*}$outside -min 0 $held_inputs
+
+# OTHER OUTPUTS
+set held_outputs [get_ports {in_ready[*] out_valid[*] out_data[*] out_addr[*] out_sector[*] out_size[*]}]
+set_output_delay {*}$outside -max 3000 $held_outputs
+set_output_delay {*}$outside -min 0 $held_outputs
