@@ -1,0 +1,75 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Figures are at SS with 5% OCV and
+27 ps setup uncertainty, with ideal clocks before the clock tree. A dash is
+a figure that the stage does not produce yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - e1
+     - czc_engine
+     - detailed placement
+     - +0.9
+     - 0
+     - --
+     - --
+     - --
+     - 8,075
+     - `engine placement <engine_placement.rst>`_
+   * - m1
+     - both
+     - mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `mutants on the RTL as Yosys reads it <mutants_baseline.rst>`_
+   * - t1
+     - chalet_zc
+     - global route, band 21.6 to 40.2 um
+     - --
+     - --
+     - --
+     - 8,782 to 119
+     - --
+     - --
+     - `spine band height <top_band.rst>`_
+   * - t2
+     - chalet_zc
+     - detailed placement
+     - -0.7 (estimate)
+     - -1.3 (estimate)
+     - +1.7 (estimate, FF)
+     - 119
+     - --
+     - 5,872
+     - `spine band height <top_band.rst>`_
+   * - e2
+     - czc_engine
+     - detailed placement
+     - +1.2
+     - 0
+     - --
+     - --
+     - --
+     - 8,042
+     - `engine placement <engine_placement.rst>`_
+
+The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
+20 ps hold and 120 ps clock to output), because the engine's own timing
+views come only from its routed database.

@@ -1,0 +1,36 @@
+=================
+Spine band height
+=================
+
+The plan sized the spine band from its cell area at 53% (about 30 um) and
+left the first global route to confirm it. At the engine outline of
+196 x 140 um the band's area rule gives 21.6 um, and global routing of the
+placed spine (M2 to M7, clock left out) overflowed there. The 1,024-bit
+buses each way and the four engines' tile and sector ports all enter the
+band, so its height is set by routing and not by cell area.
+
+==========================  ============  ========  ===========
+engine                      band (um)     overflow  wirelength
+==========================  ============  ========  ===========
+163 x 117 (planned)         25.9 (53%)    8,782     866 mm
+163 x 117 (planned)         34.0          2,002     800 mm
+163 x 117 (planned)         41.3          258       736 mm
+196 x 140                   21.6 (53%)    crash     --
+196 x 140                   28.5          6,209     908 mm
+196 x 140                   40.2          119       805 mm
+==========================  ============  ========  ===========
+
+The 21.6 um band stopped global routing with GRT-0229. We keep a routing
+floor of 40.2 um (``TOP_BAND_MIN_UM``), which makes the die 444 x 321 um.
+The remaining overflow (M2 28, M4 48, M6 43) is for the detailed router.
+
+.. image:: chalet_zc_place.png
+
+The picture is from run t2 (``make top-place``): engines in grey, VDD and
+VSS bumps as blue and red squares, the H-tree's reserved corridor in red,
+and the spine's cells in the band and the port blocks.
+
+Run t2 placed the spine with WNS -0.7 ps and TNS -1.3 ps at SS and hold
++1.7 ps at FF, all against an estimated engine view. The worst setup path
+is the spine reset fanning out from the south pin to the west ``in_ready``
+registers. Not run: the clock tree, detailed routing, DRC and IR drop.

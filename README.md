@@ -1,0 +1,57 @@
+# Chalet-ZC
+
+Chalet-ZC is a floating-point depth compressor for one GDDR7 memory partition. It takes 32-sample FP32 depth tiles on four 256-bit write streams from the L2, predicts a plane from each tile's anchor and gradients, strips the leading zero planes of every four-sample group, and packs the result into one to three 32-byte sectors (or four raw ones) on a 1024-bit bus to the memory controller. Four hardened engines (`czc_engine`) sit north and south of a central spine (`chalet_zc`), all on one 889 ps clock in ASAP7.
+
+![Placed top level, run t2](runs/chalet_zc_place_small.png)
+
+The picture is the placed top level (run t2): the four engines as macros, the bump map, the reserved H-tree corridor and the spine band.
+
+**Status: not signed off.** Both levels are synthesized at full size and placed on the designed floorplan. Clock trees, routing, GDS and the sign-off run are open.
+
+## Targets
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed WNS +1.2 ps; spine placed WNS -0.7 ps (estimated engine view) | e2 and t2, 4c3cd5f |
+| rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, ef5a50b |
+| latency | at most 32 cycles | 26 cycles | bench workload, ef5a50b |
+| offset loop | one cycle, no multicycle path | window loop met at placement, no exception in either SDC | e2, 4c3cd5f |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | not built yet | open |
+| hold buffers | under 10% of cell area | not built yet | open |
+| SLVT cells | at most 25% | 0% (LVT 51%, RVT 49%) in the engine; the spine maps to LVT and RVT only | e2, 4c3cd5f |
+| engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 54% placed | e2, 4c3cd5f |
+| channels between engines | at most 12 um | 12.0 um | t2, 4c3cd5f |
+| layers | engines to M5, top to M7, power M8 and M9 | as set in the flow, held by the floorplan check | e2 and t2 |
+| static IR drop | 3% (0.5% engine, 2.5% top) | not run yet | open |
+| size | about 115,000 cells (planned) | 245,707 cells at synthesis (53,923 an engine, 29,759 spine) | e2 and t2 |
+
+The size estimate rested on about 4,500 flops an engine, and the engine holds 9,491. The specification (Size) corrects the planned size, and no function was cut.
+
+## Tests
+
+The test command is `make check`. It runs the model tests (pytest), the testbench and mutants at both levels with `signoff`, the engine flow through global placement with its early sign-off and the floorplan and scan target script, and the top's synthesis with its early sign-off. CI runs it through `.ci/run`.
+
+| check | result |
+|---|---|
+| testbench, nine runs | BENCH PASS in every run, at both levels |
+| coverage | 100% of lines and branches at the top |
+| mutants | pass at both levels; survivors are answered by better tests |
+| engine early sign-off | lock, placement, exceptions, constrained, sdc pass |
+| top early sign-off | lock, exceptions, constrained, sdc pass (engine paths wait for its views) |
+
+## Building
+
+| command | result |
+|---|---|
+| `make engine-place` | engine synthesized, floorplanned, scan-swapped and placed in `build/czc_engine/` |
+| `make top-place` | top synthesized, floorplanned and placed in `build/chalet_zc/` (needs the engine's views in `build/czc_engine/views/`) |
+| `make check` | the landing checks above |
+
+Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest (Debian's python3-pytest, which `.ci/run` installs).
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the compression format, the microarchitecture, memories and their access plans, the cycle model, latency, size and the engine's port budgets.
+- `doc/interface.rst`: the ports and registers, and what happens where requests meet.
+- `doc/design_review.rst`: the review table.
+- `runs/`: the table of runs and a record of each run that decided something.
