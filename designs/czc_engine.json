@@ -51,7 +51,9 @@
       "+test=framing",
       "+test=reset",
       "+test=r4",
-      "+test=stall"
+      "+test=stall",
+      "+test=random +seed=1505",
+      "+test=random +seed=9226"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,6 +64,10 @@ leave in the order in which they were accepted. In one cycle the lanes are
 filled in engine order (engine 0 first). The memory controller tells tiles
 apart by ``out_addr``.
 
+A lane whose ``out_valid`` bit is low carries no sector, and its
+``out_data``, ``out_addr``, ``out_sector`` and ``out_size`` are undefined,
+also during and just after a reset.
+
 Configuration registers
 =======================
 

@@ -681,6 +681,77 @@ clock gate enables and the read arbitration of ``czc_sector_out`` and
 ``czc_packed_buf``, so it has the same 180 ps input budget as the other
 ports and no exception.
 
+Floorplan
+=========
+
+Engine
+------
+
+The engine outline is derived from its synthesized cells (7,930 um2,
+scan flops and their ties included) and its five SRAMs (6,586 um2) at 53%
+utilization and 1.4:1, with the height rounded to eight rows. That gives
+196.1 x 140.4 um. The two staging SRAMs are stacked at the west end,
+mirrored so that their pins face east, and the two packed SRAMs at the east
+end with their pins facing west. The metadata SRAM sits in the middle. All
+of them are flush with the north (outer) edge. A 2 um halo surrounds each
+SRAM, and a 6 um soft keep-out in front of each pin edge leaves room for the
+SRAM-side registers and for hold buffers (about five an input). Every pin is
+on the south (spine) edge on M5: ``tile_*`` on the west half,
+``sector_*`` on the east half and ``clk`` in the middle, with ``rst_n`` and
+the scan pins beside it. The engine routes on M2 to M5, with its supply
+pins on M5.
+
+Top
+---
+
+The north engines are placed R0 and the south ones MX, so all four face the
+spine and keep the same west-to-east order. The two engines of a row are
+12 um apart, and the channels carry placement blockages. The spine band
+runs the full width between the rows. Its area rule (53% of the spine's
+4,601 um2 over the band's 404 um length) gives 21.6 um, but global routing
+of the spine overflowed there (see the run record of the band height), so
+the band is 40.2 um. A port block of 19.9 um at each end holds the west and
+east port registers. The die is 444.0 x 321.0 um.
+
+West pins are centred on the band on M6, streams 0 and 1 north of its
+centre line and 2 and 3 south, and the east pins are placed the same way.
+``clk``, ``rst_n`` and the scan pins are at the middle of the south edge.
+The top routes signals on M2 to M7 and keeps M8 and M9 for power.
+
+Clocking
+--------
+
+The H-tree runs on M7 from the south-middle ``clk`` pin north through the
+channel between the south engines to the band, then on M6 along the band to
+the x of each engine's ``clk`` pin, with short M7 stubs north and south.
+Its corridor (0.64 um wide) is reserved as a routing blockage.
+
+==============  ========  =========  ========  ===================
+tap             x (um)    y (um)     layer     wire from clk (um)
+==============  ========  =========  ========  ===================
+u_engine0       117.948   180.726    M7 stub   284.4
+u_engine1       326.076   180.726    M7 stub   284.5
+u_engine2       117.948   140.304    M7 stub   284.3
+u_engine3       326.076   140.304    M7 stub   284.4
+spine           195.984   160.528    M6 bar    --
+==============  ========  =========  ========  ===================
+
+The four engine taps are equal in wire length to 0.2 um. Inside each engine
+the SRAM clock pins are to hang on an earlier branch, about 60 ps ahead of
+the flops, to meet the SRAMs' 50 ps input hold.
+
+Power
+-----
+
+Engines have M1 and M2 rails and straps to M5, with their supply pins on
+M5. The top has M8 and M9 straps with via stacks to the engines' M5 pins
+and to the spine's rails. The bump map has 117 VDD and 117 VSS bumps of
+16 um on a lattice of 34.2 x 35.7 um per rail, with VSS offset by half a
+step, so no point of the die is more than 37 um from a bump of each rail.
+Every SRAM pair and every metadata SRAM has a VDD and a VSS bump over it.
+The sign-off sources are 567 points a net on the M9 straps under the pads.
+The 3% static drop is shared as 0.5% inside an engine and 2.5% at the top.
+
 Measured figures
 ================
 

@@ -1263,6 +1263,19 @@ module chalet_zc_tb;
     ready_mode = READY_HIGH;
     drain();
 
+    // one-cycle pulses while raw tiles stream, with a one-sector tile first after each
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 12; i++)
+          send_tile(s, KIND_RANDOM, 0);
+        for (int i = 0; i < 8; i++)
+          send_tile(s, KIND_SIZED, 1);
+      end
+      step(50 + k);
+      pulse_reset(1);
+      drain();
+    end
+
     // beats offered from the first cycle after reset, and during it
     hold_stream = 4'b0111;
     rst_n = 1'b0;
