@@ -39,27 +39,49 @@ top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-place: $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/3_place_congestion.txt
 
+# CONTENT STAMPS
+# A stage reruns when the hash of its scripts, inputs and settings changes, not their dates.
+define top_stamp
+$(TOP_OUT)/stamps/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) ; echo '$(3)' ; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_FLOW_DIR)/synth.tcl flow/common/settings.mk,$(ASAP7_USE_VT) $(TOP_CLOCK_PS)))
+$(eval $(call top_stamp,floorplan,$(TOP_ENGINE_VIEWS) $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/load.tcl,$(TOP_BAND_UTILIZATION) $(TOP_BAND_MIN_UM) $(TOP_CHANNEL_UM) $(TOP_PORT_BLOCK_UM)))
+$(eval $(call top_stamp,pins,$(TOP_FLOW_DIR)/pins.py,))
+$(eval $(call top_stamp,htree,$(TOP_FLOW_DIR)/htree.py,))
+$(eval $(call top_stamp,pdn,$(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/checks.tcl,))
+$(eval $(call top_stamp,bumps,$(TOP_FLOW_DIR)/bumps.py $(wildcard $(TOP_ENGINE_ODB)),))
+$(eval $(call top_stamp,sdc,$(CURDIR)/constraints/chalet_zc_func.sdc $(CURDIR)/constraints/chalet_zc_shift.sdc $(TOP_FLOW_DIR)/sdc_check.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_ENGINE_VIEWS),))
+$(eval $(call top_stamp,repair,$(TOP_FLOW_DIR)/repair.tcl,))
+$(eval $(call top_stamp,detail_place,$(TOP_FLOW_DIR)/detail_place.tcl,))
+$(eval $(call top_stamp,picture,$(TOP_FLOW_DIR)/picture.py,))
+$(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
+$(eval $(call top_stamp,global_place,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_SDC),$(TOP_PLACE_DENSITY)))
+
 # SYNTHESIS
-$(TOP_OUT)/1_synth.v: $(TOP_RTL) $(TOP_FLOW_DIR)/synth.tcl flow/common/settings.mk
+$(TOP_OUT)/1_synth.v: $(TOP_OUT)/stamps/synth.hash
 	mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
 	$(TOP_ENV) yosys -c $(TOP_FLOW_DIR)/synth.tcl > $(TOP_OUT)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/1_synth.log; exit 1; }
 	grep -A3 "Chip area" $(TOP_OUT)/reports/synth_stat.txt
 
 # FLOORPLAN
-$(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/1_synth.v $(TOP_ENGINE_VIEWS) $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/load.tcl
+$(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/1_synth.v $(TOP_OUT)/stamps/floorplan.hash
 	$(call top_python,,$(TOP_FLOW_DIR)/floorplan.py,2_1_floorplan)
 
-$(TOP_OUT)/2_2_pins.odb: $(TOP_OUT)/2_1_floorplan.odb $(TOP_FLOW_DIR)/pins.py
+$(TOP_OUT)/2_2_pins.odb: $(TOP_OUT)/2_1_floorplan.odb $(TOP_OUT)/stamps/pins.hash
 	$(call top_python,$<,$(TOP_FLOW_DIR)/pins.py,2_2_pins)
 
-$(TOP_OUT)/2_3_htree.odb: $(TOP_OUT)/2_2_pins.odb $(TOP_FLOW_DIR)/htree.py
+$(TOP_OUT)/2_3_htree.odb: $(TOP_OUT)/2_2_pins.odb $(TOP_OUT)/stamps/htree.hash
 	$(call top_python,$<,$(TOP_FLOW_DIR)/htree.py,2_3_htree)
 
-$(TOP_OUT)/2_4_pdn.odb: $(TOP_OUT)/2_3_htree.odb $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/checks.tcl
+$(TOP_OUT)/2_4_pdn.odb: $(TOP_OUT)/2_3_htree.odb $(TOP_OUT)/stamps/pdn.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/pdn.tcl,2_4_pdn)
 
-$(TOP_OUT)/2_5_bumps.odb: $(TOP_OUT)/2_4_pdn.odb $(TOP_FLOW_DIR)/bumps.py $(wildcard $(TOP_ENGINE_ODB))
+$(TOP_OUT)/2_5_bumps.odb: $(TOP_OUT)/2_4_pdn.odb $(TOP_OUT)/stamps/bumps.hash
 	$(call top_python,$<,$(TOP_FLOW_DIR)/bumps.py,2_5_bumps)
 
 $(TOP_OUT)/power_sources.toml $(TOP_OUT)/bumps.csv: $(TOP_OUT)/2_5_bumps.odb
@@ -68,27 +90,27 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_5_bumps.odb
 	cp $< $@
 
 # CONSTRAINTS
-$(TOP_OUT)/reports/sdc_%.ok: $(TOP_OUT)/1_synth.v $(CURDIR)/constraints/chalet_zc_%.sdc $(TOP_FLOW_DIR)/sdc_check.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_ENGINE_VIEWS)
+$(TOP_OUT)/reports/sdc_%.ok: $(TOP_OUT)/1_synth.v $(TOP_OUT)/stamps/sdc.hash
 	$(call top_openroad,,$(TOP_FLOW_DIR)/sdc_check.tcl,sdc_$*,TOP_SDC_CHECK=$(CURDIR)/constraints/chalet_zc_$*.sdc TOP_SDC_STAMP=$@)
 
 # PLACEMENT
-$(TOP_OUT)/3_1_global_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_SDC) \
+$(TOP_OUT)/3_1_global_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/stamps/global_place.hash \
   $(TOP_OUT)/reports/sdc_func.ok $(TOP_OUT)/reports/sdc_shift.ok
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/global_place.tcl,3_1_global_place)
 
-$(TOP_OUT)/3_2_repair.odb: $(TOP_OUT)/3_1_global_place.odb $(TOP_FLOW_DIR)/repair.tcl
+$(TOP_OUT)/3_2_repair.odb: $(TOP_OUT)/3_1_global_place.odb $(TOP_OUT)/stamps/repair.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/repair.tcl,3_2_repair)
 
-$(TOP_OUT)/3_3_detail_place.odb: $(TOP_OUT)/3_2_repair.odb $(TOP_FLOW_DIR)/detail_place.tcl
+$(TOP_OUT)/3_3_detail_place.odb: $(TOP_OUT)/3_2_repair.odb $(TOP_OUT)/stamps/detail_place.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/detail_place.tcl,3_3_detail_place)
 
 $(TOP_OUT)/3_place.odb: $(TOP_OUT)/3_3_detail_place.odb
 	cp $< $@
 
-$(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb $(TOP_FLOW_DIR)/picture.py
+$(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb $(TOP_OUT)/stamps/picture.hash
 	$(call top_python,$<,$(TOP_FLOW_DIR)/picture.py,3_picture)
 
-$(TOP_OUT)/reports/3_place_congestion.txt: $(TOP_OUT)/3_place.odb $(TOP_FLOW_DIR)/congestion.tcl
+$(TOP_OUT)/reports/3_place_congestion.txt: $(TOP_OUT)/3_place.odb $(TOP_OUT)/stamps/congestion.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/congestion.tcl,3_4_congestion)
 
 # EARLY SIGN-OFF
