@@ -27,6 +27,23 @@ The picture is the placed top level (run t2): the four engines as macros, the bu
 
 The size estimate rested on about 4,500 flops an engine, and the engine holds 9,491. The specification (Size) corrects the planned size, and no function was cut.
 
+## Open items and weaknesses
+
+- Clock trees, scan stitching, routing, GDS, the hand-off views and the sign-off run are not done at either level. The top's placed timing rests on an estimated engine view.
+- Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
+
+  | level | mutant | why it survives |
+  |---|---|---|
+  | czc_engine | `czc_plane_predict` row base at beat 1 | equivalent: the other arm computes the same sum, u(0,1) = a + gy |
+  | czc_engine | `czc_packed_buf` read arbitration (two mutants) | a packed read retries one cycle later when the write buffer is full; data is unchanged and no specified rate drops |
+  | chalet_zc | `czc_reset_pipe` stage 2 in the spine reset | removes one spine reset cycle that is always followed by another; only the data of invalid lanes can differ |
+  | chalet_zc | `czc_residual` plane fetch limit | delays a plane word fetch by at most a cycle; pass 2 needs one word every four cycles |
+  | chalet_zc | `czc_residual` plane queue pointer bit | equivalent: the pointer never reaches the value where the bit matters |
+
+- Two random runs (seeds 1505 and 9226) were chosen because they make pass 2 lose two staging reads between beats 0 and 1 of a tile, which catches three predictor hand-off mutants. A timing change in the RTL can move that event, so these are picked seeds, not a directed test.
+- The bench is two-state (Verilator). The four-state reset check in Icarus and the scan shift simulation are not written yet.
+- The testbench's expected bit strings and its decompressor share one author.
+
 ## Tests
 
 The test command is `make check`. It runs the model tests (pytest), the testbench and mutants at both levels with `signoff`, the engine flow through global placement with its early sign-off and the floorplan and scan target script, and the top's synthesis with its early sign-off. CI runs it through `.ci/run`.
@@ -35,7 +52,7 @@ The test command is `make check`. It runs the model tests (pytest), the testbenc
 |---|---|
 | testbench, nine runs | BENCH PASS in every run, at both levels |
 | coverage | 100% of lines and branches at the top |
-| mutants | pass at both levels; survivors are answered by better tests |
+| mutants | pass at both levels (engine 3 survivors of 50, top 3 of 50, listed under Open items) |
 | engine early sign-off | lock, placement, exceptions, constrained, sdc pass |
 | top early sign-off | lock, exceptions, constrained, sdc pass (engine paths wait for its views) |
 
