@@ -40,6 +40,8 @@ First review
        absorbs the writer's phase. The packed pair has a small buffer on
        one side.
      - workload run, stall-and-release phase; cycle model tests
+       ``test_release_full_rate_with_write_buffer`` and
+       ``test_release_without_write_buffer_loses_rate``
    * - R3
      - One stream at full rate took 33 cycles from first beat to first
        sector, because pass 2 waited for the plane word and met the
@@ -48,7 +50,8 @@ First review
      - Pass 2 reads staging in the cycle after the last write, the plane
        counts join at ``czc_group_pack``, and the packed RAM's output
        feeds the sector register. Budget 24 cycles.
-     - workload run (``latency_cycles``); cycle model latency test
+     - workload run (``latency_cycles``, 26 cycles); cycle model
+       ``test_idle_latency_one_sector_tile``
    * - R4
      - Tile w = (32,32,0,0,0,0,32,32) leaves a 144-bit tail while the next
        tile's header and a full chunk arrive, so the window needs 544 to
@@ -56,7 +59,8 @@ First review
      - major
      - Each tile starts in an empty window, and the last part-word moves
        to a tail register that is written in the next cycle.
-     - bench run ``r4``; model case in tests/cases
+     - bench run ``r4``; model case ``r4_pair`` and cycle model
+       ``test_r4_pair_back_to_back``
    * - R5
      - A one-cycle reset in mid-tile reset the engines before the
        ingress, so stale beats reached a fresh engine, and ``in_ready``
@@ -79,7 +83,8 @@ First review
      - major
      - The spine is budgeted from its register list, with a band of about
        30 um and a port block at each end.
-     - trial synthesis cell count and the top's first placement
+     - trial synthesis (29,759 spine cells) and the first global route,
+       which set the band at 40.2 um (run record: spine band height)
    * - R8
      - An SRAM pair draws about 3.9 W/mm2, and a bump pitch of 50 um
        gives 3.1 to 6.5% drop over it.
@@ -92,7 +97,7 @@ First review
      - An average cell area under-sized the engine outline.
      - minor
      - The outline is derived from trial synthesis.
-     - floorplan check script at placement
+     - floorplan check script in CI (1.40:1, 53% at the floorplan)
    * - R10
      - Boundary hold between engine port registers and spine registers
        has about 10 ps of margin at FF.
@@ -122,7 +127,9 @@ Second review
      - critical
      - The staging write wins whenever the write buffer is full and a
        beat arrives, and pass 2 loses that cycle.
-     - bench run ``stall``; cycle model test
+     - bench run ``stall``; cycle model
+       ``test_one_in_five_write_wins_when_full`` and
+       ``test_one_in_five_reads_always_win_overflows``
    * - S2
      - A reset during an east stall cannot clear valid bits whose clocks
        the stall has stopped, so old sectors leave after the reset.
@@ -150,7 +157,8 @@ Second review
      - major
      - An abort on the tile interface makes the engine discard the
        partial tile and return a credit for each of its beats.
-     - bench run ``framing`` (hundreds of bad frames); cycle model test
+     - bench run ``framing`` (hundreds of bad frames); cycle model
+       ``test_bad_frames_return_every_credit``
    * - S6
      - With 128 credits plus an 8-beat write buffer, 66 tiles can be in
        flight with 6-bit tile ids, and a waiting tile's header is
@@ -159,4 +167,5 @@ Second review
      - The 128 credits cover staging and the write buffer together, so
        at most 64 tiles are in flight.
      - bench run ``stall`` (stall from before the first tile); cycle
-       model test
+       model ``test_credits_cover_write_buffer`` and
+       ``test_credits_plus_write_buffer_reuse_a_tile_id``
