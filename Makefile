@@ -39,6 +39,31 @@ $(ENGINE_OUT)/%: export PIN_LAYER := $(ENGINE_PIN_LAYER)
 $(ENGINE_OUT)/%: export PLACE_DENSITY := $(ENGINE_DENSITY)
 $(ENGINE_OUT)/%: export SETUP_MARGIN := $(ENGINE_SETUP_MARGIN)
 
+# LAYOUT SETTINGS
+# The SRAM clock lead gives their 50 ps input hold without a buffer on every pin.
+ENGINE_SCAN_CHAINS      ?= 8
+ENGINE_CTS_BUFFER       ?= BUFx12_ASAP7_75t_$(PRIMARY_VT)
+ENGINE_SRAM_CLOCK_LEAD  ?= 60
+ENGINE_SRAM_CLOCK_REACH ?= 150
+ENGINE_SRAM_BUFFER_DELAY ?= 25
+ENGINE_HOLD_MARGIN      ?= 5
+ENGINE_ROUTE_ADJUST     ?= 0.25
+# Each flavour's rows take fill of their own flavour.
+ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
+                             FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ROUTE_THREADS           ?= 8
+$(ENGINE_OUT)/%: export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
+$(ENGINE_OUT)/%: export CTS_BUFFER := $(ENGINE_CTS_BUFFER)
+$(ENGINE_OUT)/%: export SRAM_CLOCK_LEAD := $(ENGINE_SRAM_CLOCK_LEAD)
+$(ENGINE_OUT)/%: export SRAM_CLOCK_REACH := $(ENGINE_SRAM_CLOCK_REACH)
+$(ENGINE_OUT)/%: export SRAM_BUFFER_DELAY := $(ENGINE_SRAM_BUFFER_DELAY)
+$(ENGINE_OUT)/%: export HOLD_MARGIN := $(ENGINE_HOLD_MARGIN)
+$(ENGINE_OUT)/%: export ROUTE_ADJUST := $(ENGINE_ROUTE_ADJUST)
+$(ENGINE_OUT)/%: export FILL_CELLS := $(ENGINE_FILL_CELLS)
+$(ENGINE_OUT)/%: export VIEW_DIR := $(ENGINE_OUT)/views
+$(ENGINE_OUT)/%: export TT_LIBS := $(call corner_libs,TT)
+OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, so touching a file alone rebuilds nothing.
 # content_stamp NAME,FILES,SETTINGS rewrites stamps/NAME.hash only when that hash differs.
@@ -58,6 +83,13 @@ $(eval $(call content_stamp,pdn,flow/czc_engine/pdn.tcl flow/czc_engine/pins.py 
 $(eval $(call content_stamp,gpl,flow/common/rc.tcl flow/czc_engine/sdc_check.tcl flow/czc_engine/global_place.tcl $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT),$(ENGINE_DENSITY)))
 $(eval $(call content_stamp,repair,flow/czc_engine/repair.tcl,$(ENGINE_SETUP_MARGIN)))
 $(eval $(call content_stamp,detail,flow/czc_engine/detail_place.tcl flow/czc_engine/picture.tcl,))
+$(eval $(call content_stamp,scan,flow/czc_engine/scan_stitch.py,$(ENGINE_SCAN_CHAINS)))
+$(eval $(call content_stamp,tree,flow/czc_engine/cts.tcl,$(ENGINE_CTS_BUFFER) $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_SRAM_CLOCK_REACH) $(ENGINE_SRAM_BUFFER_DELAY)))
+$(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_HOLD_MARGIN)))
+$(eval $(call content_stamp,grt,flow/czc_engine/global_route.tcl,$(ENGINE_ROUTE_ADJUST)))
+$(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,))
+$(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
 
 # ENGINE STAGES
 run_stage = mkdir -p $(ENGINE_LOG) $(ENGINE_RPT) && start=$$(date +%s) && \
@@ -90,17 +122,64 @@ $(ENGINE_OUT)/4_place.odb: $(ENGINE_OUT)/4_2_repair.odb $(ENGINE_STAMP)/detail.h
 	$(call run_stage,$(OPENROAD) flow/czc_engine/detail_place.tcl,4_3_detail_place)
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/czc_engine/picture.tcl,4_4_picture)
 
+$(ENGINE_OUT)/5_1_scan.odb: $(ENGINE_OUT)/4_place.odb $(ENGINE_STAMP)/scan.hash
+	$(call run_stage,$(OPENROAD_PY) flow/czc_engine/scan_stitch.py,5_1_scan)
+
+$(ENGINE_OUT)/5_2_tree.odb: $(ENGINE_OUT)/5_1_scan.odb $(ENGINE_STAMP)/tree.hash
+	$(call run_stage,$(OPENROAD) flow/czc_engine/cts.tcl,5_2_tree)
+
+$(ENGINE_OUT)/5_cts.odb: $(ENGINE_OUT)/5_2_tree.odb $(ENGINE_STAMP)/cts.hash
+	$(call run_stage,$(OPENROAD) flow/czc_engine/cts_repair.tcl,5_3_cts_repair)
+
+$(ENGINE_OUT)/6_1_grt.odb: $(ENGINE_OUT)/5_cts.odb $(ENGINE_STAMP)/grt.hash
+	$(call run_stage,$(OPENROAD_ROUTE) flow/czc_engine/global_route.tcl,6_1_grt)
+
+$(ENGINE_OUT)/6_2_route.odb: $(ENGINE_OUT)/6_1_grt.odb $(ENGINE_STAMP)/route.hash
+	$(call run_stage,$(OPENROAD_ROUTE) flow/czc_engine/detail_route.tcl,6_2_route)
+
+$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_2_route.odb $(ENGINE_STAMP)/final.hash
+	$(call run_stage,$(OPENROAD) flow/czc_engine/final.tcl,6_3_final)
+	$(call run_stage,$(PYTHON_EXE) flow/czc_engine/gds.py,6_4_gds)
+
+$(ENGINE_OUT)/views/czc_engine.lef: $(ENGINE_OUT)/6_final.gds $(ENGINE_STAMP)/views.hash
+	$(call run_stage,CZC_VIEW_SDC=1 CORNER=ss $(OPENROAD) flow/czc_engine/views.tcl,7_1_views_ss)
+	$(call run_stage,CZC_VIEW_SDC=1 CORNER=tt $(OPENROAD) flow/czc_engine/views.tcl,7_2_views_tt)
+	$(call run_stage,CZC_VIEW_SDC=1 CORNER=ff $(OPENROAD) flow/czc_engine/views.tcl,7_3_views_ff)
+
 # LANDING CHECKS
 .PHONY: check
 check:
 	bash scripts/check.sh
 
+# OWN CHECKS
+# flat-timing runs one sta session for each mode and corner, and fails if any of them fails.
+.PHONY: reset-check flat-timing
+reset-check:
+	$(PYTHON_EXE) scripts/reset_fourstate.py
+
+flat-timing:
+	@mkdir -p build/checks/flat_timing
+	@failed=0; for mode in func shift; do for corner in ss ff; do \
+	  log=build/checks/flat_timing/$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|NOTE) |^flat_timing:|^Error' $$log || failed=1; \
+	done; done; exit $$failed
+
 # ENGINE TARGETS
-.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-clean
+.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-route engine-final
+.PHONY: engine-views engine-all engine-scan-shift engine-clean
 engine-synth: $(ENGINE_OUT)/1_synth.v
 engine-floorplan: $(ENGINE_OUT)/2_floorplan.odb
 engine-pdn: $(ENGINE_OUT)/3_pdn.odb
 engine-gpl: $(ENGINE_OUT)/4_1_gpl.odb
 engine-place: $(ENGINE_OUT)/4_place.odb
+engine-cts: $(ENGINE_OUT)/5_cts.odb
+engine-route: $(ENGINE_OUT)/6_2_route.odb
+engine-final: $(ENGINE_OUT)/6_final.gds
+engine-views: $(ENGINE_OUT)/views/czc_engine.lef
+engine-all: engine-views
+engine-scan-shift: $(ENGINE_OUT)/6_final.gds
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(ENGINE_OUT)/6_final.v --chains $(ENGINE_RPT)/5_scan_chains.rpt \
+	  --work $(ENGINE_OUT)/scan_shift
 engine-clean:
 	rm -rf $(ENGINE_OUT)

@@ -30,6 +30,7 @@ step "engine floorplan and scan targets" $OPENROAD_PY scripts/check_floorplan.py
   build/czc_engine/4_1_gpl.odb --settings flow/czc_engine/config.mk flow/common/settings.mk
 step "top synthesis" make top-synth
 step "top early sign-off" signoff run signoff/chalet_zc.toml --early build/chalet_zc/1_synth.v
+step "four-state reset" make reset-check
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
