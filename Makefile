@@ -146,6 +146,12 @@ $(ENGINE_OUT)/views/czc_engine.lef: $(ENGINE_OUT)/6_final.gds $(ENGINE_STAMP)/vi
 	$(call run_stage,CZC_VIEW_SDC=1 CORNER=tt $(OPENROAD) flow/czc_engine/views.tcl,7_2_views_tt)
 	$(call run_stage,CZC_VIEW_SDC=1 CORNER=ff $(OPENROAD) flow/czc_engine/views.tcl,7_3_views_ff)
 
+# ROUTED PICTURE
+.PHONY: engine-picture
+engine-picture: $(ENGINE_OUT)/6_final.png
+$(ENGINE_OUT)/6_final.png: $(ENGINE_OUT)/6_final.odb flow/czc_engine/final_picture.tcl
+	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/czc_engine/final_picture.tcl,6_5_picture)
+
 # LANDING CHECKS
 .PHONY: check
 check:

@@ -69,7 +69,27 @@ a figure that the stage does not produce yet.
      - --
      - 8,042
      - `engine placement <engine_placement.rst>`_
+   * - e3
+     - czc_engine
+     - GDS and sign-off (FAIL)
+     - -116.8
+     - -24,380
+     - -16.8 (FF)
+     - 0
+     - 0
+     - 8,469
+     - `engine to GDS <engine_route.rst>`_
+   * - t3
+     - chalet_zc
+     - detailed placement, engine views of e3
+     - -28.7
+     - -149.3
+     - -16.7 (FF, ideal clocks)
+     - 119
+     - --
+     - 6,148
+     - `spine band height <top_band.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
-20 ps hold and 120 ps clock to output), because the engine's own timing
-views come only from its routed database.
+20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
+own views from run e3.

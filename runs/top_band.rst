@@ -26,7 +26,7 @@ The remaining overflow (M2 28, M4 48, M6 43) is for the detailed router.
 
 .. image:: chalet_zc_place.png
 
-The picture is from run t2 (``make top-place``): engines in grey, VDD and
+The picture is from run t3 (``make top-place``): engines in grey, VDD and
 VSS bumps as blue and red squares, the H-tree's reserved corridor in red,
 and the spine's cells in the band and the port blocks.
 
@@ -34,3 +34,33 @@ Run t2 placed the spine with WNS -0.7 ps and TNS -1.3 ps at SS and hold
 +1.7 ps at FF, all against an estimated engine view. The worst setup path
 is the spine reset fanning out from the south pin to the west ``in_ready``
 registers. Not run: the clock tree, detailed routing, DRC and IR drop.
+
+Run t3 placed the spine again against the engine's own views from run e3.
+The worst setup paths were then the engine scan outputs to the top's
+``scan_out`` pins in mode func, whose 445 ps output budget leaves about
+210 ps after the engine's own clock to output. The south pins stand at the
+foot of the plain channel between the south engines, so their output
+buffers sat in the band and drove 140 um of wire with a BUFx2. Output port
+buffers of BUFx12f took the slack from -64.0 ps to -28.7 ps.
+
+=====================  ===========  ===========
+figure                 before       after (t3)
+=====================  ===========  ===========
+setup WNS at SS (ps)   -64.0        -28.7
+setup TNS at SS (ps)   -248.2       -149.3
+hold WNS at FF (ps)    -16.7        -16.7
+overflow               119          119
+=====================  ===========  ===========
+
+Hold is judged only once the tree is built. The engine scan outputs still
+miss in mode func, and the engine's own budget for them (220 ps as for its
+spine-facing ports) does not reflect that they go straight to top pins. A
+tighter ``scan_out`` budget in the engine's func constraints is the fix for
+the next engine pass.
+
+One attempt in between modelled the engine taps as early by the engine's
+insertion delay (a negative latency of 327 ps on the engine clk pins). It
+read -319.8 ps, on ``u_egress.stall`` into ``u_engine3/sector_stall``,
+because OpenSTA already applies the engine's clock tree delay from its
+Liberty ("macro clock tree delay -223.6"), so the model counted it twice.
+We removed it.

@@ -33,26 +33,6 @@ proc read_constraints {sdc} {
   if {[llength $found]} {
     error "$sdc: [join $found {; }]"
   }
-  engine_tap_latency
-}
-
-# ENGINE TAP LATENCY
-# Before the top's tree is built its registers are ideal, while each engine view counts the
-# engine's own insertion delay into its arcs. The clock plan balances the engine's registers to
-# the spine's, so its tap runs early by that insertion: a negative latency on the engine clk
-# pins, from the engine's SS clock report, models it for setup. Hold before the tree is not
-# judged. The sign-off SDC sets nothing of the kind, because it times the built tree.
-proc engine_tap_latency {} {
-  set report [open $::env(TOP_ENGINE_CLOCK_RPT)]
-  set text [read $report]
-  close $report
-  set means [regexp -all -inline -line {^ss registers: mean ([0-9.]+)} $text]
-  if {![llength $means]} {
-    error "$::env(TOP_ENGINE_CLOCK_RPT): no SS register arrival"
-  }
-  set insertion [lindex $means end]
-  set_clock_latency -[expr {$insertion}] [get_pins u_engine*/clk]
-  puts "engine taps modelled $insertion ps early"
 }
 
 proc check_constrained {} {

@@ -7,7 +7,10 @@ set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAY
 estimate_parasitics -placement
 
 # PORT BUFFERS
-buffer_ports -inputs -outputs
+# The south pins sit at the foot of the plain channel between the south engines, so their output
+# buffers stand in the band and drive about 140 um of wire: a strong buffer keeps that edge fast.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx12f_ASAP7_75t_R
 
 # ELECTRICAL AND SETUP REPAIR
 repair_design -slew_margin 20 -cap_margin 20

@@ -7,7 +7,6 @@ TOP_ENGINE_LEF ?= $(TOP_ENGINE_DIR)/czc_engine.lef
 TOP_ENGINE_LIB_SS ?= $(TOP_ENGINE_DIR)/czc_engine_SS.lib
 TOP_ENGINE_LIB_FF ?= $(TOP_ENGINE_DIR)/czc_engine_FF.lib
 TOP_ENGINE_ODB ?= build/czc_engine/2_floorplan.odb
-TOP_ENGINE_CLOCK_RPT ?= build/czc_engine/reports/6_final_clock.rpt
 TOP_ENGINE_VIEWS := $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_LIB_FF)
 TOP_SDC        := $(CURDIR)/constraints/chalet_zc_func.sdc
 TOP_SDC_SHIFT  := $(CURDIR)/constraints/chalet_zc_shift.sdc
@@ -22,7 +21,7 @@ TOP_PORT_BLOCK_UM ?= 20
 TOP_ENV = DESIGN=chalet_zc OUT_DIR=$(TOP_OUT) REPORT_DIR=$(TOP_OUT)/reports \
   TOP_FLOW_DIR=$(TOP_FLOW_DIR) TOP_RTL="$(TOP_RTL)" CLOCK_PERIOD_PS=$(TOP_CLOCK_PS) \
   TOP_ENGINE_LEF=$(TOP_ENGINE_LEF) TOP_ENGINE_LIB_SS=$(TOP_ENGINE_LIB_SS) \
-  TOP_ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) TOP_ENGINE_ODB=$(TOP_ENGINE_ODB) TOP_ENGINE_CLOCK_RPT=$(TOP_ENGINE_CLOCK_RPT) \
+  TOP_ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) TOP_ENGINE_ODB=$(TOP_ENGINE_ODB) \
   TOP_SDC=$(TOP_SDC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) TOP_NETLIST=$(TOP_OUT)/1_synth.v \
   TOP_MAX_LAYER=$(TOP_MAX_LAYER) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
   TOP_BAND_MIN_UM=$(TOP_BAND_MIN_UM) TOP_CHANNEL_UM=$(TOP_CHANNEL_UM) TOP_PORT_BLOCK_UM=$(TOP_PORT_BLOCK_UM) TOP_PICTURE=$(TOP_OUT)/3_place.png FLOW_HOME=$(FLOW_HOME)
@@ -60,7 +59,7 @@ $(eval $(call top_stamp,repair,$(TOP_FLOW_DIR)/repair.tcl,))
 $(eval $(call top_stamp,detail_place,$(TOP_FLOW_DIR)/detail_place.tcl,))
 $(eval $(call top_stamp,picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
-$(eval $(call top_stamp,global_place,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_SDC) $(TOP_ENGINE_CLOCK_RPT),$(TOP_PLACE_DENSITY)))
+$(eval $(call top_stamp,global_place,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_SDC),$(TOP_PLACE_DENSITY)))
 
 # SYNTHESIS
 $(TOP_OUT)/1_synth.v: $(TOP_OUT)/stamps/synth.hash
