@@ -676,6 +676,12 @@ scan_in, scan_out in mode shift             4000 / 0      4000 / 0
   the engine without a register, so they take the top's 3 ns shift budget
   and 1 ns for the spine's wiring.
 
+The engine's ``scan_out`` bits go straight to top pins on the south edge
+without a spine register, so in mode func they must meet the top's 445 ps
+output budget after about 200 ps of top wiring. The 220 ps budget above
+does not reflect that, and the placed top misses these paths by 28.7 ps
+(see the run record of the band height).
+
 ``sector_stall`` comes from the spine's stall register and reaches both the
 clock gate enables and the read arbitration of ``czc_sector_out`` and
 ``czc_packed_buf``, so it has the same 180 ps input budget as the other
@@ -751,6 +757,21 @@ step, so no point of the die is more than 37 um from a bump of each rail.
 Every SRAM pair and every metadata SRAM has a VDD and a VSS bump over it.
 The sign-off sources are 567 points a net on the M9 straps under the pads.
 The 3% static drop is shared as 0.5% inside an engine and 2.5% at the top.
+
+Scan
+====
+
+Every flop is a scan flop (SDFHx1 and its larger sizes), swapped in on the
+synthesized netlist and stitched by location on the placed database. Each
+engine has 8 chains of 1,186 or 1,187 flops, each from its own
+``scan_in`` bit to its own ``scan_out`` bit. SDFHx1 has only an inverted
+output, so a chain inverts once for each flop, and a chain of an odd length
+inverts its data end to end (chains 2, 5 and 7 of the engine). Clock gates
+take ``scan_en`` on their test enable, so every register is clocked in
+mode shift. No chain crosses between levels, so no lockup latch is needed.
+
+The spine's four chains (``scan_in`` and ``scan_out`` bits 35 to 32) are
+not stitched yet, and ``scan_out[35:32]`` is driven low until they are.
 
 Measured figures
 ================
