@@ -15,11 +15,11 @@ The picture is the placed top level (run t3): the four engines as macros, the bu
 | clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed WNS +1.2 ps, routed -116.8 ps setup and -16.8 ps hold at FF (sign-off); spine placed WNS -28.7 ps against the engine's views | e2, e3 and t3 |
 | rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, ef5a50b |
 | latency | at most 32 cycles | 26 cycles | bench workload, ef5a50b |
-| offset loop | one cycle, no multicycle path | window loop met at placement, no exception in either SDC | e2, 4c3cd5f |
+| offset loop | one cycle, no multicycle path | window loop met at placement, no exception in either SDC | e2 |
 | clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | engine alone 278 to 366 ps at SS, skew 82.7 ps; the top's H-tree is reserved but not built | e3 |
 | hold buffers | under 10% of cell area | 4.3% in the routed engine and placed top (4,184 hold cells an engine) | e3 and t3 |
-| SLVT cells | at most 25% | 0% (LVT 51%, RVT 49%) in the engine; the spine maps to LVT and RVT only | e2, 4c3cd5f |
-| engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 54% placed | e2, 4c3cd5f |
+| SLVT cells | at most 25% | 0% (LVT 51%, RVT 49%) in the engine; the spine maps to LVT and RVT only | e2 |
+| engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 54% placed | e2 |
 | channels between engines | at most 12 um | 12.0 um | t3 |
 | layers | engines to M5, top to M7, power M8 and M9 | engine wires on M2 to M5 only (sign-off wire lengths); top as set in its flow | e3 and t3 |
 | static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.23% (sign-off); top not run | e3 |
@@ -43,20 +43,23 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds 9,
   | chalet_zc | `czc_residual` plane queue pointer bit | equivalent: the pointer never reaches the value where the bit matters |
 
 - Two random runs (seeds 1505 and 9226) were chosen because they make pass 2 lose two staging reads between beats 0 and 1 of a tile, which catches three predictor hand-off mutants. A timing change in the RTL can move that event, so these are picked seeds, not a directed test.
-- The bench is two-state (Verilator). The four-state reset check in Icarus and the scan shift simulation are not written yet.
+- The bench is two-state (Verilator). Unknowns after reset are checked only by the four-state reset simulation in Icarus, on the synthesized netlists (the top has no final netlist yet).
+- The flat timing, cell mix and IR total scripts have only run on stand-in inputs (placed netlists without parasitics), because the top is not routed.
 - The testbench's expected bit strings and its decompressor share one author.
 
 ## Tests
 
-The test command is `make check`. It runs the model tests (pytest), the testbench and mutants at both levels with `signoff`, the engine flow through global placement with its early sign-off and the floorplan and scan target script, and the top's synthesis with its early sign-off. CI runs it through `.ci/run`.
+The test command is `make check`. It runs the model tests (pytest), the testbench and mutants at both levels with `signoff`, the engine flow through global placement with its early sign-off and the floorplan and scan target script, the top's synthesis with its early sign-off, and the four-state reset simulation in Icarus. CI runs it through `.ci/run`.
 
 | check | result |
 |---|---|
-| testbench, nine runs | BENCH PASS in every run, at both levels |
+| testbench, eleven runs | BENCH PASS in every run, at both levels |
 | coverage | 100% of lines and branches at the top |
 | mutants | pass at both levels (engine 3 survivors of 50, top 3 of 50, listed under Open items) |
 | engine early sign-off | lock, placement, exceptions, constrained, sdc pass |
 | top early sign-off | lock, exceptions, constrained, sdc pass (engine paths wait for its views) |
+| four-state reset | no control output unknown after reset (22 items) |
+| scan shift | all eight engine chains shift a pattern on the final netlist |
 
 ## Building
 
@@ -64,6 +67,10 @@ The test command is `make check`. It runs the model tests (pytest), the testbenc
 |---|---|
 | `make engine-place` | engine synthesized, floorplanned, scan-swapped and placed in `build/czc_engine/` |
 | `make top-place` | top synthesized, floorplanned and placed in `build/chalet_zc/` (needs the engine's views in `build/czc_engine/views/`) |
+| `make engine-all` | the engine on through scan stitching, clock tree, routing, GDS and its views in `build/czc_engine/views/` |
+| `make engine-scan-shift` | the scan shift simulation through all eight chains of the engine's final netlist |
+| `make reset-check` | the four-state reset simulation in Icarus |
+| `make flat-timing` | flat timing of both levels with parasitics, and the clock targets (needs both final databases) |
 | `make check` | the landing checks above |
 
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest (Debian's python3-pytest, which `.ci/run` installs).
