@@ -4,18 +4,7 @@ set top $::env(DESIGN)
 set out $::env(OUT_DIR)
 set reports $::env(REPORT_DIR)
 
-# LIBRARIES
-foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -lib -overwrite $lib
-}
-set liberty_args {}
-foreach lib $::env(SS_LIBS) {
-  lappend liberty_args -liberty $lib
-}
-set dont_use_args {}
-foreach cell $::env(DONT_USE_SYNTH) {
-  lappend dont_use_args -dont_use $cell
-}
+source flow/common/synth_libraries.tcl
 
 # ELABORATION
 # The engines are hardened, so their RTL is parsed for the ports only.
@@ -23,36 +12,4 @@ read_slang --top $top --ignore-assertions --blackboxed-module czc_engine {*}$::e
 setattr -unset init
 hierarchy -check -top $top
 
-# GENERIC SYNTHESIS
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-chformal -remove
-delete t:\$print
-renames -wire
-opt -purge
-
-# FLOPS
-dfflibmap -liberty $::env(DFF_LIB_SS) {*}$dont_use_args
-opt
-setundef -zero
-
-# LOGIC
-set abc_script $out/abc.script
-set script [open $abc_script w]
-puts $script "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
-close $script
-set constraints $out/abc.constr
-set constr [open $constraints w]
-puts $constr "set_driving_cell [lindex $::env(BUF_CELL) 0]\nset_load 3.898"
-close $constr
-abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PERIOD_PS)
-
-# CLEAN UP
-splitnets
-opt_clean -purge
-hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
-insbuf -buf {*}$::env(BUF_CELL)
-
-# REPORTS
-tee -o $reports/synth_check.txt check -assert -mapped
-tee -o $reports/synth_stat.txt stat {*}$liberty_args -top $top
-write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+source flow/common/synth_map.tcl

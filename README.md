@@ -25,7 +25,7 @@ The picture is the placed top level (run t3): the four engines as macros, the bu
 | static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.23% (sign-off); top not run | e3 |
 | size | about 115,000 cells (planned) | 245,431 cells at synthesis (53,918 an engine, 29,759 spine) | e3 and t3 |
 
-The size estimate rested on about 4,500 flops an engine, and the engine holds 9,491. The specification (Size) corrects the planned size, and no function was cut.
+The size estimate rested on about 4,500 flops an engine, and the engine holds 9,491. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
 
 ## Open items and weaknesses
 
@@ -77,7 +77,7 @@ Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PAS
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with the compression format, the microarchitecture, memories and their access plans, the cycle model, latency, size and the engine's port budgets.
-- `doc/interface.rst`: the ports and registers, and what happens where requests meet.
-- `doc/design_review.rst`: the review table.
-- `runs/`: the table of runs and a record of each run that decided something.
+- [Chalet-ZC specification](doc/specification.rst): the compression format, the microarchitecture, memories and their access plans, the cycle model, latency, size, port budgets, floorplan, clocking, power and scan.
+- [Chalet-ZC interface](doc/interface.rst): the ports and registers, and what happens where requests meet.
+- [Design review](doc/design_review.rst): the review table.
+- [Runs](runs/README.rst): the table of runs and a record of each run that decided something.
