@@ -78,7 +78,7 @@ endef
 FORCE:
 
 $(eval $(call content_stamp,synth,$(ENGINE_RTL) flow/czc_engine/synth.tcl flow/common/synth_libraries.tcl flow/common/synth_map.tcl flow/common/settings.mk,$(ASAP7_USE_VT) $(ENGINE_KEEP) $(ENGINE_PERIOD_PS)))
-$(eval $(call content_stamp,floorplan,flow/common/libs.tcl flow/common/tracks.tcl flow/czc_engine/load.tcl flow/czc_engine/scan.py flow/czc_engine/floorplan.py flow/czc_engine/floorplan.tcl,$(ENGINE_UTILIZATION) $(ENGINE_ASPECT) $(ENGINE_PIN_KEEPOUT) $(ENGINE_HALO)))
+$(eval $(call content_stamp,floorplan,flow/common/libs.tcl flow/common/tracks.tcl flow/czc_engine/load.tcl flow/common/scan_swap.py flow/czc_engine/floorplan.py flow/czc_engine/floorplan.tcl,$(ENGINE_UTILIZATION) $(ENGINE_ASPECT) $(ENGINE_PIN_KEEPOUT) $(ENGINE_HALO)))
 $(eval $(call content_stamp,pdn,flow/czc_engine/pdn.tcl flow/czc_engine/pins.py flow/czc_engine/supply_check.tcl,$(ENGINE_PIN_LAYER)))
 $(eval $(call content_stamp,gpl,flow/common/rc.tcl flow/czc_engine/sdc_check.tcl flow/czc_engine/global_place.tcl $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT),$(ENGINE_DENSITY)))
 $(eval $(call content_stamp,repair,flow/czc_engine/repair.tcl,$(ENGINE_SETUP_MARGIN)))
@@ -101,7 +101,7 @@ $(ENGINE_OUT)/1_synth.v: $(ENGINE_STAMP)/synth.hash
 
 $(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_OUT)/1_synth.v $(ENGINE_STAMP)/floorplan.hash
 	$(call run_stage,$(OPENROAD) flow/czc_engine/load.tcl,2_1_load)
-	$(call run_stage,$(OPENROAD_PY) flow/czc_engine/scan.py,2_2_scan)
+	$(call run_stage,SCAN_IN_DB=$(ENGINE_OUT)/2_1_load.odb SCAN_OUT_DB=$(ENGINE_OUT)/2_2_scan.odb $(OPENROAD_PY) flow/common/scan_swap.py,2_2_scan)
 	$(call run_stage,$(OPENROAD_PY) flow/czc_engine/floorplan.py,2_3_floorplan)
 	$(call run_stage,$(OPENROAD) flow/czc_engine/floorplan.tcl,2_4_taps)
 

@@ -770,8 +770,9 @@ inverts its data end to end (chains 2, 5 and 7 of the engine). Clock gates
 take ``scan_en`` on their test enable, so every register is clocked in
 mode shift. No chain crosses between levels, so no lockup latch is needed.
 
-The spine's four chains (``scan_in`` and ``scan_out`` bits 35 to 32) are
-not stitched yet, and ``scan_out[35:32]`` is driven low until they are.
+The spine's flops are swapped to scan flops in the same way, after its
+floorplan, but its four chains (``scan_in`` and ``scan_out`` bits 35 to 32)
+are not stitched yet, and ``scan_out[35:32]`` is driven low until they are.
 
 Measured figures
 ================

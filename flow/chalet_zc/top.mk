@@ -50,6 +50,7 @@ endef
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_FLOW_DIR)/synth.tcl flow/common/synth_libraries.tcl flow/common/synth_map.tcl flow/common/settings.mk,$(ASAP7_USE_VT) $(TOP_CLOCK_PS)))
 $(eval $(call top_stamp,floorplan,$(TOP_ENGINE_VIEWS) $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/load.tcl,$(TOP_BAND_UTILIZATION) $(TOP_BAND_MIN_UM) $(TOP_CHANNEL_UM) $(TOP_PORT_BLOCK_UM)))
+$(eval $(call top_stamp,scan,flow/common/scan_swap.py,$(TIE_LO)))
 $(eval $(call top_stamp,pins,$(TOP_FLOW_DIR)/pins.py,))
 $(eval $(call top_stamp,htree,$(TOP_FLOW_DIR)/htree.py,))
 $(eval $(call top_stamp,pdn,$(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/checks.tcl,))
@@ -72,7 +73,15 @@ $(TOP_OUT)/1_synth.v: $(TOP_OUT)/stamps/synth.hash
 $(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/1_synth.v $(TOP_OUT)/stamps/floorplan.hash
 	$(call top_python,,$(TOP_FLOW_DIR)/floorplan.py,2_1_floorplan)
 
-$(TOP_OUT)/2_2_pins.odb: $(TOP_OUT)/2_1_floorplan.odb $(TOP_OUT)/stamps/pins.hash
+# SCAN FLOPS
+# Every spine flop becomes its scan twin before timing work, as in the engine. The band is set by
+# its routing floor, not by this area.
+$(TOP_OUT)/2_1_scan.odb: $(TOP_OUT)/2_1_floorplan.odb $(TOP_OUT)/stamps/scan.hash
+	mkdir -p $(TOP_OUT)/logs
+	SCAN_IN_DB=$< SCAN_OUT_DB=$@ openroad -python -exit -threads $(NUM_THREADS) flow/common/scan_swap.py \
+	  > $(TOP_OUT)/logs/2_1_scan.log 2>&1 || { tail -20 $(TOP_OUT)/logs/2_1_scan.log; exit 1; }
+
+$(TOP_OUT)/2_2_pins.odb: $(TOP_OUT)/2_1_scan.odb $(TOP_OUT)/stamps/pins.hash
 	$(call top_python,$<,$(TOP_FLOW_DIR)/pins.py,2_2_pins)
 
 $(TOP_OUT)/2_3_htree.odb: $(TOP_OUT)/2_2_pins.odb $(TOP_OUT)/stamps/htree.hash

@@ -3,10 +3,9 @@ import re
 import openroad
 import odb
 
-out = os.environ["OUT_DIR"]
 tech = openroad.Tech()
 design = openroad.Design(tech)
-design.readDb(f"{out}/2_1_load.odb")
+design.readDb(os.environ["SCAN_IN_DB"])
 block = design.getBlock()
 db = block.getDataBase()
 
@@ -52,4 +51,4 @@ for name in loose:
 if left or loose:
     raise SystemExit(1)
 
-design.writeDb(f"{out}/2_2_scan.odb")
+design.writeDb(os.environ["SCAN_OUT_DB"])
