@@ -679,7 +679,7 @@ scan_in, scan_out in mode shift             4000 / 0      4000 / 0
 The engine's ``scan_out`` bits go straight to top pins on the south edge
 without a spine register, so in mode func they must meet the top's 445 ps
 output budget after about 200 ps of top wiring. The 220 ps budget above
-does not reflect that, and the placed top misses these paths by 28.7 ps
+does not reflect that, and the placed top misses these paths by 64.1 ps with scan flops in the spine
 (see the run record of the band height).
 
 ``sector_stall`` comes from the spine's stall register and reaches both the

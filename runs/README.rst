@@ -89,6 +89,26 @@ a figure that the stage does not produce yet.
      - --
      - 6,148
      - `spine band height <top_band.rst>`_
+   * - t4
+     - chalet_zc
+     - detailed placement, spine with scan flops
+     - -64.1
+     - -352.8
+     - -10.2 (FF, ideal clocks)
+     - --
+     - --
+     - 7,472
+     - `spine band height <top_band.rst>`_
+   * - t5
+     - chalet_zc
+     - detailed placement, engine scan pins below the engines (rejected)
+     - -166.1
+     - -5,956.9
+     - -10.2 (FF, ideal clocks)
+     - --
+     - --
+     - 7,453
+     - `spine band height <top_band.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -64,3 +64,21 @@ read -319.8 ps, on ``u_egress.stall`` into ``u_engine3/sector_stall``,
 because OpenSTA already applies the engine's clock tree delay from its
 Liberty ("macro clock tree delay -223.6"), so the model counted it twice.
 We removed it.
+
+Run t4 swapped the spine's 11,193 flops to scan flops (SDFHx1 with a tie
+on each scan input until the spine's chains are stitched) before
+placement, as the engine does. The band's cell area rose from 5,872 to
+7,472 um2 and the worst setup path, again an engine scan output to a
+south pin, went back to -64.1 ps (TNS -352.8 ps). This is the figure that
+stands for the placed top: it misses the 5% bound (-44 ps) on these
+func-mode scan paths only.
+
+Run t5 tried the engine chains' pins on M7 at the south edge directly
+below each engine's clk pin, to route over the south engine instead of
+through the channel. The input pins then lay under a macro, so their port
+buffers stood in the band and the wire from the pin could not be
+repeated. ``scan_in[8]`` into ``u_engine1`` read -166.1 ps (a BUFx2 of
+167 ps into 210 ps of wire), so we returned to the channel pins of t4.
+The fix belongs in the engine: its func budget for ``scan_in`` and
+``scan_out`` must leave the top the wire from the channel, so that the
+engine ends each chain beside its pin.

@@ -12,18 +12,18 @@ The picture is the placed top level (run t3): the four engines as macros, the bu
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed WNS +1.2 ps, routed -116.8 ps setup and -16.8 ps hold at FF (sign-off); spine placed WNS -28.7 ps against the engine's views | e2, e3 and t3 |
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed WNS +1.2 ps, routed -116.8 ps setup and -16.8 ps hold at FF (sign-off); spine placed WNS -64.1 ps with scan flops against the engine's views, all on engine scan outputs in mode func | e2, e3 and t4 |
 | rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, ef5a50b |
 | latency | at most 32 cycles | 26 cycles | bench workload, ef5a50b |
 | offset loop | one cycle, no multicycle path | window loop met at placement, no exception in either SDC | e2 |
 | clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | engine alone 278 to 366 ps at SS, skew 82.7 ps; the top's H-tree is reserved but not built | e3 |
-| hold buffers | under 10% of cell area | 4.3% in the routed engine and placed top (4,184 hold cells an engine) | e3 and t3 |
+| hold buffers | under 10% of cell area | 4.3% in the routed engine with the placed top (4,184 hold cells an engine) | e3 and t3 |
 | SLVT cells | at most 25% | 0% (LVT 51%, RVT 49%) in the engine; the spine maps to LVT and RVT only | e2 |
 | engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 54% placed | e2 |
-| channels between engines | at most 12 um | 12.0 um | t3 |
-| layers | engines to M5, top to M7, power M8 and M9 | engine wires on M2 to M5 only (sign-off wire lengths); top as set in its flow | e3 and t3 |
+| channels between engines | at most 12 um | 12.0 um | t4 |
+| layers | engines to M5, top to M7, power M8 and M9 | engine wires on M2 to M5 only (sign-off wire lengths); top as set in its flow | e3 and t4 |
 | static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.23% (sign-off); top not run | e3 |
-| size | about 115,000 cells (planned) | 245,431 cells at synthesis (53,918 an engine, 29,759 spine) | e3 and t3 |
+| size | about 115,000 cells (planned) | 245,431 cells at synthesis (53,918 an engine, 29,759 spine) | e3 and t4 |
 
 The size estimate rested on about 4,500 flops an engine, and the engine holds 9,491. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
 
@@ -31,7 +31,7 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds 9,
 
 - The top's clock tree, routing, GDS and sign-off run are not done, so flat timing, the clock targets and the total IR drop have not been measured (rows in `signoff/pending`).
 - The engine misses setup by 117 ps on the SRAM write data and hold by 17 ps at FF, and 943 pins break the slew limit at SS (run record: engine to GDS).
-- The engine scan outputs miss the top's 445 ps output budget in mode func by 28.7 ps at placement.
+- The engine scan outputs miss the top's 445 ps output budget in mode func by 64.1 ps at placement (run t4), so the top's placed WNS is outside the 5% bound. The engine's own func budget for its scan ports has to change (run record: spine band height).
 - Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
 
   | level | mutant | why it survives |
