@@ -50,6 +50,8 @@ module czc_engine (
   logic            read_done;
   logic            read_valid;
   logic            read_ram;
+  logic            read_valid_next;
+  logic            read_ram_next;
   logic [5:0]      read_word;
   logic            read_grant;
   logic [255:0]    read_data;
@@ -84,6 +86,8 @@ module czc_engine (
     .staged_count     (staged_count),
     .read_valid       (read_valid),
     .read_ram         (read_ram),
+    .read_valid_next  (read_valid_next),
+    .read_ram_next    (read_ram_next),
     .read_done        (read_done)
   );
 
@@ -179,6 +183,7 @@ module czc_engine (
   logic         p2_raw;
   logic [1:0]   p2_size;
   logic [47:0]  p2_counts;
+  logic [3:0][5:0] p2_width;
   logic [31:0]  p2_anchor;
   logic [31:0]  p2_gx;
   logic [31:0]  p2_gy;
@@ -192,6 +197,8 @@ module czc_engine (
     .staged_ram     (write_ram),
     .read_valid     (read_valid),
     .read_ram       (read_ram),
+    .read_valid_next(read_valid_next),
+    .read_ram_next  (read_ram_next),
     .read_word      (read_word),
     .read_grant     (read_grant),
     .read_data      (read_data),
@@ -215,6 +222,7 @@ module czc_engine (
     .p2_raw         (p2_raw),
     .p2_size        (p2_size),
     .p2_counts      (p2_counts),
+    .p2_width       (p2_width),
     .p2_anchor      (p2_anchor),
     .p2_gx          (p2_gx),
     .p2_gy          (p2_gy)
@@ -241,6 +249,7 @@ module czc_engine (
     .p2_data      (p2_data),
     .p2_raw       (p2_raw),
     .p2_counts    (p2_counts),
+    .p2_width     (p2_width),
     .p2_anchor    (p2_anchor),
     .p2_gx        (p2_gx),
     .p2_gy        (p2_gy),
@@ -263,6 +272,8 @@ module czc_engine (
   logic [5:0]   tail_tile;
   logic [1:0]   tail_index;
   logic [255:0] tail_data;
+  logic [7:0][1:0] word_to_ram;
+  logic [7:0][1:0] tail_to_ram;
 
   czc_window_pack u_window_pack (
     .clk          (clk),
@@ -284,14 +295,17 @@ module czc_engine (
     .tail_valid   (tail_valid),
     .tail_tile    (tail_tile),
     .tail_index   (tail_index),
-    .tail_data    (tail_data)
+    .tail_data    (tail_data),
+    .word_to_ram  (word_to_ram),
+    .tail_to_ram  (tail_to_ram)
   );
 
   // PACKED RAMS AND SECTOR OUTPUT
-  logic         read_request;
+  logic         reader_valid;
   logic [5:0]   read_tile;
   logic [1:0]   read_index;
-  logic         read_ack;
+  logic [7:0]   read_ram_copy;
+  logic         read_ready;
   logic [255:0] packed_data;
   logic [255:0] hold_data;
 
@@ -307,10 +321,14 @@ module czc_engine (
     .tail_tile    (tail_tile),
     .tail_index   (tail_index),
     .tail_data    (tail_data),
-    .read_request (read_request),
+    .word_to_ram  (word_to_ram),
+    .tail_to_ram  (tail_to_ram),
+    .read_valid   (reader_valid),
+    .read_stall   (sector_stall),
     .read_tile    (read_tile),
     .read_index   (read_index),
-    .read_ack     (read_ack),
+    .read_ram_copy(read_ram_copy),
+    .read_ready   (read_ready),
     .read_data    (packed_data),
     .hold_data    (hold_data)
   );
@@ -330,10 +348,11 @@ module czc_engine (
     .hdr_rvalid   (hdr_rvalid),
     .hdr_addr     (hdr_addr),
     .hdr_size     (hdr_size),
-    .read_request (read_request),
+    .read_valid   (reader_valid),
     .read_tile    (read_tile),
     .read_index   (read_index),
-    .read_ack     (read_ack),
+    .read_ram_copy(read_ram_copy),
+    .read_ready   (read_ready),
     .read_data    (packed_data),
     .hold_data    (hold_data),
     .sector_stall (sector_stall),

@@ -10,6 +10,7 @@ module czc_group_pack (
   input  logic [255:0] p2_data,
   input  logic         p2_raw,
   input  logic [47:0]  p2_counts,
+  input  logic [3:0][5:0] p2_width,
   input  logic [31:0]  p2_anchor,
   input  logic [31:0]  p2_gx,
   input  logic [31:0]  p2_gy,
@@ -34,8 +35,8 @@ module czc_group_pack (
     assign count[g] = p2_counts[6*g +: 6];
   end
 
-  assign width_low = p2_raw ? 6'd32 : count[2*p2_beat];
-  assign width_high = p2_raw ? 6'd32 : count[2*p2_beat+1];
+  assign width_low = p2_width[0];
+  assign width_high = p2_width[2];
 
   // CHUNK OFFSETS
   // The offsets of all four chunks are prefix sums of the plane counts, formed here two stages
@@ -77,10 +78,7 @@ module czc_group_pack (
   logic [7:0]  last_pair_position;
 
   for (genvar p = 0; p < 4; p++) begin : pairs_join
-    logic [5:0] width;
-
-    assign width = p < 2 ? width_low : width_high;
-    assign pair[p] = {32'd0, p2_data[64*p +: 32]} | ({32'd0, p2_data[64*p+32 +: 32]} << width);
+    assign pair[p] = {32'd0, p2_data[64*p +: 32]} | ({32'd0, p2_data[64*p+32 +: 32]} << p2_width[p]);
   end
 
   assign last_pair_position = {width_low, 2'b00} + {1'b0, width_high, 1'b0};

@@ -14,16 +14,20 @@ module czc_packed_buf #(
   input  logic [5:0]   tail_tile,
   input  logic [1:0]   tail_index,
   input  logic [255:0] tail_data,
+  input  logic [7:0][1:0] word_to_ram,  // copies of the word and tail selects, one per 32-bit slice
+  input  logic [7:0][1:0] tail_to_ram,
 
-  input  logic         read_request,
+  input  logic         read_valid,
+  input  logic         read_stall,    // sector_stall, kept last in every cone it reaches
   input  logic [5:0]   read_tile,
   input  logic [1:0]   read_index,
-  output logic         read_ack,      // the word is read or forwarded in this cycle
+  input  logic [7:0]   read_ram_copy, // read_tile[0], one copy per 32-bit slice
+  output logic         read_ready,    // the word is read or forwarded in this cycle unless stalled
   output logic [255:0] read_data,     // in the cycle after read_ack
   output logic [255:0] hold_data
 );
 
-  localparam int SELECT_BITS = $clog2(BUFFER_DEPTH);
+  localparam int SLICES = 8;
 
   // WRITTEN WORDS
   // Words leave the packer in order within a tile and tiles in id order, and a tile's tail is
@@ -71,97 +75,158 @@ module czc_packed_buf #(
   assign buffered = |entry_match;
 
   // REQUESTS ON EACH RAM
-  logic                   port_write [2];
-  logic [5:0]             port_address [2];
-  logic [255:0]           port_data [2];
-  logic                   entry_waiting [2];
-  logic [SELECT_BITS-1:0] entry_select [2];
-  logic                   drain [2];
-  logic                   ram_read [2];
-  logic                   ram_write [2];
-  logic [5:0]             write_address [2];
-  logic [255:0]           write_data [2];
+  // The lowest waiting entry of each RAM, its address and the waiting flag are registered
+  // from the next state of the buffer, so that the write data select and the drain match
+  // come straight from flops.
+  logic                         port_write [2];
+  logic [5:0]                   port_address [2];
+  logic [1:0][BUFFER_DEPTH-1:0] entry_first;  // one-hot, lowest waiting entry
+  logic [1:0][5:0]              first_address;
+  logic [1:0]                   entry_waiting;
+  logic                         ram_read [2];
+  logic                         ram_write [2];
+  logic [5:0]                   write_address [2];
+  logic [255:0]                 write_data [2];
 
   for (genvar r = 0; r < 2; r++) begin : requests
-    logic [BUFFER_DEPTH-1:0] for_ram;
-
     assign port_write[r] = (word_valid & (word_tile[0] == r)) | (tail_valid & (tail_tile[0] == r));
     assign port_address[r] = (word_valid & (word_tile[0] == r)) ? {word_tile[4:1], word_index} : {tail_tile[4:1], tail_index};
-    assign port_data[r] = (word_valid & (word_tile[0] == r)) ? word_data : tail_data;
-
-    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : entries
-      assign for_ram[e] = entry_valid[e] & (entry_ram[e] == r);
-    end
-
-    assign entry_waiting[r] = |for_ram;
-
-    always_comb begin
-      entry_select[r] = '0;
-      for (int e = BUFFER_DEPTH - 1; e >= 0; e--) begin
-        if (for_ram[e]) begin
-          entry_select[r] = SELECT_BITS'(e);
-        end
-      end
-    end
   end
 
   // ARBITRATION
   // Reads win, and a write that meets a read waits in the buffer. When the buffer has no room
   // the write wins and the reader retries, because the packer cannot be held inside a tile.
+  // The read decision is made for an unstalled reader, and the stall only gates the result.
   logic                    want_read;
   logic [BUFFER_DEPTH-1:0] entry_free;
-  logic [SELECT_BITS-1:0]  free_select;
+  logic [BUFFER_DEPTH-1:0] free_first;
   logic                    room;
-  logic                    enqueue;
-  logic [SELECT_BITS-1:0]  enqueue_select;
+  logic                    read_go [2];
+  logic                    enqueue_go;
+  logic [BUFFER_DEPTH-1:0] enqueue_entry;
 
-  assign want_read = read_request & written & ~buffered;
+  assign want_read = read_valid & written & ~buffered;
   assign entry_free = ~entry_valid;
-
-  always_comb begin
-    free_select = '0;
-    for (int e = BUFFER_DEPTH - 1; e >= 0; e--) begin
-      if (entry_free[e]) begin
-        free_select = SELECT_BITS'(e);
-      end
-    end
-  end
+  assign free_first = entry_free & ~(entry_free - BUFFER_DEPTH'(1));
 
   // The other RAM has no read, so its drain is known without the read decision.
-  logic                   other_drain;
-  logic [SELECT_BITS-1:0] other_select;
+  logic                    other_drain;
+  logic [BUFFER_DEPTH-1:0] other_first;
 
   assign other_drain = read_ram ? (~port_write[0] & entry_waiting[0]) : (~port_write[1] & entry_waiting[1]);
-  assign other_select = read_ram ? entry_select[0] : entry_select[1];
+  assign other_first = read_ram ? entry_first[0] : entry_first[1];
   assign room = (|entry_free) | other_drain;
 
   for (genvar r = 0; r < 2; r++) begin : reads
-    assign ram_read[r] = (read_ram == r) & want_read & (room | ~port_write[r]);
-    assign drain[r] = ~ram_read[r] & ~port_write[r] & entry_waiting[r];
+    assign read_go[r] = (read_ram == r) & want_read & (room | ~port_write[r]);
+    assign ram_read[r] = read_go[r] & ~read_stall;
   end
 
-  assign enqueue = (ram_read[0] & port_write[0]) | (ram_read[1] & port_write[1]);
-  assign enqueue_select = (|entry_free) ? free_select : other_select;
+  assign enqueue_go = (read_go[0] & port_write[0]) | (read_go[1] & port_write[1]);
+  assign enqueue_entry = (|entry_free) ? free_first : other_first;
 
+  // WRITE ADDRESS AND DATA
   for (genvar r = 0; r < 2; r++) begin : writes
     assign ram_write[r] = ~ram_read[r] & (port_write[r] | entry_waiting[r]);
-    assign write_address[r] = port_write[r] ? port_address[r] : entry_address[entry_select[r]];
-    assign write_data[r] = port_write[r] ? port_data[r] : entry_data[entry_select[r]];
+    assign write_address[r] = port_write[r] ? port_address[r] : first_address[r];
+  end
+
+  // Every 32-bit slice has its own copies of the word, tail, entry and reader selects.
+  logic [1:0][BUFFER_DEPTH-1:0] first_next;
+  logic [255:0]                 store_data;
+  logic [255:0]                 forward_next;
+
+  for (genvar s = 0; s < SLICES; s++) begin : slice
+    (* keep *) logic [1:0][BUFFER_DEPTH-1:0] first;
+    logic [31:0]                        first_data [2];
+    logic [31:0]                        data [2];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first <= '0;
+      end else begin
+        first <= first_next;
+      end
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : ram
+      always_comb begin
+        first_data[r] = '0;
+        for (int e = 0; e < BUFFER_DEPTH; e++) begin
+          first_data[r] = first_data[r] | (entry_data[e][32*s +: 32] & {32{first[r][e]}});
+        end
+      end
+
+      assign data[r] = word_to_ram[s][r] ? word_data[32*s +: 32] : tail_to_ram[s][r] ? tail_data[32*s +: 32] : first_data[r];
+      assign write_data[r][32*s +: 32] = data[r];
+    end
+
+    assign store_data[32*s +: 32] = word_to_ram[s][read_ram_copy[s]] ? word_data[32*s +: 32] : tail_data[32*s +: 32];
+    assign forward_next[32*s +: 32] = data[read_ram_copy[s]];
   end
 
   // BUFFER UPDATE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        if (enqueue && enqueue_select == SELECT_BITS'(e)) begin
-          entry_valid[e] <= 1'b1;
-        end else if ((drain[0] && entry_select[0] == SELECT_BITS'(e)) || (drain[1] && entry_select[1] == SELECT_BITS'(e))) begin
-          entry_valid[e] <= 1'b0;
+  // The next state is formed for both outcomes of the stall, which selects between them last.
+  logic [1:0][BUFFER_DEPTH-1:0] outcome_load;
+  logic [1:0][BUFFER_DEPTH-1:0] outcome_valid;
+  logic [1:0][1:0][BUFFER_DEPTH-1:0] outcome_first;
+  logic [1:0][1:0][5:0]         outcome_address;
+  logic [BUFFER_DEPTH-1:0]      entry_load;
+  logic [BUFFER_DEPTH-1:0]      valid_next;
+  logic [1:0][5:0]              address_next;
+
+  for (genvar go = 0; go < 2; go++) begin : outcome
+    logic [1:0]              drain;
+    logic [BUFFER_DEPTH-1:0] ram;
+    logic [5:0]              address [BUFFER_DEPTH];
+
+    for (genvar r = 0; r < 2; r++) begin : drains
+      assign drain[r] = ~(go == 1 && read_go[r]) & ~port_write[r] & entry_waiting[r];
+    end
+
+    assign outcome_load[go] = (go == 1 && enqueue_go) ? enqueue_entry : '0;
+    assign outcome_valid[go] = outcome_load[go] | (entry_valid & ~(drain[0] ? entry_first[0] : '0) & ~(drain[1] ? entry_first[1] : '0));
+    assign ram = (outcome_load[go] & {BUFFER_DEPTH{read_ram}}) | (~outcome_load[go] & entry_ram);
+
+    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : entries
+      assign address[e] = outcome_load[go][e] ? port_address[read_ram] : entry_address[e];
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : rams
+      logic [BUFFER_DEPTH-1:0] on_ram;
+
+      assign on_ram = outcome_valid[go] & (r == 1 ? ram : ~ram);
+      assign outcome_first[go][r] = on_ram & ~(on_ram - BUFFER_DEPTH'(1));
+
+      always_comb begin
+        outcome_address[go][r] = '0;
+        for (int e = 0; e < BUFFER_DEPTH; e++) begin
+          outcome_address[go][r] = outcome_address[go][r] | (address[e] & {6{outcome_first[go][r][e]}});
         end
       end
     end
+  end
+
+  assign entry_load = read_stall ? outcome_load[0] : outcome_load[1];
+  assign valid_next = read_stall ? outcome_valid[0] : outcome_valid[1];
+  assign first_next = read_stall ? outcome_first[0] : outcome_first[1];
+  assign address_next = read_stall ? outcome_address[0] : outcome_address[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_first <= '0;
+      entry_waiting <= 2'b00;
+    end else begin
+      entry_valid <= valid_next;
+      entry_first <= first_next;
+      entry_waiting[0] <= |first_next[0];
+      entry_waiting[1] <= |first_next[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_address <= address_next;
   end
 
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : entry_store
@@ -172,7 +237,7 @@ module czc_packed_buf #(
 
     czc_clock_gate entry_gate (
       .clk(clk),
-      .enable(enqueue && enqueue_select == SELECT_BITS'(e)),
+      .enable(entry_load[e]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -180,7 +245,7 @@ module czc_packed_buf #(
     always_ff @(posedge entry_clk) begin
       ram <= read_ram;
       address <= port_address[read_ram];
-      data <= port_data[read_ram];
+      data <= store_data;
     end
 
     assign entry_ram[e] = ram;
@@ -190,17 +255,25 @@ module czc_packed_buf #(
 
   // FORWARDING
   // A word on the write ports is not yet counted as written, so the reader never reads its RAM
-  // in that cycle and the word goes straight to the RAM. The matches are formed beside the
-  // write selection to keep them off its path.
-  logic port_hit;
-  logic drain_hit;
-  logic forward;
+  // in that cycle and the word goes straight to the RAM. A buffered word is never read from
+  // its RAM either, so the drain match needs only the registered address of the first entry.
+  logic       port_hit;
+  logic [1:0] drain_hit;
+  logic       forward_go;
+  logic       forward;
+  logic       read_ack;
 
   assign port_hit = (word_valid & (word_tile == read_tile) & (word_index == read_index))
                   | (tail_valid & (tail_tile == read_tile) & (tail_index == read_index));
-  assign drain_hit = read_ram ? drain[1] & entry_match[entry_select[1]] : drain[0] & entry_match[entry_select[0]];
-  assign forward = read_request & (port_hit | drain_hit);
-  assign read_ack = ram_read[read_ram] | forward;
+
+  for (genvar r = 0; r < 2; r++) begin : hits
+    assign drain_hit[r] = ~port_write[r] & entry_waiting[r] & (first_address[r] == read_address);
+  end
+
+  assign forward_go = read_valid & (port_hit | drain_hit[read_ram]);
+  assign read_ready = read_go[read_ram] | forward_go;
+  assign forward = forward_go & ~read_stall;
+  assign read_ack = read_ready & ~read_stall;
 
   // RAMS
   logic [255:0] ram_out [2];
@@ -218,8 +291,6 @@ module czc_packed_buf #(
 
   // READ DATA STAGE
   logic         delivered;
-  logic         delivered_forward;
-  logic         delivered_ram;
   logic [255:0] forward_data;
   logic         forward_clk;
   logic         hold_clk;
@@ -232,11 +303,6 @@ module czc_packed_buf #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    delivered_forward <= forward;
-    delivered_ram <= read_ram;
-  end
-
   // The forward register takes every write to the reader's RAM, which keeps the late forward
   // decision off the gate enable. The word is used in the next cycle only.
   czc_clock_gate forward_gate (
@@ -247,10 +313,21 @@ module czc_packed_buf #(
   );
 
   always_ff @(posedge forward_clk) begin
-    forward_data <= write_data[read_ram];
+    forward_data <= forward_next;
   end
 
-  assign read_data = delivered_forward ? forward_data : ram_out[delivered_ram];
+  // Forward and RAM selects, copied per 32-bit slice of the read data
+  for (genvar s = 0; s < SLICES; s++) begin : read_slice
+    (* keep *) logic delivered_forward;
+    (* keep *) logic delivered_ram;
+
+    always_ff @(posedge clk) begin
+      delivered_forward <= forward;
+      delivered_ram <= read_ram;
+    end
+
+    assign read_data[32*s +: 32] = delivered_forward ? forward_data[32*s +: 32] : ram_out[delivered_ram][32*s +: 32];
+  end
 
   // HOLDING REGISTER
   // Loaded in the cycle after every read, stalled or not, because a later write to the RAM

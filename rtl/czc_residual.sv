@@ -10,6 +10,8 @@ module czc_residual (
   input  logic         staged_ram,
   output logic         read_valid,
   output logic         read_ram,
+  output logic         read_valid_next, // read_valid and read_ram of the next cycle
+  output logic         read_ram_next,
   output logic [5:0]   read_word,
   input  logic         read_grant,
   input  logic [255:0] read_data,
@@ -41,6 +43,7 @@ module czc_residual (
   output logic         p2_raw,
   output logic [1:0]   p2_size,
   output logic [47:0]  p2_counts,
+  output logic [3:0][5:0] p2_width,    // plane count of each residual pair's group, 32 if raw
   output logic [31:0]  p2_anchor,
   output logic [31:0]  p2_gx,
   output logic [31:0]  p2_gy
@@ -200,6 +203,8 @@ module czc_residual (
 
   assign read_valid = reading;
   assign read_ram = read_tile[0];
+  assign read_valid_next = rst_n & (read_free ? start : 1'b1);
+  assign read_ram_next = start ? start_tile[0] : read_tile[0];
   assign read_word = {read_tile[4:1], read_beat};
 
   // READ TAGS
@@ -307,6 +312,28 @@ module czc_residual (
 
   always_ff @(posedge data_clk) begin
     p2_data <= raw ? predict_data : residual;
+  end
+
+  // Pair widths
+  // Each residual pair's plane count is registered once per pair, so that no width select
+  // drives more than one 32-bit shifter.
+  logic [47:0] counts;
+  logic [5:0]  width_next [2];
+
+  assign counts = first ? head_word[47:0] : p2_counts;
+
+  for (genvar h = 0; h < 2; h++) begin : widths
+    assign width_next[h] = raw ? 6'd32 : counts[12*predict_beat + 6*h +: 6];
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : pair_width
+    (* keep *) logic [5:0] width;
+
+    always_ff @(posedge data_clk) begin
+      width <= width_next[p / 2];
+    end
+
+    assign p2_width[p] = width;
   end
 
   always_ff @(posedge tile_clk) begin

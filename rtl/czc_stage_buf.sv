@@ -29,7 +29,6 @@ module czc_stage_buf (
   // SRAMS AND OUTPUT REGISTERS
   logic [1:0]   capture;
   logic         select_late;
-  logic         select;
   logic [255:0] held [2];
 
   for (genvar r = 0; r < 2; r++) begin : ram
@@ -76,9 +75,17 @@ module czc_stage_buf (
 
   always_ff @(posedge clk) begin
     select_late <= read_ram;
-    select <= select_late;
   end
 
-  assign read_data = held[select];
+  // The output select is copied per 32-bit slice of the read data.
+  for (genvar s = 0; s < 8; s++) begin : read_slice
+    (* keep *) logic select;
+
+    always_ff @(posedge clk) begin
+      select <= select_late;
+    end
+
+    assign read_data[32*s +: 32] = held[select][32*s +: 32];
+  end
 
 endmodule

@@ -39,6 +39,8 @@ module czc_tile_in #(
   // PASS 2 READS
   input  logic         read_valid,
   input  logic         read_ram,
+  input  logic         read_valid_next,
+  input  logic         read_ram_next,
   input  logic         read_done
 );
 
@@ -121,7 +123,6 @@ module czc_tile_in #(
   logic             arrive_ram;
   logic [1:0]       held_on_ram;
   logic [1:0]       ready_on_ram;
-  logic             other_ram;
   logic             target;
   logic             target_held;
   logic             buffer_full;
@@ -145,19 +146,19 @@ module czc_tile_in #(
 
   // Write to the RAM that pass 2 is not reading when it has a beat. With pass 2 idle,
   // beats of the RAM that the arriving tile does not use go first, as they are older.
-  assign other_ram = !arrive_ram;
-
-  always_comb begin
-    if (read_valid && ready_on_ram[!read_ram]) begin
-      target = !read_ram;
-    end else if (read_valid) begin
-      target = read_ram;
-    end else if (held_on_ram[other_ram]) begin
-      target = other_ram;
+  function automatic logic pick_target(input logic reading, input logic reading_ram, input logic beat, input logic beat_ram, input logic [1:0] held);
+    if (reading && (held[!reading_ram] || (beat && beat_ram == !reading_ram))) begin
+      pick_target = !reading_ram;
+    end else if (reading) begin
+      pick_target = reading_ram;
+    end else if (held[!beat_ram]) begin
+      pick_target = !beat_ram;
     end else begin
-      target = arrive_ram;
+      pick_target = beat_ram;
     end
-  end
+  endfunction
+
+  assign target = pick_target(read_valid, read_ram, arrive, arrive_ram, held_on_ram);
 
   assign target_held = held_on_ram[target];
   assign pop = write_grant && target_held;
@@ -249,17 +250,14 @@ module czc_tile_in #(
   end
 
   // STAGING WRITE
-  logic [255:0] held_data;
   logic [6:0]   held_place;
   logic [6:0]   write_place;
   logic         write_last;
 
   always_comb begin
-    held_data = '0;
     held_place = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (entry_first[target][i]) begin
-        held_data = held_data | entry_data[i];
         held_place = held_place | entry_place[i];
       end
     end
@@ -270,7 +268,79 @@ module czc_tile_in #(
   assign write_force = arrive && buffer_full;
   assign write_ram = target;
   assign write_word = {write_place[6:3], write_place[1:0]};
-  assign write_data = target_held ? held_data : port_data;
+
+  // Staging write data
+  // The write data select of the next cycle is registered once per 32-bit slice. The
+  // next state of the pass 2 reader comes late, so the buffer's next state gives a target
+  // RAM for each reader state (idle, reading RAM 0, reading RAM 1), and every slice picks
+  // one of them from its own copy of the reader state.
+  logic [DEPTH-1:0] valid_next;
+  logic [DEPTH-1:0] ram_next;
+  logic [1:0]       held_next;
+  logic             arrive_next;
+  logic             arrive_ram_next;
+  logic [2:0]       target_choice;
+
+  assign valid_next = (entry_valid & ~entry_take) | entry_alloc;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ram_next[i] = entry_alloc[i] ? arrive_ram : entry_place[i][2];
+    end
+    held_next[0] = |(valid_next & ~ram_next);
+    held_next[1] = |(valid_next & ram_next);
+  end
+
+  assign arrive_next = engine_rst_n & tile_valid & !tile_abort;
+  assign arrive_ram_next = write_tile[0] ^ (arrive & beat_count == 2'd3);
+  assign target_choice[0] = pick_target(1'b0, 1'b0, arrive_next, arrive_ram_next, held_next);
+  assign target_choice[1] = pick_target(1'b1, 1'b0, arrive_next, arrive_ram_next, held_next);
+  assign target_choice[2] = pick_target(1'b1, 1'b1, arrive_next, arrive_ram_next, held_next);
+
+  for (genvar s = 0; s < 8; s++) begin : write_slice
+    (* keep *) logic [1:0][DEPTH-1:0] first;
+    (* keep *) logic [1:0]            held;
+    (* keep *) logic [2:0]            choice;
+    (* keep *) logic                  reading;
+    (* keep *) logic                  reading_ram;
+    logic                             slice_target;
+    logic [DEPTH-1:0]                 pick;
+    logic                             use_held;
+    logic [31:0]                      slice_data;
+
+    always_ff @(posedge clk) begin
+      if (!engine_rst_n) begin
+        first <= '0;
+        held <= 2'b00;
+        choice <= 3'b000;
+      end else begin
+        first <= {first_next[1], first_next[0]};
+        held <= held_next;
+        choice <= target_choice;
+      end
+    end
+
+    // The reader state arrives last and takes no reset here, because read_valid_next is
+    // already low in reset.
+    always_ff @(posedge clk) begin
+      reading <= read_valid_next;
+      reading_ram <= read_ram_next;
+    end
+
+    assign slice_target = reading ? choice[{1'b0, reading_ram} + 2'd1] : choice[0];
+    assign pick = first[slice_target];
+    assign use_held = held[slice_target];
+
+    always_comb begin
+      slice_data = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        slice_data = slice_data | (entry_data[i][32*s +: 32] & {32{pick[i]}});
+      end
+    end
+
+    assign write_data[32*s +: 32] = use_held ? slice_data : port_data[32*s +: 32];
+  end
+
   assign write_last = write_place[1:0] == 2'd3;
   assign last_written = write_grant && write_last;
 

@@ -19,4 +19,10 @@ foreach name $::env(KEEP_MODULES) {
 }
 tee -o $reports/synth_hierarchy.txt hierarchy -top $top
 
+# REPLICAS
+# Select copies are marked keep in the RTL, but Yosys only honours keep on the flop itself.
+# The mark is moved to the flops that drive those wires, so that the copies are not merged.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+
 source flow/common/synth_map.tcl
