@@ -35,8 +35,9 @@ def finish():
 # Fill, decaps and taps are not logic and are left out of both counts. SRAMs and engines count
 # neither as cells nor as area; an engine's own cells come from its database.
 physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-# repair_timing -hold names every buffer that it inserts hold<N>, and ECOs keep the name.
-hold_name = re.compile(r"(^|/)hold\d+$")
+# repair_timing -hold names every buffer that it inserts hold<N>, and ECOs keep the name. The
+# delay cells that the flow puts in front of scan inputs are named scan_hold_<stage>_<N>.
+hold_name = re.compile(r"(^|/)(hold\d+|scan_hold_[a-z]+_\d+)$")
 buffer_master = re.compile(r"^(BUF|HB)")
 
 
@@ -95,6 +96,9 @@ area = top["area"] + copies * engine["area"]
 hold_area = top["hold_area"] + copies * engine["hold_area"]
 slvt = top["slvt"] + copies * engine["slvt"]
 item(engine["hold"] > 0 or top["hold"] > 0, f"hold buffers found: {engine['hold']} an engine, {top['hold']} at the top")
+item(engine["cells"] > 0 and area > 0, f"logic cells found: {engine['cells']} an engine, {top['cells']} at the top")
+if not cells or area <= 0:
+    finish()
 hold_share = 100.0 * hold_area / area
 item(hold_share < args.hold_limit,
      f"hold buffer area {hold_area:.1f} of {area:.1f} um2 = {hold_share:.2f}% (limit under {args.hold_limit}%)")

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -10,9 +11,20 @@ parser.add_argument("odb")
 parser.add_argument("--settings", nargs="*", default=[])
 args = parser.parse_args()
 
+# INPUTS
+# read_db aborts the whole process on a missing file, so the inputs are looked at first.
+missing = [path for path in [args.odb] + args.settings if not os.path.isfile(path)]
+if missing:
+    print(f"FAIL inputs: missing {' '.join(missing)}")
+    print("floorplan check: 0 passed, 1 failed")
+    sys.exit(1)
 database = odb.dbDatabase.create()
 odb.read_db(database, args.odb)
-block = database.getChip().getBlock()
+block = database.getChip().getBlock() if database.getChip() else None
+if block is None or block.getDieArea().area() == 0 or block.getCoreArea().area() == 0:
+    print(f"FAIL inputs: {args.odb} holds no block with a die and core area")
+    print("floorplan check: 0 passed, 1 failed")
+    sys.exit(1)
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 core = block.getCoreArea()
@@ -66,7 +78,7 @@ def on_edge(boxes, edge):
 
 
 unplaced = [name for name, boxes in signal_pins.items() if not boxes]
-check("pins_placed", not unplaced, f"{len(signal_pins) - len(unplaced)} of {len(signal_pins)} placed")
+check("pins_placed", signal_pins and not unplaced, f"{len(signal_pins) - len(unplaced)} of {len(signal_pins)} placed")
 placed = {name: boxes for name, boxes in signal_pins.items() if boxes}
 
 # CELLS
@@ -93,18 +105,19 @@ if args.level == "czc_engine":
 
     # ENGINE PINS
     off_edge = [name for name, boxes in placed.items() if not on_edge(boxes, "south")]
-    check("pin_side", not off_edge, f"{len(placed) - len(off_edge)} of {len(placed)} on the spine (south) edge"
+    check("pin_side", placed and not off_edge, f"{len(placed) - len(off_edge)} of {len(placed)} on the spine (south) edge"
           + (f", off: {off_edge[:5]}" if off_edge else ""))
-    tile_east = [name for name, boxes in placed.items()
-                 if name.startswith("tile_") and pin_center(boxes)[0] >= die_mid_x]
-    check("tile_pins_west", not tile_east, f"{len(tile_east)} tile_ pins east of the middle")
-    sector_west = [name for name, boxes in placed.items()
-                   if name.startswith("sector_") and pin_center(boxes)[0] <= die_mid_x]
-    check("sector_pins_east", not sector_west, f"{len(sector_west)} sector_ pins west of the middle")
+    tile_pins = [name for name in placed if name.startswith("tile_")]
+    tile_east = [name for name in tile_pins if pin_center(placed[name])[0] >= die_mid_x]
+    check("tile_pins_west", tile_pins and not tile_east, f"{len(tile_east)} of {len(tile_pins)} tile_ pins east of the middle")
+    sector_pins = [name for name in placed if name.startswith("sector_")]
+    sector_west = [name for name in sector_pins if pin_center(placed[name])[0] <= die_mid_x]
+    check("sector_pins_east", sector_pins and not sector_west,
+          f"{len(sector_west)} of {len(sector_pins)} sector_ pins west of the middle")
     clock_x = um(pin_center(placed["clk"])[0] - die.xMin()) if "clk" in placed else -1
     check("clock_pin", abs(clock_x - width / 2) <= 0.05 * width, f"clk at x = {clock_x:.2f} of {width:.2f} um")
     layers = {box.getTechLayer().getName() for boxes in placed.values() for box in boxes}
-    check("pin_layers", layers <= {"M3", "M5"}, f"signal pins on {sorted(layers)}")
+    check("pin_layers", layers and layers <= {"M3", "M5"}, f"signal pins on {sorted(layers)}")
     supply_layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
                      if bterm.getSigType() in ("POWER", "GROUND")
                      for bpin in bterm.getBPins() for box in bpin.getBoxes()}
@@ -135,6 +148,8 @@ if args.level == "czc_engine":
         check("metadata_place", box.yMax() == die.yMax() and abs(centre - width / 2) <= 0.1 * width
               and "meta" in small[0].getName(),
               f"{small[0].getName()} centred at x = {centre:.2f}, top at {um(box.yMax()):.2f} um")
+    else:
+        check("metadata_place", False, "no fakeram7_128x64")
 
     # ENGINE KEEP-OUTS
     blockages = [(blockage.getBBox(), blockage.isSoft()) for blockage in block.getBlockages()]
@@ -171,17 +186,22 @@ else:
         check("spine_band", band > 0, f"band {band:.2f} um between the rows")
         aligned = box["u_engine0"].xMin() == box["u_engine2"].xMin() and box["u_engine1"].xMin() == box["u_engine3"].xMin()
         check("engine_columns", aligned, "north and south engines share their x")
+    else:
+        check("engine_orient", False, "needs all four engines")
+        check("channels", False, "needs all four engines")
 
     # TOP PINS
     sides = {"in_": "west", "out_": "east", "clk": "south", "rst_n": "south", "scan_": "south"}
     wrong = [name for name, boxes in placed.items()
              for prefix, edge in sides.items() if name.startswith(prefix) and not on_edge(boxes, edge)]
-    check("pin_sides", not wrong, f"{len(wrong)} pins off their planned edge" + (f": {wrong[:5]}" if wrong else ""))
+    absent = [prefix for prefix in sides if not any(name.startswith(prefix) for name in placed)]
+    check("pin_sides", not wrong and not absent, f"{len(wrong)} pins off their planned edge"
+          + (f": {wrong[:5]}" if wrong else "") + (f", no placed {' '.join(absent)} pins" if absent else ""))
     clock_x = um(pin_center(placed["clk"])[0] - die.xMin()) if "clk" in placed else -1
     check("clock_pin", abs(clock_x - width / 2) <= 0.05 * width, f"clk at x = {clock_x:.2f} of {width:.2f} um")
     layers = {box.getTechLayer().getName() for name, boxes in placed.items()
               if name.startswith(("in_", "out_")) for box in boxes}
-    check("pin_layers", layers <= {"M6"}, f"west and east pins on {sorted(layers)}")
+    check("pin_layers", layers and layers <= {"M6"}, f"west and east pins on {sorted(layers)}")
     max_layer = setting("TOP_MAX_LAYER")
     check("routing_layer", max_layer == "M7", f"TOP_MAX_LAYER = {max_layer}")
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDFH")]

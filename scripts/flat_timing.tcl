@@ -34,6 +34,14 @@ proc finish {} {
   exit [expr {$::failed > 0 || $::passed == 0}]
 }
 
+# INPUTS
+foreach path [list $engine_netlist $top_netlist $sdc $engine_sdc] {
+  if {![file exists $path]} {
+    item 0 "input $path missing"
+    finish
+  }
+}
+
 # LIBRARIES
 # Every flavour of the corner is read, so a cell that a repair swapped in always links. The
 # releases are those that the flow reads, because the kit also ships a later SIMPLE FF file.
@@ -58,12 +66,6 @@ foreach library $libraries {
 item 1 "liberty: [llength $libraries] files at $corner_name"
 
 # NETLISTS
-foreach path [list $engine_netlist $top_netlist $sdc $engine_sdc] {
-  if {![file exists $path]} {
-    item 0 "input $path missing"
-    finish
-  }
-}
 read_verilog $engine_netlist
 read_verilog $top_netlist
 if {[catch {link_design chalet_zc} message]} {
@@ -115,6 +117,11 @@ if {$corner eq "ff"} {
 foreach {sense check} $judged {
   set worst [worst_slack -$sense]
   set total [total_negative_slack -$sense]
+  # With no constrained path OpenSTA reports a slack of about 1e42 ps.
+  if {abs($worst) >= 1e20} {
+    item 0 "$check WNS: no constrained path"
+    continue
+  }
   item [expr {$worst >= 0}] [format "%s WNS %.1f ps TNS %.1f ps" $check $worst $total]
   report_checks -path_delay $sense -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
     -digits 1 > $work/${tag}_${check}.rpt
@@ -163,6 +170,19 @@ set flop_clocks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   lappend flop_clocks $pin
+}
+if {[llength $flop_clocks] == 0} {
+  item 0 "clock arrivals: no flop clock pins"
+  finish
+}
+# An unclocked pin reads an arrival of 0, which would pass every clock target.
+set unclocked 0
+foreach pin $flop_clocks {
+  if {[llength [get_property $pin clocks]] == 0} { incr unclocked }
+}
+if {$unclocked > 0} {
+  item 0 "clock arrivals: $unclocked of [llength $flop_clocks] flop clock pins reach no clock"
+  finish
 }
 set arrivals {}
 set latest ""

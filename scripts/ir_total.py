@@ -34,17 +34,30 @@ def drop(level, path):
     except (OSError, ValueError) as error:
         item(False, f"{level}: cannot read {path} ({error})")
         return None
+    if not isinstance(report, dict) or not isinstance(report.get("figures", {}), dict) \
+            or not isinstance(report.get("checks", {}), dict):
+        item(False, f"{level}: {path} is not a sign-off report")
+        return None
     value = report.get("figures", {}).get("ir_drop_pct")
     source = "figures"
     if value is None:
         for name, check in report.get("checks", {}).items():
-            figure = check.get("figures", {}).get("ir_drop_pct")
+            figures = check.get("figures", {}) if isinstance(check, dict) else {}
+            figure = figures.get("ir_drop_pct") if isinstance(figures, dict) else None
             if figure is not None:
                 value = figure.get("value") if isinstance(figure, dict) else figure
                 source = f"check {name} ({check.get('status')})"
+                # A figure from a check that did not finish its analysis is not a measurement.
+                if str(check.get("status")).lower() not in ("pass", "fail", "open", "pending"):
+                    item(False, f"{level}: ir_drop_pct of {path} comes from {source}, which did not run to the end")
+                    return None
                 break
     if not isinstance(value, (int, float)) or isinstance(value, bool) or not math.isfinite(value) or value < 0:
         item(False, f"{level}: no ir_drop_pct in {path}")
+        return None
+    # A drop of exactly zero means that no current reached the grid.
+    if value == 0:
+        item(False, f"{level}: ir_drop_pct is 0 in {path}, so the analysis saw no current")
         return None
     item(True, f"{level}: ir_drop_pct {value:.3f}% from {source} of {path} (verdict {report.get('verdict')})")
     return value

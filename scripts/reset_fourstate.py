@@ -136,6 +136,8 @@ try:
 except (OSError, subprocess.TimeoutExpired) as error:
     item(False, f"vvp run: {error}")
     finish()
+if result.returncode:
+    item(False, f"vvp exit code {result.returncode} ({run_log})")
 
 checks = 0
 done = False
@@ -144,6 +146,8 @@ for line in output.splitlines():
     if match:
         checks += 1
         item(match.group(1) == "PASS", match.group(2).replace("\0", "").strip())
+    elif line.startswith("CHECK"):
+        item(False, f"unread bench line: {line.strip()}")
     elif line.startswith("DONE"):
         done = True
     elif line.startswith("NOTE"):
