@@ -80,6 +80,7 @@ module chalet_zc_tb;
   localparam logic [7:0] TAG_MIXED  = 8'd3;
   localparam logic [7:0] TAG_STALL  = 8'd4;
   localparam logic [7:0] TAG_PAIR   = 8'd5;
+  localparam logic [7:0] TAG_LEVEL  = 8'd6;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
@@ -1334,6 +1335,7 @@ module chalet_zc_tb;
   task automatic run_stalls();
     int quiet;
     int accepted_before;
+    int release_cycle;
 
     // out_ready low from power-up until storage is full
     for (int s = 0; s < 4; s++)
@@ -1371,6 +1373,32 @@ module chalet_zc_tb;
     for (int s = 0; s < 4; s++)
       send_mixed(s, 150);
     drain();
+
+    // raw tiles after a release, packer level with the reader
+    // After a release the packer writes one cycle ahead of the sector reader on the same packed RAM, and each
+    // three-sector tile ahead of the raw tiles moves its writes one cycle later. With one, every change of
+    // packed RAM meets a full write buffer. Two cover a pass 2 that is one stage shorter.
+    set_gaps(0);
+    for (int shift = 1; shift <= 2; shift++) begin
+      ready_mode = READY_LOW;
+      for (int s = 0; s < 4; s++) begin
+        send_tile(s, KIND_RANDOM, 0);
+        for (int k = 0; k < shift; k++)
+          send_tile(s, KIND_SIZED, 3);
+        for (int i = 0; i < MEASURE_TILES + 8; i++)
+          send_tile(s, KIND_RANDOM, 0, TAG_LEVEL);
+      end
+      quiet = 0;
+      while (quiet < 60) begin
+        accepted_before = tiles_accepted;
+        step();
+        quiet = (tiles_accepted == accepted_before) ? quiet + 1 : 0;
+      end
+      ready_mode = READY_HIGH;
+      release_cycle = cycle;
+      drain();
+      void'(phase_rate(TAG_LEVEL, release_cycle, $sformatf("level release %0d", shift)));
+    end
   endtask
 
   // MAIN
