@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/common/settings.mk
 include flow/czc_engine/config.mk
 -include flow/chalet_zc/top.mk
+include flow/signoff.mk
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 OPENROAD_PY := openroad -no_init -no_splash -python -exit
@@ -40,13 +41,20 @@ $(ENGINE_OUT)/%: export PLACE_DENSITY := $(ENGINE_DENSITY)
 $(ENGINE_OUT)/%: export SETUP_MARGIN := $(ENGINE_SETUP_MARGIN)
 
 # LAYOUT SETTINGS
-# The SRAM clock lead gives their 50 ps input hold without a buffer on every pin.
+# The SRAM clock lead gives their 50 ps input hold without a buffer on every pin. The hold margin
+# covers flat timing at the top, which reads hold inside the engine 4 to 6 ps worse.
 ENGINE_SCAN_CHAINS      ?= 8
 ENGINE_CTS_BUFFER       ?= BUFx12_ASAP7_75t_$(PRIMARY_VT)
+ENGINE_PORT_BUFFER      ?= BUFx4_ASAP7_75t_$(PRIMARY_VT)
+ENGINE_DELAY_BUFFER     ?= BUFx2_ASAP7_75t_$(PRIMARY_VT)
 ENGINE_SRAM_CLOCK_LEAD  ?= 60
 ENGINE_SRAM_CLOCK_REACH ?= 150
 ENGINE_SRAM_BUFFER_DELAY ?= 25
-ENGINE_HOLD_MARGIN      ?= 5
+ENGINE_SKEW_TOLERANCE   ?= 6
+ENGINE_HOLD_MARGIN      ?= 10
+ENGINE_SCAN_HOLD_CELL   ?= HB1xp67_ASAP7_75t_$(PRIMARY_VT)
+ENGINE_SLEW_MARGIN      ?= 20
+ENGINE_CAP_MARGIN       ?= 20
 ENGINE_ROUTE_ADJUST     ?= 0.25
 # Each flavour's rows take fill of their own flavour.
 ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
@@ -54,10 +62,16 @@ ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x
 ROUTE_THREADS           ?= 8
 $(ENGINE_OUT)/%: export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
 $(ENGINE_OUT)/%: export CTS_BUFFER := $(ENGINE_CTS_BUFFER)
+$(ENGINE_OUT)/%: export PORT_BUFFER := $(ENGINE_PORT_BUFFER)
+$(ENGINE_OUT)/%: export DELAY_BUFFER := $(ENGINE_DELAY_BUFFER)
 $(ENGINE_OUT)/%: export SRAM_CLOCK_LEAD := $(ENGINE_SRAM_CLOCK_LEAD)
 $(ENGINE_OUT)/%: export SRAM_CLOCK_REACH := $(ENGINE_SRAM_CLOCK_REACH)
 $(ENGINE_OUT)/%: export SRAM_BUFFER_DELAY := $(ENGINE_SRAM_BUFFER_DELAY)
+$(ENGINE_OUT)/%: export SKEW_TOLERANCE := $(ENGINE_SKEW_TOLERANCE)
 $(ENGINE_OUT)/%: export HOLD_MARGIN := $(ENGINE_HOLD_MARGIN)
+$(ENGINE_OUT)/%: export SCAN_HOLD_CELL := $(ENGINE_SCAN_HOLD_CELL)
+$(ENGINE_OUT)/%: export SLEW_MARGIN := $(ENGINE_SLEW_MARGIN)
+$(ENGINE_OUT)/%: export CAP_MARGIN := $(ENGINE_CAP_MARGIN)
 $(ENGINE_OUT)/%: export ROUTE_ADJUST := $(ENGINE_ROUTE_ADJUST)
 $(ENGINE_OUT)/%: export FILL_CELLS := $(ENGINE_FILL_CELLS)
 $(ENGINE_OUT)/%: export VIEW_DIR := $(ENGINE_OUT)/views
@@ -81,13 +95,15 @@ $(eval $(call content_stamp,synth,$(ENGINE_RTL) flow/czc_engine/synth.tcl flow/c
 $(eval $(call content_stamp,floorplan,flow/common/libs.tcl flow/common/tracks.tcl flow/czc_engine/load.tcl flow/common/scan_swap.py flow/czc_engine/floorplan.py flow/czc_engine/floorplan.tcl,$(ENGINE_UTILIZATION) $(ENGINE_ASPECT) $(ENGINE_PIN_KEEPOUT) $(ENGINE_HALO)))
 $(eval $(call content_stamp,pdn,flow/czc_engine/pdn.tcl flow/czc_engine/pins.py flow/czc_engine/supply_check.tcl,$(ENGINE_PIN_LAYER)))
 $(eval $(call content_stamp,gpl,flow/common/rc.tcl flow/czc_engine/sdc_check.tcl flow/czc_engine/global_place.tcl $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT),$(ENGINE_DENSITY)))
-$(eval $(call content_stamp,repair,flow/czc_engine/repair.tcl,$(ENGINE_SETUP_MARGIN)))
+$(eval $(call content_stamp,repair,flow/czc_engine/repair.tcl,$(ENGINE_SETUP_MARGIN) $(ENGINE_PORT_BUFFER) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
 $(eval $(call content_stamp,detail,flow/czc_engine/detail_place.tcl flow/czc_engine/picture.tcl,))
-$(eval $(call content_stamp,scan,flow/czc_engine/scan_stitch.py,$(ENGINE_SCAN_CHAINS)))
-$(eval $(call content_stamp,tree,flow/czc_engine/cts.tcl,$(ENGINE_CTS_BUFFER) $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_SRAM_CLOCK_REACH) $(ENGINE_SRAM_BUFFER_DELAY)))
-$(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_HOLD_MARGIN)))
-$(eval $(call content_stamp,grt,flow/czc_engine/global_route.tcl,$(ENGINE_ROUTE_ADJUST)))
+$(eval $(call content_stamp,tree,flow/czc_engine/cts.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_CTS_BUFFER) $(ENGINE_DELAY_BUFFER) $(ENGINE_SKEW_TOLERANCE) $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_SRAM_CLOCK_REACH) $(ENGINE_SRAM_BUFFER_DELAY)))
+$(eval $(call content_stamp,scan,flow/czc_engine/scan_stitch.py,$(ENGINE_SCAN_CHAINS) $(ENGINE_PORT_BUFFER)))
+$(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/scan_hold.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
+$(eval $(call content_stamp,grt_repair,flow/czc_engine/global_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_SCAN_HOLD_CELL) $(ENGINE_ROUTE_ADJUST) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
+$(eval $(call content_stamp,grt,flow/czc_engine/global_reroute.tcl,$(ENGINE_ROUTE_ADJUST)))
 $(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
 $(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,))
 $(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
 
@@ -122,24 +138,31 @@ $(ENGINE_OUT)/4_place.odb: $(ENGINE_OUT)/4_2_repair.odb $(ENGINE_STAMP)/detail.h
 	$(call run_stage,$(OPENROAD) flow/czc_engine/detail_place.tcl,4_3_detail_place)
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/czc_engine/picture.tcl,4_4_picture)
 
-$(ENGINE_OUT)/5_1_scan.odb: $(ENGINE_OUT)/4_place.odb $(ENGINE_STAMP)/scan.hash
-	$(call run_stage,$(OPENROAD_PY) flow/czc_engine/scan_stitch.py,5_1_scan)
+$(ENGINE_OUT)/5_1_tree.odb: $(ENGINE_OUT)/4_place.odb $(ENGINE_STAMP)/tree.hash
+	$(call run_stage,$(OPENROAD) flow/czc_engine/cts.tcl,5_1_tree)
 
-$(ENGINE_OUT)/5_2_tree.odb: $(ENGINE_OUT)/5_1_scan.odb $(ENGINE_STAMP)/tree.hash
-	$(call run_stage,$(OPENROAD) flow/czc_engine/cts.tcl,5_2_tree)
+$(ENGINE_OUT)/5_2_scan.odb: $(ENGINE_OUT)/5_1_tree.odb $(ENGINE_STAMP)/scan.hash
+	$(call run_stage,$(OPENROAD_PY) flow/czc_engine/scan_stitch.py,5_2_scan)
 
-$(ENGINE_OUT)/5_cts.odb: $(ENGINE_OUT)/5_2_tree.odb $(ENGINE_STAMP)/cts.hash
+$(ENGINE_OUT)/5_cts.odb: $(ENGINE_OUT)/5_2_scan.odb $(ENGINE_STAMP)/cts.hash
 	$(call run_stage,$(OPENROAD) flow/czc_engine/cts_repair.tcl,5_3_cts_repair)
 
-$(ENGINE_OUT)/6_1_grt.odb: $(ENGINE_OUT)/5_cts.odb $(ENGINE_STAMP)/grt.hash
-	$(call run_stage,$(OPENROAD_ROUTE) flow/czc_engine/global_route.tcl,6_1_grt)
+$(ENGINE_OUT)/6_0_grt_repair.odb: $(ENGINE_OUT)/5_cts.odb $(ENGINE_STAMP)/grt_repair.hash
+	$(call run_stage,$(OPENROAD_ROUTE) flow/czc_engine/global_route.tcl,6_0_grt_repair)
+
+$(ENGINE_OUT)/6_1_grt.odb: $(ENGINE_OUT)/6_0_grt_repair.odb $(ENGINE_STAMP)/grt.hash
+	$(call run_stage,$(OPENROAD_ROUTE) flow/czc_engine/global_reroute.tcl,6_1_grt)
 
 $(ENGINE_OUT)/6_2_route.odb: $(ENGINE_OUT)/6_1_grt.odb $(ENGINE_STAMP)/route.hash
 	$(call run_stage,$(OPENROAD_ROUTE) flow/czc_engine/detail_route.tcl,6_2_route)
 
-$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_2_route.odb $(ENGINE_STAMP)/final.hash
-	$(call run_stage,$(OPENROAD) flow/czc_engine/final.tcl,6_3_final)
-	$(call run_stage,$(PYTHON_EXE) flow/czc_engine/gds.py,6_4_gds)
+# The last setup and hold misses are repaired on the routed database, with extracted parasitics.
+$(ENGINE_OUT)/6_3_eco.odb: $(ENGINE_OUT)/6_2_route.odb $(ENGINE_STAMP)/eco.hash
+	$(call run_stage,$(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco)
+
+$(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/6_3_eco.odb $(ENGINE_STAMP)/final.hash
+	$(call run_stage,$(OPENROAD) flow/czc_engine/final.tcl,6_4_final)
+	$(call run_stage,$(PYTHON_EXE) flow/czc_engine/gds.py,6_5_gds)
 
 $(ENGINE_OUT)/views/czc_engine.lef: $(ENGINE_OUT)/6_final.gds $(ENGINE_STAMP)/views.hash
 	$(call run_stage,CZC_VIEW_SDC=1 CORNER=ss $(OPENROAD) flow/czc_engine/views.tcl,7_1_views_ss)
@@ -150,7 +173,7 @@ $(ENGINE_OUT)/views/czc_engine.lef: $(ENGINE_OUT)/6_final.gds $(ENGINE_STAMP)/vi
 .PHONY: engine-picture
 engine-picture: $(ENGINE_OUT)/6_final.png
 $(ENGINE_OUT)/6_final.png: $(ENGINE_OUT)/6_final.odb flow/czc_engine/final_picture.tcl
-	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/czc_engine/final_picture.tcl,6_5_picture)
+	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/czc_engine/final_picture.tcl,6_6_picture)
 
 # LANDING CHECKS
 .PHONY: check
@@ -172,7 +195,7 @@ flat-timing:
 	done; done; exit $$failed
 
 # ENGINE TARGETS
-.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-route engine-final
+.PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-grt engine-route engine-eco engine-final
 .PHONY: engine-views engine-all engine-scan-shift engine-clean
 engine-synth: $(ENGINE_OUT)/1_synth.v
 engine-floorplan: $(ENGINE_OUT)/2_floorplan.odb
@@ -180,7 +203,9 @@ engine-pdn: $(ENGINE_OUT)/3_pdn.odb
 engine-gpl: $(ENGINE_OUT)/4_1_gpl.odb
 engine-place: $(ENGINE_OUT)/4_place.odb
 engine-cts: $(ENGINE_OUT)/5_cts.odb
+engine-grt: $(ENGINE_OUT)/6_1_grt.odb
 engine-route: $(ENGINE_OUT)/6_2_route.odb
+engine-eco: $(ENGINE_OUT)/6_3_eco.odb
 engine-final: $(ENGINE_OUT)/6_final.gds
 engine-views: $(ENGINE_OUT)/views/czc_engine.lef
 engine-all: engine-views

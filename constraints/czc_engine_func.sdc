@@ -60,8 +60,15 @@ set_output_delay {*}$outside -min 0 [get_ports {sector_valid sector_data* sector
 set_input_delay {*}$outside -max 180 [get_ports rst_n]
 set_input_delay {*}$outside -min 40 [get_ports rst_n]
 
-# Scan ports, which carry no functional data
-set_input_delay {*}$outside -max 180 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 40 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 220 [get_ports {scan_out*}]
+# Scan enable
+set_input_delay {*}$outside -max 180 [get_ports scan_en]
+set_input_delay {*}$outside -min 40 [get_ports scan_en]
+
+# Scan chains, which run through the channel to the top's south pins without a register. Of the
+# 862 ps from the top's mean arrival, the top takes its own 445 ps budget and about 255 ps of
+# channel wire, which leaves the engine 162 ps from clk to scan_out and from scan_in to the
+# first flop. 5% OCV on the engine's 400 ps tree takes about 40 ps of that.
+set_input_delay {*}$outside -max 700 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 700 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -38,8 +38,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chains
+# scan_in is held 60 ps past the mean arrival at FF by the channel wire at the top. With 0, the
+# first flop of a chain needs about 50 ps of delay cells, which break its 100 ps budget in func.
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 60 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 set_input_delay {*}$outside -max 180 [get_ports scan_en]

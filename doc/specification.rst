@@ -235,6 +235,51 @@ czc_sector_out     reads a tile's packed words and header word and sends
                    sectors to the spine
 =================  =========================================================
 
+Every 256-bit mux in front of an SRAM or a 256-bit register is steered by
+flops, and each select register is copied once per 32-bit slice of the
+data, so no select drives more than 32 data bits. The copies are kept
+apart in synthesis. Where a select was decoded from state (the staging
+RAM that ``czc_tile_in`` writes, the first waiting entry of each write
+buffer, and whether a RAM has one), it is computed from the next state and
+registered, so the cycle behaviour is unchanged. The copies are:
+
+=================  =========================================================
+unit               registered selects copied per slice
+=================  =========================================================
+czc_tile_in        first buffered beat of each RAM and whether the RAM has
+                   one, the RAM to be written for each state of the pass 2
+                   reader, and that reader state
+czc_stage_buf      staging RAM of the read data
+czc_residual       plane count of each residual pair's group, which sets
+                   its shift in ``czc_group_pack``
+czc_window_pack    first chunk and word crossing for the part-word, word
+                   and tail write per packed RAM
+czc_packed_buf     first waiting word of each RAM, forward and RAM of the
+                   read data
+czc_sector_out     low bit of the tile being read, holding stage valid
+=================  =========================================================
+
+The staging RAM of the next cycle needs the next state of the pass 2
+reader (``read_valid`` and ``read_ram``), which ``czc_residual`` provides
+beside the registered values. It is known late in the cycle, because a
+tile's last staging write can start pass 2 in the same cycle. The write
+buffer therefore registers its choice of RAM for each of the three reader
+states (idle, reading RAM 0, reading RAM 1) together with both first
+entries, and each slice picks among them with its own copy of the reader
+state. The packed buffer also registers the address of the first waiting
+word of each RAM, so a read that meets that word is found by one compare
+of flops.
+
+``sector_stall`` arrives late, so the packed buffer and the sector reader
+make every read decision for an unstalled reader and apply the stall last.
+The next state of the write buffer and the outstanding tile count are
+formed for both outcomes, and the stall selects one. Registers on the
+reader's gated clock never move under a stall, so they take the unstalled
+decisions directly. The header queue of ``czc_sector_out`` has three
+entries, and the tile being read keeps its header in its entry until the
+next tile is taken. A take therefore loads a 2-bit entry number and not
+the 48-bit sideband.
+
 Memories and their access plans
 ===============================
 
@@ -264,10 +309,15 @@ Packed
 The same slot mapping holds for the packed pair. Pass 2 starts a tile only
 when its packed slot has been drained. A tile's packed words are written in
 order from word 0, and ``czc_sector_out`` reads them in order. A write
-buffer of 2 words in front of each packed RAM keeps both pass 2 and
-``czc_sector_out`` at full rate once the east bus is released. A read wins
-over a write unless that RAM's buffer is full and another word arrives. A word that ``czc_sector_out`` is waiting
-for is forwarded from the write path. The packed RAM output is captured in
+buffer of four words in front of the packed pair keeps both pass 2 and
+``czc_sector_out`` at full rate once the east bus is released. Its entries
+are shared, so one RAM can hold all four (the cycle model sizes it at two
+words a RAM, see Packed write buffer). A read wins over a write unless the
+buffer is full and another word arrives. When the buffer is full, a word
+arrives for the RAM being read and an entry of the other RAM can drain in
+that cycle, the read still wins and the new word takes the draining
+entry's place. A word that ``czc_sector_out`` is waiting for is forwarded
+from the write path. The packed RAM output is captured in
 the cycle after every read, whatever the stall. It goes to the sector
 register when the sector path advances, and to a holding register beside
 it when the path is stalled, so a later write to that RAM during a stall
@@ -587,6 +637,10 @@ p2_data         256    residuals in sample order (a raw tile: the beat as
 p2_raw          1      the tile is raw
 p2_size         2      the tile's size code
 p2_counts       48     plane counts, ``w[g]`` at ``6g+5:6g``
+p2_width        24     plane count of the group that holds residual pair
+                       ``p`` at ``6p+5:6p`` (``w[2b]`` for pairs 0 and 1,
+                       ``w[2b+1]`` for pairs 2 and 3 of beat ``b``), 32 for
+                       a raw tile
 p2_anchor       32     ``a``
 p2_gx           32     ``gx``
 p2_gy           32     ``gy``
@@ -652,16 +706,17 @@ with its predictor (9,189), ``czc_window_pack`` (9,048) and
 Engine port budgets
 ===================
 
-Every engine port faces a spine register placed beside the engine's spine
-edge, on the spine's own branch of the clock tree. Budgets are counted from
-the engine's mean register clock arrival, in ps at SS for the maximum and
-at FF for the minimum.
+Every engine port but the scan chains faces a spine register placed beside
+the engine's spine edge, on the spine's own branch of the clock tree.
+Budgets are counted from the engine's mean register clock arrival, in ps at
+SS for the maximum and at FF for the minimum.
 
 ==========================================  ============  ============
 ports                                       input max/min output max/min
 ==========================================  ============  ============
 tile_*, sector_*, rst_n, scan_en            180 / 40      220 / 0
-scan_in, scan_out in mode shift             4000 / 0      4000 / 0
+scan_in, scan_out in mode func              700 / 40      700 / 0
+scan_in, scan_out in mode shift             4000 / 60     4000 / 0
 ==========================================  ============  ============
 
 * Input maximum: spine clock to output 81, one buffer and the boundary
@@ -675,12 +730,33 @@ scan_in, scan_out in mode shift             4000 / 0      4000 / 0
 * Scan ports in mode shift: the chains run from the top's south pins to
   the engine without a register, so they take the top's 3 ns shift budget
   and 1 ns for the spine's wiring.
+* ``scan_in`` minimum in mode shift: 60. The first flop of a chain can
+  clock about 35 ps after the engine's mean arrival at FF, and with its
+  hold and OCV it needs the data about 50 ps after that mean. Delay cells
+  of that size inside the engine would break the 100 ps that mode func
+  leaves for the same path (below) once 5% OCV on a 400 ps tree is
+  counted, so the top holds ``scan_in`` instead. Its channel wire alone
+  gives more than 60 ps at FF.
 
-The engine's ``scan_out`` bits go straight to top pins on the south edge
-without a spine register, so in mode func they must meet the top's 445 ps
-output budget after about 200 ps of top wiring. The 220 ps budget above
-does not reflect that, and the placed top misses these paths by 64.1 ps with scan flops in the spine
-(see the run record of the band height).
+The engine's ``scan_in`` and ``scan_out`` bits go straight to the top's
+south pins through the channel between the south engines, without a spine
+register, so in mode func they share one period with the top's own budget
+for those pins. Counted from the mean arrival at SS, a path has 889 ps less
+27 ps of setup uncertainty, that is 862 ps. We take from it:
+
+* 445 ps, the top's own budget at its south pins;
+* about 255 ps for the channel wire and its repeaters.
+
+That leaves the engine 162 ps from ``clk`` to ``scan_out`` and from
+``scan_in`` to the first flop's setup, which is an input and output delay
+of 700 ps. The engine meets it with a buffer beside each scan pin and
+chains that begin and end on the flops nearest their pins. A first split
+gave the engine 102 ps and the top a 40 ps margin, but 5% OCV on the
+engine's 400 ps tree alone takes about 40 ps, and the engine's
+first flops clock early, so ``scan_in`` missed that budget by 35 ps after
+the clock tree. The top now has no margin on these paths, and the placed
+top of the earlier split needed 273 ps of channel on its worst
+``scan_out`` bit, so the top has to buffer the channel tighter than that.
 
 ``sector_stall`` comes from the spine's stall register and reaches both the
 clock gate enables and the read arbitration of ``czc_sector_out`` and

@@ -22,8 +22,8 @@ PYTEST=${PYTEST:-/usr/bin/python3 -m pytest}
 OPENROAD_PY="openroad -no_init -no_splash -python -exit"
 
 step "model tests" $PYTEST -q tests
-step "engine bench and mutants" signoff run signoff/czc_engine.toml --only lock,design,bench,mutants
-step "top bench and mutants" signoff run signoff/chalet_zc.toml --only lock,design,bench,mutants
+step "engine bench, coverage and mutants" signoff run signoff/czc_engine.toml --only lock,design,bench,coverage,mutants
+step "top bench, coverage and mutants" signoff run signoff/chalet_zc.toml --only lock,design,bench,coverage,mutants
 step "engine flow to global placement" make engine-gpl
 step "engine early sign-off" signoff run signoff/czc_engine.toml --early build/czc_engine/4_1_gpl.odb
 step "engine floorplan and scan targets" $OPENROAD_PY scripts/check_floorplan.py czc_engine \

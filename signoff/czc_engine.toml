@@ -30,10 +30,24 @@ reason = "scan flops are swapped in and stitched into chains on the placed datab
 
 # Engine port budgets, derived in the specification (Engine port budgets)
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.06, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.04, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -1,5 +1,5 @@
 source $::env(LIBS_TCL)
-read_db $::env(OUT_DIR)/6_2_route.odb
+read_db $::env(OUT_DIR)/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set out $::env(OUT_DIR)

@@ -1,0 +1,29 @@
+# SHIFT HOLD
+# A shift path runs from a flop's output straight to the next flop's SI, and that output often
+# feeds logic as well. Hold repair puts its buffer at the output, ahead of every load, which cost
+# a functional path 147 ps in one run. Each SI that misses hold first gets delay cells of its own.
+proc repair_scan_hold {prefix margin parasitics} {
+  set cell [lindex [get_lib_cells */$::env(SCAN_HOLD_CELL)] 0]
+  set inserted 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} break
+    foreach pin $pins {
+      insert_buffer -buffer_cell [get_name $cell] -load_pins $pin -buffer_name ${prefix}_$inserted \
+        -net_name ${prefix}_net_$inserted
+      incr inserted
+    }
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
+    puts "shift hold pass $pass: [llength $pins] SI pins"
+  }
+  puts "shift hold cells: $inserted"
+  return $inserted
+}
