@@ -3,7 +3,7 @@ read_db $::env(OUT_DIR)/4_place.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_PNR)
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,7 +2,7 @@ source $::env(LIBS_TCL)
 read_db $::env(OUT_DIR)/5_2_scan.odb
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_PNR)
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set reports $::env(REPORT_DIR)
 
 # PORT BUDGETS ON THE TREE

@@ -8,7 +8,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
 # DETAILED ROUTE
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 detailed_route -output_drc $reports/6_2_route_drc.rpt -save_guide_updates -verbose 1
 
 # TAPS AND SUPPLIES

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_PNR)
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
