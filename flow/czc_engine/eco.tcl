@@ -20,36 +20,11 @@ report_worst_slack -min -digits 1 >> $reports/6_3_eco_before.rpt
 report_tns -digits 1 >> $reports/6_3_eco_before.rpt
 puts [exec cat $reports/6_3_eco_before.rpt]
 
-# NETLIST BEFORE REPAIR
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  lsort $pins
-}
-
 remove_fillers
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets_before [$net getName] [net_pins $net]
-}
+set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # REPAIR
 # As at global route: setup first, then hold with scan_en free.
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
@@ -57,55 +32,33 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file dirname [info script]]/scan_hold.tcl
 repair_scan_hold scan_hold_eco $::env(HOLD_MARGIN) {}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# On the routed database, hold repair can stop with RSZ-3009 when it picks an input port as the
+# place for a buffer. What it repaired until then stays, and the stage goes on.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALISATION
-# Cells that repair left as they were are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+optimize_mirroring
 check_placement -verbose
 
-# TOUCHED NETS
-# A net whose pins changed, or whose cells moved or changed size, loses its wires and is routed
-# again. Every other wire stays.
-set touched 0
+# ROUTE AGAIN
+# Routing only the touched nets on the routed database, between global_route -start_incremental
+# and -end_incremental, left the detailed router with 2.3 million violations and a crash. Every
+# signal wire goes instead, and the block is routed again from a fresh global route.
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state $inst]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco: $touched nets rerouted, $added cells added"
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
-
-# ROUTE AND FILL
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: $added cells added, $rerouted nets routed again"
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUST)
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_3_eco_congestion.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 detailed_route -output_drc $reports/6_3_eco_drc.rpt -save_guide_updates -verbose 1
@@ -113,7 +66,7 @@ global_connect
 check_antennas
 
 set after [open $reports/6_3_eco_cells.rpt w]
-puts $after "nets rerouted $touched"
+puts $after "nets rerouted $rerouted"
 puts $after "cells added $added"
 close $after
 

@@ -1,9 +1,24 @@
 source $::env(LIBS_TCL)
-read_db $::env(OUT_DIR)/6_3_eco.odb
+read_db $::env(OUT_DIR)/$::env(FINAL_INPUT).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set out $::env(OUT_DIR)
 set reports $::env(REPORT_DIR)
+
+# SUPPLIES OF KEPT CELLS
+# global_connect passes over dont_touch cells, which left the port buffers without VDD and VSS.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "supplies joined on [llength $kept] kept cells"
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.
