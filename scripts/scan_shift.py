@@ -129,8 +129,22 @@ endmodule
 
 # SIMULATION
 # -gspecify makes the models' delayed timing-check signals copies of their inputs.
-cells = sorted(os.path.join(models, name) for name in os.listdir(models)
-               if name.startswith("asap7sc7p5t_") and name.endswith(".v"))
+# Every cell model has zero delay, so a flop whose clock passes more buffers and gates than its
+# neighbour's takes the neighbour's new output at the same edge. Copies of the sequential models
+# give the flops 20 ps from clock to output, so the shift follows the netlist's connections and
+# not the order of zero-delay events. Hold is judged by sign-off, not here.
+cells = []
+for name in sorted(os.listdir(models)):
+    if not (name.startswith("asap7sc7p5t_") and name.endswith(".v")):
+        continue
+    path = os.path.join(models, name)
+    if "_SEQ_" in name:
+        with open(path) as source:
+            text = re.sub(r"(\(posedge CLK => \(QN?\+:.*\)\)) = 0;", r"\1 = 0.02;", source.read())
+        path = os.path.join(work, name)
+        with open(path, "w") as target:
+            target.write(text)
+    cells.append(path)
 sources = [bench, netlist] + extra + [
            os.path.join(root, "tb/models/fakeram7_64x256.sv"), os.path.join(root, "tb/models/fakeram7_128x64.sv"),
            os.path.join(models, "empty.v")] + cells
