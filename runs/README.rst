@@ -79,6 +79,36 @@ a figure that the stage does not produce yet.
      - 0
      - 8,469
      - `engine to GDS <engine_route.rst>`_
+   * - e4a
+     - czc_engine
+     - global route, committed RTL of e3 on the new flow (stopped, GRT-0229)
+     - -175.6
+     - -39,860
+     - -46.7 (FF)
+     - 0
+     - --
+     - --
+     - `engine to GDS, second pass <engine_route_e4.rst>`_
+   * - e4b
+     - czc_engine
+     - clock tree, new RTL (stopped, scan budgets)
+     - -34.6
+     - -887.7
+     - +6.9 (FF)
+     - --
+     - --
+     - --
+     - `engine to GDS, second pass <engine_route_e4.rst>`_
+   * - e4c
+     - czc_engine
+     - GDS, ECO and sign-off (FAIL: rtl; open: slack, clocks, electrical)
+     - -28.1
+     - -502.4
+     - -4.9 (FF)
+     - 0
+     - 0
+     - 8,328
+     - `engine to GDS, second pass <engine_route_e4.rst>`_
    * - t3
      - chalet_zc
      - detailed placement, engine views of e3
