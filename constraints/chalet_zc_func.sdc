@@ -37,9 +37,15 @@ set east_outputs [get_ports {out_valid[*] out_data[*] out_addr[*] out_sector[*] 
 set_output_delay {*}$outside -max 355 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
-# RESET AND SCAN
-set south_inputs [get_ports {rst_n scan_en scan_in[*]}]
+# RESET AND SCAN ENABLE
+set south_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max 445 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
+
+# SCAN CHAINS
+# The engines' chains reach these pins through the channel without a spine register. Their own
+# 700 ps outside the engine covers this 445 ps and about 255 ps of channel wire, with no margin.
+set_input_delay {*}$outside -max 445 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 445 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -86,7 +86,10 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 physical = ("TAPCELL", "FILLER", "DECAP", "TIEHI", "TIELO")
 logic = [inst for inst in cells if not inst.getMaster().getName().startswith(physical)]
-cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
+# Fill and decaps go in before routing, so a final database is judged without them.
+filled = ("FILLER", "DECAP")
+cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells
+                if not inst.getMaster().getName().startswith(filled))
 macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in macros)
 core_area = um(core.xMax() - core.xMin()) * um(core.yMax() - core.yMin())
 flops = [inst for inst in logic if inst.getMaster().isSequential()]

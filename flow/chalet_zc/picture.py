@@ -3,6 +3,7 @@ import struct
 import zlib
 
 import numpy
+import odb
 from openroad import Design, Tech
 
 tech = Tech()
@@ -69,6 +70,31 @@ for inst in block.getInsts():
 for obstruction in block.getObstructions():
     box = obstruction.getBBox()
     fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), colours["htree"])
+
+# ROUTED WIRES
+# Once routed, the M6 and M7 wires are drawn over the cells, and the H-tree's nets on top of them.
+tree_nets = {"clk", "htree_bar"}
+upper = {"M6": (150, 110, 200), "M7": (90, 170, 190)}
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for pass_number in (0, 1):
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or (net.getName() in tree_nets) != bool(pass_number):
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    continue
+                layer = shape.getTechLayer().getName()
+                if pass_number:
+                    fill(shape.xMin() - scale, shape.yMin() - scale, shape.xMax() + scale, shape.yMax() + scale,
+                         colours["htree"])
+                elif layer in upper:
+                    fill(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), upper[layer])
 
 # PINS
 for bterm in block.getBTerms():

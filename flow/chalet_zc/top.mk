@@ -2,11 +2,18 @@
 TOP_OUT        := build/chalet_zc
 TOP_FLOW_DIR   := $(CURDIR)/flow/chalet_zc
 TOP_RTL        ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_ENGINE_DIR ?= build/czc_engine/views
+
+# ENGINE BUILD
+# Another engine build is named by TOP_ENGINE_BUILD alone, or by its views and floorplan database.
+TOP_ENGINE_BUILD ?= build/czc_engine
+TOP_ENGINE_DIR ?= $(TOP_ENGINE_BUILD)/views
 TOP_ENGINE_LEF ?= $(TOP_ENGINE_DIR)/czc_engine.lef
 TOP_ENGINE_LIB_SS ?= $(TOP_ENGINE_DIR)/czc_engine_SS.lib
 TOP_ENGINE_LIB_FF ?= $(TOP_ENGINE_DIR)/czc_engine_FF.lib
-TOP_ENGINE_ODB ?= build/czc_engine/2_floorplan.odb
+TOP_ENGINE_ODB ?= $(TOP_ENGINE_BUILD)/2_floorplan.odb
+TOP_ENGINE_GDS ?= $(dir $(TOP_ENGINE_ODB))6_final.gds
+TOP_ENGINE_CLOCK_REPORT ?= $(dir $(TOP_ENGINE_ODB))reports/6_final_clock.rpt
+TOP_ENGINE_REPORT ?= build/signoff/czc_engine/report.json
 TOP_ENGINE_VIEWS := $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB_SS) $(TOP_ENGINE_LIB_FF)
 TOP_SDC        := $(CURDIR)/constraints/chalet_zc_func.sdc
 TOP_SDC_SHIFT  := $(CURDIR)/constraints/chalet_zc_shift.sdc
@@ -18,26 +25,49 @@ TOP_BAND_MIN_UM ?= 40
 TOP_CHANNEL_UM ?= 12
 TOP_PORT_BLOCK_UM ?= 20
 
+# CLOCK TREE AND ROUTING
+# The engine's register insertion behind its clk pin (least, mean, most in ps) is read from the
+# routed engine's clock report. The spine's tree is balanced to the mean at SS.
+top_insertion = $(shell awk '$$1 == "$(1)" && $$2 == "registers:" {found = $$6 " " $$4 " " $$8} END {print found}' \
+  $(TOP_ENGINE_CLOCK_REPORT) 2>/dev/null)
+TOP_ENGINE_INSERTION_SS ?= $(call top_insertion,ss)
+TOP_ENGINE_INSERTION_FF ?= $(call top_insertion,ff)
+TOP_HTREE_BUFFER ?= BUFx24_ASAP7_75t_L
+TOP_CTS_BUFFER ?= BUFx12_ASAP7_75t_L
+TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+TOP_HOLD_MARGIN ?= 10
+TOP_ROUTE_ADJUST ?= 0.25
+TOP_ROUTE_THREADS ?= 8
+TOP_FILL_CELLS ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
+                    FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 TOP_ENV = DESIGN=chalet_zc OUT_DIR=$(TOP_OUT) REPORT_DIR=$(TOP_OUT)/reports \
   TOP_FLOW_DIR=$(TOP_FLOW_DIR) TOP_RTL="$(TOP_RTL)" CLOCK_PERIOD_PS=$(TOP_CLOCK_PS) \
   TOP_ENGINE_LEF=$(TOP_ENGINE_LEF) TOP_ENGINE_LIB_SS=$(TOP_ENGINE_LIB_SS) \
   TOP_ENGINE_LIB_FF=$(TOP_ENGINE_LIB_FF) TOP_ENGINE_ODB=$(TOP_ENGINE_ODB) \
   TOP_SDC=$(TOP_SDC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT) TOP_NETLIST=$(TOP_OUT)/1_synth.v \
   TOP_MAX_LAYER=$(TOP_MAX_LAYER) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
-  TOP_BAND_MIN_UM=$(TOP_BAND_MIN_UM) TOP_CHANNEL_UM=$(TOP_CHANNEL_UM) TOP_PORT_BLOCK_UM=$(TOP_PORT_BLOCK_UM) TOP_PICTURE=$(TOP_OUT)/3_place.png FLOW_HOME=$(FLOW_HOME)
+  TOP_BAND_MIN_UM=$(TOP_BAND_MIN_UM) TOP_CHANNEL_UM=$(TOP_CHANNEL_UM) TOP_PORT_BLOCK_UM=$(TOP_PORT_BLOCK_UM) TOP_PICTURE=$(TOP_OUT)/3_place.png FLOW_HOME=$(FLOW_HOME) \
+  TOP_ENGINE_GDS=$(TOP_ENGINE_GDS) TOP_ENGINE_INSERTION_SS="$(TOP_ENGINE_INSERTION_SS)" TOP_ENGINE_INSERTION_FF="$(TOP_ENGINE_INSERTION_FF)" \
+  TOP_HTREE_BUFFER=$(TOP_HTREE_BUFFER) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
+  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
 
-# Every stage reads the previous database and writes its own, with a log of the same name.
-top_openroad = mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports && $(TOP_ENV) TOP_INPUT_DB=$(1) $(4) \
-  openroad -exit -no_init -threads $(NUM_THREADS) $(2) > $(TOP_OUT)/logs/$(3).log 2>&1 \
-  || { tail -20 $(TOP_OUT)/logs/$(3).log; exit 1; }
-top_python = mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports && $(TOP_ENV) TOP_INPUT_DB=$(1) \
-  openroad -python -exit -threads $(NUM_THREADS) $(2) > $(TOP_OUT)/logs/$(3).log 2>&1 \
-  || { tail -20 $(TOP_OUT)/logs/$(3).log; exit 1; }
+# Every stage reads the previous database and writes its own, with a log of the same name and a
+# line in logs/runtimes.txt.
+top_run = mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports && start=$$(date +%s) && \
+  { $(1) > $(TOP_OUT)/logs/$(2).log 2>&1 || { tail -20 $(TOP_OUT)/logs/$(2).log; exit 1; }; } && \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP_OUT)/logs/runtimes.txt
+top_openroad = $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$(1) $(4) openroad -exit -no_init -threads $(NUM_THREADS) $(2),$(3))
+top_python = $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$(1) $(4) openroad -python -exit -threads $(NUM_THREADS) $(2),$(3))
 
-.PHONY: top-synth top-floorplan top-place top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final top-signoff top-scan-shift top-early top-clean
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-place: $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/3_place_congestion.txt
+top-scan: $(TOP_OUT)/4_1_scan.odb
+top-cts: $(TOP_OUT)/4_cts.odb
+top-route: $(TOP_OUT)/5_route.odb
+top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.png
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its scripts, inputs and settings changes, not their dates.
@@ -60,13 +90,24 @@ $(eval $(call top_stamp,repair,$(TOP_FLOW_DIR)/repair.tcl,))
 $(eval $(call top_stamp,detail_place,$(TOP_FLOW_DIR)/detail_place.tcl,))
 $(eval $(call top_stamp,picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
+$(eval $(call top_stamp,scan_stitch,$(TOP_FLOW_DIR)/scan_stitch.py,))
+$(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl,$(TOP_HTREE_BUFFER)))
+$(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_CTS_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
+$(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
+$(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl,$(TOP_ROUTE_ADJUST)))
+$(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl,$(TOP_FILL_CELLS)))
+$(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
+$(eval $(call top_stamp,gds,$(TOP_FLOW_DIR)/gds.py $(wildcard $(TOP_ENGINE_GDS)),))
+$(eval $(call top_stamp,final_picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,global_place,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_SDC),$(TOP_PLACE_DENSITY)))
 
 # SYNTHESIS
+# The engines' RTL is read for their ports only, so an edit inside an engine gives the same
+# netlist. It then keeps its old date, and no later stage reruns.
 $(TOP_OUT)/1_synth.v: $(TOP_OUT)/stamps/synth.hash
-	mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
-	$(TOP_ENV) yosys -c $(TOP_FLOW_DIR)/synth.tcl > $(TOP_OUT)/logs/1_synth.log 2>&1 \
-	  || { tail -20 $(TOP_OUT)/logs/1_synth.log; exit 1; }
+	if [ -f $@ ]; then cp -p $@ $@.old; fi
+	$(call top_run,$(TOP_ENV) yosys -c $(TOP_FLOW_DIR)/synth.tcl,1_synth)
+	if [ -f $@.old ] && cmp -s $@ $@.old; then touch -r $@.old $@; fi; rm -f $@.old
 	grep -A3 "Chip area" $(TOP_OUT)/reports/synth_stat.txt
 
 # FLOORPLAN
@@ -77,9 +118,7 @@ $(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/1_synth.v $(TOP_OUT)/stamps/floorplan.h
 # Every spine flop becomes its scan twin before timing work, as in the engine. The band is set by
 # its routing floor, not by this area.
 $(TOP_OUT)/2_1_scan.odb: $(TOP_OUT)/2_1_floorplan.odb $(TOP_OUT)/stamps/scan.hash
-	mkdir -p $(TOP_OUT)/logs
-	SCAN_IN_DB=$< SCAN_OUT_DB=$@ openroad -python -exit -threads $(NUM_THREADS) flow/common/scan_swap.py \
-	  > $(TOP_OUT)/logs/2_1_scan.log 2>&1 || { tail -20 $(TOP_OUT)/logs/2_1_scan.log; exit 1; }
+	$(call top_run,SCAN_IN_DB=$< SCAN_OUT_DB=$@ openroad -python -exit -threads $(NUM_THREADS) flow/common/scan_swap.py,2_1_scan)
 
 $(TOP_OUT)/2_2_pins.odb: $(TOP_OUT)/2_1_scan.odb $(TOP_OUT)/stamps/pins.hash
 	$(call top_python,$<,$(TOP_FLOW_DIR)/pins.py,2_2_pins)
@@ -121,6 +160,63 @@ $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb $(TOP_OUT)/stamps/picture.hash
 
 $(TOP_OUT)/reports/3_place_congestion.txt: $(TOP_OUT)/3_place.odb $(TOP_OUT)/stamps/congestion.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/congestion.tcl,3_4_congestion)
+
+# SCAN CHAINS
+# The spine's flops are stitched by location once placed, on scan_in and scan_out bits 35 to 32.
+$(TOP_OUT)/4_1_scan.odb: $(TOP_OUT)/3_place.odb $(TOP_OUT)/stamps/scan_stitch.hash
+	$(call top_python,$<,$(TOP_FLOW_DIR)/scan_stitch.py,4_1_scan)
+
+# CLOCK TREE
+$(TOP_OUT)/4_2_htree.odb: $(TOP_OUT)/4_1_scan.odb $(TOP_OUT)/stamps/htree_build.hash
+	$(call top_openroad,$<,$(TOP_FLOW_DIR)/htree_build.tcl,4_2_htree)
+
+$(TOP_OUT)/4_3_tree.odb: $(TOP_OUT)/4_2_htree.odb $(TOP_OUT)/stamps/tree.hash
+	$(call top_openroad,$<,$(TOP_FLOW_DIR)/cts.tcl,4_3_tree)
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_3_tree.odb $(TOP_OUT)/stamps/cts_repair.hash
+	$(call top_openroad,$<,$(TOP_FLOW_DIR)/cts_repair.tcl,4_4_cts_repair)
+
+# ROUTING
+top_route = $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$(1) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(2),$(3))
+
+$(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb $(TOP_OUT)/stamps/global_route.hash
+	$(call top_route,$<,$(TOP_FLOW_DIR)/global_route.tcl,5_1_grt)
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_OUT)/stamps/detail_route.hash
+	$(call top_route,$<,$(TOP_FLOW_DIR)/detail_route.tcl,5_2_route)
+
+# FINAL
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_route.odb $(TOP_OUT)/stamps/final.hash
+	$(call top_openroad,$<,$(TOP_FLOW_DIR)/final.tcl,6_1_final)
+
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_OUT)/stamps/gds.hash
+	$(call top_run,$(TOP_ENV) $(PYTHON_EXE) $(TOP_FLOW_DIR)/gds.py,6_2_gds)
+
+$(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.odb $(TOP_OUT)/stamps/final_picture.hash
+	$(call top_python,$<,$(TOP_FLOW_DIR)/picture.py,6_3_picture,TOP_PICTURE=$@)
+
+# SCAN SHIFT
+top-scan-shift: $(TOP_OUT)/6_final.odb
+	$(PYTHON_EXE) scripts/scan_shift.py --top chalet_zc --engine-lef $(TOP_ENGINE_LEF) --netlist $(TOP_OUT)/6_final.v \
+	  --chains $(TOP_OUT)/reports/4_scan_chains.rpt --work $(TOP_OUT)/scan_shift
+
+# SIGN-OFF
+TOP_SIGNOFF_OUT ?= build/signoff/chalet_zc
+top-signoff: $(TOP_OUT)/6_final.gds
+	signoff run signoff/chalet_zc.toml -D engine=$(TOP_ENGINE_BUILD) -D engine_report=$(TOP_ENGINE_REPORT) \
+	  --out $(TOP_SIGNOFF_OUT)
+
+# POWER SOURCES
+# Sign-off reads the committed copy, so that a checkout without a build folder can run it. This
+# target fails when the bump map no longer gives the committed sources.
+TOP_POWER_SOURCES := signoff/chalet_zc.power.toml
+.PHONY: top-power-sources top-power-sources-update
+top-power-sources: $(TOP_OUT)/power_sources.toml
+	@cmp -s $< $(TOP_POWER_SOURCES) || { diff $(TOP_POWER_SOURCES) $< | head -20; \
+	  echo "$(TOP_POWER_SOURCES) differs from the bump map: make top-power-sources-update"; exit 1; }
+
+top-power-sources-update: $(TOP_OUT)/power_sources.toml
+	cp $< $(TOP_POWER_SOURCES)
 
 # EARLY SIGN-OFF
 top-early: $(TOP_OUT)/1_synth.v
