@@ -92,7 +92,8 @@ First review
      - Bumps at most 40 um apart per rail with a pair over every SRAM
        pair and metadata SRAM, and the 3% budget split 0.5% engine and
        2.5% top.
-     - signoff ir at both levels and the flat drop script
+     - signoff ir at both levels and the flat drop script (engine 0.23%
+       in run e4c; the top's run t6 reads a VDD to VSS short, so open)
    * - R9
      - An average cell area under-sized the engine outline.
      - minor
@@ -105,7 +106,9 @@ First review
      - Hold on the boundary bits is fixed on the spine side, and the
        spine's boundary registers are balanced to the engine port
        registers' mean arrival.
-     - FF hold in the flat timing run, hold-buffer area script
+     - FF hold in the flat timing run, hold-buffer area script (run t6:
+       hold from the engines into the spine misses by 137.4 ps at FF,
+       open; into the engines +13.0 ps; hold buffers 3.85%)
 
 Second review
 =============

@@ -815,12 +815,31 @@ u_engine0       117.948   180.726    M7 stub   284.4
 u_engine1       326.076   180.726    M7 stub   284.5
 u_engine2       117.948   140.304    M7 stub   284.3
 u_engine3       326.076   140.304    M7 stub   284.4
-spine           195.984   160.528    M6 bar    --
+spine           117.968   160.528    M6 bar    --
 ==============  ========  =========  ========  ===================
 
-The four engine taps are equal in wire length to 0.2 um. Inside each engine
-the SRAM clock pins are to hang on an earlier branch, about 60 ps ahead of
-the flops, to meet the SRAMs' 50 ps input hold.
+The four engine taps are equal in wire length to 0.2 um. The spine's tap
+buffer stands at the west end of the bar, where the west stubs leave it,
+so that it sees the same bar delay as the engine taps.
+
+Inside each engine the SRAM clock pins hang on an earlier branch, about
+60 ps ahead of the flops, to meet the SRAMs' 50 ps input hold. Every gated
+branch has a tree of its own, and every branch is padded up to the latest
+branch's mean arrival. The routed engine (run e4c) gives:
+
+=============================  ============  ============
+figure                         SS (ps)       FF (ps)
+=============================  ============  ============
+register insertion, mean       392.2         210.9
+register insertion, range      349 to 484    184 to 281
+SRAM lead over the mean        47 to 56      19 to 27
+=============================  ============  ============
+
+The engine's port budgets are counted from its mean register arrival, so
+this insertion sits inside them. The top's tree takes the mean as the
+engine's latency behind each tap. With the 590 ps limit on insertion at
+any flop, the engine's latest flop at 484 ps leaves the H-tree about
+106 ps at SS.
 
 Power
 -----
@@ -838,17 +857,19 @@ Scan
 ====
 
 Every flop is a scan flop (SDFHx1 and its larger sizes), swapped in on the
-synthesized netlist and stitched by location on the placed database. Each
-engine has 8 chains of 1,186 or 1,187 flops, each from its own
-``scan_in`` bit to its own ``scan_out`` bit. SDFHx1 has only an inverted
-output, so a chain inverts once for each flop, and a chain of an odd length
-inverts its data end to end (chains 2, 5 and 7 of the engine). Clock gates
+synthesized netlist and stitched by location after the clock tree, leaf by
+leaf. Each engine has 8 chains of 1,223 or 1,224 flops, each from its own
+``scan_in`` bit to its own ``scan_out`` bit, beginning and ending on the
+flops nearest those pins. SDFHx1 has only an inverted output, so a chain
+inverts once for each flop, and a chain of an odd length inverts its data
+end to end (chain 0 of the engine in run e4c). Clock gates
 take ``scan_en`` on their test enable, so every register is clocked in
 mode shift. No chain crosses between levels, so no lockup latch is needed.
 
 The spine's flops are swapped to scan flops in the same way, after its
-floorplan, but its four chains (``scan_in`` and ``scan_out`` bits 35 to 32)
-are not stitched yet, and ``scan_out[35:32]`` is driven low until they are.
+floorplan, and stitched on the placed database into four chains on
+``scan_in`` and ``scan_out`` bits 35 to 32, one clock gate's flops after
+another, never ending on a port register.
 
 Measured figures
 ================

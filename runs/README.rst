@@ -139,6 +139,16 @@ a figure that the stage does not produce yet.
      - --
      - 7,453
      - `spine band height <top_band.rst>`_
+   * - t6
+     - chalet_zc
+     - GDS and sign-off with e4c's views (FAIL)
+     - -223.4
+     - -85,681 (flat)
+     - -141.1 (FF)
+     - 1,351
+     - 7,046 router markers, 389 shorts
+     - 8,010
+     - `top to GDS, first pass <top_route.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

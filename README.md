@@ -2,78 +2,91 @@
 
 Chalet-ZC is a floating-point depth compressor for one GDDR7 memory partition. It takes 32-sample FP32 depth tiles on four 256-bit write streams from the L2, predicts a plane from each tile's anchor and gradients, strips the leading zero planes of every four-sample group, and packs the result into one to three 32-byte sectors (or four raw ones) on a 1024-bit bus to the memory controller. Four hardened engines (`czc_engine`) sit north and south of a central spine (`chalet_zc`), all on one 889 ps clock in ASAP7.
 
-![Placed top level, run t3](runs/chalet_zc_place_small.png)
+![Routed top level, run t6](runs/chalet_zc_route_small.png)
 
-The picture is the placed top level (run t3): the four engines as macros, the bump map, the reserved H-tree corridor and the spine band.
+The picture is the routed top level (run t6): the four engines as macros under the bump map, the spine band across the middle, and the H-tree's nets in red.
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on the designed floorplan. The engine has been taken once through scan, its clock tree and routing to GDS and its views, and its sign-off run failed on setup (-117 ps), hold (-17 ps) and slew. The top's clock tree, routing and GDS are not done. Every miss stands in `signoff/pending`.
+**Status: not signed off.** Both levels have been routed to GDS and run through `signoff` once in both modes at every corner. The engine (run e4c) ends in SIGNOFF FAIL on the random compare against the RTL, with setup 28.1 ps short, hold 4.9 ps short and a few slew misses open; DRC, LVS, routing, the grid and IR drop pass. The top (run t6) ends in SIGNOFF FAIL on timing, routing, DRC, LVS and IR drop, because its band centre overflowed in global routing and the spine's clock was routed through it. The RTL is not frozen: the top's run asks for two changes in `czc_egress`. Every miss stands in `signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed WNS +1.2 ps, routed -116.8 ps setup and -16.8 ps hold at FF (sign-off); spine placed WNS -64.1 ps with scan flops against the engine's views, all on engine scan outputs in mode func | e2, e3 and t4 |
-| rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, ef5a50b |
-| latency | at most 32 cycles | 26 cycles | bench workload, ef5a50b |
-| offset loop | one cycle, no multicycle path | window loop met at placement, no exception in either SDC | e2 |
-| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | engine alone 278 to 366 ps at SS, skew 82.7 ps; the top's H-tree is reserved but not built | e3 |
-| hold buffers | under 10% of cell area | 4.3% in the routed engine with the placed top (4,184 hold cells an engine) | e3 and t3 |
-| SLVT cells | at most 25% | 0% (LVT 51%, RVT 49%) in the engine; the spine maps to LVT and RVT only | e2 |
-| engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 54% placed | e2 |
-| channels between engines | at most 12 um | 12.0 um | t4 |
-| layers | engines to M5, top to M7, power M8 and M9 | engine wires on M2 to M5 only (sign-off wire lengths); top as set in its flow | e3 and t4 |
-| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.23% (sign-off); top not run | e3 |
-| size | about 115,000 cells (planned) | 245,431 cells at synthesis (53,918 an engine, 29,759 spine) | e3 and t4 |
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed +13.2 ps, signed off -28.1 ps setup (37 endpoints) and -4.9 ps hold at FF (3); top placed +4.0 ps with ideal clocks, signed off -223.4 ps setup and -141.1 ps hold | e4c and t6, 12f1ced and 8660770 |
+| rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 07d52ca |
+| latency | at most 32 cycles | 26 cycles | bench workload, 07d52ca |
+| offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e4c |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 842 ps, 316 ps, 35.2 ps (at FF 509 ps, 219 ps, 30.2 ps); engine alone 349 to 484 ps at SS | e4c and t6 |
+| hold buffers | under 10% of cell area | 3.85% over both levels (3,107 an engine, 5,176 in the spine) | e4c and t6 |
+| SLVT cells | at most 25% | 0% at both levels | e4c and t6 |
+| engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 55% routed without fill | e4c |
+| channels between engines | at most 12 um | 12.0 um | t6 |
+| layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7 | e4c and t6 |
+| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.23% (sign-off); top 43.9% VDD and 45.8% VSS, read on a layout with a VDD to VSS short | e4c and t6 |
+| size | about 115,000 cells (planned) | 53,745 cells an engine at synthesis | e4c |
 
-The size estimate rested on about 4,500 flops an engine, and the engine holds 9,491. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
+The size estimate rested on about 4,500 flops an engine, and the engine holds about 9,700. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
 
 ## Open items and weaknesses
 
-- The top's clock tree, routing, GDS and sign-off run are not done, so flat timing, the clock targets and the total IR drop have not been measured (rows in `signoff/pending`).
-- The engine misses setup by 117 ps on the SRAM write data and hold by 17 ps at FF, and 943 pins break the slew limit at SS (run record: engine to GDS).
-- The engine scan outputs miss the top's 445 ps output budget in mode func by 64.1 ps at placement (run t4), so the top's placed WNS is outside the 5% bound. The engine's own func budget for its scan ports has to change (run record: spine band height).
+- The top's band centre overflowed in global routing (1,351, mostly M6, M4 and M2), and the spine's clock nets and part of the H-tree were routed through it on M2 to M5. Insertion, skew, setup and hold at the top all follow from that, and the detailed router stopped after three rounds with 7,046 markers, 389 shorts (VDD to VSS among them) and 4,310 DRC markers. The top's IR drop reads on that short and means nothing yet (run record: top to GDS).
+- The top was placed and its clock tree built against stand-in engine views of the same outline and pins (from an engine run of the committed RTL of e3); timing and sign-off were then run with the final engine's views. The top's placed +4.0 ps rests on those stand-ins.
+- `out_ready` reaches the east and skid clock-gate enables of `czc_egress` within the cycle, and one stall register serves both engine columns. Both want an RTL change (a registered copy of `out_ready`, and a stall register a column), so the RTL freeze is not declared.
+- The engine's random compare against the RTL differs from cycle 0 on `u_group_pack.strip_pair`, while the equivalence proof and the testbench on the netlist pass. The cause is not found.
+- The engine misses setup by 28.1 ps on the tile input's staging choice, hold by 4.9 ps on three scan inputs, slew on 7 pins at SS and clock pin slew on 5 flops at TT. The ECO stage routes the whole block again, which gave back most of the setup it had repaired.
+- The engine's SRAM clock pins lead its registers by 47 to 56 ps at SS and 19 to 27 ps at FF, short of the planned 60 ps; hold buffers cover their input hold.
+- The engine's scan ports now leave the top 255 ps of channel wire with no margin. In the flat run, `scan_in[19]` misses its path into an engine by 26.1 ps in mode func.
+- The scan shift simulation has zero-delay cells, so the flops get 20 ps from clock to output there. It checks the chains' connections, not their hold.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
 
   | level | mutant | why it survives |
   |---|---|---|
   | czc_engine | `czc_plane_predict` row base at beat 1 | equivalent: the other arm computes the same sum, u(0,1) = a + gy |
-  | czc_engine | `czc_packed_buf` read arbitration (two mutants) | a packed read retries one cycle later when the write buffer is full; data is unchanged and no specified rate drops |
   | chalet_zc | `czc_reset_pipe` stage 2 in the spine reset | removes one spine reset cycle that is always followed by another; only the data of invalid lanes can differ |
   | chalet_zc | `czc_residual` plane fetch limit | delays a plane word fetch by at most a cycle; pass 2 needs one word every four cycles |
   | chalet_zc | `czc_residual` plane queue pointer bit | equivalent: the pointer never reaches the value where the bit matters |
 
+- The packed buffer's other-RAM drain mutant is caught by a stall-and-release round that depends on where the packer sits against the sector reader. A pass 2 two or more stages longer or shorter would stop it reaching the full-buffer case, and it would still pass.
 - Two random runs (seeds 1505 and 9226) were chosen because they make pass 2 lose two staging reads between beats 0 and 1 of a tile, which catches three predictor hand-off mutants. A timing change in the RTL can move that event, so these are picked seeds, not a directed test.
-- The bench is two-state (Verilator). Unknowns after reset are checked only by the four-state reset simulation in Icarus, on the synthesized netlists (the top has no final netlist yet).
-- The flat timing, cell mix and IR total scripts have only run on stand-in inputs (placed netlists without parasitics), because the top is not routed.
+- The bench is two-state (Verilator). Unknowns after reset are checked only by the four-state reset simulation in Icarus, on the final netlists.
+- The flat timing script checks that each SPEF exists, not how many nets it annotates, and judges the clock targets in mode func only.
 - The testbench's expected bit strings and its decompressor share one author.
+- `make signoff` has not been run from a clean checkout in one go. Its steps were run one by one on the databases of runs e4c and t6.
 
 ## Tests
 
-The test command is `make check`. It runs the model tests (pytest), the testbench and mutants at both levels with `signoff`, the engine flow through global placement with its early sign-off and the floorplan and scan target script, the top's synthesis with its early sign-off, and the four-state reset simulation in Icarus. CI runs it through `.ci/run`.
+The test command is `make check`. It runs the model tests and the tests of the project's own check scripts (pytest), the testbench, coverage and mutants at both levels with `signoff`, the engine flow through global placement with its early sign-off and the floorplan and scan target script, the top's synthesis with its early sign-off, and the four-state reset simulation in Icarus. CI runs it through `.ci/run`.
 
 | check | result |
 |---|---|
 | testbench, eleven runs | BENCH PASS in every run, at both levels |
-| coverage | 100% of lines and branches at the top |
-| mutants | pass at both levels (engine 3 survivors of 50, top 3 of 50, listed under Open items) |
+| coverage | 100% of lines (614) and branches (275) at the engine, and passes at the top (90% required) |
+| mutants | pass at both levels (engine 1 survivor, top 3, listed under Open items) |
+| own check scripts | each fails on a bad input (`tests/test_own_checks.py`) |
 | engine early sign-off | lock, placement, exceptions, constrained, sdc pass |
-| top early sign-off | lock, exceptions, constrained, sdc pass (engine paths wait for its views) |
-| four-state reset | no control output unknown after reset (22 items) |
-| scan shift | all eight engine chains shift a pattern on the final netlist |
+| top early sign-off | lock, exceptions, constrained, sdc pass |
+| four-state reset | no control output unknown after reset (22 items), on the final netlists |
+| scan shift | all eight engine chains and the spine's four shift a pattern on the final netlists |
+| floorplan targets | engine 24 of 24 and top 11 of 11 on the final databases |
+| cell mix | hold buffers 3.85% of cell area, no SLVT |
+| flat timing | fails: setup -223.4 ps and hold -141.1 ps over both levels, clock targets missed |
 
 ## Building
+
+Each stage writes its database under `build/`, and a stage reruns when the content of its scripts, inputs or settings changes.
 
 | command | result |
 |---|---|
 | `make engine-place` | engine synthesized, floorplanned, scan-swapped and placed in `build/czc_engine/` |
-| `make top-place` | top synthesized, floorplanned and placed in `build/chalet_zc/` (needs the engine's views in `build/czc_engine/views/`) |
-| `make engine-all` | the engine on through scan stitching, clock tree, routing, GDS and its views in `build/czc_engine/views/` |
-| `make engine-scan-shift` | the scan shift simulation through all eight chains of the engine's final netlist |
+| `make engine-all` | the engine on through its clock tree, scan chains, routing, the ECO stage, GDS and its views (LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in `build/czc_engine/views/` |
+| `make top-final` | the top from synthesis to its merged GDS in `build/chalet_zc/` (needs the engine's views) |
+| `make engine-scan-shift`, `make top-scan-shift` | the scan shift simulation through every chain of each final netlist |
 | `make reset-check` | the four-state reset simulation in Icarus |
-| `make flat-timing` | flat timing of both levels with parasitics, and the clock targets (needs both final databases) |
+| `make flat-timing` | flat timing of both levels with parasitics, and the clock targets |
+| `make signoff` | both levels to GDS, then `signoff` at both levels and every own check; fails at the end if any of them failed |
 | `make check` | the landing checks above |
 
-Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest (Debian's python3-pytest, which `.ci/run` installs).
+Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest (Debian's python3-pytest, which `.ci/run` installs).
 
 ## Documents
 
