@@ -179,12 +179,13 @@ first cycle in which stage 0 is low and no transfer is accepted in any cycle
 in which the spine is in reset, and
 ``out_valid`` stays low until a tile accepted after the reset is ready.
 
-Every stage of the sector path is clock gated by the registered stall. A
-synchronous reset cannot act on a flop whose clock is stopped, so every
-clock gate on the sector path is held open while its stage is in reset
-(clock gate enable is ``advance | reset``). A reset during an east stall
-therefore clears every sector valid bit, and at power-up with ``out_ready``
-low no valid bit stays unknown.
+Every stage of the sector path up to the compacted register is clock gated
+by the registered stall. A synchronous reset cannot act on a flop whose
+clock is stopped, so each of these clock gates is held open while its stage
+is in reset (clock gate enable is ``advance | reset``). The east queue's
+valid bits and pointers run on the free clock and are reset directly. A
+reset during an east stall therefore clears every sector valid bit, and at
+power-up with ``out_ready`` low no valid bit stays unknown.
 
 Credits and tile ids
 ====================
@@ -346,11 +347,42 @@ header (2k+1)   47:0 sideband address, 49:48 size code, 63:50 zero
 Sectors
 -------
 
-The sector path has no credits. One registered copy of ``out_ready``
-(the stall, set when ``out_ready`` was low) stalls every stage from the
-packed read to the east register through their clock gates. The east
-register has one skid entry for the cycle in which the stall is not yet
-registered, and a stalled ``czc_sector_out`` issues no new packed read.
+The sector path has no credits. A registered copy of ``out_ready`` (the
+stall, set when ``out_ready`` was low) stalls every stage from the packed
+read to the compacted register through their clock gates. The stall
+register is kept three times, once for each engine column (engines 0 and 2,
+engines 1 and 3) and once for the compacted register and the east queue,
+because one register cannot reach engines 200 um apart within the cycle.
+A stalled ``czc_sector_out`` issues no new packed read.
+
+The east register and its skid entry form a queue of two entries, which
+gives the same port behaviour as a register with one skid entry. A
+compacted set with a valid lane 0 is written into the entry at the write
+pointer whenever the queue's stall copy is clear. The set written in the
+cycle in which ``out_ready`` falls is the only one that can find the other
+entry full, and the stall then holds the next set back, so a write never
+finds its entry full. ``out_ready`` moves only the read pointer and the
+valid bits, and never a clock gate enable. The head entry drives the east
+port through a two-input select. The read pointer is copied once for every
+32 bits of a lane (40 copies), so that no copy drives more than one slice
+of selects.
+
+=====================  ====================================================
+register               function
+=====================  ====================================================
+``stall_west``         ``~out_ready``, to engines 0 and 2 and their sector
+                       registers
+``stall_east``         ``~out_ready``, to engines 1 and 3 and their sector
+                       registers
+``stall_queue``        ``~out_ready``, to the compacted register and the
+                       queue's write enables
+``write_pointer``      entry of the next write, toggles on a write
+``read_pointer``       head entry, toggles when the head is taken
+``entry_valid``        lane valid bits of each entry, set on its write and
+                       cleared when it is taken
+``entry_sector``       sector data of each entry, on a clock gate enabled by
+                       the write to that entry
+=====================  ====================================================
 
 Cycle model
 ===========
@@ -567,9 +599,9 @@ czc_ingress     west port registers with a two-entry skid buffer,
                 credit counter, pipeline stages to the engine (one instance
                 per stream)
 czc_egress      sector registers beside each engine, compaction of up to
-                four sectors a cycle into lanes 0 upward, east port
-                registers with one skid entry, the registered stall to the
-                engines
+                four sectors a cycle into lanes 0 upward, an east queue of
+                two entries (the east register and its skid entry), the
+                registered stall to the engines
 czc_reset_pipe  ``rst_n`` port register and the reset distribution stages
 ==============  ===========================================================
 
@@ -758,7 +790,8 @@ the clock tree. The top now has no margin on these paths, and the placed
 top of the earlier split needed 273 ps of channel on its worst
 ``scan_out`` bit, so the top has to buffer the channel tighter than that.
 
-``sector_stall`` comes from the spine's stall register and reaches both the
+``sector_stall`` comes from the stall register of the engine's column and
+reaches both the
 clock gate enables and the read arbitration of ``czc_sector_out`` and
 ``czc_packed_buf``, so it has the same 180 ps input budget as the other
 ports and no exception.

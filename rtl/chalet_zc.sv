@@ -75,7 +75,7 @@ module chalet_zc (
   logic [191:0]  sector_addr;
   logic [7:0]    sector_index;
   logic [7:0]    sector_size;
-  logic          sector_stall;
+  logic [3:0]    sector_stall;
 
   czc_egress u_egress (
     .clk          (clk),
@@ -111,7 +111,7 @@ module chalet_zc (
     .sector_addr      (sector_addr[47:0]),
     .sector_index     (sector_index[1:0]),
     .sector_size      (sector_size[1:0]),
-    .sector_stall     (sector_stall),
+    .sector_stall     (sector_stall[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:0]),
     .scan_out         (scan_out[7:0])
@@ -132,7 +132,7 @@ module chalet_zc (
     .sector_addr      (sector_addr[95:48]),
     .sector_index     (sector_index[3:2]),
     .sector_size      (sector_size[3:2]),
-    .sector_stall     (sector_stall),
+    .sector_stall     (sector_stall[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:8]),
     .scan_out         (scan_out[15:8])
@@ -153,7 +153,7 @@ module chalet_zc (
     .sector_addr      (sector_addr[143:96]),
     .sector_index     (sector_index[5:4]),
     .sector_size      (sector_size[5:4]),
-    .sector_stall     (sector_stall),
+    .sector_stall     (sector_stall[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[23:16]),
     .scan_out         (scan_out[23:16])
@@ -174,7 +174,7 @@ module chalet_zc (
     .sector_addr      (sector_addr[191:144]),
     .sector_index     (sector_index[7:6]),
     .sector_size      (sector_size[7:6]),
-    .sector_stall     (sector_stall),
+    .sector_stall     (sector_stall[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[31:24]),
     .scan_out         (scan_out[31:24])

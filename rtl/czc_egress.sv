@@ -10,7 +10,7 @@ module czc_egress (
   input  logic [191:0]  sector_addr,
   input  logic [7:0]    sector_index,
   input  logic [7:0]    sector_size,
-  output logic          sector_stall,
+  output logic [3:0]    sector_stall,
 
   // EAST PORT
   output logic [3:0]    out_valid,
@@ -29,22 +29,30 @@ module czc_egress (
   } sector_t;
 
   // STALL
-  // The stall register has no reset. It only copies out_ready, and every
-  // gate below is open in reset whatever its value.
-  logic stall;
-  logic advance;
-  logic stage_open;
+  // The registered out_ready is copied for each engine column and for the east queue, because
+  // one register cannot reach engines 200 um apart within the cycle. The copies have no reset.
+  // They only copy out_ready, and every gate below is open in reset whatever their value.
+  (* keep *) logic stall_west;  // engines 0 and 2
+  (* keep *) logic stall_east;  // engines 1 and 3
+  (* keep *) logic stall_queue; // packed registers and east queue
+  logic [3:0] advance;
+  logic [3:0] stage_open;
+  logic       queue_advance;
+  logic       packed_open;
 
   always_ff @(posedge clk) begin
-    stall <= ~out_ready;
+    stall_west <= ~out_ready;
+    stall_east <= ~out_ready;
+    stall_queue <= ~out_ready;
   end
 
-  assign sector_stall = stall;
-  assign advance = ~stall;
+  assign sector_stall = {stall_east, stall_west, stall_east, stall_west};
+  assign advance = ~sector_stall;
+  assign queue_advance = ~stall_queue;
 
-  // A synchronous reset needs a running clock, so every gate on this path
-  // is held open in reset.
-  assign stage_open = advance | spine_reset;
+  // A synchronous reset needs a running clock, so every gate on this path is held open in reset.
+  assign stage_open = advance | {4{spine_reset}};
+  assign packed_open = queue_advance | spine_reset;
 
   // SECTOR REGISTERS
   logic [3:0]    spine_valid;
@@ -55,7 +63,7 @@ module czc_egress (
 
     czc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_open),
+      .enable      (stage_open[e]),
       .test_enable (scan_en),
       .gated_clk   (spine_clk)
     );
@@ -115,7 +123,7 @@ module czc_egress (
 
     czc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_open),
+      .enable      (packed_open),
       .test_enable (scan_en),
       .gated_clk   (packed_clk)
     );
@@ -126,65 +134,87 @@ module czc_egress (
     end
   end
 
-  // EAST REGISTER AND SKID
-  // The stall lands one cycle after out_ready falls, and the sectors that
-  // move in that cycle go to the skid. While the skid is full the stall is
-  // still set, so nothing else arrives.
-  logic [3:0]    skid_valid;
-  logic [3:0]    east_valid;
-  sector_t [3:0] skid_sector;
-  sector_t [3:0] east_sector;
-  logic          skid_full;
-  logic          east_full;
-  logic          east_load;
-  logic          east_drain;
-  logic          skid_fill;
-  logic          skid_drain;
-  logic          east_open;
-  logic          skid_open;
+  // EAST QUEUE
+  // Two entries in place of an east register with a skid, so that no clock gate waits for
+  // out_ready. A compacted set is written whenever the stall copy allows it, and at most one
+  // entry is then full, because a set written while out_ready was low stalls the next cycle.
+  // out_ready only moves the read pointer and the entry valid bits.
+  logic [1:0][3:0] entry_valid;
+  sector_t [1:0][3:0] entry_sector;
+  logic        write_pointer;
+  logic        read_pointer;
+  logic        write;
+  logic        read;
+  logic [3:0]  head_valid;
 
-  assign skid_full = skid_valid[0];
-  assign east_full = east_valid[0];
-  assign skid_drain = skid_full & out_ready;
-  assign skid_fill = ~skid_full & advance & east_full & ~out_ready;
-  assign east_load = ~skid_full & advance & (~east_full | out_ready);
-  assign east_drain = ~skid_full & ~advance & out_ready;
-  assign east_open = skid_drain | east_load | east_drain | spine_reset;
-  assign skid_open = skid_drain | skid_fill | spine_reset;
+  assign write = queue_advance & packed_valid[0];
+  assign head_valid = entry_valid[read_pointer];
+  assign read = head_valid[0] & out_ready;
 
+  always_ff @(posedge clk) begin
+    if (spine_reset) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      entry_valid <= '0;
+    end else begin
+      if (write) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (read) begin
+        read_pointer <= ~read_pointer;
+      end
+      for (int n = 0; n < 2; n++) begin
+        if (write && write_pointer == 1'(n)) begin
+          entry_valid[n] <= packed_valid;
+        end else if (read && read_pointer == 1'(n)) begin
+          entry_valid[n] <= '0;
+        end
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_entry
+    logic entry_clk;
+
+    czc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_pointer == 1'(n)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_sector[n] <= packed_sector;
+    end
+  end
+
+  // EAST PORT
+  // The read pointer is copied for each 32-bit slice of a lane, so that no copy drives more than
+  // one slice of output selects.
   for (genvar l = 0; l < 4; l++) begin : g_east
-    logic east_clk;
-    logic skid_clk;
+    sector_t head;
 
-    czc_clock_gate u_east_gate (
-      .clk         (clk),
-      .enable      (east_open),
-      .test_enable (scan_en),
-      .gated_clk   (east_clk)
-    );
+    for (genvar s = 0; s < 10; s++) begin : g_slice
+      localparam int LOW = 32 * s;
+      localparam int HIGH = (LOW + 32 > $bits(sector_t)) ? $bits(sector_t) : LOW + 32;
+      (* keep *) logic select;
 
-    czc_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (skid_open),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
+      always_ff @(posedge clk) begin
+        if (spine_reset) begin
+          select <= 1'b0;
+        end else if (read) begin
+          select <= ~read_pointer;
+        end
+      end
 
-    always_ff @(posedge skid_clk) begin
-      skid_valid[l] <= ~spine_reset & skid_fill & packed_valid[l];
-      skid_sector[l] <= packed_sector[l];
+      assign head[HIGH-1:LOW] = select ? entry_sector[1][l][HIGH-1:LOW] : entry_sector[0][l][HIGH-1:LOW];
     end
 
-    always_ff @(posedge east_clk) begin
-      east_valid[l] <= ~spine_reset & (skid_full ? skid_valid[l] : (east_load & packed_valid[l]));
-      east_sector[l] <= skid_full ? skid_sector[l] : packed_sector[l];
-    end
-
-    assign out_valid[l] = east_valid[l];
-    assign out_data[256*l +: 256] = east_sector[l].data;
-    assign out_addr[48*l +: 48] = east_sector[l].addr;
-    assign out_sector[2*l +: 2] = east_sector[l].index;
-    assign out_size[2*l +: 2] = east_sector[l].size;
+    assign out_valid[l] = head_valid[l];
+    assign out_data[256*l +: 256] = head.data;
+    assign out_addr[48*l +: 48] = head.addr;
+    assign out_sector[2*l +: 2] = head.index;
+    assign out_size[2*l +: 2] = head.size;
   end
 
 endmodule
