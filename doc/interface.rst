@@ -56,8 +56,8 @@ East bus
 All four lanes move together. ``out_valid`` is filled from lane 0 upward,
 so a valid lane never follows an invalid one. When ``out_ready`` is low the
 lanes hold their values. ``out_ready`` is sampled by a register, and the
-east register keeps one skid entry (a queue of two entries), so the bus
-accepts its full rate in every cycle in which ``out_ready`` is high.
+east register keeps one skid entry, so the bus accepts its full rate in
+every cycle in which ``out_ready`` is high.
 
 A tile's sectors leave in index order on its stream, and a stream's tiles
 leave in the order in which they were accepted. In one cycle the lanes are

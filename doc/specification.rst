@@ -182,10 +182,10 @@ in which the spine is in reset, and
 Every stage of the sector path up to the compacted register is clock gated
 by the registered stall. A synchronous reset cannot act on a flop whose
 clock is stopped, so each of these clock gates is held open while its stage
-is in reset (clock gate enable is ``advance | reset``). The east queue's
-valid bits and pointers run on the free clock and are reset directly. A
-reset during an east stall therefore clears every sector valid bit, and at
-power-up with ``out_ready`` low no valid bit stays unknown.
+is in reset (clock gate enable is ``advance | reset``). The valid bits of
+the east register and its skid run on the free clock and are reset
+directly. A reset during an east stall therefore clears every sector valid
+bit, and at power-up with ``out_ready`` low no valid bit stays unknown.
 
 Credits and tile ids
 ====================
@@ -351,21 +351,16 @@ The sector path has no credits. A registered copy of ``out_ready`` (the
 stall, set when ``out_ready`` was low) stalls every stage from the packed
 read to the compacted register through their clock gates. The stall
 register is kept three times, once for each engine column (engines 0 and 2,
-engines 1 and 3) and once for the compacted register and the east queue,
+engines 1 and 3) and once for the compacted register and the east port,
 because one register cannot reach engines 200 um apart within the cycle.
 A stalled ``czc_sector_out`` issues no new packed read.
 
-The east register and its skid entry form a queue of two entries, which
-gives the same port behaviour as a register with one skid entry. A
-compacted set with a valid lane 0 is written into the entry at the write
-pointer whenever the queue's stall copy is clear. The set written in the
-cycle in which ``out_ready`` falls is the only one that can find the other
-entry full, and the stall then holds the next set back, so a write never
-finds its entry full. ``out_ready`` moves only the read pointer and the
-valid bits, and never a clock gate enable. The head entry drives the east
-port through a two-input select. The read pointer is copied once for every
-32 bits of a lane (40 copies), so that no copy drives more than one slice
-of selects.
+The east register has one skid entry for the cycle in which the stall is
+not yet registered. ``out_ready`` comes late in the cycle (355 ps after the
+clock), so it never reaches a clock gate enable. The east and skid clock
+gates open on registered signals only, and ``out_ready`` selects at the
+east register's inputs whether it takes a new set or holds. The valid bits
+of both run on the free clock.
 
 =====================  ====================================================
 register               function
@@ -374,14 +369,15 @@ register               function
                        registers
 ``stall_east``         ``~out_ready``, to engines 1 and 3 and their sector
                        registers
-``stall_queue``        ``~out_ready``, to the compacted register and the
-                       queue's write enables
-``write_pointer``      entry of the next write, toggles on a write
-``read_pointer``       head entry, toggles when the head is taken
-``entry_valid``        lane valid bits of each entry, set on its write and
-                       cleared when it is taken
-``entry_sector``       sector data of each entry, on a clock gate enabled by
-                       the write to that entry
+``stall_port``         ``~out_ready``, to the compacted register, the east
+                       register and the skid
+``east_sector``        takes the skid's set when the skid is full and
+                       ``out_ready`` is high, else the compacted set when
+                       it is empty or ``out_ready`` is high, else holds
+``skid_sector``        takes the compacted set whenever the east register
+                       is full, the skid empty and the stall clear
+``east_valid``,        lane valid bits on the free clock, cleared in reset
+``skid_valid``
 =====================  ====================================================
 
 Cycle model
@@ -599,9 +595,9 @@ czc_ingress     west port registers with a two-entry skid buffer,
                 credit counter, pipeline stages to the engine (one instance
                 per stream)
 czc_egress      sector registers beside each engine, compaction of up to
-                four sectors a cycle into lanes 0 upward, an east queue of
-                two entries (the east register and its skid entry), the
-                registered stall to the engines
+                four sectors a cycle into lanes 0 upward, east port
+                registers with one skid entry, the registered stall to the
+                engines
 czc_reset_pipe  ``rst_n`` port register and the reset distribution stages
 ==============  ===========================================================
 

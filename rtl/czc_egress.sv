@@ -29,30 +29,30 @@ module czc_egress (
   } sector_t;
 
   // STALL
-  // The registered out_ready is copied for each engine column and for the east queue, because
+  // The registered out_ready is copied for each engine column and for the east port, because
   // one register cannot reach engines 200 um apart within the cycle. The copies have no reset.
-  // They only copy out_ready, and every gate below is open in reset whatever their value.
+  // They only copy out_ready, and every valid bit below is cleared in reset whatever their value.
   (* keep *) logic stall_west;  // engines 0 and 2
   (* keep *) logic stall_east;  // engines 1 and 3
-  (* keep *) logic stall_queue; // packed registers and east queue
+  (* keep *) logic stall_port;  // packed registers, east register and skid
   logic [3:0] advance;
   logic [3:0] stage_open;
-  logic       queue_advance;
+  logic       port_advance;
   logic       packed_open;
 
   always_ff @(posedge clk) begin
     stall_west <= ~out_ready;
     stall_east <= ~out_ready;
-    stall_queue <= ~out_ready;
+    stall_port <= ~out_ready;
   end
 
   assign sector_stall = {stall_east, stall_west, stall_east, stall_west};
   assign advance = ~sector_stall;
-  assign queue_advance = ~stall_queue;
+  assign port_advance = ~stall_port;
 
   // A synchronous reset needs a running clock, so every gate on this path is held open in reset.
   assign stage_open = advance | {4{spine_reset}};
-  assign packed_open = queue_advance | spine_reset;
+  assign packed_open = port_advance | spine_reset;
 
   // SECTOR REGISTERS
   logic [3:0]    spine_valid;
@@ -134,87 +134,88 @@ module czc_egress (
     end
   end
 
-  // EAST QUEUE
-  // Two entries in place of an east register with a skid, so that no clock gate waits for
-  // out_ready. A compacted set is written whenever the stall copy allows it, and at most one
-  // entry is then full, because a set written while out_ready was low stalls the next cycle.
-  // out_ready only moves the read pointer and the entry valid bits.
-  logic [1:0][3:0] entry_valid;
-  sector_t [1:0][3:0] entry_sector;
-  logic        write_pointer;
-  logic        read_pointer;
-  logic        write;
-  logic        read;
-  logic [3:0]  head_valid;
+  // EAST REGISTER AND SKID
+  // The stall lands one cycle after out_ready falls, and the sectors that move in that cycle go to
+  // the skid. While the skid is full the stall is still set, so nothing else arrives.
+  // out_ready comes late in the cycle, so it selects the east register's inputs and reaches no
+  // clock gate. The gates open on registered signals only, and the valid bits run on the free clock.
+  logic [3:0]    skid_valid;
+  logic [3:0]    east_valid;
+  sector_t [3:0] skid_sector;
+  sector_t [3:0] east_sector;
+  logic          skid_full;
+  logic          east_full;
+  logic          skid_drain;
+  logic          skid_fill;
+  logic          east_load;
+  logic          east_drain;
+  logic          east_take;
+  logic          skid_open;
+  logic          east_open;
 
-  assign write = queue_advance & packed_valid[0];
-  assign head_valid = entry_valid[read_pointer];
-  assign read = head_valid[0] & out_ready;
+  assign skid_full = skid_valid[0];
+  assign east_full = east_valid[0];
+  assign skid_drain = skid_full & out_ready;
+  assign skid_fill = ~skid_full & port_advance & east_full & ~out_ready;
+  assign east_load = ~skid_full & port_advance & (~east_full | out_ready);
+  assign east_drain = ~skid_full & ~port_advance & out_ready;
+  assign east_take = out_ready | (~skid_full & ~east_full);
+  assign skid_open = ~skid_full & port_advance & east_full;
+  assign east_open = skid_full | port_advance;
 
   always_ff @(posedge clk) begin
     if (spine_reset) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      entry_valid <= '0;
+      skid_valid <= '0;
+      east_valid <= '0;
     end else begin
-      if (write) begin
-        write_pointer <= ~write_pointer;
+      if (skid_fill) begin
+        skid_valid <= packed_valid;
+      end else if (skid_drain) begin
+        skid_valid <= '0;
       end
-      if (read) begin
-        read_pointer <= ~read_pointer;
-      end
-      for (int n = 0; n < 2; n++) begin
-        if (write && write_pointer == 1'(n)) begin
-          entry_valid[n] <= packed_valid;
-        end else if (read && read_pointer == 1'(n)) begin
-          entry_valid[n] <= '0;
-        end
+      if (skid_drain) begin
+        east_valid <= skid_valid;
+      end else if (east_load) begin
+        east_valid <= packed_valid;
+      end else if (east_drain) begin
+        east_valid <= '0;
       end
     end
   end
 
-  for (genvar n = 0; n < 2; n++) begin : g_entry
-    logic entry_clk;
+  for (genvar l = 0; l < 4; l++) begin : g_east
+    logic east_clk;
+    logic skid_clk;
 
-    czc_clock_gate u_gate (
+    czc_clock_gate u_east_gate (
       .clk         (clk),
-      .enable      (write && write_pointer == 1'(n)),
+      .enable      (east_open),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (east_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry_sector[n] <= packed_sector;
+    czc_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_open),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_sector[l] <= packed_sector[l];
     end
-  end
 
-  // EAST PORT
-  // The read pointer is copied for each 32-bit slice of a lane, so that no copy drives more than
-  // one slice of output selects.
-  for (genvar l = 0; l < 4; l++) begin : g_east
-    sector_t head;
-
-    for (genvar s = 0; s < 10; s++) begin : g_slice
-      localparam int LOW = 32 * s;
-      localparam int HIGH = (LOW + 32 > $bits(sector_t)) ? $bits(sector_t) : LOW + 32;
-      (* keep *) logic select;
-
-      always_ff @(posedge clk) begin
-        if (spine_reset) begin
-          select <= 1'b0;
-        end else if (read) begin
-          select <= ~read_pointer;
-        end
+    always_ff @(posedge east_clk) begin
+      if (east_take) begin
+        east_sector[l] <= skid_full ? skid_sector[l] : packed_sector[l];
       end
-
-      assign head[HIGH-1:LOW] = select ? entry_sector[1][l][HIGH-1:LOW] : entry_sector[0][l][HIGH-1:LOW];
     end
 
-    assign out_valid[l] = head_valid[l];
-    assign out_data[256*l +: 256] = head.data;
-    assign out_addr[48*l +: 48] = head.addr;
-    assign out_sector[2*l +: 2] = head.index;
-    assign out_size[2*l +: 2] = head.size;
+    assign out_valid[l] = east_valid[l];
+    assign out_data[256*l +: 256] = east_sector[l].data;
+    assign out_addr[48*l +: 48] = east_sector[l].addr;
+    assign out_sector[2*l +: 2] = east_sector[l].index;
+    assign out_size[2*l +: 2] = east_sector[l].size;
   end
 
 endmodule
