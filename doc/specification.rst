@@ -360,7 +360,10 @@ not yet registered. ``out_ready`` comes late in the cycle (355 ps after the
 clock), so it never reaches a clock gate enable. The east and skid clock
 gates open on registered signals only, and ``out_ready`` selects at the
 east register's inputs whether it takes a new set or holds. The valid bits
-of both run on the free clock.
+of both run on the free clock. Each 32-bit slice of a lane keeps its own
+registered copies of "east register and skid empty" and "skid full", so
+``out_ready`` drives one gate a slice (40 in all) and not the 1,232 selects
+of the east register.
 
 =====================  ====================================================
 register               function

@@ -141,6 +141,8 @@ module czc_egress (
   // clock gate. The gates open on registered signals only, and the valid bits run on the free clock.
   logic [3:0]    skid_valid;
   logic [3:0]    east_valid;
+  logic [3:0]    skid_valid_next;
+  logic [3:0]    east_valid_next;
   sector_t [3:0] skid_sector;
   sector_t [3:0] east_sector;
   logic          skid_full;
@@ -149,7 +151,6 @@ module czc_egress (
   logic          skid_fill;
   logic          east_load;
   logic          east_drain;
-  logic          east_take;
   logic          skid_open;
   logic          east_open;
 
@@ -159,28 +160,33 @@ module czc_egress (
   assign skid_fill = ~skid_full & port_advance & east_full & ~out_ready;
   assign east_load = ~skid_full & port_advance & (~east_full | out_ready);
   assign east_drain = ~skid_full & ~port_advance & out_ready;
-  assign east_take = out_ready | (~skid_full & ~east_full);
   assign skid_open = ~skid_full & port_advance & east_full;
   assign east_open = skid_full | port_advance;
 
-  always_ff @(posedge clk) begin
-    if (spine_reset) begin
-      skid_valid <= '0;
-      east_valid <= '0;
-    end else begin
-      if (skid_fill) begin
-        skid_valid <= packed_valid;
-      end else if (skid_drain) begin
-        skid_valid <= '0;
-      end
-      if (skid_drain) begin
-        east_valid <= skid_valid;
-      end else if (east_load) begin
-        east_valid <= packed_valid;
-      end else if (east_drain) begin
-        east_valid <= '0;
-      end
+  always_comb begin
+    skid_valid_next = skid_valid;
+    east_valid_next = east_valid;
+    if (skid_fill) begin
+      skid_valid_next = packed_valid;
+    end else if (skid_drain) begin
+      skid_valid_next = '0;
     end
+    if (skid_drain) begin
+      east_valid_next = skid_valid;
+    end else if (east_load) begin
+      east_valid_next = packed_valid;
+    end else if (east_drain) begin
+      east_valid_next = '0;
+    end
+    if (spine_reset) begin
+      skid_valid_next = '0;
+      east_valid_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_valid <= skid_valid_next;
+    east_valid <= east_valid_next;
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_east
@@ -205,9 +211,26 @@ module czc_egress (
       skid_sector[l] <= packed_sector[l];
     end
 
-    always_ff @(posedge east_clk) begin
-      if (east_take) begin
-        east_sector[l] <= skid_full ? skid_sector[l] : packed_sector[l];
+    // Each 32-bit slice has its own copies of the empty and skid-full states, so that out_ready
+    // drives 40 gates and not the 1,232 selects of the east register.
+    for (genvar s = 0; s < 10; s++) begin : g_slice
+      localparam int LOW = 32 * s;
+      localparam int HIGH = (LOW + 32 > $bits(sector_t)) ? $bits(sector_t) : LOW + 32;
+      (* keep *) logic empty;     // east register and skid both empty
+      (* keep *) logic from_skid; // skid full
+      logic take;
+
+      always_ff @(posedge clk) begin
+        empty <= ~east_valid_next[0] & ~skid_valid_next[0];
+        from_skid <= skid_valid_next[0];
+      end
+
+      assign take = out_ready | empty;
+
+      always_ff @(posedge east_clk) begin
+        if (take) begin
+          east_sector[l][HIGH-1:LOW] <= from_skid ? skid_sector[l][HIGH-1:LOW] : packed_sector[l][HIGH-1:LOW];
+        end
       end
     end
 
