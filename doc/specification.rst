@@ -361,9 +361,10 @@ clock), so it never reaches a clock gate enable. The east and skid clock
 gates open on registered signals only, and ``out_ready`` selects at the
 east register's inputs whether it takes a new set or holds. The valid bits
 of both run on the free clock. Each 32-bit slice of a lane keeps its own
-registered copies of "east register and skid empty" and "skid full", so
-``out_ready`` drives one gate a slice (40 in all) and not the 1,232 selects
-of the east register.
+copies of the stall, of the compacted lane 0 valid bit and of the east and
+skid full states, and forms their next states itself, so ``out_ready`` meets
+only gates inside its slice (40 slices) and no gate drives more than one
+slice of the east register's 1,232 selects.
 
 =====================  ====================================================
 register               function

@@ -211,25 +211,32 @@ module czc_egress (
       skid_sector[l] <= packed_sector[l];
     end
 
-    // Each 32-bit slice has its own copies of the empty and skid-full states, so that out_ready
-    // drives 40 gates and not the 1,232 selects of the east register.
+    // Each 32-bit slice keeps its own copies of the stall, the compacted lane 0 valid bit and the
+    // east and skid full states, and works out their next states itself. out_ready then meets
+    // local gates only, and no gate drives more than one slice.
     for (genvar s = 0; s < 10; s++) begin : g_slice
       localparam int LOW = 32 * s;
       localparam int HIGH = (LOW + 32 > $bits(sector_t)) ? $bits(sector_t) : LOW + 32;
-      (* keep *) logic empty;     // east register and skid both empty
-      (* keep *) logic from_skid; // skid full
+      (* keep *) logic stall;      // stall_port
+      (* keep *) logic arriving;   // packed_valid[0]
+      (* keep *) logic east_held;  // east_full
+      (* keep *) logic skid_held;  // skid_full
       logic take;
 
       always_ff @(posedge clk) begin
-        empty <= ~east_valid_next[0] & ~skid_valid_next[0];
-        from_skid <= skid_valid_next[0];
+        stall <= ~out_ready;
+        if (packed_open) begin
+          arriving <= ~spine_reset & lane_valid[0];
+        end
+        east_held <= ~spine_reset & (skid_held | (east_held & ~out_ready) | (~stall & arriving));
+        skid_held <= ~spine_reset & ~out_ready & (skid_held | (~stall & east_held & arriving));
       end
 
-      assign take = out_ready | empty;
+      assign take = out_ready | (~east_held & ~skid_held);
 
       always_ff @(posedge east_clk) begin
         if (take) begin
-          east_sector[l][HIGH-1:LOW] <= from_skid ? skid_sector[l][HIGH-1:LOW] : packed_sector[l][HIGH-1:LOW];
+          east_sector[l][HIGH-1:LOW] <= skid_held ? skid_sector[l][HIGH-1:LOW] : packed_sector[l][HIGH-1:LOW];
         end
       end
     end
