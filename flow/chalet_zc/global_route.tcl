@@ -7,28 +7,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_PNR)
 set reports $::env(REPORT_DIR)
 
-# ROUTING LAYERS
-# The spine's clock keeps to M4 and up, like the H-tree, whose trunk and bar run on M6 and M7.
-set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
-
-# LAYER ADJUSTMENT
-# The band carries every west-to-east net, so its horizontal layers (M2, M4, M6) overflow at the
-# centre, where the channel, both engine columns' pins and the clock root meet. At placement M5 was
-# 11% used and M7 under 1%. The upper layers, whose wide pitch the detailed router fills easily,
-# keep more of their tracks.
-set_global_routing_layer_adjustment M2-M3 $::env(TOP_ROUTE_ADJUST)
-set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-$::env(TOP_MAX_LAYER) 0.05
-
-# WIRE RULES
-# The router gives up a wide rule on a net in an overflowed region and then repeats every round of
-# rip-up, once for each such net. With the 56 clock nets that carry one, the stage ran past half an
-# hour, so every clock net is routed at the default width.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+source $::env(TOP_FLOW_DIR)/route_layers.tcl
 
 # GLOBAL ROUTE
 # An overflow that the rounds leave is reported and left to the detailed router, so the stage
@@ -74,6 +53,37 @@ close $summary
 puts [exec cat $reports/5_1_grt.txt]
 set tap_report $reports/5_1_grt_taps.rpt
 source $::env(TOP_FLOW_DIR)/clock_taps.tcl
+
+# REPAIR ON ROUTES
+# Timing is repaired on the global route's parasitics as after the tree. Incremental routing is
+# left out, as in the engine, and the detailed route stage routes the repaired database afresh.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
+source $::env(TOP_FLOW_DIR)/hold_repair.tcl
+repair_boundary_hold $::env(TOP_HOLD_MARGIN)
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_1_repair_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_1_repair_hold.rpt
+with_output_to_variable timing {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_design_area
+}
+set summary [open $reports/5_1_repair.txt w]
+puts $summary $timing
+close $summary
+puts [exec cat $reports/5_1_repair.txt]
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so nothing is repaired.

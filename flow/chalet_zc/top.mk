@@ -21,7 +21,7 @@ TOP_CLOCK_PS   := 889
 TOP_MAX_LAYER  := M7
 TOP_PLACE_DENSITY ?= 0.6
 TOP_BAND_UTILIZATION ?= 0.53
-TOP_BAND_MIN_UM ?= 40
+TOP_BAND_MIN_UM ?= 50
 TOP_CHANNEL_UM ?= 12
 TOP_PORT_BLOCK_UM ?= 20
 
@@ -93,9 +93,9 @@ $(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
 $(eval $(call top_stamp,scan_stitch,$(TOP_FLOW_DIR)/scan_stitch.py,))
 $(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl,$(TOP_HTREE_BUFFER)))
 $(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_CTS_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
-$(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
-$(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl,$(TOP_ROUTE_ADJUST)))
-$(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl,$(TOP_FILL_CELLS)))
+$(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
+$(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN)))
+$(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_ROUTE_ADJUST) $(TOP_FILL_CELLS)))
 $(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,gds,$(TOP_FLOW_DIR)/gds.py $(wildcard $(TOP_ENGINE_GDS)),))
 $(eval $(call top_stamp,final_picture,$(TOP_FLOW_DIR)/picture.py,))
