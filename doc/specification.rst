@@ -929,3 +929,13 @@ repeats every ``4P`` cycles, so it reads exactly 128.
 
 ``latency_cycles`` is the largest latency (see Latency) of the first tile
 after reset in an idle design and of every tile of the first two phases.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 60cc602. Its last changes came from the top's
+first routed run and its placements: the stall register is copied for each
+engine column, and ``out_ready`` no longer reaches a clock gate enable in
+``czc_egress``. Any later RTL change needs a reason from a report, a review
+finding or a failing test, and is made with its own bench, coverage and
+mutant runs at both levels.
