@@ -48,13 +48,15 @@ ENGINE_CTS_BUFFER       ?= BUFx12_ASAP7_75t_$(PRIMARY_VT)
 ENGINE_CLOCK_MIN_LAYER  ?= M4
 ENGINE_PORT_BUFFER      ?= BUFx4_ASAP7_75t_$(PRIMARY_VT)
 ENGINE_DELAY_BUFFER     ?= BUFx2_ASAP7_75t_$(PRIMARY_VT)
+ENGINE_GATE_TAP_REACH   ?= 80
 ENGINE_SRAM_CLOCK_LEAD  ?= 60
-ENGINE_SRAM_CLOCK_REACH ?= 150
+ENGINE_SRAM_CLOCK_REACH ?= 200
 ENGINE_SRAM_BUFFER_DELAY ?= 25
 ENGINE_SKEW_TOLERANCE   ?= 6
 ENGINE_HOLD_MARGIN      ?= 10
 ENGINE_SCAN_HOLD_CELL   ?= HB1xp67_ASAP7_75t_$(PRIMARY_VT)
 ENGINE_SLEW_MARGIN      ?= 20
+ENGINE_ECO_SLEW_MARGIN  ?= 35
 ENGINE_CAP_MARGIN       ?= 20
 ENGINE_ROUTE_ADJUST     ?= 0.25
 # Each flavour's rows take fill of their own flavour.
@@ -69,6 +71,7 @@ $(ENGINE_OUT)/%: export CTS_BUFFER := $(ENGINE_CTS_BUFFER)
 $(ENGINE_OUT)/%: export CLOCK_MIN_LAYER := $(ENGINE_CLOCK_MIN_LAYER)
 $(ENGINE_OUT)/%: export PORT_BUFFER := $(ENGINE_PORT_BUFFER)
 $(ENGINE_OUT)/%: export DELAY_BUFFER := $(ENGINE_DELAY_BUFFER)
+$(ENGINE_OUT)/%: export GATE_TAP_REACH := $(ENGINE_GATE_TAP_REACH)
 $(ENGINE_OUT)/%: export SRAM_CLOCK_LEAD := $(ENGINE_SRAM_CLOCK_LEAD)
 $(ENGINE_OUT)/%: export SRAM_CLOCK_REACH := $(ENGINE_SRAM_CLOCK_REACH)
 $(ENGINE_OUT)/%: export SRAM_BUFFER_DELAY := $(ENGINE_SRAM_BUFFER_DELAY)
@@ -76,6 +79,7 @@ $(ENGINE_OUT)/%: export SKEW_TOLERANCE := $(ENGINE_SKEW_TOLERANCE)
 $(ENGINE_OUT)/%: export HOLD_MARGIN := $(ENGINE_HOLD_MARGIN)
 $(ENGINE_OUT)/%: export SCAN_HOLD_CELL := $(ENGINE_SCAN_HOLD_CELL)
 $(ENGINE_OUT)/%: export SLEW_MARGIN := $(ENGINE_SLEW_MARGIN)
+$(ENGINE_OUT)/%: export ECO_SLEW_MARGIN := $(ENGINE_ECO_SLEW_MARGIN)
 $(ENGINE_OUT)/%: export CAP_MARGIN := $(ENGINE_CAP_MARGIN)
 $(ENGINE_OUT)/%: export ROUTE_ADJUST := $(ENGINE_ROUTE_ADJUST)
 $(ENGINE_OUT)/%: export FILL_CELLS := $(ENGINE_FILL_CELLS)
@@ -102,13 +106,13 @@ $(eval $(call content_stamp,pdn,flow/czc_engine/pdn.tcl flow/czc_engine/pins.py 
 $(eval $(call content_stamp,gpl,flow/common/rc.tcl flow/czc_engine/sdc_check.tcl flow/czc_engine/global_place.tcl $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT),$(ENGINE_DENSITY)))
 $(eval $(call content_stamp,repair,flow/czc_engine/repair.tcl,$(ENGINE_SETUP_MARGIN) $(ENGINE_PORT_BUFFER) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
 $(eval $(call content_stamp,detail,flow/czc_engine/detail_place.tcl flow/czc_engine/picture.tcl,))
-$(eval $(call content_stamp,tree,flow/czc_engine/cts.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_CTS_BUFFER) $(ENGINE_DELAY_BUFFER) $(ENGINE_SKEW_TOLERANCE) $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_SRAM_CLOCK_REACH) $(ENGINE_SRAM_BUFFER_DELAY)))
+$(eval $(call content_stamp,tree,flow/czc_engine/cts.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_CTS_BUFFER) $(ENGINE_DELAY_BUFFER) $(ENGINE_GATE_TAP_REACH) $(ENGINE_SKEW_TOLERANCE) $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_SRAM_CLOCK_REACH) $(ENGINE_SRAM_BUFFER_DELAY)))
 $(eval $(call content_stamp,scan,flow/czc_engine/scan_stitch.py,$(ENGINE_SCAN_CHAINS) $(ENGINE_PORT_BUFFER)))
 $(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/scan_hold.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
 $(eval $(call content_stamp,grt_repair,flow/czc_engine/global_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_ROUTE_ADJUST) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
 $(eval $(call content_stamp,grt,flow/czc_engine/global_reroute.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST)))
 $(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_FILL_CELLS)))
-$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
 $(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,$(ENGINE_FINAL_INPUT)))
 $(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
 

@@ -28,7 +28,7 @@ proc add_buffer {name master x y input} {
 # CLOCK PINS OFF THE ROOT
 # The tree builder puts SRAMs and clock gates on a macro tree of their own and then delays the
 # register tree to match it, which cost e3 about 110 ps of insertion. Both are taken off the clock
-# here. The gates hang on a short trunk of their own, and the SRAMs on the register tree after CTS.
+# here and hung on the register tree after CTS.
 set root_net [[$block findBTerm clk] getNet]
 set srams {}
 set gates {}
@@ -68,58 +68,22 @@ foreach iterm $free {
 }
 puts "clock: $count free registers, [llength $gates] clock gates, [llength $srams] SRAMs"
 
-# GATE TRUNK
-# Clock gates are grouped by the sixth of the core they stand in, each group behind a buffer at
-# its centroid.
-set core [$block getCoreArea]
-set groups [dict create]
-foreach gate $gates {
-  lassign [centre $gate] x y
-  set column [expr {min(2, 3 * ($x - [$core xMin]) / [$core dx])}]
-  set row [expr {min(1, 2 * ($y - [$core yMin]) / [$core dy])}]
-  dict lappend groups "$column$row" $gate
-}
-set gate_nets {}
-dict for {key members} $groups {
-  set sum_x 0
-  set sum_y 0
-  foreach gate $members {
-    lassign [centre $gate] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $members]
-  set group_buffer [add_buffer clk_gates_$key $clock_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] $trunk]
-  foreach gate $members {
-    [$gate findITerm CLK] connect [[$group_buffer findITerm Y] getNet]
-    lappend gate_nets [[$gate findITerm GCLK] getNet]
-  }
-}
-
 # Gated nets are renamed after their gate, so that -clk_nets gets plain names.
+set gate_nets {}
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
   $net rename "[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_gclk"
+  lappend gate_nets [$net getName]
 }
 
 # CLOCK TREE
-# Each listed net gets a tree of its own, the gated ones included, and none is balanced against
-# another. That is done below.
-set tree_nets [list [$free_net getName]]
-foreach net $gate_nets {
-  lappend tree_nets [$net getName]
-}
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets
+# Each listed net gets a tree of its own, and none is balanced against another. That is done below.
+clock_tree_synthesis -clk_nets [join [concat [list [$free_net getName]] $gate_nets] " "] -root_buf $::env(CTS_BUFFER) \
+  -buf_list $::env(CTS_BUFFER) -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# BRANCH BALANCE
-# Gated branches mostly arrive later than the free tree, whose registers sit on a deeper but
-# shorter tree. Every branch, the free tree included, is brought up to the latest branch's mean
-# arrival at SS by delay buffers in front of its root, never more than its shortfall over the
-# gain that its last buffers gave. Branches that end within the tolerance are left.
 proc registers_below {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -164,75 +128,275 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-set free_registers [registers_below $free_net]
-set branches [list [list $free_root A $free_registers]]
-foreach gate $gates {
-  lappend branches [list $gate CLK [registers_below [[$gate findITerm GCLK] getNet]]]
-}
-set tolerance $::env(SKEW_TOLERANCE)
-set target 0
-foreach branch $branches {
-  set target [expr {max($target, [mean [arrivals [lindex $branch 2]]])}]
+proc output_arrival {inst} {
+  get_property [get_pins [$inst getName]/Y] arrival_max_rise
 }
 
+proc distance {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}
+}
+
+proc remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$buffer findITerm Y]]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
+# GATE TAPS
+# In e4c every gate hung on a trunk of its own from the root and was padded with up to seven
+# BUFx2 to meet the free tree, so the two kinds of branch shared nothing below the root and moved
+# apart by up to 88 ps once routed. Each gate now hangs on the free tree, at the net within reach
+# whose driver arrives closest before the free registers' mean less the gate's own subtree and one
+# feed buffer. The feed buffer stands beside the tap and drives the wire to the gate, so that the
+# tree net sees one short stub whatever is done further down.
+set free_registers [registers_below $free_net]
+set tree_buffers [concat [list $free_root] [buffers_below $free_net]]
+set reach $::env(GATE_TAP_REACH)
+set feed_delay 30.0
+
+set branches {}
+foreach gate $gates {
+  set nearest ""
+  foreach tree_buffer $tree_buffers {
+    set gap [distance $gate $tree_buffer]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $tree_buffer
+      set nearest_gap $gap
+    }
+  }
+  [$gate findITerm CLK] connect [[$nearest findITerm Y] getNet]
+  lappend branches [list $gate [registers_below [[$gate findITerm GCLK] getNet]]]
+}
+estimate_parasitics -placement
+
+set target [mean [arrivals $free_registers]]
+set subtrees {}
+foreach branch $branches {
+  lassign $branch gate registers
+  lappend subtrees [expr {[mean [arrivals $registers]] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+  [$gate findITerm CLK] disconnect
+}
+
+set feeds [dict create]
+set taps {}
+foreach branch $branches subtree $subtrees {
+  set gate [lindex $branch 0]
+  set wanted [expr {$target - $subtree - $feed_delay}]
+  set best ""
+  set earliest ""
+  foreach tree_buffer $tree_buffers {
+    if {[distance $gate $tree_buffer] > $reach} continue
+    set arrival [output_arrival $tree_buffer]
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $tree_buffer
+      set earliest_arrival $arrival
+    }
+    if {$arrival <= $wanted && ($best eq "" || $arrival > $best_arrival)} {
+      set best $tree_buffer
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  if {$best eq ""} {
+    utl::error FLW 11 "no free tree buffer within $reach um of [$gate getName]"
+  }
+  lassign [centre $best] x y
+  set feed [add_buffer clk_feed_[dict size $feeds] $clock_buffer $x $y [[$best findITerm Y] getNet]]
+  [$gate findITerm CLK] connect [[$feed findITerm Y] getNet]
+  dict set feeds [$gate getName] $feed
+  lappend taps [format "gate tap: %-48s subtree %5.1f ps, wants %5.1f, on %s at %5.1f" [$gate getName] $subtree \
+    $wanted [$best getName] [output_arrival $best]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [join $taps "\n"]
+
+# BRANCH BALANCE
+# Each gated branch is brought to the free registers' mean arrival at SS. Delay buffers in front of
+# the gate make up a shortfall, and a branch that is late loses its last delay buffer or, with none
+# left, moves its tap one level up the tree. The gain of a delay buffer is measured on each branch
+# after every change. A step of more than 30 ps comes from a neighbour that moved, not from the
+# buffer, so it is not trusted.
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] eq [$::root getName]} {
+    return ""
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+set tolerance $::env(SKEW_TOLERANCE)
 set delay_buffer [[ord::get_db] findMaster $::env(DELAY_BUFFER)]
 set delays 0
+set padding [dict create]
 set gain [dict create]
-set added_before [dict create]
+set changed_before [dict create]
 set short_before [dict create]
-for {set pass 0} {$pass < 8} {incr pass} {
-  set added 0
+for {set pass 0} {$pass < 12} {incr pass} {
+  set target [mean [arrivals $free_registers]]
+  set changes 0
   foreach branch $branches {
-    lassign $branch branch_root pin registers
-    set name [$branch_root getName]
+    lassign $branch gate registers
+    set name [$gate getName]
+    if {![dict exists $padding $name]} {
+      dict set padding $name {}
+    }
     set short [expr {$target - [mean [arrivals $registers]]}]
-    if {[dict exists $added_before $name] && [dict get $added_before $name] > 0} {
-      set measured [expr {([dict get $short_before $name] - $short) / [dict get $added_before $name]}]
-      dict set gain $name [expr {min(45.0, max(10.0, $measured))}]
-    } elseif {![dict exists $gain $name]} {
-      dict set gain $name 35.0
+    if {[dict exists $changed_before $name] && [dict get $changed_before $name] != 0} {
+      set measured [expr {([dict get $short_before $name] - $short) / [dict get $changed_before $name]}]
+      if {$measured >= 12.0 && $measured <= 30.0} {
+        dict set gain $name $measured
+      }
+    }
+    if {![dict exists $gain $name]} {
+      dict set gain $name 20.0
+    }
+    set step [dict get $gain $name]
+    set count 0
+    if {abs($short) > max($tolerance, $step / 2)} {
+      set count [expr {int(round($short / $step))}]
+      if {$count == 0} {
+        set count [expr {$short > 0 ? 1 : -1}]
+      }
     }
     dict set short_before $name $short
-    set step [dict get $gain $name]
-    set count [expr {int(floor($short / $step))}]
-    if {$count == 0 && $short > max($tolerance, $step / 2)} {
-      set count 1
+    set chain [dict get $padding $name]
+    set input [$gate findITerm CLK]
+
+    if {$count < 0 && [llength $chain] == 0} {
+      set input [[dict get $feeds $name] findITerm A]
+      set parent [parent_net [$input getNet]]
+      dict set changed_before $name 0
+      if {$parent eq ""} {
+        puts [format "balance pass %d: %-48s short %6.1f, no earlier tap" $pass $name $short]
+        continue
+      }
+      $input disconnect
+      $input connect $parent
+      incr changes
+      puts [format "balance pass %d: %-48s short %6.1f, tap moves up to %s" $pass $name $short [$parent getName]]
+      continue
     }
-    dict set added_before $name $count
-    puts [format "balance pass %d: %-48s short %6.1f gain %5.1f adds %d" $pass $name $short $step $count]
-    lassign [centre $branch_root] x y
-    set input [$branch_root findITerm $pin]
+    set count [expr {max($count, -[llength $chain])}]
+    dict set changed_before $name $count
+    if {$count == 0} continue
+    puts [format "balance pass %d: %-48s short %6.1f gain %5.1f change %d" $pass $name $short $step $count]
+
+    lassign [centre $gate] x y
     for {set index 0} {$index < $count} {incr index} {
       set net [$input getNet]
       $input disconnect
       set buffer [add_buffer clk_delay_$delays $delay_buffer $x $y $net]
       $input connect [[$buffer findITerm Y] getNet]
+      dict lappend padding $name $buffer
       incr delays
-      incr added
+      incr changes
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      set chain [dict get $padding $name]
+      remove_buffer [lindex $chain end]
+      dict set padding $name [lrange $chain 0 end-1]
+      incr changes
     }
   }
-  puts "balance pass $pass: $added delay buffers"
-  if {$added == 0} break
+  puts [format "balance pass %d: %d changes, free registers at %.1f ps" $pass $changes $target]
+  if {$changes == 0} break
   detailed_placement
   estimate_parasitics -placement
 }
 
+set target [mean [arrivals $free_registers]]
 set summary [open $reports/5_1_tree_branches.rpt w]
-puts $summary [format "%-56s %6s %7s %7s %7s" branch flops mean min max]
+puts $summary [format "%-52s %6s %-28s %7s %7s %7s %7s" branch flops tap padding mean min max]
+set values [arrivals $free_registers]
+puts $summary [format "%-52s %6d %-28s %7d %7.1f %7.1f %7.1f" [$free_root getName] [llength $values] [[[$free_root findITerm A] getNet] getName] 0 \
+  [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+set padded_total 0
 foreach branch $branches {
-  lassign $branch branch_root pin registers
+  lassign $branch gate registers
   set values [arrivals $registers]
-  puts $summary [format "%-56s %6d %7.1f %7.1f %7.1f" [$branch_root getName] [llength $values] [mean $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set chain [dict get $padding [$gate getName]]
+  set tap [[dict get $feeds [$gate getName]] findITerm A]
+  incr padded_total [llength $chain]
+  puts $summary [format "%-52s %6d %-28s %7d %7.1f %7.1f %7.1f" [$gate getName] [llength $values] [[$tap getNet] getName] \
+    [llength $chain] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-puts $summary "delay buffers: $delays, target [format %.1f $target] ps"
+puts $summary "delay buffers: $padded_total, free registers at [format %.1f $target] ps"
 close $summary
+puts [exec cat $reports/5_1_tree_branches.rpt]
+
+# CLOCK PIN SLEW
+# A few flops stand far from the rest of their leaf, or hang on an upper tree net, and their clock
+# pins reached 79 ps of slew at TT once routed (60 allowed), about twice the placed estimate. Pins
+# over 35 ps at SS here get a tree buffer of their own beside them, one for each net.
+set slow [dict create]
+foreach inst [concat $free_registers {*}[lmap branch $branches {lindex $branch 1}]] {
+  set pin [get_pins [$inst getName]/CLK]
+  if {[get_property $pin slew_max_rise] > 35.0} {
+    dict lappend slow [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set index 0
+dict for {net members} $slow {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach inst $members {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins -buffer_name clk_slew_$index -net_name clk_slew_$index
+  set buffer [[[[[lindex $members 0] findITerm CLK] getNet] getFirstOutput] getInst]
+  $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+
+  # The new buffer adds a level. Fed from the level above instead, it stands beside the buffer it
+  # relieves, which keeps the flops nearer the registers' mean when they hung on a leaf.
+  set input [$buffer findITerm A]
+  set here [$input getNet]
+  set parent [parent_net $here]
+  set late [expr {abs([mean [arrivals $members]] - $target)}]
+  if {$parent ne ""} {
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    if {abs([mean [arrivals $members]] - $target) > $late} {
+      $input disconnect
+      $input connect $here
+    }
+  }
+  puts "clock slew: [llength $members] flops on $net behind [$buffer getName], fed from [[$input getNet] getName]"
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
 
 # SRAM BRANCH
 # Each SRAM gets a tree buffer of its own beside its clock pin. Its input joins the free tree net,
 # within reach, that brings the SRAM pin closest to the registers' mean arrival at SS less the
 # lead. The few nets whose driver arrives nearest that target are tried in turn, with the wire to
-# the new buffer estimated each time.
+# the new buffer estimated each time. An early net can be padded with delay buffers and a late one
+# cannot, so the nets tried lean early, and an early net is judged by what padding leaves over,
+# with a little against each delay buffer.
 set register_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]
 set arrivals {}
 foreach pin $register_clocks {
@@ -254,34 +418,72 @@ foreach sram $srams {
   $branch setSigType CLOCK
   [$buffer findITerm Y] connect $branch
   [$sram findITerm clk] connect $branch
+  set feed [odb::dbInst_create $block $clock_buffer sram_feed_$index]
+  $feed setPlacementStatus PLACED
+  set feed_net [odb::dbNet_create $block sram_feed_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
   incr index
 
   set candidates {}
-  foreach tree_buffer [concat [list $root $free_root] [buffers_below $free_net]] {
-    if {[string match clk_delay_* [$tree_buffer getName]]} continue
+  set early {}
+  foreach tree_buffer [concat [list $root] $tree_buffers] {
     lassign [centre $tree_buffer] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $reach} continue
-    set arrival [get_property [get_pins [$tree_buffer getName]/Y] arrival_max_rise]
-    lappend candidates [list [expr {abs($arrival + $::env(SRAM_BUFFER_DELAY) - $target)}] [[$tree_buffer findITerm Y] getNet]]
+    set error [expr {[output_arrival $tree_buffer] + $::env(SRAM_BUFFER_DELAY) + $feed_delay - $target}]
+    lappend candidates [list [expr {$error > 0 ? 3 * $error : -$error / 3}] $tree_buffer]
+    if {$error < -20} {
+      lappend early [list $distance $tree_buffer]
+    }
+  }
+
+  # The estimate leaves out the feed's wire, which made every net tried for one packed SRAM 30 ps
+  # late or more. The two nearest nets that are clearly early are always tried as well.
+  set tried {}
+  foreach candidate [concat [lrange [lsort -real -index 0 $candidates] 0 3] [lrange [lsort -real -index 0 $early] 0 1]] {
+    lappend tried [lindex $candidate 1]
   }
   set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
-    set net [lindex $candidate 1]
-    [$buffer findITerm A] connect $net
+  foreach tree_buffer [lsort -unique $tried] {
+    lassign [centre $tree_buffer] x y
+    $feed setLocation [expr {int($x)}] [expr {int($y)}]
+    [$feed findITerm A] connect [[$tree_buffer findITerm Y] getNet]
     estimate_parasitics -placement
-    set error [expr {abs([get_property [get_pins [$sram getName]/clk] arrival_max_rise] - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
+    set error [expr {[get_property [get_pins [$sram getName]/clk] arrival_max_rise] - $target}]
+    set steps [expr {$error < 0 ? round(-$error / 20.0) : 0}]
+    set score [expr {abs($error + 20.0 * $steps) + 2.0 * $steps}]
+    puts [format "sram clock: %s from %s, %.1f ps from the target" [$sram getName] [$tree_buffer getName] $error]
+    if {$best eq "" || $score < $best_score} {
+      set best $tree_buffer
+      set best_score $score
     }
-    [$buffer findITerm A] disconnect
+    [$feed findITerm A] disconnect
   }
   if {$best eq ""} {
     utl::error FLW 10 "no tree buffer within $reach um of [$sram getName]"
   }
-  [$buffer findITerm A] connect $best
-  puts "sram clock: [$sram getName] from [$best getName], [format %.1f $best_error] ps from the target"
+  lassign [centre $best] x y
+  $feed setLocation [expr {int($x)}] [expr {int($y)}]
+  [$feed findITerm A] connect [[$best findITerm Y] getNet]
+  estimate_parasitics -placement
+
+  set padded 0
+  lassign [centre $buffer] x y
+  set input [$buffer findITerm A]
+  set error [expr {[get_property [get_pins [$sram getName]/clk] arrival_max_rise] - $target}]
+  while {$padded < 8 && $error < -10.0} {
+    set net [$input getNet]
+    $input disconnect
+    set delay [add_buffer clk_delay_$delays $delay_buffer $x $y $net]
+    $input connect [[$delay findITerm Y] getNet]
+    incr delays
+    incr padded
+    estimate_parasitics -placement
+    set error [expr {[get_property [get_pins [$sram getName]/clk] arrival_max_rise] - $target}]
+  }
+  puts "sram clock: [$sram getName] from [$best getName], $padded delay buffers, [format %.1f $error] ps from the target"
 }
 detailed_placement
 estimate_parasitics -placement

@@ -23,9 +23,47 @@ puts [exec cat $reports/6_3_eco_before.rpt]
 remove_fillers
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
+# USEFUL SKEW
+# The last setup misses end on flops that are clocked early among their neighbours. Each such flop
+# gets up to three delay buffers in front of its clock pin, no more than its own outgoing paths
+# and the hold at its D pin can give up, 10 ps kept on each. Its SI pin is left to the shift hold
+# repair below. The endpoints are read first, since a netlist change invalidates the paths.
+# insert_buffer legalises each new buffer, which crashes (SIGFPE in the detailed placer) until the
+# placer has run once in the session.
+detailed_placement
+set late_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  lappend late_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set step 18.0
+set skewed 0
+foreach end $late_ends {
+  lassign $end pin_name slack
+  set pin [get_pins $pin_name]
+  set cell [get_cells -of_objects $pin]
+  if {![string match SDFH* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ne "D"} continue
+  set output [get_pins -of_objects $cell -filter "lib_pin_name == QN"]
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set room [expr {min([get_property $output slack_max], [get_property $pin slack_min] - $::env(HOLD_MARGIN)) - 10.0}]
+  set count [expr {min(3, int(ceil((5.0 - $slack) / $step)), int(floor($room / $step)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $clock_pin -buffer_name clk_skew_$skewed \
+      -net_name clk_skew_$skewed
+    [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+    incr skewed
+  }
+  if {$count > 0} {
+    puts [format "eco: %s, slack %.1f ps, %d delay buffers on its clock" [get_full_name $cell] $slack $count]
+  }
+}
+puts "eco: $skewed clock delay buffers"
+
 # REPAIR
-# As at global route: setup first, then hold with scan_en free.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# As at global route: setup first, then hold with scan_en free. Every net is routed again below,
+# and a net that repair creates is judged here on its placed estimate. In e4c seven pins came out
+# up to 22 ps over the 320 ps slew limit after that route (a BUFx2 on a 90 um net, a hold buffer
+# on an SRAM input), so this stage repairs to a wider slew margin.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 unset_case_analysis [get_ports scan_en]
@@ -37,6 +75,9 @@ repair_scan_hold scan_hold_eco $::env(HOLD_MARGIN) {}
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
   puts "eco: hold repair stopped: $message"
 }
+
+# Hold buffers are sized for delay, not for their load, so slew is repaired once more after them.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 

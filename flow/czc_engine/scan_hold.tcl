@@ -1,7 +1,9 @@
-# SHIFT HOLD
+# SHIFT AND PORT HOLD
 # A shift path runs from a flop's output straight to the next flop's SI, and that output often
 # feeds logic as well. Hold repair puts its buffer at the output, ahead of every load, which cost
 # a functional path 147 ps in one run. Each SI that misses hold first gets delay cells of its own.
+# So does a register fed straight from an input port, where hold repair stops with RSZ-3009 when
+# it tries to buffer the port itself.
 proc repair_scan_hold {prefix margin parasitics} {
   set cell [lindex [get_lib_cells */$::env(SCAN_HOLD_CELL)] 0]
   set inserted 0
@@ -9,7 +11,7 @@ proc repair_scan_hold {prefix margin parasitics} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_property $path endpoint]
-      if {[get_property $pin lib_pin_name] eq "SI"} {
+      if {[get_property $pin lib_pin_name] eq "SI" || [[get_property $path startpoint] is_top_level_port]} {
         lappend pins $pin
       }
     }
@@ -22,8 +24,8 @@ proc repair_scan_hold {prefix margin parasitics} {
     if {$parasitics ne ""} {
       estimate_parasitics $parasitics
     }
-    puts "shift hold pass $pass: [llength $pins] SI pins"
+    puts "shift and port hold pass $pass: [llength $pins] pins"
   }
-  puts "shift hold cells: $inserted"
+  puts "shift and port hold cells: $inserted"
   return $inserted
 }
