@@ -84,7 +84,10 @@ First review
      - The spine is budgeted from its register list, with a band of about
        30 um and a port block at each end.
      - trial synthesis (29,759 spine cells) and the first global route,
-       which set the band at 40.2 um (run record: spine band height)
+       which set the band at 40.2 um (run record: spine band height); at
+       40.2 um the routed top overflowed 1,351 at the band centre (run t6),
+       and the band is now 50 um (run t7: no overflow placed, 7 at global
+       route; run t8: 307 at global route, open)
    * - R8
      - An SRAM pair draws about 3.9 W/mm2, and a bump pitch of 50 um
        gives 3.1 to 6.5% drop over it.

@@ -109,6 +109,16 @@ a figure that the stage does not produce yet.
      - 0
      - 8,328
      - `engine to GDS, second pass <engine_route_e4.rst>`_
+   * - e5
+     - czc_engine
+     - global route, reworked clock tree (detailed route not finished)
+     - -32.0
+     - -821.7
+     - -2.1 (FF)
+     - --
+     - --
+     - --
+     - see below
    * - t3
      - chalet_zc
      - detailed placement, engine views of e3
@@ -149,7 +159,40 @@ a figure that the stage does not produce yet.
      - 7,046 router markers, 389 shorts
      - 8,010
      - `top to GDS, first pass <top_route.rst>`_
+   * - t7
+     - chalet_zc
+     - global route, 50 um band, RTL 70e27f5 (stopped for t8)
+     - -86.3
+     - -1,428
+     - -39.3 (before repair)
+     - 0 placed, 7 routed
+     - --
+     - 7,699
+     - `top to GDS, second pass <top_route_t8.rst>`_
+   * - t8
+     - chalet_zc
+     - hold repair on the global route, RTL 60cc602 (not finished)
+     - -176.2 (-7.7 placed)
+     - -88,059
+     - -108.3 (before repair)
+     - 307
+     - --
+     - 7,888
+     - `top to GDS, second pass <top_route_t8.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
 own views from run e3.
+
+Run e5 rebuilt the engine's clock tree from the placed e4c database in a
+build of its own, to bring the register spread under the top's skew target.
+At global route its registers read 309.6 to 367.6 ps at SS (mean 332.4,
+spread 58.0 ps), against 389.3 to 516.8 ps (mean 425.6, spread 127.5 ps)
+for e4c at the same stage, and its SRAMs lead the register mean by 57 to
+66 ps, against 38 to 40 ps. Setup read -32.0 ps (e4c -27.4 ps) and hold
+-2.1 ps (e4c +4.4 ps) before detailed routing. Its detailed route, ECO
+(with delay buffers on early capture clocks and a wider slew margin), GDS
+and views did not finish, so the engine's figures elsewhere are still
+e4c's. The flow scripts of e5 are the committed ones, so the next engine
+build starts from this tree.
+

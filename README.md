@@ -4,23 +4,23 @@ Chalet-ZC is a floating-point depth compressor for one GDDR7 memory partition. I
 
 ![Routed top level, run t6](runs/chalet_zc_route_small.png)
 
-The picture is the routed top level (run t6): the four engines as macros under the bump map, the spine band across the middle, and the H-tree's nets in red.
+The picture is the routed top level of run t6, of the RTL before the freeze: the four engines as macros under the bump map, the spine band across the middle, and the H-tree's nets in red.
 
-**Status: not signed off.** Both levels have been routed to GDS and run through `signoff` once in both modes at every corner. The engine (run e4c) ends in SIGNOFF FAIL on the random compare against the RTL, with setup 28.1 ps short, hold 4.9 ps short and a few slew misses open; DRC, LVS, routing, the grid and IR drop pass. The top (run t6) ends in SIGNOFF FAIL on timing, routing, DRC, LVS and IR drop, because its band centre overflowed in global routing and the spine's clock was routed through it. The RTL is not frozen: the top's run asks for two changes in `czc_egress`. Every miss stands in `signoff/pending`.
+**Status: not signed off. RTL frozen at 60cc602.** Both levels have been routed to GDS and run through `signoff` once in both modes at every corner. The engine (run e4c) ends in SIGNOFF FAIL on the random compare against the RTL, which is a fault of the check (see Open items), with setup 28.1 ps short, hold 4.9 ps short and a few slew misses open; DRC, LVS, routing, the grid and IR drop pass. The top's routed run t6 ends in SIGNOFF FAIL on timing, routing, DRC, LVS and IR drop, because its band centre overflowed in global routing and the spine's clock was routed through it. Its layout is of the RTL before the freeze. The freeze's `czc_egress` changes and a 50 um band were placed and taken to global route (runs t7 and t8), but no top of the frozen RTL has been routed or signed off yet. Every miss stands in `signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed +13.2 ps, signed off -28.1 ps setup (37 endpoints) and -4.9 ps hold at FF (3); top placed +4.0 ps with ideal clocks, signed off -223.4 ps setup and -141.1 ps hold | e4c and t6, 12f1ced and 8660770 |
-| rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 07d52ca |
-| latency | at most 32 cycles | 26 cycles | bench workload, 07d52ca |
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed +13.2 ps, signed off -28.1 ps setup (37 endpoints) and -4.9 ps hold at FF (3); top of the frozen RTL placed -7.7 ps with ideal clocks, -83.2 ps after its clock tree; top of the earlier RTL signed off -223.4 ps setup and -141.1 ps hold | e4c, t8 and t6; 12f1ced, 9c8caae and 8660770 |
+| rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 60cc602 |
+| latency | at most 32 cycles | 26 cycles | bench workload, 60cc602 |
 | offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e4c |
-| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 842 ps, 316 ps, 35.2 ps (at FF 509 ps, 219 ps, 30.2 ps); engine alone 349 to 484 ps at SS | e4c and t6 |
-| hold buffers | under 10% of cell area | 3.85% over both levels (3,107 an engine, 5,176 in the spine) | e4c and t6 |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 842 ps, 316 ps, 35.2 ps (at FF 509 ps, 219 ps, 30.2 ps); engine alone 349 to 484 ps at SS; top of the frozen RTL at its clock tree 738 ps, 162 ps, 6.9 ps (estimate) | e4c, t6 and t8 |
+| hold buffers | under 10% of cell area | 3.85% over both levels (3,107 an engine, 5,176 in the spine); 2,675 in the spine of the frozen RTL after its clock tree (3.32% of its cells) | e4c, t6 and t8 |
 | SLVT cells | at most 25% | 0% at both levels | e4c and t6 |
 | engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 55% routed without fill | e4c |
-| channels between engines | at most 12 um | 12.0 um | t6 |
+| channels between engines | at most 12 um | 12.0 um (band 50 um since t7) | t6, t8 |
 | layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7 | e4c and t6 |
 | static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.23% (sign-off); top 43.9% VDD and 45.8% VSS, read on a layout with a VDD to VSS short | e4c and t6 |
 | size | about 115,000 cells (planned) | 53,745 cells an engine at synthesis | e4c |
@@ -29,10 +29,11 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 
 ## Open items and weaknesses
 
-- The top's band centre overflowed in global routing (1,351, mostly M6, M4 and M2), and the spine's clock nets and part of the H-tree were routed through it on M2 to M5. Insertion, skew, setup and hold at the top all follow from that, and the detailed router stopped after three rounds with 7,046 markers, 389 shorts (VDD to VSS among them) and 4,310 DRC markers. The top's IR drop reads on that short and means nothing yet (run record: top to GDS).
-- The top was placed and its clock tree built against stand-in engine views of the same outline and pins (from an engine run of the committed RTL of e3); timing and sign-off were then run with the final engine's views. The top's placed +4.0 ps rests on those stand-ins.
-- `out_ready` reaches the east and skid clock-gate enables of `czc_egress` within the cycle, and one stall register serves both engine columns. Both want an RTL change (a registered copy of `out_ready`, and a stall register a column), so the RTL freeze is not declared.
-- The engine's random compare against the RTL differs from cycle 0 on `u_group_pack.strip_pair`, while the equivalence proof and the testbench on the netlist pass. The cause is not found.
+- No top of the frozen RTL has a detailed route. Run t8 (50 um band) stopped in hold repair on its global route: the band centre overflowed again (307, against 7 in run t7), clock nets among it, and the spine's registers reached 836 ps at SS. Its sign-off, flat timing, IR drop and scan shift are not run (run record: top to GDS, second pass).
+- The top's last sign-off (run t6, RTL before the freeze) overflowed 1,351 at the band centre, and its timing, routing, DRC, LVS and IR figures follow from that (run record: top to GDS, first pass).
+- In run t8, `out_ready` into the east register slices' state copies misses by 83.2 ps after the clock tree, because those copies run on the free clock and were clocked 115 ps ahead of the mean, and synthesis still shares part of their next-state logic. Hold from them into the east register misses by 106.7 ps at global route.
+- The clock insertion target of 590 ps cannot be met by the top alone: the engine's register insertion (349 to 484 ps at SS) sits on H-tree taps of 227 to 234 ps.
+- The engine's random compare against the RTL is a fault of the check (a `tool:` row in `signoff/pending`). Its own reading of the RTL merges the kept pair-width copies of `u_residual` into two registers, since keep on a wire does not stop Yosys's opt_merge, and its random runs then start the netlist's extra copies from their own values, so `u_group_pack.strip_pair` differs from cycle 0. Every register's next state, clock and reset and every output are proved. No own check stands in for it. The top's RTL now keeps register copies too (the stall per engine column and four state copies per east register slice), which the same check will read the same way.
 - The engine misses setup by 28.1 ps on the tile input's staging choice, hold by 4.9 ps on three scan inputs, slew on 7 pins at SS and clock pin slew on 5 flops at TT. The ECO stage routes the whole block again, which gave back most of the setup it had repaired.
 - The engine's SRAM clock pins lead its registers by 47 to 56 ps at SS and 19 to 27 ps at FF, short of the planned 60 ps; hold buffers cover their input hold.
 - The engine's scan ports now leave the top 255 ps of channel wire with no margin. In the flat run, `scan_in[19]` misses its path into an engine by 26.1 ps in mode func.
@@ -52,6 +53,7 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 - The flat timing script checks that each SPEF exists, not how many nets it annotates, and judges the clock targets in mode func only.
 - The testbench's expected bit strings and its decompressor share one author.
 - `make signoff` has not been run from a clean checkout in one go. Its steps were run one by one on the databases of runs e4c and t6.
+- An engine pass with a reworked clock tree (run e5) reached global route only: register spread 58 ps and mean insertion 332 ps at SS against 128 ps and 426 ps for e4c at that stage, setup -32.0 ps. Its detailed route, ECO and views did not finish, so e4c's figures stand, and the committed engine flow is e5's, not e4c's.
 
 ## Tests
 
