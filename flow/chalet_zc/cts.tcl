@@ -171,6 +171,78 @@ for {set round 0} {$round < 10} {incr round} {
   if {!$inserted} break
   estimate_parasitics -placement
 }
+# PORT REGISTERS
+# Port budgets count from the mean arrival at the spine's registers, and sign-off holds the
+# registers on port paths within 5% of the period of that mean. The tree leaves port registers at
+# the die's edges early: in_ready about 115 ps and the east register and its state copies up to
+# 100 ps, so rst_n and out_ready then miss setup into them. The registers that a functional input
+# reaches, or that launch to an output, get delay buffers ahead of their clock pins, a chain for
+# each leaf net, until the latest of them on that leaf arrives with the mean. Late ones stay as
+# they are. Scan ports are left out: their shift paths have a 4 ns budget.
+set spine_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk scan_en} && ![string match scan_in* [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend port_outputs $port
+  }
+}
+set port_cells [dict create]
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat -trace_arcs timing] {
+  if {[get_property $pin is_port] || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    dict set port_cells [get_full_name $cell] $cell
+  }
+}
+foreach pin [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs timing] {
+  if {[get_property $pin is_port] || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    dict set port_cells [get_full_name $cell] $cell
+  }
+}
+set port_leaves [dict create]
+set port_iterms [dict create]
+dict for {name cell} $port_cells {
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  dict lappend port_leaves $net_name $pin
+  dict lappend port_iterms $net_name [sta::sta_to_db_pin $pin]
+}
+set port_delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set spine_mean [mean_arrival $spine_clocks]
+  set inserted 0
+  dict for {net_name pins} $port_leaves {
+    set latest 0.0
+    foreach pin $pins {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set count [expr {int(round(($spine_mean - $latest) / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_ahead [dict get $port_iterms $net_name] spine_port_delay_$port_delays
+      incr port_delays
+      incr inserted
+    }
+  }
+  if {!$inserted} break
+  estimate_parasitics -placement
+}
+set port_arrivals {}
+dict for {net_name pins} $port_leaves {
+  foreach pin $pins {
+    lappend port_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set spine_mean [mean_arrival $spine_clocks]
+puts [format "port registers: %d on %d leaf nets, %d delay buffers; at SS %.1f to %.1f ps against a mean of %.1f ps" \
+  [dict size $port_cells] [dict size $port_leaves] $port_delays \
+  [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] $spine_mean]
+
 set balance [open $::env(REPORT_DIR)/4_3_tree_groups.rpt w]
 puts $balance [format "target %.1f ps at SS, %d delay buffers, %d of them shared" $target $delays $shared]
 foreach group [lsort [array names groups]] {
