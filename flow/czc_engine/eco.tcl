@@ -29,7 +29,9 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # and the hold at its D pin can give up, 10 ps kept on each. Its SI pin is left to the shift hold
 # repair below. The endpoints are read first, since a netlist change invalidates the paths.
 # insert_buffer legalises each new buffer, which crashes (SIGFPE in the detailed placer) until the
-# placer has run once in the session.
+# placer has run once in the session. It appends one counter to both names, so the buffer and its
+# net need prefixes of their own: with one prefix, run e6 gave 29 instances the names of their nets,
+# which the netlist cannot hold and the parasitics then miss.
 detailed_placement
 set late_ends {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
@@ -47,8 +49,8 @@ foreach end $late_ends {
   set room [expr {min([get_property $output slack_max], [get_property $pin slack_min] - $::env(HOLD_MARGIN)) - 10.0}]
   set count [expr {min(3, int(ceil((5.0 - $slack) / $step)), int(floor($room / $step)))}]
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $clock_pin -buffer_name clk_skew_$skewed \
-      -net_name clk_skew_$skewed
+    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $clock_pin -buffer_name clk_skew_buffer_$skewed \
+      -net_name clk_skew_net_$skewed
     [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
     incr skewed
   }
