@@ -86,8 +86,8 @@ First review
      - trial synthesis (29,759 spine cells) and the first global route,
        which set the band at 40.2 um (run record: spine band height); at
        40.2 um the routed top overflowed 1,351 at the band centre (run t6),
-       and the band is now 50 um (run t7: no overflow placed, 7 at global
-       route; run t8: 307 at global route, open)
+       at 50 um 7 and 307 at global route (runs t7 and t8), and at 60 um
+       none (runs t9 and t10, run record: both levels to GDS, third pass)
    * - R8
      - An SRAM pair draws about 3.9 W/mm2, and a bump pitch of 50 um
        gives 3.1 to 6.5% drop over it.
@@ -95,8 +95,9 @@ First review
      - Bumps at most 40 um apart per rail with a pair over every SRAM
        pair and metadata SRAM, and the 3% budget split 0.5% engine and
        2.5% top.
-     - signoff ir at both levels and the flat drop script (engine 0.23%
-       in run e4c; the top's run t6 reads a VDD to VSS short, so open)
+     - signoff ir at both levels and the flat drop script (engine 0.227%
+       in run e6; the top's run t10 reads 30.8%, from two supply rails at
+       the band's edges with 9 vias each to the grid, open)
    * - R9
      - An average cell area under-sized the engine outline.
      - minor
@@ -109,9 +110,9 @@ First review
      - Hold on the boundary bits is fixed on the spine side, and the
        spine's boundary registers are balanced to the engine port
        registers' mean arrival.
-     - FF hold in the flat timing run, hold-buffer area script (run t6:
-       hold from the engines into the spine misses by 137.4 ps at FF,
-       open; into the engines +13.0 ps; hold buffers 3.85%)
+     - FF hold in the flat timing run, hold-buffer area script (runs e6
+       and t10: hold from the engines into the spine misses by 63.5 ps at
+       FF, open; into the engines +34.5 ps; hold buffers 2.33%)
 
 Second review
 =============

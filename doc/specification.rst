@@ -743,13 +743,13 @@ the engine's spine edge, on the spine's own branch of the clock tree.
 Budgets are counted from the engine's mean register clock arrival, in ps at
 SS for the maximum and at FF for the minimum.
 
-==========================================  ============  ============
-ports                                       input max/min output max/min
-==========================================  ============  ============
-tile_*, sector_*, rst_n, scan_en            180 / 40      220 / 0
-scan_in, scan_out in mode func              700 / 40      700 / 0
-scan_in, scan_out in mode shift             4000 / 60     4000 / 0
-==========================================  ============  ============
+==========================================  ==============  ==============
+ports                                       input max/min   output max/min
+==========================================  ==============  ==============
+tile_*, sector_*, rst_n, scan_en            180 / 40        220 / 0
+scan_in, scan_out in mode func              700 / 40        700 / 0
+scan_in, scan_out in mode shift             4000 / 60       4000 / 0
+==========================================  ==============  ==============
 
 * Input maximum: spine clock to output 81, one buffer and the boundary
   wire 39, tap spread 15 and OCV on the unshared tree 30 give 165, so 180.
@@ -824,9 +824,11 @@ spine and keep the same west-to-east order. The two engines of a row are
 12 um apart, and the channels carry placement blockages. The spine band
 runs the full width between the rows. Its area rule (53% of the spine's
 4,601 um2 over the band's 404 um length) gives 21.6 um, but global routing
-of the spine overflowed there (see the run record of the band height), so
-the band is 40.2 um. A port block of 19.9 um at each end holds the west and
-east port registers. The die is 444.0 x 321.0 um.
+of the spine overflowed there (see the run record of the band height). At
+40.2 um and at 50 um the routed band still overflowed at its centre, and
+at 60 um it routes without overflow (run record: both levels to GDS,
+third pass), so the band is 60.2 um. A port block of 19.9 um at each end
+holds the west and east port registers. The die is 444.0 x 341.0 um.
 
 West pins are centred on the band on M6, streams 0 and 1 north of its
 centre line and 2 and 3 south, and the east pins are placed the same way.
@@ -858,32 +860,32 @@ so that it sees the same bar delay as the engine taps.
 Inside each engine the SRAM clock pins hang on an earlier branch, about
 60 ps ahead of the flops, to meet the SRAMs' 50 ps input hold. Every gated
 branch has a tree of its own, and every branch is padded up to the latest
-branch's mean arrival. The routed engine (run e4c) gives:
+branch's mean arrival. The routed engine (run e6) gives:
 
 =============================  ============  ============
 figure                         SS (ps)       FF (ps)
 =============================  ============  ============
-register insertion, mean       392.2         210.9
-register insertion, range      349 to 484    184 to 281
-SRAM lead over the mean        47 to 56      19 to 27
+register insertion, mean       303.3         155.7
+register insertion, range      283 to 349    139 to 189
+SRAM lead over the mean        57 to 83      28 to 38
 =============================  ============  ============
 
 The engine's port budgets are counted from its mean register arrival, so
 this insertion sits inside them. The top's tree takes the mean as the
 engine's latency behind each tap. With the 590 ps limit on insertion at
-any flop, the engine's latest flop at 484 ps leaves the H-tree about
-106 ps at SS.
+any flop, the engine's latest flop at 349 ps leaves the H-tree about
+241 ps at SS.
 
 Power
 -----
 
 Engines have M1 and M2 rails and straps to M5, with their supply pins on
 M5. The top has M8 and M9 straps with via stacks to the engines' M5 pins
-and to the spine's rails. The bump map has 117 VDD and 117 VSS bumps of
-16 um on a lattice of 34.2 x 35.7 um per rail, with VSS offset by half a
-step, so no point of the die is more than 37 um from a bump of each rail.
+and to the spine's rails. The bump map has 130 VDD and 130 VSS bumps of
+16 um on a lattice of 34.2 x 34.1 um per rail (the die of run t10), with
+VSS offset by half a step in both axes.
 Every SRAM pair and every metadata SRAM has a VDD and a VSS bump over it.
-The sign-off sources are 567 points a net on the M9 straps under the pads.
+The sign-off sources are 630 points a net on the M9 straps under the pads.
 The 3% static drop is shared as 0.5% inside an engine and 2.5% at the top.
 
 Scan

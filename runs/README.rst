@@ -119,6 +119,16 @@ a figure that the stage does not produce yet.
      - --
      - --
      - see below
+   * - e6
+     - czc_engine
+     - GDS and sign-off of the committed flow (OPEN: rtl, slack, electrical)
+     - -27.4
+     - -424
+     - -5.1 (FF)
+     - 0
+     - 0
+     - 8,200
+     - `both levels to GDS, third pass <full_pass_e6_t10.rst>`_
    * - t3
      - chalet_zc
      - detailed placement, engine views of e3
@@ -179,6 +189,26 @@ a figure that the stage does not produce yet.
      - --
      - 7,888
      - `top to GDS, second pass <top_route_t8.rst>`_
+   * - t9
+     - chalet_zc
+     - global route, 60 um band, early engine views (trial)
+     - -136.2
+     - -78,003
+     - 0.0 (FF)
+     - 0
+     - --
+     - --
+     - `both levels to GDS, third pass <full_pass_e6_t10.rst>`_
+   * - t10
+     - chalet_zc
+     - GDS and sign-off with e6's views (OPEN: ir, drc, slack, clocks, electrical, levels)
+     - -160.6
+     - -51,320
+     - -13.2 (FF)
+     - 0
+     - 0 router violations, 1,550 M6.W.2 markers
+     - 8,368
+     - `both levels to GDS, third pass <full_pass_e6_t10.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
@@ -193,6 +223,7 @@ for e4c at the same stage, and its SRAMs lead the register mean by 57 to
 -2.1 ps (e4c +4.4 ps) before detailed routing. Its detailed route, ECO
 (with delay buffers on early capture clocks and a wider slew margin), GDS
 and views did not finish, so the engine's figures elsewhere are still
-e4c's. The flow scripts of e5 are the committed ones, so the next engine
-build starts from this tree.
+e4c's. Run e6 rebuilt the engine with e5's flow from an empty folder and
+matched e5 at global route to the last digit, then went on to GDS and
+sign-off.
 

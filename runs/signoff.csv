@@ -2,18 +2,18 @@ name,figure,value
 chalet_zc,bench_cycles,2435
 chalet_zc,bench_latency_cycles,26
 chalet_zc,bench_tile_bytes_per_cycle,128
-chalet_zc,cell_area_um2,8009.46
-chalet_zc,core_area_um2,142294
-chalet_zc,die_area_um2,142537
+chalet_zc,cell_area_um2,8367.86
+chalet_zc,core_area_um2,151165
+chalet_zc,die_area_um2,151408
 chalet_zc,excepted_endpoints,0
 chalet_zc,exceptions,2
-chalet_zc,hold_slack_ns,-0.141075
+chalet_zc,hold_slack_ns,-0.013191
 chalet_zc,period_ns,0.889
-chalet_zc,power_mw,359.224
-chalet_zc,setup_slack_ns,-0.223399
-chalet_zc,synth_cells,29759
-chalet_zc,timed_endpoints,49924
-chalet_zc,wire_length_um,823119
+chalet_zc,power_mw,364.678
+chalet_zc,setup_slack_ns,-0.160576
+chalet_zc,synth_cells,31824
+chalet_zc,timed_endpoints,50572
+chalet_zc,wire_length_um,843554
 czc_engine,bench_cycles,2435
 czc_engine,bench_latency_cycles,26
 czc_engine,bench_tile_bytes_per_cycle,128

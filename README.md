@@ -2,42 +2,40 @@
 
 Chalet-ZC is a floating-point depth compressor for one GDDR7 memory partition. It takes 32-sample FP32 depth tiles on four 256-bit write streams from the L2, predicts a plane from each tile's anchor and gradients, strips the leading zero planes of every four-sample group, and packs the result into one to three 32-byte sectors (or four raw ones) on a 1024-bit bus to the memory controller. Four hardened engines (`czc_engine`) sit north and south of a central spine (`chalet_zc`), all on one 889 ps clock in ASAP7.
 
-![Routed top level, run t6](runs/chalet_zc_route_small.png)
+![Routed top level, run t10](runs/chalet_zc_route_small.png)
 
-The picture is the routed top level of run t6, of the RTL before the freeze: the four engines as macros under the bump map, the spine band across the middle, and the H-tree's nets in red.
+The picture is the routed top level of run t10, of the frozen RTL: the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red.
 
-**Status: not signed off. RTL frozen at 60cc602.** Both levels have been routed to GDS and run through `signoff` once in both modes at every corner. The engine (run e4c) ends in SIGNOFF FAIL on the random compare against the RTL, which is a fault of the check (see Open items), with setup 28.1 ps short, hold 4.9 ps short and a few slew misses open; DRC, LVS, routing, the grid and IR drop pass. The top's routed run t6 ends in SIGNOFF FAIL on timing, routing, DRC, LVS and IR drop, because its band centre overflowed in global routing and the spine's clock was routed through it. Its layout is of the RTL before the freeze. The freeze's `czc_egress` changes and a 50 um band were placed and taken to global route (runs t7 and t8), but no top of the frozen RTL has been routed or signed off yet. Every miss stands in `signoff/pending`.
+**Status: not signed off. RTL frozen at 60cc602.** Both levels of the frozen RTL have been built from an empty build folder, routed to GDS with no router violation, and run through `signoff` in both modes at every corner. The engine (run e6) ends in SIGNOFF OPEN: 24 checks pass, among them DRC, LVS, IR drop, clocks and the gate-level bench, and setup (27.4 ps short), hold (5.1 ps short), slew on 5 pins and the random compare against the RTL stay open. The top (run t10) ends in SIGNOFF OPEN: routing, LVS, equivalence, the compare against the RTL and the gate-level bench pass; setup misses by 160.6 ps on `out_ready`, static drop reads 30.8% because two supply rails at the band's edges have almost no vias to the grid, and 1,550 DRC markers of one rule come from the grid's via stacks. Every miss stands in `signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine placed +13.2 ps, signed off -28.1 ps setup (37 endpoints) and -4.9 ps hold at FF (3); top of the frozen RTL placed -7.7 ps with ideal clocks, -83.2 ps after its clock tree; top of the earlier RTL signed off -223.4 ps setup and -141.1 ps hold | e4c, t8 and t6; 12f1ced, 9c8caae and 8660770 |
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -27.4 ps setup (32 endpoints) and -5.1 ps hold at FF (1); top signed off -160.6 ps setup (1,253 endpoints, `out_ready`) and -13.2 ps hold at FF (294) | e6 and t10; 9acda0f |
 | rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 60cc602 |
 | latency | at most 32 cycles | 26 cycles | bench workload, 60cc602 |
-| offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e4c |
-| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 842 ps, 316 ps, 35.2 ps (at FF 509 ps, 219 ps, 30.2 ps); engine alone 349 to 484 ps at SS; top of the frozen RTL at its clock tree 738 ps, 162 ps, 6.9 ps (estimate) | e4c, t6 and t8 |
-| hold buffers | under 10% of cell area | 3.85% over both levels (3,107 an engine, 5,176 in the spine); 2,675 in the spine of the frozen RTL after its clock tree (3.32% of its cells) | e4c, t6 and t8 |
-| SLVT cells | at most 25% | 0% at both levels | e4c and t6 |
-| engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 55% routed without fill | e4c |
-| channels between engines | at most 12 um | 12.0 um (band 50 um since t7) | t6, t8 |
-| layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7 | e4c and t6 |
-| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.23% (sign-off); top 43.9% VDD and 45.8% VSS, read on a layout with a VDD to VSS short | e4c and t6 |
-| size | about 115,000 cells (planned) | 53,745 cells an engine at synthesis | e4c |
+| offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e6 |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 641.4 ps, 223.4 ps, 39.1 ps (at FF 374.6 ps, 159.7 ps, 33.7 ps); engine alone 282.8 to 348.6 ps at SS | e6 and t10 |
+| hold buffers | under 10% of cell area | 2.33% over both levels (1,879 an engine, 3,761 in the spine) | e6 and t10 |
+| SLVT cells | at most 25% | 0% at both levels | e6 and t10 |
+| engine outline | about 1.4:1, 53% starting utilization | 196.1 x 140.4 um, 1.40:1, 53% at the floorplan, 54.5% routed | e6 |
+| channels between engines | at most 12 um | 12.0 um (band 60 um) | t10 |
+| layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7 | e6 and t10 |
+| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.227%; top 30.8% VDD and 28.9% VSS (two rails at the band's edges) | e6 and t10 |
+| size | about 115,000 cells (planned) | 53,745 cells an engine at synthesis | e6 |
 
 The size estimate rested on about 4,500 flops an engine, and the engine holds about 9,700. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
 
 ## Open items and weaknesses
 
-- No top of the frozen RTL has a detailed route. Run t8 (50 um band) stopped in hold repair on its global route: the band centre overflowed again (307, against 7 in run t7), clock nets among it, and the spine's registers reached 836 ps at SS. Its sign-off, flat timing, IR drop and scan shift are not run (run record: top to GDS, second pass).
-- The top's last sign-off (run t6, RTL before the freeze) overflowed 1,351 at the band centre, and its timing, routing, DRC, LVS and IR figures follow from that (run record: top to GDS, first pass).
-- In run t8, `out_ready` into the east register slices' state copies misses by 83.2 ps after the clock tree, because those copies run on the free clock and were clocked 115 ps ahead of the mean, and synthesis still shares part of their next-state logic. Hold from them into the east register misses by 106.7 ps at global route.
-- The clock insertion target of 590 ps cannot be met by the top alone: the engine's register insertion (349 to 484 ps at SS) sits on H-tree taps of 227 to 234 ps.
-- The engine's random compare against the RTL is a fault of the check (a `tool:` row in `signoff/pending`). Its own reading of the RTL merges the kept pair-width copies of `u_residual` into two registers, since keep on a wire does not stop Yosys's opt_merge, and its random runs then start the netlist's extra copies from their own values, so `u_group_pack.strip_pair` differs from cycle 0. Every register's next state, clock and reset and every output are proved. No own check stands in for it. The top's RTL now keeps register copies too (the stall per engine column and four state copies per east register slice), which the same check will read the same way.
-- The engine misses setup by 28.1 ps on the tile input's staging choice, hold by 4.9 ps on three scan inputs, slew on 7 pins at SS and clock pin slew on 5 flops at TT. The ECO stage routes the whole block again, which gave back most of the setup it had repaired.
-- The engine's SRAM clock pins lead its registers by 47 to 56 ps at SS and 19 to 27 ps at FF, short of the planned 60 ps; hold buffers cover their input hold.
-- The engine's scan ports now leave the top 255 ps of channel wire with no margin. In the flat run, `scan_in[19]` misses its path into an engine by 26.1 ps in mode func.
-- The scan shift simulation has zero-delay cells, so the flops get 20 ps from clock to output there. It checks the chains' connections, not their hold.
+- The top misses setup by 160.6 ps at SS. Nearly every miss starts at `out_ready`: 355 ps of outside delay, then about 540 ps of buffers and gates into the east register's input selects and the slices' state, which the frozen RTL forms from `out_ready` within the cycle. No ECO stage exists at the top (run record: both levels to GDS, third pass).
+- The top's static drop reads 30.8% on VDD and 28.9% on VSS. The supply rail of the band's row next to each engine column reaches the M5 stripes by 9 vias, at the band's ends and the middle channel, against 83 on the next rail, since the stripes stop at the engines' halo. The rest of the band reads under 10 mV. The fix lies in the top's grid script and needs the top run again; it was not made.
+- The top's DRC has 1,550 markers of one rule (M6 at most 640 nm across) at the grid's stacked vias from M5 to M8.
+- The spine's clock tree below its tap takes about 390 ps at SS, so the spine's registers arrive 85 to 90 ps after the engines', the largest insertion is 641.4 ps against 590, and 133 port registers stay outside the sign-off's 44.45 ps window.
+- Flat timing reads hold -90.0 ps at SS and -86.0 ps at FF from `in_data` into the ingress, where the top's sign-off reads -13.2 ps; the difference is not analysed. Its tap spread (39.1 ps) differs from the top's own tap report (6.8 ps) for reasons not analysed either.
+- The engine's random compare against the RTL leaves 4,445 points to random runs, in which `sector_index` and 2,971 register next states differ. Equivalence with the synthesized netlist and the gate-level bench pass on the same layout. In e4c the same check left 117 points, traced to its reading merging the kept pair-width copies of `u_residual`; why e6 leaves more is not analysed, so this is not put down to the check.
+- The engine misses setup by 27.4 ps on the sector reader's path into the packed buffer's entry selects, hold by 5.1 ps on one scan input, and slew on 5 pins at SS. The ECO stage, with its naming fault fixed, lost 6 ps of setup against the routed database, so the final database is taken from detailed routing.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
 
   | level | mutant | why it survives |
@@ -52,8 +50,8 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 - The bench is two-state (Verilator). Unknowns after reset are checked only by the four-state reset simulation in Icarus, on the final netlists.
 - The flat timing script checks that each SPEF exists, not how many nets it annotates, and judges the clock targets in mode func only.
 - The testbench's expected bit strings and its decompressor share one author.
-- `make signoff` has not been run from a clean checkout in one go. Its steps were run one by one on the databases of runs e4c and t6.
-- An engine pass with a reworked clock tree (run e5) reached global route only: register spread 58 ps and mean insertion 332 ps at SS against 128 ps and 426 ps for e4c at that stage, setup -32.0 ps. Its detailed route, ECO and views did not finish, so e4c's figures stand, and the committed engine flow is e5's, not e4c's.
+- `make signoff` has not been run in one go. Both levels were built from an empty build folder with `make engine-all` and `make top-final`, and the sign-off steps were then run one by one on runs e6 and t10.
+- The top read its engine views from an early engine database in trial run t9; its build folder and figures are kept apart from the release's and serve only the decisions recorded for it.
 
 ## Tests
 
@@ -67,11 +65,11 @@ The test command is `make check`. It runs the model tests and the tests of the p
 | own check scripts | each fails on a bad input (`tests/test_own_checks.py`) |
 | engine early sign-off | lock, placement, exceptions, constrained, sdc pass |
 | top early sign-off | lock, exceptions, constrained, sdc pass |
-| four-state reset | no control output unknown after reset (22 items), on the final netlists |
-| scan shift | all eight engine chains and the spine's four shift a pattern on the final netlists |
-| floorplan targets | engine 24 of 24 and top 11 of 11 on the final databases |
-| cell mix | hold buffers 3.85% of cell area, no SLVT |
-| flat timing | fails: setup -223.4 ps and hold -141.1 ps over both levels, clock targets missed |
+| four-state reset | no control output unknown after reset (22 items), on the final netlists of e6 and t10 |
+| scan shift | all eight engine chains and the spine's four shift a pattern on the final netlists of e6 and t10 |
+| floorplan targets | engine 24 of 24 and top 11 of 11 on the final databases of e6 and t10 |
+| cell mix | hold buffers 2.33% of cell area, no SLVT (e6 and t10) |
+| flat timing | fails: setup -146.7 ps at SS, hold -90.0 ps at SS and -86.0 ps at FF over both levels, clock targets missed (e6 and t10) |
 
 ## Building
 
