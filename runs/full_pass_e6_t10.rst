@@ -232,7 +232,10 @@ What failed or went unchecked
   middle channel, since the stripes stop at the engines' halo. Its DRC
   markers (M6.W.2, 1,550) come from the grid's M5 to M8 via stacks. Both
   are power grid faults of the top's flow; a fix needs the top run again
-  from its grid, and was not made in this pass.
+  from its grid, and was not made in this pass. The grid stage alone, run
+  again on t10's database with the engines' halo at 0.3 um in a copy of
+  its script outside the repository, gave both edge rails 83 vias, as on
+  the other rails; its DRC and the rest of the flow were not run on it.
 * The spine's tree below its tap (about 390 ps at SS) keeps the spine's
   registers 85 to 90 ps after the engines' and above the 590 ps insertion
   target at SS.

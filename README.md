@@ -30,7 +30,7 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 ## Open items and weaknesses
 
 - The top misses setup by 160.6 ps at SS. Nearly every miss starts at `out_ready`: 355 ps of outside delay, then about 540 ps of buffers and gates into the east register's input selects and the slices' state, which the frozen RTL forms from `out_ready` within the cycle. No ECO stage exists at the top (run record: both levels to GDS, third pass).
-- The top's static drop reads 30.8% on VDD and 28.9% on VSS. The supply rail of the band's row next to each engine column reaches the M5 stripes by 9 vias, at the band's ends and the middle channel, against 83 on the next rail, since the stripes stop at the engines' halo. The rest of the band reads under 10 mV. The fix lies in the top's grid script and needs the top run again; it was not made.
+- The top's static drop reads 30.8% on VDD and 28.9% on VSS. The supply rail of the band's row next to each engine column reaches the M5 stripes by 9 vias, at the band's ends and the middle channel, against 83 on the next rail, since the stripes stop at the engines' halo. The rest of the band reads under 10 mV. The grid stage alone, run again on t10's database with the engines' halo at 0.3 um, gave those rails 83 vias each; its DRC and the rest of the flow were not run, so the committed grid script is unchanged.
 - The top's DRC has 1,550 markers of one rule (M6 at most 640 nm across) at the grid's stacked vias from M5 to M8.
 - The spine's clock tree below its tap takes about 390 ps at SS, so the spine's registers arrive 85 to 90 ps after the engines', the largest insertion is 641.4 ps against 590, and 133 port registers stay outside the sign-off's 44.45 ps window.
 - Flat timing reads hold -90.0 ps at SS and -86.0 ps at FF from `in_data` into the ingress, where the top's sign-off reads -13.2 ps; the difference is not analysed. Its tap spread (39.1 ps) differs from the top's own tap report (6.8 ps) for reasons not analysed either.
