@@ -50,7 +50,7 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 - The bench is two-state (Verilator). Unknowns after reset are checked only by the four-state reset simulation in Icarus, on the final netlists.
 - The flat timing script checks that each SPEF exists, not how many nets it annotates, and judges the clock targets in mode func only.
 - The testbench's expected bit strings and its decompressor share one author.
-- `make signoff` has not been run in one go. Both levels were built from an empty build folder with `make engine-all` and `make top-final`, and the sign-off steps were then run one by one on runs e6 and t10.
+- `make signoff` has not been run in one go. Both levels were built from an empty build folder with `make engine-all` and `make top-final` (the engine's final stage and views ran again after each of its two naming and ECO fixes, and the top started again from its floorplan on the corrected views), and the sign-off steps were then run one by one on runs e6 and t10.
 - The top read its engine views from an early engine database in trial run t9; its build folder and figures are kept apart from the release's and serve only the decisions recorded for it.
 
 ## Tests
@@ -78,7 +78,7 @@ Each stage writes its database under `build/`, and a stage reruns when the conte
 | command | result |
 |---|---|
 | `make engine-place` | engine synthesized, floorplanned, scan-swapped and placed in `build/czc_engine/` |
-| `make engine-all` | the engine on through its clock tree, scan chains, routing, the ECO stage, GDS and its views (LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in `build/czc_engine/views/` |
+| `make engine-all` | the engine on through its clock tree, scan chains, routing, GDS and its views (LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in `build/czc_engine/views/`; `ENGINE_ECO=1` puts the ECO stage between routing and GDS |
 | `make top-final` | the top from synthesis to its merged GDS in `build/chalet_zc/` (needs the engine's views) |
 | `make engine-scan-shift`, `make top-scan-shift` | the scan shift simulation through every chain of each final netlist |
 | `make reset-check` | the four-state reset simulation in Icarus |
