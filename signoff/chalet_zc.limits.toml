@@ -52,3 +52,7 @@ min = 128.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 153000
