@@ -273,8 +273,10 @@ of flops.
 
 ``sector_stall`` arrives late, so the packed buffer and the sector reader
 make every read decision for an unstalled reader and apply the stall last.
-The next state of the write buffer and the outstanding tile count are
-formed for both outcomes, and the stall selects one. Registers on the
+The next state of the write buffer is formed for no read and for a read
+of each RAM. The read decision and the stall pick one, and each slice
+picks with its own copy of the reader's RAM. The outstanding tile count
+is formed for both outcomes of the stall, which selects one. Registers on the
 reader's gated clock never move under a stall, so they take the unstalled
 decisions directly. The header queue of ``czc_sector_out`` has three
 entries, and the tile being read keeps its header in its entry until the
@@ -875,6 +877,59 @@ this insertion sits inside them. The top's tree takes the mean as the
 engine's latency behind each tap. With the 590 ps limit on insertion at
 any flop, the engine's latest flop at 349 ps leaves the H-tree about
 241 ps at SS.
+
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times the top with the engines as views, so the clock targets
+across both levels and the paths through the engine boundary are checked
+by our flat run (``scripts/flat_timing.tcl``). It reads both final
+netlists and their SPEF in one session for each mode and corner, with the
+top's SDC and clocks propagated. The clock targets are judged in both
+modes, with late arrivals at SS and early ones at FF.
+
+=================  =======================================================
+figure             pins
+=================  =======================================================
+clock insertion    every flop clock pin of both levels (SRAM clock pins
+                   are left out)
+clock skew         latest less earliest arrival over the same pins
+tap spread         each engine's ``clk`` pin and the spine tap buffer's
+                   input (``htree_spine_tap/A``), as in the top's tap
+                   report
+=================  =======================================================
+
+In the flat netlist an engine's ``clk`` pin is hierarchical and has no
+arrival of its own, so it is read at the pin that it drives inside the
+engine (``clk_root/A``), a few micrometres of wire further.
+
+We read the top's SPEF first and each engine's after it under the engine's
+instance path. The engine's part of every net that crosses its edge is
+then joined to the top's part at the engine pin. In the other order the
+top's nets replace the engines' parts, so every engine load on them sees
+no wire. The engine clock roots then read the H-tree root's output (128.3
+ps at SS on runs e6 and t10, 39 to 46 ps early), and that error reached
+the tap spread, the skew and every boundary path. Each driver with a load
+must be annotated to all its loads, so a truncated or mismatched SPEF
+fails the run.
+
+The top's SDC counts its port delays from the clock pin of the register
+nearest the mean clock arrival of the registers that the session sees. At
+sign-off the engines are views, and the mean is that of the spine's
+registers. Flat, the 39,164 engine flops pull the mean towards their own
+earlier arrivals and the reference becomes an engine register, 89 ps
+earlier at SS on runs e6 and t10. Every input then launches that much
+earlier, and hold on ``in_data`` read -90.0 ps at SS and -86.0 ps at FF
+against -7.6 ps and -13.2 ps at sign-off. The port budgets are those of
+the top's interface, so the flat run holds the engines' clock roots at 0
+while the SDC is read. It then picks the same reference registers as
+sign-off, and port paths differ from sign-off only by the two extractions
+(about 1 ps).
+
+In mode shift OpenSTA passes no rising edge through an ICG whose SE is at
+1, which would leave every gated register without a clock. The flat run
+holds the gates' SE pins at 0 instead. The CLK to GCLK rise arc has no
+condition, so the arrivals are the same as in mode func.
 
 Power
 -----

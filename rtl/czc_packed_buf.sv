@@ -97,33 +97,27 @@ module czc_packed_buf #(
   // Reads win, and a write that meets a read waits in the buffer. When the buffer has no room
   // the write wins and the reader retries, because the packer cannot be held inside a tile.
   // The read decision is made for an unstalled reader, and the stall only gates the result.
-  logic                    want_read;
-  logic [BUFFER_DEPTH-1:0] entry_free;
-  logic [BUFFER_DEPTH-1:0] free_first;
-  logic                    room;
-  logic                    read_go [2];
-  logic                    enqueue_go;
-  logic [BUFFER_DEPTH-1:0] enqueue_entry;
+  // A write that meets a read of one RAM finds room in a free entry or in the entry of the
+  // other RAM that drains in the same cycle.
+  logic                         want_read;
+  logic [BUFFER_DEPTH-1:0]      entry_free;
+  logic [BUFFER_DEPTH-1:0]      free_first;
+  logic [1:0]                   drain_ready;
+  logic [1:0]                   room;
+  logic [1:0][BUFFER_DEPTH-1:0] enqueue_entry;
+  logic                         read_go [2];
 
   assign want_read = read_valid & written & ~buffered;
   assign entry_free = ~entry_valid;
   assign free_first = entry_free & ~(entry_free - BUFFER_DEPTH'(1));
 
-  // The other RAM has no read, so its drain is known without the read decision.
-  logic                    other_drain;
-  logic [BUFFER_DEPTH-1:0] other_first;
-
-  assign other_drain = read_ram ? (~port_write[0] & entry_waiting[0]) : (~port_write[1] & entry_waiting[1]);
-  assign other_first = read_ram ? entry_first[0] : entry_first[1];
-  assign room = (|entry_free) | other_drain;
-
   for (genvar r = 0; r < 2; r++) begin : reads
-    assign read_go[r] = (read_ram == r) & want_read & (room | ~port_write[r]);
+    assign drain_ready[r] = ~port_write[r] & entry_waiting[r];
+    assign room[r] = (|entry_free) | drain_ready[1 - r];
+    assign enqueue_entry[r] = (|entry_free) ? free_first : entry_first[1 - r];
+    assign read_go[r] = (read_ram == r) & want_read & (room[r] | ~port_write[r]);
     assign ram_read[r] = read_go[r] & ~read_stall;
   end
-
-  assign enqueue_go = (read_go[0] & port_write[0]) | (read_go[1] & port_write[1]);
-  assign enqueue_entry = (|entry_free) ? free_first : other_first;
 
   // WRITE ADDRESS AND DATA
   for (genvar r = 0; r < 2; r++) begin : writes
@@ -131,8 +125,82 @@ module czc_packed_buf #(
     assign write_address[r] = port_write[r] ? port_address[r] : first_address[r];
   end
 
+  // BUFFER UPDATE
+  // The next state is formed for no read and for a read of each RAM. Only the read decision,
+  // the stall and the reader's RAM pick among them, and each slice makes that pick with its
+  // own copy of the RAM, so the late terms pass a single mux in every slice.
+  localparam int NO_READ = 2;
+
+  logic [2:0][BUFFER_DEPTH-1:0]      outcome_load;
+  logic [2:0][BUFFER_DEPTH-1:0]      outcome_valid;
+  logic [2:0][1:0][BUFFER_DEPTH-1:0] outcome_first;
+  logic [2:0][1:0][5:0]              outcome_address;
+  logic                              read_taken;
+  logic [BUFFER_DEPTH-1:0]           entry_load;
+  logic [BUFFER_DEPTH-1:0]           valid_next;
+  logic [1:0][BUFFER_DEPTH-1:0]      first_next;
+  logic [1:0][5:0]                   address_next;
+
+  for (genvar c = 0; c <= NO_READ; c++) begin : outcome
+    localparam int RAM = c % 2;  // the RAM that is read, unused without a read
+
+    logic [1:0]              drain;
+    logic [BUFFER_DEPTH-1:0] ram;
+    logic [5:0]              address [BUFFER_DEPTH];
+
+    // The RAM that is read does not drain.
+    for (genvar r = 0; r < 2; r++) begin : drains
+      assign drain[r] = (c != r) & drain_ready[r];
+    end
+
+    assign outcome_load[c] = (c != NO_READ && port_write[RAM] && room[RAM]) ? enqueue_entry[RAM] : '0;
+    assign outcome_valid[c] = outcome_load[c] | (entry_valid & ~(drain[0] ? entry_first[0] : '0) & ~(drain[1] ? entry_first[1] : '0));
+    assign ram = (outcome_load[c] & {BUFFER_DEPTH{RAM == 1}}) | (~outcome_load[c] & entry_ram);
+
+    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : entries
+      assign address[e] = outcome_load[c][e] ? port_address[RAM] : entry_address[e];
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : rams
+      logic [BUFFER_DEPTH-1:0] on_ram;
+
+      assign on_ram = outcome_valid[c] & (r == 1 ? ram : ~ram);
+      assign outcome_first[c][r] = on_ram & ~(on_ram - BUFFER_DEPTH'(1));
+
+      always_comb begin
+        outcome_address[c][r] = '0;
+        for (int e = 0; e < BUFFER_DEPTH; e++) begin
+          outcome_address[c][r] = outcome_address[c][r] | (address[e] & {6{outcome_first[c][r][e]}});
+        end
+      end
+    end
+  end
+
+  assign read_taken = want_read & ~read_stall;
+  assign entry_load = read_taken ? outcome_load[read_ram] : outcome_load[NO_READ];
+  assign valid_next = read_taken ? outcome_valid[read_ram] : outcome_valid[NO_READ];
+  assign first_next = read_taken ? outcome_first[read_ram] : outcome_first[NO_READ];
+  assign address_next = read_taken ? outcome_address[read_ram] : outcome_address[NO_READ];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_first <= '0;
+      entry_waiting <= 2'b00;
+    end else begin
+      entry_valid <= valid_next;
+      entry_first <= first_next;
+      entry_waiting[0] <= |first_next[0];
+      entry_waiting[1] <= |first_next[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_address <= address_next;
+  end
+
+  // SLICES
   // Every 32-bit slice has its own copies of the word, tail, entry and reader selects.
-  logic [1:0][BUFFER_DEPTH-1:0] first_next;
   logic [255:0]                 store_data;
   logic [255:0]                 forward_next;
 
@@ -145,7 +213,7 @@ module czc_packed_buf #(
       if (!rst_n) begin
         first <= '0;
       end else begin
-        first <= first_next;
+        first <= read_taken ? outcome_first[read_ram_copy[s]] : outcome_first[NO_READ];
       end
     end
 
@@ -165,70 +233,7 @@ module czc_packed_buf #(
     assign forward_next[32*s +: 32] = data[read_ram_copy[s]];
   end
 
-  // BUFFER UPDATE
-  // The next state is formed for both outcomes of the stall, which selects between them last.
-  logic [1:0][BUFFER_DEPTH-1:0] outcome_load;
-  logic [1:0][BUFFER_DEPTH-1:0] outcome_valid;
-  logic [1:0][1:0][BUFFER_DEPTH-1:0] outcome_first;
-  logic [1:0][1:0][5:0]         outcome_address;
-  logic [BUFFER_DEPTH-1:0]      entry_load;
-  logic [BUFFER_DEPTH-1:0]      valid_next;
-  logic [1:0][5:0]              address_next;
-
-  for (genvar go = 0; go < 2; go++) begin : outcome
-    logic [1:0]              drain;
-    logic [BUFFER_DEPTH-1:0] ram;
-    logic [5:0]              address [BUFFER_DEPTH];
-
-    for (genvar r = 0; r < 2; r++) begin : drains
-      assign drain[r] = ~(go == 1 && read_go[r]) & ~port_write[r] & entry_waiting[r];
-    end
-
-    assign outcome_load[go] = (go == 1 && enqueue_go) ? enqueue_entry : '0;
-    assign outcome_valid[go] = outcome_load[go] | (entry_valid & ~(drain[0] ? entry_first[0] : '0) & ~(drain[1] ? entry_first[1] : '0));
-    assign ram = (outcome_load[go] & {BUFFER_DEPTH{read_ram}}) | (~outcome_load[go] & entry_ram);
-
-    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : entries
-      assign address[e] = outcome_load[go][e] ? port_address[read_ram] : entry_address[e];
-    end
-
-    for (genvar r = 0; r < 2; r++) begin : rams
-      logic [BUFFER_DEPTH-1:0] on_ram;
-
-      assign on_ram = outcome_valid[go] & (r == 1 ? ram : ~ram);
-      assign outcome_first[go][r] = on_ram & ~(on_ram - BUFFER_DEPTH'(1));
-
-      always_comb begin
-        outcome_address[go][r] = '0;
-        for (int e = 0; e < BUFFER_DEPTH; e++) begin
-          outcome_address[go][r] = outcome_address[go][r] | (address[e] & {6{outcome_first[go][r][e]}});
-        end
-      end
-    end
-  end
-
-  assign entry_load = read_stall ? outcome_load[0] : outcome_load[1];
-  assign valid_next = read_stall ? outcome_valid[0] : outcome_valid[1];
-  assign first_next = read_stall ? outcome_first[0] : outcome_first[1];
-  assign address_next = read_stall ? outcome_address[0] : outcome_address[1];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      entry_first <= '0;
-      entry_waiting <= 2'b00;
-    end else begin
-      entry_valid <= valid_next;
-      entry_first <= first_next;
-      entry_waiting[0] <= |first_next[0];
-      entry_waiting[1] <= |first_next[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    first_address <= address_next;
-  end
-
+  // ENTRY REGISTERS
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : entry_store
     logic         entry_clk;
     logic         ram;
