@@ -54,7 +54,7 @@ foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz 
   }
 }
 lappend libraries $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_128x64.lib
-catch {suppress_message STA 1212}
+suppress_msg 1212
 set absent [lmap library $libraries {expr {[file exists $library] ? [continue] : [file tail $library]}}]
 if {$absent ne ""} {
   item 0 "liberty: missing $absent"
@@ -75,27 +75,129 @@ if {[catch {link_design chalet_zc} message]} {
 item [expr {[llength [get_cells -quiet $engines]] == 4}] "linked $top_netlist with $engine_netlist under [join $engines {, }]"
 
 # PARASITICS
-# The engine's SPEF names its nets from the engine top, so each copy reads it under its own path.
-set annotated 1
+# The top's SPEF goes first. Each engine's SPEF, read after it under the engine's path, then joins
+# its part of every net that crosses the engine's edge at the engine's pin. Read the other way
+# round, the top's nets replace the engines' parts, and the engine loads on them (the engines'
+# clock roots among them) see no wire at all.
+set reads [list [list $top_spef chalet_zc]]
 foreach engine $engines {
-  if {[file exists $engine_spef]} {
-    read_spef -path $engine $engine_spef
-  } else {
-    set annotated 0
+  lappend reads [list $engine_spef czc_engine -path $engine]
+}
+set unread {}
+foreach read $reads {
+  set options [lassign $read file design]
+  set label [expr {$options eq "" ? $file : "$file under [lindex $options end]"}]
+  if {![file readable $file]} {
+    lappend unread "$label (missing)"
+    continue
+  }
+  set handle [open $file]
+  set header [read $handle 4096]
+  close $handle
+  if {![regexp -line "^\\*DESIGN \"$design\"" $header]} {
+    lappend unread "$label (not a SPEF of $design)"
+    continue
+  }
+  if {[catch {read_spef {*}$options $file} result] || $result ne "1"} {
+    lappend unread "$label ([lindex [split $result "\n"] 0])"
   }
 }
-if {[file exists $top_spef]} {
-  read_spef $top_spef
+if {$unread eq ""} {
+  item 1 "parasitics: $top_spef, then $engine_spef under each engine"
 } else {
-  set annotated 0
+  item 0 "parasitics not read: [join $unread {, }]"
 }
-item $annotated "parasitics: $engine_spef under each engine and $top_spef"
+
+# A driver with no load (the tree's dummy loads, unused SRAM outputs, dangling gates) has no net in
+# either SPEF and is only counted. Every other driver must be annotated to each of its loads.
+set listing $work/${tag}_unannotated.rpt
+report_parasitic_annotation -report_unannotated > $listing
+set handle [open $listing]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set section ""
+set found {}
+set unannotated {}
+set partial {}
+set unparsed {}
+foreach line $lines {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+    dict set found $section $count
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
+    lappend unannotated $name
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "partially unannotated"} {
+    lappend partial $name
+  } elseif {![regexp {^  \S+$} $line] || $section ne "partially unannotated"} {
+    lappend unparsed $line
+  }
+}
+if {![dict exists $found unannotated] || ![dict exists $found "partially unannotated"] ||
+    [dict get $found unannotated] != [llength $unannotated] ||
+    [dict get $found "partially unannotated"] != [llength $partial]} {
+  lappend unparsed "counts [list $found] against [llength $unannotated] and [llength $partial] names"
+}
+set loaded {}
+set unloaded 0
+foreach name $unannotated {
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} { set driver [get_ports -quiet $name] }
+  if {$driver eq ""} {
+    lappend unparsed $name
+    continue
+  }
+  if {[llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
+}
+if {$unparsed ne ""} {
+  item 0 "parasitic annotation: [llength $unparsed] lines of $listing not understood, first: [lindex $unparsed 0]"
+} else {
+  set missing [concat $loaded $partial]
+  item [expr {$missing eq ""}] [format "parasitic annotation: %d drivers with a load unannotated, %d partly annotated%s (%d drivers without a load)" \
+    [llength $loaded] [llength $partial] [expr {$missing eq "" ? "" : ", first [lindex $missing 0]"}] $unloaded]
+}
 
 # CONSTRAINTS
+set ::clock_tree_built 1
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every gated
+# register of mode shift unclocked. Their SE pins are held at 0 instead, and the warning that this
+# differs from scan_en is silenced. The gate's CLK to GCLK rise arc has no condition, so the edge
+# that is timed stays the same.
+if {$mode eq "shift"} {
+  set gate_tests [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+  if {$gate_tests ne ""} {
+    suppress_msg 1521
+    set_case_analysis 0 $gate_tests
+  }
+}
+
+# An engine's clock enters at the leaf pins that its clk pin reaches first inside the engine.
+set entries {}
+foreach engine $engines {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $engine/clk]] {
+    if {[get_full_name $pin] ne "$engine/clk" && [get_property $pin direction] eq "input"} {
+      dict lappend entries $engine $pin
+    }
+  }
+}
+if {[lsort [dict keys $entries]] ne $engines} {
+  item 0 "engine clock entries found for [join [dict keys $entries] {, }] only"
+  finish
+}
+
+# The SDC counts the port delays from the register nearest the mean clock arrival of the registers
+# that it sees. The top's sign-off sees only the spine's, the engines being views. The engines'
+# clock roots are cut while the SDC is read, so that its reference is taken from the same registers.
+set entry_pins [concat {*}[dict values $entries]]
+set_case_analysis 0 $entry_pins
+read_sdc $sdc
+unset_case_analysis $entry_pins
+
 # The top's SDC times the engines by their views, which carry the SRAMs' derate. Flat, the engine's
 # own derate lines for the SRAM cells are applied here instead.
-set ::clock_tree_built 1
-read_sdc $sdc
 set sram_derates 0
 set handle [open $engine_sdc]
 foreach line [split [read $handle] "\n"] {
@@ -117,6 +219,10 @@ if {$corner eq "ff"} {
 foreach {sense check} $judged {
   set worst [worst_slack -$sense]
   set total [total_negative_slack -$sense]
+  if {![string is double -strict $worst] || ![string is double -strict $total]} {
+    item 0 "$check WNS: unreadable ($worst, $total)"
+    continue
+  }
   # With no constrained path OpenSTA reports a slack of about 1e42 ps.
   if {abs($worst) >= 1e20} {
     item 0 "$check WNS: no constrained path"
@@ -126,6 +232,10 @@ foreach {sense check} $judged {
   report_checks -path_delay $sense -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
     -digits 1 > $work/${tag}_${check}.rpt
 }
+
+# PORT REFERENCE
+# The launch clock of an input port's path runs to the SDC's reference register.
+report_checks -path_delay min -from [all_inputs -no_clocks] -format full_clock_expanded -digits 1 > $work/${tag}_port_reference.rpt
 
 # ENGINE BOUNDARY
 set engine_inputs {}
@@ -157,12 +267,6 @@ foreach {sense check} $judged {
 }
 
 # CLOCK ARRIVALS
-# The tree is the same in both modes. In mode shift the clock gates' SE is held at 1, and OpenSTA
-# then passes no edge through them, so the tree is judged in mode func only.
-if {$mode ne "func"} {
-  puts "NOTE $tag clock insertion, skew and taps are judged in mode func"
-  finish
-}
 # Late arrivals at SS and early ones at FF, at every flop of both levels. SRAM clock pins are left
 # out because the engine leads them on purpose.
 set arrival_property [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]
@@ -189,20 +293,22 @@ set latest ""
 set earliest ""
 foreach pin $flop_clocks {
   set arrival [get_property $pin $arrival_property]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+  if {![string is double -strict $arrival] || abs($arrival) >= 1e20} {
     item 0 "clock arrival at [get_full_name $pin]: none"
     finish
   }
-  lappend arrivals $arrival
+  set level [expr {[string match u_engine* [get_full_name $pin]] ? "engines" : "spine"}]
+  dict lappend arrivals $level $arrival
   if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
   if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
 }
-set in_engines 0
-foreach pin $flop_clocks {
-  if {[string match u_engine* [get_full_name $pin]]} { incr in_engines }
-}
+set in_engines [expr {[dict exists $arrivals engines] ? [llength [dict get $arrivals engines]] : 0}]
 item [expr {$in_engines > 0 && $in_engines < [llength $flop_clocks]}] \
   "flops: [llength $flop_clocks] clock pins, $in_engines of them in the engines"
+dict for {level values} $arrivals {
+  puts [format "NOTE $tag %s flops: mean %.1f ps, %.1f to %.1f ps" $level \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 set insertion_limit [setting FLAT_INSERTION_LIMIT 590]
 set skew_limit [setting FLAT_SKEW_LIMIT 100]
 set tap_limit [setting FLAT_TAP_LIMIT 15]
@@ -213,35 +319,38 @@ item [expr {$skew <= $skew_limit}] \
   [format "clock skew %.1f ps, earliest %.1f ps at %s (limit %s)" $skew {*}$earliest $skew_limit]
 
 # H-TREE TAPS
-# An engine's tap is its clk pin. Its arrival is read at the leaf pins that the pin's net reaches
-# first inside the engine. The spine tap is whatever else the same top net drives.
+# As in the top's tap report, an engine's tap is its clk pin, read at the pins that it drives
+# inside the engine. The spine's tap is the other leaf input on the same net, its tree's first
+# buffer.
 set tap_net [get_nets -of_objects [get_pins u_engine0/clk]]
 set taps {}
-foreach pin [get_pins -of_objects $tap_net] {
-  set name [get_full_name $pin]
-  if {[regexp {^u_engine\d/clk$} $name]} continue
-  if {[get_property $pin direction] eq "input"} {
-    dict lappend taps spine [get_property $pin $arrival_property]
-  }
-}
 foreach engine $engines {
   if {[get_full_name [get_nets -of_objects [get_pins $engine/clk]]] ne [get_full_name $tap_net]} {
     item 0 "H-tree: $engine/clk is not on net [get_full_name $tap_net]"
     continue
   }
-  foreach pin [get_pins -of_objects [get_nets $engine/clk]] {
-    if {[get_full_name $pin] eq "$engine/clk" || [get_property $pin direction] ne "input"} continue
-    dict lappend taps $engine [get_property $pin $arrival_property]
+  dict set taps $engine [dict get $entries $engine]
+}
+foreach pin [get_pins -quiet -of_objects $tap_net] {
+  if {![string match u_engine* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+    dict lappend taps spine $pin
   }
 }
 set tap_names [lsort [dict keys $taps]]
 item [expr {$tap_names eq [list spine {*}$engines]}] "H-tree taps on net [get_full_name $tap_net]: [join $tap_names {, }]"
 set tap_arrivals {}
 foreach name $tap_names {
-  set values [dict get $taps $name]
+  set pins [dict get $taps $name]
+  set values [lmap pin $pins {get_property $pin $arrival_property}]
+  if {[lsearch -not -regexp $values {^-?[0-9.eE+-]+$}] >= 0} {
+    item 0 "tap $name: no arrival"
+    continue
+  }
   set arrival [tcl::mathfunc::min {*}$values]
   lappend tap_arrivals $arrival
-  puts [format "NOTE $tag tap %s %.1f ps (%d pins)" $name $arrival [llength $values]]
+  set where [join [lmap pin $pins {get_full_name $pin}] {, }]
+  if {$name ne "spine"} { set where "$name/clk (read at $where)" }
+  puts [format "NOTE $tag tap %s %.1f ps at %s" $name $arrival $where]
 }
 if {[llength $tap_arrivals] < 2} {
   item 0 "tap arrival spread: [llength $tap_arrivals] taps found"
