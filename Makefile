@@ -177,10 +177,21 @@ $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/$(ENGINE_FINAL_INPUT).odb $(ENGINE_STAM
 	$(call run_stage,$(OPENROAD) flow/czc_engine/final.tcl,6_4_final)
 	$(call run_stage,$(PYTHON_EXE) flow/czc_engine/gds.py,6_5_gds)
 
+# HAND-OFF VIEWS
+# Every view is written again, and the target fails if any of them is missing or empty.
+ENGINE_VIEWS := $(addprefix $(ENGINE_OUT)/views/czc_engine,.lef .v .gds _func.sdc _shift.sdc \
+                  $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
+
 $(ENGINE_OUT)/views/czc_engine.lef: $(ENGINE_OUT)/6_final.gds $(ENGINE_STAMP)/views.hash
+	rm -f $(ENGINE_VIEWS) $(ENGINE_OUT)/views/czc_engine.sdc
 	$(call run_stage,CZC_VIEW_SDC=1 CORNER=ss $(OPENROAD) flow/czc_engine/views.tcl,7_1_views_ss)
 	$(call run_stage,CZC_VIEW_SDC=1 CORNER=tt $(OPENROAD) flow/czc_engine/views.tcl,7_2_views_tt)
 	$(call run_stage,CZC_VIEW_SDC=1 CORNER=ff $(OPENROAD) flow/czc_engine/views.tcl,7_3_views_ff)
+	$(call run_stage,VIEW_MODE=func CORNER=ss $(OPENROAD) flow/czc_engine/views.tcl,7_4_views_func)
+	$(call run_stage,VIEW_MODE=shift CORNER=ss $(OPENROAD) flow/czc_engine/views.tcl,7_5_views_shift)
+	cp $(ENGINE_OUT)/6_final.gds $(ENGINE_OUT)/views/czc_engine.gds
+	@for view in $(ENGINE_VIEWS); do test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; done
+	@ls -l $(ENGINE_VIEWS)
 
 # ROUTED PICTURE
 .PHONY: engine-picture
@@ -205,7 +216,28 @@ flat-timing:
 	  log=build/checks/flat_timing/$${mode}_$$corner.log; \
 	  MODE=$$mode CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|NOTE) |^flat_timing:|^Error' $$log || failed=1; \
+	  grep -q '^flat_timing: [0-9]* passed, 0 failed$$' $$log || failed=1; \
 	done; done; exit $$failed
+
+# port-budget times the engine pins at the top by the engines' views, in one sta session for each
+# mode and corner, then holds the figures to the budgets that the engine was signed off with.
+PORT_BUDGET_WORK ?= build/checks/port_budget
+port_budget_run = MODE=$(1) CORNER=$(2) BUDGET_ENGINE_LIB=$(3) BUDGET_NETLIST=$(TOP_OUT)/6_final.v \
+  BUDGET_SPEF=$(TOP_OUT)/6_final.spef BUDGET_FIGURES=$(PORT_BUDGET_WORK)/$(1)_$(2).txt \
+  sta -no_init -exit scripts/port_budget.tcl > $(PORT_BUDGET_WORK)/$(1)_$(2).log 2>&1 || failed=1; \
+  grep -E '^port_budget:|^Error' $(PORT_BUDGET_WORK)/$(1)_$(2).log || failed=1;
+
+.PHONY: port-budget
+port-budget:
+	@mkdir -p $(PORT_BUDGET_WORK)
+	@rm -f $(PORT_BUDGET_WORK)/*.txt
+	@failed=0; \
+	$(call port_budget_run,func,ss,$(TOP_ENGINE_LIB_SS)) \
+	$(call port_budget_run,func,ff,$(TOP_ENGINE_LIB_FF)) \
+	$(call port_budget_run,shift,ss,$(TOP_ENGINE_LIB_SS)) \
+	$(call port_budget_run,shift,ff,$(TOP_ENGINE_LIB_FF)) \
+	$(PYTHON_EXE) scripts/port_budget.py --budgets signoff/czc_engine.toml --clock-report $(TOP_ENGINE_CLOCK_REPORT) \
+	  --figures $(PORT_BUDGET_WORK) || failed=1; exit $$failed
 
 # ENGINE TARGETS
 .PHONY: engine-synth engine-floorplan engine-pdn engine-gpl engine-place engine-cts engine-grt engine-route engine-eco engine-final

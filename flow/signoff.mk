@@ -7,7 +7,7 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS) && { $(2) && echo pass > $(SIGNOFF_STA
   2>&1 | tee $(SIGNOFF_STATUS)/$(1).log
 
 .PHONY: signoff views
-views: engine-views top-final
+views: engine-views top-final top-views
 
 signoff: views
 	rm -rf $(SIGNOFF_STATUS)
@@ -16,6 +16,7 @@ signoff: views
 	$(call signoff_step,top_scan_shift,$(MAKE) top-scan-shift)
 	$(call signoff_step,top_signoff,signoff run signoff/chalet_zc.toml --record)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
+	$(call signoff_step,port_budget,$(MAKE) port-budget)
 	$(call signoff_step,cell_mix,$(OPENROAD_PY) scripts/cell_mix.py)
 	$(call signoff_step,ir_total,$(PYTHON_EXE) scripts/ir_total.py)
 	$(call signoff_step,engine_floorplan,$(OPENROAD_PY) scripts/check_floorplan.py czc_engine \

@@ -224,3 +224,33 @@ top-early: $(TOP_OUT)/1_synth.v
 
 top-clean:
 	rm -rf $(TOP_OUT)
+
+# HAND-OFF VIEWS
+# Each corner's Liberty times the engines by their own view of that corner. The target fails if any
+# view is missing or empty, or if the merged GDS does not place the routed engine four times.
+TOP_ENGINE_LIB_TT ?= $(TOP_ENGINE_DIR)/czc_engine_TT.lib
+TOP_VIEWS := $(addprefix $(TOP_OUT)/views/chalet_zc,.lef .v .gds _func.sdc _shift.sdc \
+               $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
+TOP_VIEW_ENV = VIEW_DIR=$(TOP_OUT)/views TOP_ENGINE_LIB_TT=$(TOP_ENGINE_LIB_TT) TT_LIBS="$(call corner_libs,TT)"
+
+$(eval $(call top_stamp,views,$(TOP_FLOW_DIR)/views.tcl $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_ENGINE_VIEWS) $(TOP_ENGINE_LIB_TT),))
+
+.PHONY: top-views
+top-views: $(TOP_OUT)/views/chalet_zc.lef
+
+$(TOP_OUT)/views/chalet_zc.lef: $(TOP_OUT)/6_final.gds $(TOP_OUT)/stamps/views.hash
+	rm -f $(TOP_VIEWS)
+	$(call top_openroad,,$(TOP_FLOW_DIR)/views.tcl,7_1_views_ss,$(TOP_VIEW_ENV) CORNER=ss)
+	$(call top_openroad,,$(TOP_FLOW_DIR)/views.tcl,7_2_views_tt,$(TOP_VIEW_ENV) CORNER=tt)
+	$(call top_openroad,,$(TOP_FLOW_DIR)/views.tcl,7_3_views_ff,$(TOP_VIEW_ENV) CORNER=ff)
+	$(call top_openroad,,$(TOP_FLOW_DIR)/views.tcl,7_4_views_func,$(TOP_VIEW_ENV) CORNER=ss VIEW_MODE=func)
+	$(call top_openroad,,$(TOP_FLOW_DIR)/views.tcl,7_5_views_shift,$(TOP_VIEW_ENV) CORNER=ss VIEW_MODE=shift)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.cell("chalet_zc"); engine = layout.cell("czc_engine"); \
+	  count = sum(inst.cell.name == "czc_engine" for inst in top.each_inst()) if top else 0; \
+	  size = engine.child_instances() if engine else 0; \
+	  print(f"views: {count} engine placements in {sys.argv[1]}, engine cell of {size} instances"); \
+	  sys.exit(count != 4 or size == 0)' $(TOP_OUT)/6_final.gds
+	cp $(TOP_OUT)/6_final.gds $(TOP_OUT)/views/chalet_zc.gds
+	@for view in $(TOP_VIEWS); do test -s $$view || { echo "views: $$view missing or empty"; exit 1; }; done
+	@ls -l $(TOP_VIEWS)

@@ -15,24 +15,39 @@ foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(OUT_DIR)/6_final.odb
+set ::clock_tree_built 1
+
+# CONSTRAINTS OF ONE MODE
+# A session with VIEW_MODE writes that mode's SDC as signed off, clk driver included, with the
+# budgets' reference register written out by name. The parasitics are read first, because that
+# register is the one nearest the mean clock arrival.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  read_spef $::env(OUT_DIR)/6_final.spef
+  read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
+  write_sdc -no_timestamp $views/czc_engine_$mode.sdc
+  exit
+}
 
 # CONSTRAINTS AND PARASITICS
 # The make target sets CZC_VIEW_SDC, which leaves clk without a driving cell. The model would
 # otherwise count that cell's delay into every arc.
-set ::clock_tree_built 1
+if {![info exists ::env(CZC_VIEW_SDC)]} {
+  error "views: CZC_VIEW_SDC is not set, so the timing model would hold the clk driver's delay"
+}
 read_sdc $::env(SDC_FUNC)
 read_spef $::env(OUT_DIR)/6_final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING MODEL
+# ASAP7 has one set of extraction rules, so every corner gets the same SPEF.
 write_timing_model -library_name czc_engine_$suffix -cell_name czc_engine $views/czc_engine_$suffix.lib
 file copy -force $::env(OUT_DIR)/6_final.spef $views/czc_engine_$suffix.spef
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
-# These do not depend on the corner and are written with the slow one.
+# ABSTRACT AND NETLIST
+# Neither depends on the corner, so they are written with the slow one.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/czc_engine.lef
   write_verilog $views/czc_engine.v
-  write_sdc -no_timestamp $views/czc_engine.sdc
 }
