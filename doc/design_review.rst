@@ -176,3 +176,98 @@ Second review
      - bench run ``stall`` (stall from before the first tile); cycle
        model ``test_credits_cover_write_buffer`` and
        ``test_credits_plus_write_buffer_reuse_a_tile_id``
+
+Third review
+============
+
+The re-timed east path and the spine's clock taps were reviewed before
+they were built, by working concrete cases through each plan. The east
+path cases ran in simulation against a model of the new slots, and the
+clock cases used the arrivals and positions of run t10. Neither change is
+in a layout yet, so every row below names the run or test that will cover
+it and says where that is still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``out_ready`` selects the east register's inputs within the cycle,
+       so it reaches 1,253 endpoints through about 540 ps of buffers
+       (setup -160.6 ps at SS in run t10).
+     - critical
+     - The east register and its skid entry become two equal slots with
+       registered read and write pointers. ``out_ready`` then reaches only
+       the pointer copies, the slot valid bits and the stall copies. Over
+       random, toggling and stall-and-release ``out_ready`` the port
+       sequence equals the old one in every cycle.
+     - bench runs with random ``out_ready``, ``stall`` and the
+       incompressible phase; sign-off setup at SS (not yet built)
+   * - T2
+     - Pointer copies that power up apart show different slots in
+       different slices for as long as the design runs, and a write
+       pointer on B with the read pointer on A moves no sector.
+     - major
+     - Every pointer copy is reset to slot A by ``spine_reset`` and kept
+       apart in synthesis. Assertions check that the copies agree, that
+       an arriving sector finds its slot empty and that the packed valid
+       bits fill from lane 0.
+     - bench run ``reset``, the four-state reset check, gate-level
+       simulation (not yet built)
+   * - T3
+     - The slot select adds 40 to 55 ps to the east outputs, whose worst
+       slack is -27.2 ps in run t10, because the east registers lie in the
+       middle of the band (x 169 to 400 um).
+     - major
+     - The slots, the pointer copies and the output selects are placed
+       in the east port block.
+     - sign-off output setup at SS (not yet built)
+   * - T4
+     - The spine's registers are not in west, middle and east groups but
+       beside the engine they serve, so an east tap would drive about 80
+       flops, and each clock gate spans up to 230 um.
+     - major
+     - Two spine taps where the H-tree's stubs leave the bar, each feeding
+       the half of the band beside one engine column. Registers go to a
+       tap by position, and each clock gate is cloned per half.
+     - tap report of the top (register count, range and insertion per
+       tap), flat timing (not yet built)
+   * - T5
+     - The balancing delay cells stand at their first load, and the
+       clock pins behind them see 83.6 ps slew at TT against 60 ps.
+     - major
+     - The delay goes at each subtree's root, and the tree and its repair
+       are held to 60 ps of clock transition at TT.
+     - sign-off slew at TT, tap report (not yet built)
+   * - T6
+     - The engine clock pins see 128 to 145 ps slew at SS, because one
+       BUFx24 drives the bar and all four stubs and the trunk has no
+       buffer. The engine's view was made with an ideal clock edge.
+     - major
+     - The trunk and the column junctions are buffered.
+     - tap report slew column, flat timing (not yet built)
+   * - T7
+     - The H-tree was routed on M4 and M5 in run t10, not on M6 and M7.
+     - minor
+     - The tree nets are held to M6 and M7, and a flow check fails on any
+       H-tree wire below M6.
+     - the H-tree layer report of global route (not yet built)
+   * - T8
+     - Port registers balanced to the engines' mean at FF miss the port
+       skew window at SS, since delay cells and the tree scale apart.
+     - major
+     - Port registers are balanced to the top's own mean and checked at
+       SS, TT and FF.
+     - sign-off port skew at every corner (not yet built)
+   * - T9
+     - With two subtrees, scan hops between them see 16 to 35 ps of
+       unshared variation.
+     - minor
+     - Chains are stitched within one subtree, or the crossings take hold
+       cells.
+     - sign-off hold in shift at FF, scan shift simulation (not yet built)
