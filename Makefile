@@ -34,6 +34,8 @@ $(ENGINE_OUT)/%: export SDC_FUNC := $(CURDIR)/$(ENGINE_SDC_FUNC)
 $(ENGINE_OUT)/%: export SDC_SHIFT := $(CURDIR)/$(ENGINE_SDC_SHIFT)
 $(ENGINE_OUT)/%: export UTILIZATION := $(ENGINE_UTILIZATION)
 $(ENGINE_OUT)/%: export ASPECT := $(ENGINE_ASPECT)
+$(ENGINE_OUT)/%: export OUTLINE_WIDTH := $(ENGINE_OUTLINE_WIDTH)
+$(ENGINE_OUT)/%: export OUTLINE_HEIGHT := $(ENGINE_OUTLINE_HEIGHT)
 $(ENGINE_OUT)/%: export PIN_KEEPOUT := $(ENGINE_PIN_KEEPOUT)
 $(ENGINE_OUT)/%: export HALO := $(ENGINE_HALO)
 $(ENGINE_OUT)/%: export PIN_LAYER := $(ENGINE_PIN_LAYER)
@@ -104,7 +106,7 @@ endef
 FORCE:
 
 $(eval $(call content_stamp,synth,$(ENGINE_RTL) flow/czc_engine/synth.tcl flow/common/synth_libraries.tcl flow/common/synth_map.tcl flow/common/settings.mk,$(ASAP7_USE_VT) $(ENGINE_KEEP) $(ENGINE_PERIOD_PS)))
-$(eval $(call content_stamp,floorplan,flow/common/libs.tcl flow/common/tracks.tcl flow/czc_engine/load.tcl flow/common/scan_swap.py flow/czc_engine/floorplan.py flow/czc_engine/floorplan.tcl,$(ENGINE_UTILIZATION) $(ENGINE_ASPECT) $(ENGINE_PIN_KEEPOUT) $(ENGINE_HALO)))
+$(eval $(call content_stamp,floorplan,flow/common/libs.tcl flow/common/tracks.tcl flow/czc_engine/load.tcl flow/common/scan_swap.py flow/czc_engine/floorplan.py flow/czc_engine/floorplan.tcl,$(ENGINE_UTILIZATION) $(ENGINE_ASPECT) $(ENGINE_OUTLINE_WIDTH) $(ENGINE_OUTLINE_HEIGHT) $(ENGINE_PIN_KEEPOUT) $(ENGINE_HALO)))
 $(eval $(call content_stamp,pdn,flow/czc_engine/pdn.tcl flow/czc_engine/pins.py flow/czc_engine/supply_check.tcl,$(ENGINE_PIN_LAYER)))
 $(eval $(call content_stamp,gpl,flow/common/rc.tcl flow/czc_engine/sdc_check.tcl flow/czc_engine/global_place.tcl $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT),$(ENGINE_DENSITY)))
 $(eval $(call content_stamp,repair,flow/czc_engine/repair.tcl,$(ENGINE_SETUP_MARGIN) $(ENGINE_PORT_BUFFER) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))

@@ -9,6 +9,9 @@ ENGINE_KEEP := czc_tile_in czc_plane_stats czc_plane_predict czc_meta_buf czc_st
 # FLOORPLAN
 ENGINE_UTILIZATION := 0.53
 ENGINE_ASPECT      := 1.4
+# Frozen outline, 53% of run e6's synthesized cells and SRAMs at 1.4 to 1
+ENGINE_OUTLINE_WIDTH  := 196.128
+ENGINE_OUTLINE_HEIGHT := 140.4
 # Space in front of each SRAM's pin edge for five buffers an input, and around the rest
 ENGINE_PIN_KEEPOUT := 6.0
 ENGINE_HALO        := 2.0

@@ -84,12 +84,15 @@ cell_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().
                 for inst in block.getInsts() if not inst.getMaster().isBlock())
 sram_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight())
                 for inst in srams)
-utilization = float(os.environ["UTILIZATION"])
-aspect = float(os.environ["ASPECT"])
-area = (cell_area + sram_area) / utilization
-width = snap(math.sqrt(area * aspect), 8 * site_width)
-height = snap(width / aspect, 2.16)
-print(f"floorplan: cells {cell_area:.0f} um2, SRAMs {sram_area:.0f} um2, outline {width:.3f} x {height:.3f} um")
+# The outline is frozen at the one that run e6 derived from its synthesized area, so that a later
+# RTL fix moves the utilization and not the engine's abstract at the top.
+width = float(os.environ["OUTLINE_WIDTH"])
+height = float(os.environ["OUTLINE_HEIGHT"])
+if abs(snap(width, 8 * site_width) - width) > 1e-6 or abs(snap(height, 2.16) - height) > 1e-6:
+    raise SystemExit(f"floorplan: outline {width} x {height} um is off the 8-site and 8-row grid")
+utilization = (cell_area + sram_area) / (width * height)
+print(f"floorplan: cells {cell_area:.0f} um2, SRAMs {sram_area:.0f} um2, outline {width:.3f} x {height:.3f} um,"
+      f" {100 * utilization:.1f}% utilization")
 
 margin_y = 2 * row_height
 margin_x = 4 * site_width
