@@ -138,6 +138,12 @@ proc distance {a b} {
   expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}
 }
 
+proc estimate_around {buffer} {
+  foreach pin {A Y} {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins [$buffer getName]/$pin]]
+  }
+}
+
 proc remove_buffer {buffer} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
@@ -322,29 +328,14 @@ for {set pass 0} {$pass < 12} {incr pass} {
 }
 
 set target [mean [arrivals $free_registers]]
-set summary [open $reports/5_1_tree_branches.rpt w]
-puts $summary [format "%-52s %6s %-28s %7s %7s %7s %7s" branch flops tap padding mean min max]
-set values [arrivals $free_registers]
-puts $summary [format "%-52s %6d %-28s %7d %7.1f %7.1f %7.1f" [$free_root getName] [llength $values] [[[$free_root findITerm A] getNet] getName] 0 \
-  [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-set padded_total 0
-foreach branch $branches {
-  lassign $branch gate registers
-  set values [arrivals $registers]
-  set chain [dict get $padding [$gate getName]]
-  set tap [[dict get $feeds [$gate getName]] findITerm A]
-  incr padded_total [llength $chain]
-  puts $summary [format "%-52s %6d %-28s %7d %7.1f %7.1f %7.1f" [$gate getName] [llength $values] [[$tap getNet] getName] \
-    [llength $chain] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-puts $summary "delay buffers: $padded_total, free registers at [format %.1f $target] ps"
-close $summary
-puts [exec cat $reports/5_1_tree_branches.rpt]
 
 # CLOCK PIN SLEW
 # A few flops stand far from the rest of their leaf, or hang on an upper tree net, and their clock
 # pins reached 79 ps of slew at TT once routed (60 allowed), about twice the placed estimate. Pins
-# over 35 ps at SS here get a tree buffer of their own beside them, one for each net.
+# over 35 ps at SS here get a tree buffer of their own, one for each net. The new buffer adds a
+# level, which left three flops of run e6 28 ps behind their branch. It is therefore fed from the
+# net above them that brings them closest to the target once early nets are padded with delay
+# buffers, and each net is tried with the buffer beside the flops and beside the net's driver.
 set slow [dict create]
 foreach inst [concat $free_registers {*}[lmap branch $branches {lindex $branch 1}]] {
   set pin [get_pins [$inst getName]/CLK]
@@ -363,28 +354,55 @@ dict for {net members} $slow {
     set sum_y [expr {$sum_y + $y}]
     lappend pins [get_pins [$inst getName]/CLK]
   }
-  insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins -buffer_name clk_slew_$index -net_name clk_slew_$index
+  set beside_flops [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  set ancestors {}
+  for {set above [$block findNet $net]} {$above ne ""} {set above [parent_net $above]} {
+    lappend ancestors $above
+  }
+  insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins -buffer_name clk_slew_$index -net_name clk_slew_net_$index
   set buffer [[[[[lindex $members 0] findITerm CLK] getNet] getFirstOutput] getInst]
-  $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
   [[$buffer findITerm Y] getNet] setSigType CLOCK
-  estimate_parasitics -placement
-
-  # The new buffer adds a level. Fed from the level above instead, it stands beside the buffer it
-  # relieves, which keeps the flops nearer the registers' mean when they hung on a leaf.
   set input [$buffer findITerm A]
-  set here [$input getNet]
-  set parent [parent_net $here]
-  set late [expr {abs([mean [arrivals $members]] - $target)}]
-  if {$parent ne ""} {
+
+  # Nets are tried from the leaf upwards, so that no net on the path tried still holds the wire
+  # of an earlier try.
+  set best ""
+  foreach above $ancestors {
     $input disconnect
-    $input connect $parent
-    estimate_parasitics -placement
-    if {abs([mean [arrivals $members]] - $target) > $late} {
-      $input disconnect
-      $input connect $here
+    $input connect $above
+    foreach place [list $beside_flops [centre [[$above getFirstOutput] getInst]]] {
+      lassign $place x y
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      estimate_around $buffer
+      set error [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+      set steps [expr {$error < 0 ? round(-$error / 20.0) : 0}]
+      set score [expr {abs($error + 20.0 * $steps) + 2.0 * $steps + ($slew > 35.0 ? 1000.0 : 0.0)}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $above $x $y]
+      }
     }
   }
-  puts "clock slew: [llength $members] flops on $net behind [$buffer getName], fed from [[$input getNet] getName]"
+  lassign $best score above x y
+  $input disconnect
+  $input connect $above
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  estimate_parasitics -placement
+
+  set padded 0
+  set error [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
+  while {$padded < 4 && $error < -10.0} {
+    set net_above [$input getNet]
+    $input disconnect
+    set delay [add_buffer clk_delay_$delays $delay_buffer $x $y $net_above]
+    $input connect [[$delay findITerm Y] getNet]
+    incr delays
+    incr padded
+    estimate_parasitics -placement
+    set error [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
+  }
+  puts [format "clock slew: %d flops on %s behind %s, fed from %s, %d delay buffers, %.1f ps from the target" \
+    [llength $members] $net [$buffer getName] [$above getName] $padded $error]
   incr index
 }
 detailed_placement
@@ -405,6 +423,7 @@ foreach pin $register_clocks {
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(SRAM_CLOCK_LEAD)}]
 set reach $::env(SRAM_CLOCK_REACH)
 set index 0
+set sram_feeds {}
 foreach sram $srams {
   set pin_box [[$sram findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -420,10 +439,11 @@ foreach sram $srams {
   [$sram findITerm clk] connect $branch
   set feed [odb::dbInst_create $block $clock_buffer sram_feed_$index]
   $feed setPlacementStatus PLACED
-  set feed_net [odb::dbNet_create $block sram_feed_$index]
+  set feed_net [odb::dbNet_create $block sram_feed_net_$index]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
   [$buffer findITerm A] connect $feed_net
+  lappend sram_feeds [list $sram $feed]
   incr index
 
   set candidates {}
@@ -488,7 +508,120 @@ foreach sram $srams {
 detailed_placement
 estimate_parasitics -placement
 
+# BUFFER TRIM
+# Delay buffers move a branch in steps of about 20 ps, so balance leaves a branch up to 10 ps off,
+# and the tree builder left subtrees of one tree up to 18 ps apart in run e6. Each feed, each tree
+# buffer down to three levels below a gate (four below the free root) and each SRAM feed therefore
+# takes the size that brings the mean of its own registers closest to the target. A buffer within
+# 3 ps is left alone, and a size is refused if any clock pin below would get more slew than it had
+# or than 35 ps at SS.
+set suffix [string range $::env(CTS_BUFFER) [string first _ $::env(CTS_BUFFER)] end]
+set trim_masters [lmap size {x4f x6f x8 x10 x12 x12f x16f x24} {[ord::get_db] findMaster BUF$size$suffix}]
+set resized 0
+
+proc clock_pins {registers} {
+  lmap inst $registers {get_pins [$inst getName]/CLK}
+}
+
+proc pin_mean {pins} {
+  mean [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+proc pin_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]
+}
+
+# A new size drops the parasitics of both nets of the buffer, so they are estimated again.
+proc resize {buffer master} {
+  $buffer swapMaster $master
+  estimate_around $buffer
+}
+
+proc trim {buffer pins target} {
+  if {abs([pin_mean $pins] - $target) <= 3.0} return
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set watched [concat $pins $loads]
+  set limit [expr {max(35.0, [pin_slew $watched])}]
+  set original [$buffer getMaster]
+  set best $original
+  set best_error [expr {abs([pin_mean $pins] - $target)}]
+  foreach master $::trim_masters {
+    if {$best_error < 1.0} break
+    if {$master eq $original} continue
+    resize $buffer $master
+    set error [expr {abs([pin_mean $pins] - $target)}]
+    if {$error < $best_error - 0.5 && [pin_slew $watched] <= $limit} {
+      set best $master
+      set best_error $error
+    }
+  }
+  resize $buffer $best
+  if {$best ne $original} {
+    incr ::resized
+  }
+}
+
+proc trim_tree {net target depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set registers [registers_below $output]
+    if {[llength $registers] == 0} continue
+    trim $inst [clock_pins $registers] $target
+    if {$depth > 1} {
+      trim_tree $output $target [expr {$depth - 1}]
+    }
+  }
+}
+
+# The free registers set the target. The SRAMs follow the mean of every register.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set target [mean [arrivals $free_registers]]
+  trim_tree $free_net $target 4
+  set target [mean [arrivals $free_registers]]
+  foreach branch $branches {
+    lassign $branch gate registers
+    trim [dict get $feeds [$gate getName]] [clock_pins $registers] $target
+    trim_tree [[$gate findITerm GCLK] getNet] $target 3
+  }
+  set target [expr {[pin_mean $register_clocks] - $::env(SRAM_CLOCK_LEAD)}]
+  foreach pair $sram_feeds {
+    lassign $pair sram feed
+    trim $feed [get_pins [$sram getName]/clk] $target
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "buffer trim pass %d: %d buffers resized, free registers at %.1f ps" $pass $resized [mean [arrivals $free_registers]]]
+}
+
 # REPORTS
+set target [mean [arrivals $free_registers]]
+set summary [open $reports/5_1_tree_branches.rpt w]
+puts $summary [format "%-52s %6s %-28s %7s %7s %7s %7s" branch flops tap padding mean min max]
+set values [arrivals $free_registers]
+puts $summary [format "%-52s %6d %-28s %7d %7.1f %7.1f %7.1f" [$free_root getName] [llength $values] [[[$free_root findITerm A] getNet] getName] 0 \
+  [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+set padded_total 0
+foreach branch $branches {
+  lassign $branch gate registers
+  set values [arrivals $registers]
+  set chain [dict get $padding [$gate getName]]
+  set tap [[dict get $feeds [$gate getName]] findITerm A]
+  incr padded_total [llength $chain]
+  puts $summary [format "%-52s %6d %-28s %7d %7.1f %7.1f %7.1f" [$gate getName] [llength $values] [[$tap getNet] getName] \
+    [llength $chain] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+puts $summary "delay buffers: $padded_total, free registers at [format %.1f $target] ps"
+close $summary
+puts [exec cat $reports/5_1_tree_branches.rpt]
 report_clock_skew -digits 1 > $reports/5_1_tree_skew.rpt
 set clock_report $reports/5_1_tree_clock.rpt
 source [file dirname [info script]]/clock_arrivals.tcl
