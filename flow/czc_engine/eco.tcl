@@ -7,21 +7,64 @@ set_dont_use $::env(DONT_USE_PNR)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
+set started [clock seconds]
+
+# NAMES
+# An instance that carries its net's name makes the SPEF node of that net read as a pin of the
+# instance, so the net loses its parasitics. Such an instance takes a suffix, as at the final stage.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+  }
+}
 
 # EXTRACTED PARASITICS
-# Repair reads the routed wires of every net it leaves alone. A net it changes is estimated.
+# Repair reads the routed wires of every net it leaves alone. The parasitics source is set to
+# placement without an estimate, so that a net that repair changes is estimated and no other.
+proc extracted_timing {spef report} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  report_worst_slack -max -digits 1 > $report
+  report_worst_slack -min -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -violators >> $report
+  puts [exec cat $report]
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/6_3_eco_input.spef
-read_spef -corner ss $::env(OUT_DIR)/6_3_eco_input.spef
-read_spef -corner ff $::env(OUT_DIR)/6_3_eco_input.spef
-report_worst_slack -max -digits 1 > $reports/6_3_eco_before.rpt
-report_worst_slack -min -digits 1 >> $reports/6_3_eco_before.rpt
-report_tns -digits 1 >> $reports/6_3_eco_before.rpt
-puts [exec cat $reports/6_3_eco_before.rpt]
+extracted_timing $::env(OUT_DIR)/6_3_eco_input.spef $reports/6_3_eco_before.rpt
+set setup_before [sta::format_time [sta::worst_slack_cmd max] 1]
+set hold_before [sta::format_time [sta::worst_slack_cmd min] 1]
+set slew_before [sta::max_slew_violation_count]
+est::set_parasitics_src placement
+
+# SNAPSHOT
+# A net counts as changed when its pins differ, or when any cell on it is new, moved, flipped or
+# of another master.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+proc cell_state {inst} {
+  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
 
 remove_fillers
-set cells_before [llength [[ord::get_db_block] getInsts]]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUST)
+global_route -start_incremental
 
 # USEFUL SKEW
 # The last setup misses end on flops that are clocked early among their neighbours. Each such flop
@@ -32,7 +75,7 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # placer has run once in the session. It appends one counter to both names, so the buffer and its
 # net need prefixes of their own: with one prefix, run e6 gave 29 instances the names of their nets,
 # which the netlist cannot hold and the parasitics then miss.
-detailed_placement
+detailed_placement -incremental
 set late_ends {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   lappend late_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
@@ -61,10 +104,10 @@ foreach end $late_ends {
 puts "eco: $skewed clock delay buffers"
 
 # REPAIR
-# As at global route: setup first, then hold with scan_en free. Every net is routed again below,
-# and a net that repair creates is judged here on its placed estimate. In e4c seven pins came out
-# up to 22 ps over the 320 ps slew limit after that route (a BUFx2 on a 90 um net, a hold buffer
-# on an SRAM input), so this stage repairs to a wider slew margin.
+# As at global route: setup first, then hold with scan_en free. A net that repair creates is
+# judged on its placed estimate, which fell up to 22 ps short of the routed slew in run e4c (a
+# BUFx2 on a 90 um net, a hold buffer on an SRAM input), so this stage repairs to a wider slew
+# margin, and slew is repaired once more after the hold buffers, which are sized for delay.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
@@ -77,40 +120,70 @@ repair_scan_hold scan_hold_eco $::env(HOLD_MARGIN) {}
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {
   puts "eco: hold repair stopped: $message"
 }
-
-# Hold buffers are sized for delay, not for their load, so slew is repaired once more after them.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALISATION
-detailed_placement
-optimize_mirroring
+# Only cells that are not legal move. A full legalisation puts every mirrored cell back in its row's
+# orientation (14,573 cells on the routed database of run e6), which leaves their wires off their
+# pins, and mirroring again would do the same.
+detailed_placement -incremental
 check_placement -verbose
 
 # ROUTE AGAIN
-# Routing only the touched nets on the routed database, between global_route -start_incremental
-# and -end_incremental, left the detailed router with 2.3 million violations and a crash. Every
-# signal wire goes instead, and the block is routed again from a fresh global route.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+# Global routing is incremental, so only the changed nets get new guides, and every other net
+# keeps the guides that detailed routing saved. The detailed router cannot take only the changed
+# nets on this database: with the wires of every other net kept and their guides cleared, a trial
+# on the routed database of run e6 ended its first pass with 2.25 million violations and 392 open
+# nets. Every signal wire therefore goes, and the router follows the kept guides.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set changed_cells $name 1
+  }
 }
-set added [expr {[llength [$block getInsts]] - $cells_before}]
-puts "eco: $added cells added, $rerouted nets routed again"
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUST)
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_3_eco_congestion.rpt
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+  }
+  incr changed_nets $changed
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+puts "eco: $added cells added, [dict size $changed_cells] cells changed, $changed_nets nets changed"
+global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-detailed_route -output_drc $reports/6_3_eco_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1
 global_connect
 check_antennas
 
+# CHECK
+# The stage must only repair. Setup, hold or slew left worse than the routed database had them
+# fails it.
+extracted_timing $::env(OUT_DIR)/6_3_eco_output.spef $reports/6_3_eco_after.rpt
+set setup_after [sta::format_time [sta::worst_slack_cmd max] 1]
+set hold_after [sta::format_time [sta::worst_slack_cmd min] 1]
+set slew_after [sta::max_slew_violation_count]
 set after [open $reports/6_3_eco_cells.rpt w]
-puts $after "nets rerouted $rerouted"
+puts $after "nets changed $changed_nets"
 puts $after "cells added $added"
+puts $after "cells changed [dict size $changed_cells]"
+puts $after "setup $setup_before to $setup_after ps, hold $hold_before to $hold_after ps"
+puts $after "slew violations $slew_before to $slew_after"
+puts $after "run time [expr {[clock seconds] - $started}] s"
 close $after
+puts [exec cat $reports/6_3_eco_cells.rpt]
+if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0) || $slew_after > $slew_before} {
+  utl::error FLW 12 "the ECO left timing worse than the routed database"
+}
 
 write_db $::env(OUT_DIR)/6_3_eco.odb
