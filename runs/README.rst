@@ -209,6 +209,36 @@ a figure that the stage does not produce yet.
      - 0 router violations, 1,550 M6.W.2 markers
      - 8,368
      - `both levels to GDS, third pass <full_pass_e6_t10.rst>`_
+   * - e6c
+     - czc_engine
+     - trial: tree script of 5d561a8 on e6's placement, routed
+     - -5.3
+     - -20.6
+     - +3.8 (FF)
+     - --
+     - 0 router violations
+     - --
+     - `fourth pass <full_pass_e7_t11.rst>`_
+   * - e7
+     - czc_engine
+     - GDS and sign-off (FAIL: clocks, rtl pending row, record; OPEN: slack, electrical)
+     - -15.8
+     - -34.8
+     - +1.8 (FF)
+     - 0
+     - 0 router violations, no judged marker
+     - 8,260
+     - `fourth pass <full_pass_e7_t11.rst>`_
+   * - t11
+     - chalet_zc
+     - GDS and sign-off with e6's views (FAIL: rebuilt, and ir and drc only on their old pending rows; OPEN: slack, clocks, electrical, levels)
+     - -153.0
+     - -31,220
+     - -13.4 (FF)
+     - 0
+     - 0 router violations, no judged marker
+     - 8,409
+     - `fourth pass <full_pass_e7_t11.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -17,15 +17,15 @@ chalet_zc,wire_length_um,843554
 czc_engine,bench_cycles,2435
 czc_engine,bench_latency_cycles,26
 czc_engine,bench_tile_bytes_per_cycle,128
-czc_engine,cell_area_um2,8200.42
+czc_engine,cell_area_um2,8259.83
 czc_engine,core_area_um2,27264.4
 czc_engine,die_area_um2,27536.4
 czc_engine,excepted_endpoints,0
 czc_engine,exceptions,2
-czc_engine,hold_slack_ns,-0.005103
+czc_engine,hold_slack_ns,0.00185
 czc_engine,period_ns,0.889
-czc_engine,power_mw,77.3998
-czc_engine,setup_slack_ns,-0.027361
-czc_engine,synth_cells,53745
-czc_engine,timed_endpoints,42096
-czc_engine,wire_length_um,448530
+czc_engine,power_mw,77.723
+czc_engine,setup_slack_ns,-0.015799
+czc_engine,synth_cells,54211
+czc_engine,timed_endpoints,42190
+czc_engine,wire_length_um,457979
