@@ -90,8 +90,9 @@ them. The IR drop (1.71%, 11.98 mV) and DRC (no judged marker) pass, and
 fail only because ``signoff/pending`` still listed them, and those rows are
 gone. The check of rebuilt files failed because the bump points moved with
 the M8 straps, and ``signoff/chalet_zc.power.toml`` was refreshed from t11
-with ``make top-power-sources-update``. The IR figure above was read on the
-earlier points. Open: setup -153.0 ps on ``out_ready``, hold -13.4 ps at FF
+with ``make top-power-sources-update``. The IR check run again on the
+refreshed points (``--only ir,rebuilt``) read the same 1.71%, and rebuilt
+passed. Open: setup -153.0 ps on ``out_ready``, hold -13.4 ps at FF
 on 600 endpoints, port register skew 85.3 ps at SS, clock pin slew 82.8 ps
 at TT, slew on 7 pins and levels.
 

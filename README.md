@@ -22,7 +22,7 @@ The picture is the routed top level of run t11: the four engines as macros under
 | engine outline | about 1.4:1, 53% starting utilization | 196.128 x 140.4 um, frozen in the configuration, 1.40:1, 53.0% at the floorplan, 54.7% routed | e7 |
 | channels between engines | at most 12 um | 12.0 um (band 60 um) | t10 |
 | layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7 | e6 and t10 |
-| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.316%; top 1.711% (11.98 mV), with the bump points of the grid before t11; sign-off on the refreshed points not yet read | e7; t11 |
+| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.316%; top 1.711% (11.98 mV), the same on the bump points refreshed from t11 | e7; t11 |
 | size | about 115,000 cells (planned) | 53,745 cells an engine at synthesis | e6 |
 
 The size estimate rested on about 4,500 flops an engine, and the engine holds about 9,700. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
@@ -32,7 +32,7 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 - The top misses setup by 153.0 ps at SS (run t11). Nearly every miss starts at `out_ready`: 355 ps of outside delay, then about 540 ps of buffers and gates into the east register's input selects and the slices' state, which the RTL forms from `out_ready` within the cycle. An east path with two slots and registered pointers, which leaves `out_ready` 52 flop inputs instead of 1,363, passes the bench, coverage and mutants but is not in main, because no top has been built on it (design review, third review, T1 to T3). No ECO stage exists at the top.
 - The spine's clock tree below its single tap takes about 390 ps at SS, so the spine's registers arrive 94 ps after the engines' in t11, the largest insertion is 694.8 ps against 590, 68 port registers stay outside the sign-off's 44.45 ps window, and 11 clock pins see 82.8 ps of slew at TT. Two spine taps at the stub junctions, with column buffers and delay at each subtree's root, brought the clock stage to a skew of 74.1 ps and a spine mean 0.8 ps from the engines' on t11's placement, but were not routed and are not in main (design review, third review, T4 to T9).
 - Hold at the top misses by 13.4 ps at FF on 600 endpoints (the packed sector register into the skid), and the port budget check finds 23 of 66 engine pin figures outside the engine's budgets, both from the late spine clock.
-- The top's grid of t11 gives the band's edge rails 83 via stacks each and keeps the stacks' M6 pads at 0.624 um: sign-off reads 1.71% of drop (30.8% in t10) and no judged DRC marker (1,550 in t10). The bump points moved with the M8 straps, and `signoff/chalet_zc.power.toml` was refreshed from t11 after its sign-off, which had read the earlier points.
+- The top's grid of t11 gives the band's edge rails 83 via stacks each and keeps the stacks' M6 pads at 0.624 um: sign-off reads 1.71% of drop (30.8% in t10) and no judged DRC marker (1,550 in t10). The bump points moved with the M8 straps, and `signoff/chalet_zc.power.toml` was refreshed from t11; the drop reads 1.711% on both sets of points.
 - The engine's compare against the RTL passes every item on run e7, whose synthesis kept every flop. That synthesis was taken back, because its netlists show control outputs unknown after reset in the four-state simulation: registers that the RTL leaves without reset (the reader's RAM copies among them) then reach `tile_credit` and `sector_valid`. The committed synthesis leaves about 4,400 points unpaired, as in e6, where a replay of bench and random inputs into the final netlist matched every output over 36,422 cycles.
 - The engine misses setup by 15.8 ps on 4 endpoints (the write buffer's reader copy into the staging SRAM), slew on 11 data pins at SS, and clock pin slew (134.6 ps at TT on 6 pins). e7 ran with the tree script of e6. The committed tree script, run on e6's placement and routed (trial e6c), gave setup -5.3 ps, hold +3.8 ps and a routed register spread of 49.6 ps, but has not run on this RTL.
 - The engine ECO stage repairs on extracted parasitics and legalises incrementally, but has not run to its end: routing only the changed nets stopped on DRT-1231 or crashed, and the run that routes every net again ran out of memory beside other routes. ENGINE_ECO stays 0.
