@@ -55,9 +55,13 @@ East bus
 
 All four lanes move together. ``out_valid`` is filled from lane 0 upward,
 so a valid lane never follows an invalid one. When ``out_ready`` is low the
-lanes hold their values. ``out_ready`` is sampled by a register, and the
-east register keeps one skid entry, so the bus accepts its full rate in
-every cycle in which ``out_ready`` is high.
+lanes hold their values. ``out_ready`` is sampled by registers only, and
+the east port has two slots per lane (the port register and one skid
+entry), so the bus accepts its full rate in every cycle in which
+``out_ready`` is high. A set that is on the bus in the first cycle in
+which the spine is in reset (specification, Reset) is still transferred
+when ``out_ready`` is high at the end of that cycle, and the bus is empty
+after it.
 
 A tile's sectors leave in index order on its stream, and a stream's tiles
 leave in the order in which they were accepted. In one cycle the lanes are
@@ -137,6 +141,7 @@ tile                              0, later tiles take the new values
 packets on several streams        independent, each stream has its own registers
 badly framed tile                 dropped whole, an abort undoes any beats sent
 reset in mid-tile                 every tile and sector in flight is dropped
-east stall                        every sector stage holds, with one skid entry
-                                  at the east register; reset still clears them
+east stall                        every sector stage holds, and the second east
+                                  slot takes the set that was already moving;
+                                  reset still clears them
 ================================  =================================================

@@ -183,9 +183,10 @@ Every stage of the sector path up to the compacted register is clock gated
 by the registered stall. A synchronous reset cannot act on a flop whose
 clock is stopped, so each of these clock gates is held open while its stage
 is in reset (clock gate enable is ``advance | reset``). The valid bits of
-the east register and its skid run on the free clock and are reset
-directly. A reset during an east stall therefore clears every sector valid
-bit, and at power-up with ``out_ready`` low no valid bit stays unknown.
+the two east slots and both slot pointers run on the free clock and are
+reset directly. A reset during an east stall therefore clears every sector
+valid bit, and at power-up with ``out_ready`` low no valid bit stays
+unknown.
 
 Credits and tile ids
 ====================
@@ -357,16 +358,30 @@ engines 1 and 3) and once for the compacted register and the east port,
 because one register cannot reach engines 200 um apart within the cycle.
 A stalled ``czc_sector_out`` issues no new packed read.
 
-The east register has one skid entry for the cycle in which the stall is
-not yet registered. ``out_ready`` comes late in the cycle (355 ps after the
-clock), so it never reaches a clock gate enable. The east and skid clock
-gates open on registered signals only, and ``out_ready`` selects at the
-east register's inputs whether it takes a new set or holds. The valid bits
-of both run on the free clock. Each 32-bit slice of a lane keeps its own
-copies of the stall, of the compacted lane 0 valid bit and of the east and
-skid full states, and forms their next states itself, so ``out_ready`` meets
-only gates inside its slice (40 slices) and no gate drives more than one
-slice of the east register's 1,232 selects.
+The east port register and its skid entry are two equal slots per lane,
+A and B, used in turn. The second slot takes the set that moves in the
+cycle in which the stall is not yet registered. A registered read pointer
+names the slot on the port, and a registered write pointer names the slot
+that the next compacted set fills. ``out_valid`` and the lane outputs are
+the read pointer's slot, through one select after the slot registers.
+
+* A transfer clears the valid bits of the slot on the port and flips the
+  read pointer.
+* A compacted set with its lane 0 valid bit set arrives when the stall is
+  clear. It fills the write pointer's slot through that slot's clock gate
+  and flips the write pointer.
+* Both slots are full only after a cycle in which ``out_ready`` was low,
+  so the stall holds the next set back and an arriving set always finds
+  its slot empty.
+
+``out_ready`` comes late in the cycle (355 ps after the clock). Its only
+loads are the three stall registers, the eight slot valid bits and the read
+pointer copies, and it never reaches a clock gate enable. The read pointer
+is kept once for the valid bits and ``out_valid`` and once for each 32-bit
+slice of a lane (40 copies), so each copy drives no more than 32 selects.
+Every copy and the write pointer are reset to slot A. The select after the
+slots adds about 40 to 55 ps to the east outputs, so the slots and their
+selects must be placed in the east port block.
 
 =====================  ====================================================
 register               function
@@ -375,15 +390,17 @@ register               function
                        registers
 ``stall_east``         ``~out_ready``, to engines 1 and 3 and their sector
                        registers
-``stall_port``         ``~out_ready``, to the compacted register, the east
-                       register and the skid
-``east_sector``        takes the skid's set when the skid is full and
-                       ``out_ready`` is high, else the compacted set when
-                       it is empty or ``out_ready`` is high, else holds
-``skid_sector``        takes the compacted set whenever the east register
-                       is full, the skid empty and the stall clear
-``east_valid``,        lane valid bits on the free clock, cleared in reset
-``skid_valid``
+``stall_port``         ``~out_ready``, to the compacted register and the
+                       east slots
+``slot_sector``        slot A and slot B of each lane, loaded from the
+                       compacted register when the set arrives for that
+                       slot
+``slot_valid``         lane valid bits of each slot on the free clock, set
+                       by an arriving set and cleared by a transfer or by
+                       reset
+``write_slot``         slot that the next arriving set fills, reset to A
+``read_slot``,         slot on the port, reset to A and flipped by every
+``read_copy``          transfer (``read_copy`` once per slice)
 =====================  ====================================================
 
 Cycle model
@@ -408,7 +425,7 @@ beat 0 on the pass 2 stream                           E12
 group pack and window of beat 3                       E16, E17
 packed write of the only word (tail)                  E18
 packed read, sector register                          E19, E20
-spine register, compaction, east register             E21 to E23
+spine register, compaction, east slot                 E21 to E23
 first sector transferred                              E24
 ====================================================  ===============
 
@@ -601,9 +618,9 @@ czc_ingress     west port registers with a two-entry skid buffer,
                 credit counter, pipeline stages to the engine (one instance
                 per stream)
 czc_egress      sector registers beside each engine, compaction of up to
-                four sectors a cycle into lanes 0 upward, east port
-                registers with one skid entry, the registered stall to the
-                engines
+                four sectors a cycle into lanes 0 upward, two east slots
+                per lane (port register and skid), the registered stall
+                to the engines
 czc_reset_pipe  ``rst_n`` port register and the reset distribution stages
 ==============  ===========================================================
 
@@ -631,7 +648,7 @@ engine port register to beat 0 on the pass 2 stream (staging
 writes, staging reads, residuals, plane word joined)           11
 pass 2 stream to ``sector_valid`` (group pack, window, packed
 write, packed read, sector register)                           at most 10
-engine output to spine register, compaction, east register     3
+engine output to spine register, compaction, east slot         3
 total                                                          at most 27
 =============================================================  ======
 

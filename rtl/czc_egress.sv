@@ -34,7 +34,7 @@ module czc_egress (
   // They only copy out_ready, and every valid bit below is cleared in reset whatever their value.
   (* keep *) logic stall_west;  // engines 0 and 2
   (* keep *) logic stall_east;  // engines 1 and 3
-  (* keep *) logic stall_port;  // packed registers, east register and skid
+  (* keep *) logic stall_port;  // compacted register and east slots
   logic [3:0] advance;
   logic [3:0] stage_open;
   logic       port_advance;
@@ -134,118 +134,87 @@ module czc_egress (
     end
   end
 
-  // EAST REGISTER AND SKID
-  // The stall lands one cycle after out_ready falls, and the sectors that move in that cycle go to
-  // the skid. While the skid is full the stall is still set, so nothing else arrives.
-  // out_ready comes late in the cycle, so it selects the east register's inputs and reaches no
-  // clock gate. The gates open on registered signals only, and the valid bits run on the free clock.
-  logic [3:0]    skid_valid;
-  logic [3:0]    east_valid;
-  logic [3:0]    skid_valid_next;
-  logic [3:0]    east_valid_next;
-  sector_t [3:0] skid_sector;
-  sector_t [3:0] east_sector;
-  logic          skid_full;
-  logic          east_full;
-  logic          skid_drain;
-  logic          skid_fill;
-  logic          east_load;
-  logic          east_drain;
-  logic          skid_open;
-  logic          east_open;
+  // EAST SLOTS
+  // out_ready arrives late, so it reaches only the slot valid bits, the read pointer copies and the
+  // stall copies, and the slot clock gates open on registered signals alone. Both slots are full
+  // only after a cycle with out_ready low, and the stall then holds the next set back.
+  logic [1:0][3:0] slot_valid;     // [slot][lane], slot 0 is A
+  logic [1:0]      slot_fill;
+  logic            arrival;
+  logic            presented;
+  (* keep *) logic write_slot;
+  (* keep *) logic read_slot;      // for the valid bits and out_valid
 
-  assign skid_full = skid_valid[0];
-  assign east_full = east_valid[0];
-  assign skid_drain = skid_full & out_ready;
-  assign skid_fill = ~skid_full & port_advance & east_full & ~out_ready;
-  assign east_load = ~skid_full & port_advance & (~east_full | out_ready);
-  assign east_drain = ~skid_full & ~port_advance & out_ready;
-  assign skid_open = ~skid_full & port_advance & east_full;
-  assign east_open = skid_full | port_advance;
-
-  always_comb begin
-    skid_valid_next = skid_valid;
-    east_valid_next = east_valid;
-    if (skid_fill) begin
-      skid_valid_next = packed_valid;
-    end else if (skid_drain) begin
-      skid_valid_next = '0;
-    end
-    if (skid_drain) begin
-      east_valid_next = skid_valid;
-    end else if (east_load) begin
-      east_valid_next = packed_valid;
-    end else if (east_drain) begin
-      east_valid_next = '0;
-    end
-    if (spine_reset) begin
-      skid_valid_next = '0;
-      east_valid_next = '0;
-    end
-  end
+  assign arrival = port_advance & packed_valid[0];
+  assign slot_fill[0] = arrival & ~write_slot;
+  assign slot_fill[1] = arrival & write_slot;
+  assign presented = read_slot ? slot_valid[1][0] : slot_valid[0][0];
 
   always_ff @(posedge clk) begin
-    skid_valid <= skid_valid_next;
-    east_valid <= east_valid_next;
+    write_slot <= ~spine_reset & (write_slot ^ arrival);
+    read_slot <= ~spine_reset & (read_slot ^ (out_ready & presented));
   end
 
+  for (genvar b = 0; b < 2; b++) begin : g_valid
+    always_ff @(posedge clk) begin
+      if (spine_reset) begin
+        slot_valid[b] <= '0;
+      end else if (slot_fill[b]) begin
+        slot_valid[b] <= packed_valid;
+      end else if (out_ready & (read_slot == b)) begin
+        slot_valid[b] <= '0;
+      end
+    end
+  end
+
+  assign out_valid = read_slot ? slot_valid[1] : slot_valid[0];
+
+  // SLOT REGISTERS AND PORT SELECT
+  sector_t [3:0] east_sector;
+
   for (genvar l = 0; l < 4; l++) begin : g_east
-    logic east_clk;
-    logic skid_clk;
+    sector_t [1:0] slot_sector;
 
-    czc_clock_gate u_east_gate (
-      .clk         (clk),
-      .enable      (east_open),
-      .test_enable (scan_en),
-      .gated_clk   (east_clk)
-    );
+    for (genvar b = 0; b < 2; b++) begin : g_slot
+      logic slot_clk;
 
-    czc_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (skid_open),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
+      czc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_fill[b]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
 
-    always_ff @(posedge skid_clk) begin
-      skid_sector[l] <= packed_sector[l];
+      always_ff @(posedge slot_clk) begin
+        slot_sector[b] <= packed_sector[l];
+      end
     end
 
-    // Each 32-bit slice keeps its own copies of the stall, the compacted lane 0 valid bit and the
-    // east and skid full states, and works out their next states itself. out_ready then meets
-    // local gates only, and no gate drives more than one slice.
+    // Each 32-bit slice keeps its own read pointer copy for its selects, and works out the copy's
+    // next state from that copy alone.
     for (genvar s = 0; s < 10; s++) begin : g_slice
       localparam int LOW = 32 * s;
       localparam int HIGH = (LOW + 32 > $bits(sector_t)) ? $bits(sector_t) : LOW + 32;
-      (* keep *) logic stall;      // stall_port
-      (* keep *) logic arriving;   // packed_valid[0]
-      (* keep *) logic east_held;  // east_full
-      (* keep *) logic skid_held;  // skid_full
-      logic take;
+      (* keep *) logic read_copy;  // read_slot
 
       always_ff @(posedge clk) begin
-        stall <= ~out_ready;
-        if (packed_open) begin
-          arriving <= ~spine_reset & lane_valid[0];
-        end
-        east_held <= ~spine_reset & (skid_held | (east_held & ~out_ready) | (~stall & arriving));
-        skid_held <= ~spine_reset & ~out_ready & (skid_held | (~stall & east_held & arriving));
+        read_copy <= ~spine_reset & (read_copy ^ (out_ready & (read_copy ? slot_valid[1][0] : slot_valid[0][0])));
       end
 
-      assign take = out_ready | (~east_held & ~skid_held);
+      assign east_sector[l][HIGH-1:LOW] = read_copy ? slot_sector[1][HIGH-1:LOW] : slot_sector[0][HIGH-1:LOW];
 
-      always_ff @(posedge east_clk) begin
-        if (take) begin
-          east_sector[l][HIGH-1:LOW] <= skid_held ? skid_sector[l][HIGH-1:LOW] : packed_sector[l][HIGH-1:LOW];
-        end
-      end
+      assert property (@(posedge clk) disable iff (spine_reset) read_copy == read_slot);
     end
 
-    assign out_valid[l] = east_valid[l];
     assign out_data[256*l +: 256] = east_sector[l].data;
     assign out_addr[48*l +: 48] = east_sector[l].addr;
     assign out_sector[2*l +: 2] = east_sector[l].index;
     assign out_size[2*l +: 2] = east_sector[l].size;
   end
+
+  // CHECKS
+  // A compacted set fills lanes from lane 0 and must find its slot empty.
+  assert property (@(posedge clk) disable iff (spine_reset) packed_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
+  assert property (@(posedge clk) disable iff (spine_reset) ~arrival | (slot_valid[write_slot] == 4'b0000));
 
 endmodule
