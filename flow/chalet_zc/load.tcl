@@ -4,6 +4,9 @@ source $::env(LIBS_TCL)
 read_lef $::env(TOP_ENGINE_LEF)
 read_liberty -corner ss $::env(TOP_ENGINE_LIB_SS)
 read_liberty -corner ff $::env(TOP_ENGINE_LIB_FF)
+if {"tt" in $corners} {
+  read_liberty -corner tt $::env(TOP_ENGINE_LIB_TT)
+}
 
 # DESIGN
 if {[info exists ::env(TOP_INPUT_DB)] && $::env(TOP_INPUT_DB) ne ""} {

@@ -91,8 +91,8 @@ $(eval $(call top_stamp,detail_place,$(TOP_FLOW_DIR)/detail_place.tcl,))
 $(eval $(call top_stamp,picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
 $(eval $(call top_stamp,scan_stitch,$(TOP_FLOW_DIR)/scan_stitch.py,))
-$(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl,$(TOP_HTREE_BUFFER)))
-$(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_CTS_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
+$(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_HTREE_BUFFER)))
+$(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.tcl flow/common/libs.tcl $(TOP_FLOW_DIR)/load.tcl,$(TOP_CTS_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN)))
 $(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_ROUTE_ADJUST) $(TOP_FILL_CELLS)))
@@ -170,8 +170,9 @@ $(TOP_OUT)/4_1_scan.odb: $(TOP_OUT)/3_place.odb $(TOP_OUT)/stamps/scan_stitch.ha
 $(TOP_OUT)/4_2_htree.odb: $(TOP_OUT)/4_1_scan.odb $(TOP_OUT)/stamps/htree_build.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/htree_build.tcl,4_2_htree)
 
+# The tree is also timed at TT, where sign-off limits clock slew.
 $(TOP_OUT)/4_3_tree.odb: $(TOP_OUT)/4_2_htree.odb $(TOP_OUT)/stamps/tree.hash
-	$(call top_openroad,$<,$(TOP_FLOW_DIR)/cts.tcl,4_3_tree)
+	$(call top_openroad,$<,$(TOP_FLOW_DIR)/cts.tcl,4_3_tree,TT_CORNER_LIBS="$(call corner_libs,TT)" TOP_ENGINE_LIB_TT=$(TOP_ENGINE_LIB_TT))
 
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_3_tree.odb $(TOP_OUT)/stamps/cts_repair.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/cts_repair.tcl,4_4_cts_repair)

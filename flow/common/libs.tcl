@@ -7,10 +7,20 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 # CORNERS
 suppress_message STA 1212
 # A standard-cell library goes first, so that the session's units are ps and fF.
-define_corners ss ff
+# A session given TT_CORNER_LIBS also times at TT, where clock slew is limited.
+set corners {ss ff}
+if {[info exists ::env(TT_CORNER_LIBS)]} {
+  lappend corners tt
+}
+define_corners {*}$corners
 foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -corner ss $lib
 }
 foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -corner ff $lib
+}
+if {"tt" in $corners} {
+  foreach lib [concat $::env(TT_CORNER_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner tt $lib
+  }
 }
