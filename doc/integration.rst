@@ -70,8 +70,9 @@ Clock
 M7 north through the channel between the two south engines to the band's
 centre line, then on M6 along the band in both directions to the x of
 each engine's ``clk`` pin, with M7 stubs north and south to those pins.
-The spine's tap is on the same bar, and its own tree (CTS buffers under
-the tap) reaches every spine register. Each engine has its own balanced
+A buffer at each end of the bar drives that column's stubs and a spine
+tap beside them, and each spine tap's tree reaches the spine registers on
+its side of the band. Each engine has its own balanced
 tree behind its pin (Chalet-ZC specification, Clocking).
 
 ================  =====  ========  ========  ========  ===========

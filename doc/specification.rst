@@ -848,16 +848,37 @@ Its corridor (0.64 um wide) is reserved as a routing blockage.
 ==============  ========  =========  ========  ===================
 tap             x (um)    y (um)     layer     wire from clk (um)
 ==============  ========  =========  ========  ===================
-u_engine0       117.948   180.726    M7 stub   284.4
-u_engine1       326.076   180.726    M7 stub   284.5
-u_engine2       117.948   140.304    M7 stub   284.3
-u_engine3       326.076   140.304    M7 stub   284.4
-spine           117.968   160.528    M6 bar    --
+u_engine0       117.948   200.706    M7 stub   304.3
+u_engine1       326.076   200.706    M7 stub   304.4
+u_engine2       117.948   140.304    M7 stub   304.3
+u_engine3       326.076   140.304    M7 stub   304.4
+spine_west      117.968   170.512    M6 bar    274.1
+spine_east      326.096   170.512    M6 bar    274.2
 ==============  ========  =========  ========  ===================
 
-The four engine taps are equal in wire length to 0.2 um. The spine's tap
-buffer stands at the west end of the bar, where the west stubs leave it,
-so that it sees the same bar delay as the engine taps.
+The four engine taps are equal in wire length to 0.2 um. The root buffer
+stands where the trunk meets the bar and drives the bar alone. A column
+buffer at each end of the bar drives that column's two stubs and the
+spine tap buffer beside it (``htree_spine_west`` and ``htree_spine_east``),
+so the spine taps see the same bar and column delay as the engine taps.
+
+The spine's registers sit beside the engine that they serve, not in
+groups at the ends of the band. Each register goes to the tap on its side
+of a split line, which is the middle of the widest stretch between the
+two taps that holds no ungated register (x 154 um on run t11's placement,
+between the ingress of streams 0 and 2 and the rest of the band). A clock
+gate whose registers lie on both sides, 32 or more on each, is cloned, and
+each copy is placed at the centre of its own registers. Each side has an
+ungated tree under its tap buffer and a branch for its clock gates, whose
+root stands beside the tap buffer. Every wire of a gate branch is kept
+under 40 um with buffers.
+
+The spine's groups (each side's ungated tree and each gate's tree) are
+balanced to the engines' mean register arrival at SS by delay buffers at
+each group's root, never on a leaf net. A leaf whose port registers are
+more than 30 ps ahead of the spine's mean gets delay ahead of its leaf
+buffer. Clock pins are held to 60 ps of transition at TT, and the tap
+report gives the largest clock pin slew at each corner.
 
 Inside each engine the SRAM clock pins hang on an earlier branch, about
 60 ps ahead of the flops, to meet the SRAMs' 50 ps input hold. Every gated
@@ -894,9 +915,9 @@ figure             pins
 clock insertion    every flop clock pin of both levels (SRAM clock pins
                    are left out)
 clock skew         latest less earliest arrival over the same pins
-tap spread         each engine's ``clk`` pin and the spine tap buffer's
-                   input (``htree_spine_tap/A``), as in the top's tap
-                   report
+tap spread         each engine's ``clk`` pin and the spine tap buffers'
+                   inputs (``htree_spine_west/A``, ``htree_spine_east/A``),
+                   as in the top's tap report
 =================  =======================================================
 
 In the flat netlist an engine's ``clk`` pin is hierarchical and has no

@@ -320,24 +320,27 @@ item [expr {$skew <= $skew_limit}] \
 
 # H-TREE TAPS
 # As in the top's tap report, an engine's tap is its clk pin, read at the pins that it drives
-# inside the engine. The spine's tap is the other leaf input on the same net, its tree's first
-# buffer.
-set tap_net [get_nets -of_objects [get_pins u_engine0/clk]]
+# inside the engine. Each engine column has a net of its own, and a spine tap is the other leaf
+# input on such a net, the first buffer of that side's tree.
 set taps {}
+set tap_nets {}
 foreach engine $engines {
-  if {[get_full_name [get_nets -of_objects [get_pins $engine/clk]]] ne [get_full_name $tap_net]} {
-    item 0 "H-tree: $engine/clk is not on net [get_full_name $tap_net]"
-    continue
-  }
   dict set taps $engine [dict get $entries $engine]
+  set net [get_full_name [get_nets -of_objects [get_pins $engine/clk]]]
+  if {$net ni $tap_nets} {
+    lappend tap_nets $net
+  }
 }
-foreach pin [get_pins -quiet -of_objects $tap_net] {
-  if {![string match u_engine* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
-    dict lappend taps spine $pin
+foreach net $tap_nets {
+  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+    if {![string match u_engine* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      dict set taps [get_full_name [get_cells -of_objects $pin]] [list $pin]
+    }
   }
 }
 set tap_names [lsort [dict keys $taps]]
-item [expr {$tap_names eq [list spine {*}$engines]}] "H-tree taps on net [get_full_name $tap_net]: [join $tap_names {, }]"
+item [expr {[llength $tap_names] == [llength $engines] + [llength $tap_nets]}] \
+  "H-tree taps on [join $tap_nets {, }]: [join $tap_names {, }]"
 set tap_arrivals {}
 foreach name $tap_names {
   set pins [dict get $taps $name]
@@ -349,7 +352,7 @@ foreach name $tap_names {
   set arrival [tcl::mathfunc::min {*}$values]
   lappend tap_arrivals $arrival
   set where [join [lmap pin $pins {get_full_name $pin}] {, }]
-  if {$name ne "spine"} { set where "$name/clk (read at $where)" }
+  if {$name in $engines} { set where "$name/clk (read at $where)" }
   puts [format "NOTE $tag tap %s %.1f ps at %s" $name $arrival $where]
 }
 if {[llength $tap_arrivals] < 2} {

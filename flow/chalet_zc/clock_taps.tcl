@@ -10,15 +10,39 @@ set taps {}
 foreach inst [get_cells -filter "ref_name == czc_engine" *] {
   lappend taps [get_full_name $inst] [get_pins [get_full_name $inst]/clk]
 }
-# The spine's tap is the input of its tree's first buffer, on the bar like the engine pins.
-lappend taps spine [get_pins htree_spine_tap/A]
+# A spine tap is the input of its side's tap buffer, on the column net like the engine pins.
+foreach side {west east} {
+  lappend taps spine_$side [get_pins htree_spine_$side/A]
+}
 set spine_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]
+
+# WIRE ALONG THE TREE
+# From the clk pin through the root and the column buffer, taken between pin centres.
+proc pin_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc manhattan {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set block [ord::get_db_block]
+set root [$block findInst htree_root]
+set trunk [manhattan [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] [pin_centre [$root findITerm A]]]
+
 set summary [open $tap_report w]
-puts $summary [format "%-10s %8s %8s" tap "SS (ps)" "FF (ps)"]
+puts $summary [format "%-12s %9s %9s %9s %8s %8s %10s" tap "x (um)" "y (um)" "wire (um)" "SS (ps)" "FF (ps)" "slew SS"]
 foreach {name pin} $taps {
+  set iterm [sta::sta_to_db_pin $pin]
+  set column_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [pin_centre $iterm] x y
+  set wire [expr {$trunk + [manhattan [pin_centre [$root findITerm Y]] [pin_centre [$column_buffer findITerm A]]] \
+    + [manhattan [pin_centre [$column_buffer findITerm Y]] [list $x $y]]}]
   set arrival(ss,$name) [get_property $pin arrival_max_rise]
   set arrival(ff,$name) [get_property $pin arrival_min_rise]
-  puts $summary [format "%-10s %8.1f %8.1f" $name $arrival(ss,$name) $arrival(ff,$name)]
+  puts $summary [format "%-12s %9.3f %9.3f %9.1f %8.1f %8.1f %10.1f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns $wire] $arrival(ss,$name) $arrival(ff,$name) [get_property $pin slew_max]]
 }
 puts $summary ""
 foreach {corner property insertion} [list ss arrival_max_rise $::env(TOP_ENGINE_INSERTION_SS) ff arrival_min_rise $::env(TOP_ENGINE_INSERTION_FF)] {
@@ -27,7 +51,7 @@ foreach {corner property insertion} [list ss arrival_max_rise $::env(TOP_ENGINE_
     lappend values $arrival($corner,$name)
   }
   set tap_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-  set engine_taps [lrange $values 0 end-1]
+  set engine_taps [lrange $values 0 end-2]
   set engine_tap [expr {[tcl::mathop::+ {*}$engine_taps] / [llength $engine_taps]}]
   lassign $insertion least mean most
   set engine_low [expr {[tcl::mathfunc::min {*}$engine_taps] + $least}]
@@ -46,6 +70,30 @@ foreach {corner property insertion} [list ss arrival_max_rise $::env(TOP_ENGINE_
   puts $summary [format "%s engine registers: mean %.1f min %.1f max %.1f" $corner $engine_mean $engine_low $engine_high]
   puts $summary [format "%s spine mean less engine mean %.1f ps, skew over both levels %.1f ps, largest insertion %.1f ps" \
     $corner [expr {$spine_mean - $engine_mean}] $skew [expr {max($spine_high, $engine_high)}]]
+}
+
+# CLOCK PIN SLEW
+# Pin slews are read per corner. Only pins above 40 ps at the slowest corner are read, since no
+# corner is slower.
+set clock_pins [concat $spine_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"] \
+  [get_pins -of_objects [get_cells -filter "ref_name == czc_engine" *] -filter "name == clk"]]
+set slow_pins [lsearch -all -inline -not [lmap pin $clock_pins {expr {[get_property $pin slew_max] >= 40 ? $pin : ""}}] {}]
+foreach scene [sta::scenes] {
+  set largest 0.0
+  set largest_pin ""
+  foreach pin $slow_pins {
+    sta::redirect_string_begin
+    report_slews -scenes $scene $pin
+    set slews [sta::redirect_string_end]
+    foreach value [regexp -all -inline {[0-9.]+:([0-9.]+)} $slews] {
+      if {[string is double $value] && $value > $largest} {
+        set largest $value
+        set largest_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts $summary [format "%s largest clock pin slew %.1f ps at %s (%d of %d pins at 40 ps or more at the slowest corner)" \
+    $scene $largest $largest_pin [llength $slow_pins] [llength $clock_pins]]
 }
 
 # HOLD BUFFERS

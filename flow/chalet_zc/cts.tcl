@@ -27,45 +27,166 @@ foreach inst [$block getInsts] {
   }
 }
 
-# GATE BRANCH
-# The clock gates take a branch of their own at the spine's tap. The tree builder would otherwise
-# hang the branch deep in the ungated tree. The branch is driven from the bar while the trees are
-# built, and moves behind the tap buffer after, so that both share the delay that balances them
-# with the engines.
-set tap_net [$block findNet htree_spine]
-set gate_net [odb::dbNet_create $block htree_spine_gates]
-$gate_net setSigType CLOCK
-set gate_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CTS_BUFFER)] htree_spine_gates_root]
-$gate_root setLocation {*}[[$block findInst htree_spine_tap] getLocation]
-$gate_root setPlacementStatus PLACED
-foreach iterm [$tap_net getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm disconnect
-    $iterm connect $gate_net
+# GATE CLONES
+# A gate whose registers lie on both sides of the split is cloned onto the other tap, and the clone
+# takes the registers on that side. Each copy then stands at the centre of its own registers. A
+# single gate spanned up to 230 um and fired about 140 ps ahead of its registers. A side with fewer
+# than 32 of a gate's registers stays with the gate.
+set split [[odb::dbIntProperty_find $block htree_split] getValue]
+foreach side {west east} {
+  set tap_net($side) [$block findNet htree_spine_$side]
+}
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] left bottom
+    incr x $left
+    incr y $bottom
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set side_loads(west) {}
+  set side_loads(east) {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend side_loads([expr {[lindex [[$iterm getInst] getLocation] 0] < $split ? "west" : "east"}]) $iterm
+    }
+  }
+  set own [expr {[[$gate findITerm CLK] getNet] eq $tap_net(west) ? "west" : "east"}]
+  set other [expr {$own eq "west" ? "east" : "west"}]
+  set gate_side([$gate getName]) $own
+  if {[llength $side_loads($other)] >= 32 && [llength $side_loads($own)] >= 32} {
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$other"]
+    set clone_net [odb::dbNet_create $block "[$output getName]_$other"]
+    $clone_net setSigType CLOCK
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm CLK] connect $tap_net($other)
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $side_loads($other) {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation {*}[centre $side_loads($other)]
+    $clone setPlacementStatus PLACED
+    set gate_side([$clone getName]) $other
+    incr clones
+  }
+  if {[llength $side_loads($own)]} {
+    $gate setLocation {*}[centre [concat $side_loads($own) [expr {[llength $side_loads($other)] < 32 ? $side_loads($other) : {}}]]]
   }
 }
-[$gate_root findITerm A] connect [$block findNet htree_bar]
-[$gate_root findITerm Y] connect $gate_net
+puts "clock gates: $clones clones"
 
-# SPINE TREE
+# GATE BRANCHES
+# The clock gates of each side take a branch of their own, whose root stands beside the tap buffer
+# on the same column net. The tree builder would otherwise hang the branch deep in the ungated tree.
+# Behind the tap buffer the gated groups were 18 ps later, and the latest of them set the largest
+# insertion.
+foreach side {west east} {
+  set gate_net($side) [odb::dbNet_create $block htree_spine_${side}_gates]
+  $gate_net($side) setSigType CLOCK
+  set gate_root($side) [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CTS_BUFFER)] htree_spine_${side}_gates_root]
+  $gate_root($side) setLocation {*}[[$block findInst htree_spine_$side] getLocation]
+  $gate_root($side) setPlacementStatus PLACED
+  foreach iterm [$tap_net($side) getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect $gate_net($side)
+    }
+  }
+  [$gate_root($side) findITerm A] connect [$block findNet htree_column_$side]
+  [$gate_root($side) findITerm Y] connect $gate_net($side)
+}
+
+# SPINE TREES
 # Each clock gate's output is listed as well, since a gated net is given no tree of its own
 # otherwise. The tree builder splits the list at spaces and looks each name up as the database
 # spells it, escapes included, so the list is built as a plain string.
-set tree_nets "htree_spine htree_spine_gates"
+set_max_transition -clock_path 60 [get_clocks clk]
+set tree_nets "htree_spine_west htree_spine_east htree_spine_west_gates htree_spine_east_gates"
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     append tree_nets " " [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(TOP_CTS_BUFFER) -buf_list $::env(TOP_CTS_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable
+
+# LONG GATE WIRES
+# Each side's gate branch has only a dozen sinks, up to 150 um apart, and the tree builder gives
+# it one or two leaf buffers, so the gates' CLK pins saw up to 105 ps of slew at SS. On every net
+# from the gate branch's root down to a gate, a load more than 40 um from its driver is reached
+# through a chain of buffers at most 40 um apart. The tool's own repair of long clock wires can't
+# be used, because it also buffers the H-tree's trunk and bar.
+proc split_long_wires {net limit} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x0 y0
+  set inserted 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set output [[$load getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} continue
+    lassign [[$load getInst] getLocation] x1 y1
+    set count [expr {int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $limit)) - 1}]
+    if {$count < 1} continue
+    set source $net
+    for {set index 1} {$index <= $count} {incr index} {
+      set name "[$net getName]_wire_[incr ::wire_buffers]"
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CTS_BUFFER)] $name]
+      $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}] [expr {$y0 + ($y1 - $y0) * $index / ($count + 1)}]
+      $buffer setPlacementStatus PLACED
+      set next [odb::dbNet_create $block ${name}_net]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $next
+      set source $next
+    }
+    $load disconnect
+    $load connect $source
+    incr inserted $count
+  }
+  return $inserted
+}
+
+set ::wire_buffers 0
+set limit [ord::microns_to_dbu 40]
+set branch_nets {}
+foreach side {west east} {
+  set pending [list [[$gate_root($side) findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend branch_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+foreach net $branch_nets {
+  split_long_wires $net $limit
+}
+puts "gate branches: $::wire_buffers buffers on wires over 40 um"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set tap_report $::env(REPORT_DIR)/4_3_tree_taps_before.rpt
 source $::env(TOP_FLOW_DIR)/clock_taps.tcl
 
 # GROUPS
-# Every spine register belongs to the ungated group or to the group of the clock gate above it.
+# Every spine register belongs to the ungated group of its side or to the group of the clock gate
+# above it.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -74,9 +195,8 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-set groups(ungated) {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"] {
-  set group ungated
+  set group ""
   set load $pin
   while {1} {
     set source [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
@@ -88,19 +208,30 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
       set gates($group) [sta::sta_to_db_inst $cell]
       break
     }
+    if {[get_full_name $cell] in {htree_spine_west htree_spine_east}} {
+      set group "ungated [lindex [split [get_full_name $cell] _] end]"
+      break
+    }
     if {![string match BUF* $reference]} break
     set load [get_pins [get_full_name $cell]/A]
   }
   lappend groups($group) $pin
 }
+foreach group [array names groups] {
+  set tree_mean($group) [mean_arrival $groups($group)]
+  if {[info exists gates($group)]} {
+    set group_side($group) $gate_side([$gates($group) getName])
+  } else {
+    set group_side($group) [lindex $group end]
+  }
+}
 
 # BALANCE WITH THE ENGINES
 # The spine's registers must arrive with the engines' at SS, that is the engine taps' mean arrival
-# plus the engines' mean insertion. Delay that every group needs goes into one chain behind the tap
-# buffer, which both branches share. Hold paths between the groups then see OCV only on the short
-# trees below it. Each later round puts one delay buffer ahead of every group that is still early by
-# more than half a buffer: ahead of the ungated tree's root, or ahead of a gate's CLK. A group that
-# arrives late is left as it is.
+# plus the engines' mean insertion. Each round puts one delay buffer ahead of every group that is
+# still early by more than half a buffer: ahead of its side's ungated tree root, or ahead of a gate's
+# CLK. A group that arrives late is left as it is. No delay goes on a leaf net, where one small
+# buffer drives many clock pins.
 set engine_clocks [get_pins -of_objects [get_cells -filter "ref_name == czc_engine" *] -filter "name == clk"]
 set target [expr {[mean_arrival $engine_clocks] + [lindex $::env(TOP_ENGINE_INSERTION_SS) 1]}]
 proc delay_ahead {loads name} {
@@ -120,38 +251,21 @@ proc delay_ahead {loads name} {
   [$buffer findITerm Y] connect $net
 }
 
-set step 20.0
-set delays 0
-set tap [$block findInst htree_spine_tap]
-set ungated_root {}
-foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend ungated_root $iterm
-  }
-}
-set gate_input [$gate_root findITerm A]
-$gate_input disconnect
-$gate_input connect [[$tap findITerm Y] getNet]
-estimate_parasitics -placement
-
-# SHARED DELAY
-for {set round 0} {$round < 20} {incr round} {
-  set shortest [expr {$target - [mean_arrival $groups(ungated)]}]
-  foreach group [array names groups] {
-    set shortest [expr {min($shortest, $target - [mean_arrival $groups($group)])}]
-  }
-  if {$shortest < $step} break
+proc tap_loads {net} {
   set loads {}
-  foreach iterm [[$gate_input getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  delay_ahead $loads spine_delay_$delays
-  incr delays
-  estimate_parasitics -placement
+  return $loads
 }
-set shared $delays
+
+set step 25.0
+set delays 0
+foreach side {west east} {
+  set ungated_root($side) [tap_loads [[[$block findInst htree_spine_$side] findITerm Y] getNet]]
+}
 
 # GROUP DELAY
 for {set round 0} {$round < 10} {incr round} {
@@ -159,10 +273,10 @@ for {set round 0} {$round < 10} {incr round} {
   foreach group [array names groups] {
     set short [expr {$target - [mean_arrival $groups($group)]}]
     if {$short < $step / 2} continue
-    if {$group eq "ungated"} {
-      set loads $ungated_root
-    } else {
+    if {[info exists gates($group)]} {
       set loads [list [$gates($group) findITerm CLK]]
+    } else {
+      set loads $ungated_root($group_side($group))
     }
     delay_ahead $loads spine_delay_$delays
     incr delays
@@ -171,14 +285,15 @@ for {set round 0} {$round < 10} {incr round} {
   if {!$inserted} break
   estimate_parasitics -placement
 }
+
 # PORT REGISTERS
 # Port budgets count from the mean arrival at the spine's registers, and sign-off holds the
-# registers on port paths within 5% of the period of that mean. The tree leaves port registers at
-# the die's edges early: in_ready about 115 ps and the east register and its state copies up to
-# 100 ps, so rst_n and out_ready then miss setup into them. The registers that a functional input
-# reaches, or that launch to an output, get delay buffers ahead of their clock pins, a chain for
-# each leaf net, until the latest of them on that leaf arrives with the mean. Late ones stay as
-# they are. Scan ports are left out: their shift paths have a 4 ns budget.
+# registers on port paths within 5% of the period of that mean at SS, TT and FF. The registers that
+# a functional input reaches, or that launch to an output, are found, and each leaf net whose
+# latest port register is more than 30 ps early gets delay buffers ahead of its driver's input,
+# until it is no more than 30 ps early. The leaf buffer keeps its own load, so its slew is
+# unchanged. Late ones stay as they are. Scan ports are left out: their shift paths have a 4 ns
+# budget.
 set spine_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]
 set port_inputs {}
 foreach port [all_inputs] {
@@ -206,12 +321,9 @@ foreach pin [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs tim
   }
 }
 set port_leaves [dict create]
-set port_iterms [dict create]
 dict for {name cell} $port_cells {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-  set net_name [get_full_name [get_nets -of_objects $pin]]
-  dict lappend port_leaves $net_name $pin
-  dict lappend port_iterms $net_name [sta::sta_to_db_pin $pin]
+  dict lappend port_leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
 set port_delays 0
 for {set round 0} {$round < 3} {incr round} {
@@ -222,9 +334,11 @@ for {set round 0} {$round < 3} {incr round} {
     foreach pin $pins {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-    set count [expr {int(round(($spine_mean - $latest) / $step))}]
+    set count [expr {int(ceil(($spine_mean - 30.0 - $latest) / $step))}]
+    set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    if {[$driver findITerm A] eq "NULL" || $count < 1} continue
     for {set index 0} {$index < $count} {incr index} {
-      delay_ahead [dict get $port_iterms $net_name] spine_port_delay_$port_delays
+      delay_ahead [list [$driver findITerm A]] spine_port_delay_$port_delays
       incr port_delays
       incr inserted
     }
@@ -232,21 +346,24 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$inserted} break
   estimate_parasitics -placement
 }
-set port_arrivals {}
-dict for {net_name pins} $port_leaves {
-  foreach pin $pins {
-    lappend port_arrivals [get_property $pin arrival_max_rise]
-  }
-}
 set spine_mean [mean_arrival $spine_clocks]
-puts [format "port registers: %d on %d leaf nets, %d delay buffers; at SS %.1f to %.1f ps against a mean of %.1f ps" \
-  [dict size $port_cells] [dict size $port_leaves] $port_delays \
-  [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] $spine_mean]
+set port_pins [concat {*}[dict values $port_leaves]]
+foreach corner {ss ff} property {arrival_max_rise arrival_min_rise} {
+  set arrivals [lmap pin $spine_clocks {get_property $pin $property}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set offsets [lmap pin $port_pins {expr {[get_property $pin $property] - $mean}}]
+  set outside [llength [lsearch -all -not -regexp [lmap offset $offsets {expr {abs($offset) <= 44.45}}] {^1$}]]
+  puts [format "port registers at %s: %d on %d leaf nets, %d delay buffers, %.1f to %+.1f ps about the mean of %.1f ps, %d beyond 44.45 ps" \
+    $corner [dict size $port_cells] [dict size $port_leaves] $port_delays \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $outside]
+}
 
 set balance [open $::env(REPORT_DIR)/4_3_tree_groups.rpt w]
-puts $balance [format "target %.1f ps at SS, %d delay buffers, %d of them shared" $target $delays $shared]
+puts $balance [format "target %.1f ps at SS, %d delay buffers, %d gate clones" $target $delays $clones]
 foreach group [lsort [array names groups]] {
-  puts $balance [format "%-40s %5d registers, mean %.1f ps" $group [llength $groups($group)] [mean_arrival $groups($group)]]
+  set arrivals [lmap pin $groups($group) {get_property $pin arrival_max_rise}]
+  puts $balance [format "%-44s %-4s %5d registers, mean %.1f ps (tree alone %.1f), %.1f to %.1f ps" $group $group_side($group) \
+    [llength $groups($group)] [mean_arrival $groups($group)] $tree_mean($group) [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 close $balance
 puts [exec cat $::env(REPORT_DIR)/4_3_tree_groups.rpt]

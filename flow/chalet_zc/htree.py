@@ -55,10 +55,10 @@ segments = [
     ("stub_u_engine1", "M7", east_x, centre_y, east_x, taps["u_engine1"][1]),
     ("stub_u_engine3", "M7", east_x, taps["u_engine3"][1], east_x, centre_y),
 ]
-# The spine's own tap sits on the bar a quarter of the way to the west column, so that its buffer
-# has band rows beside it and leaves the trunk's via stack clear.
-spine_tap = (on_track(trunk_x - (trunk_x - west_x) // 4, "M7"), centre_y)
-tap_points = [(name, x, y) for name, (x, y) in sorted(taps.items())] + [("spine", *spine_tap)]
+# The spine has a tap at each column junction, where the stubs leave the bar. Its registers sit
+# beside the engines that they serve, so each tap feeds the half of the band around its column.
+spine_taps = [("spine_west", west_x, centre_y), ("spine_east", east_x, centre_y)]
+tap_points = [(name, x, y) for name, (x, y) in sorted(taps.items())] + spine_taps
 
 # RESERVATION
 # Routing blockages keep the corridor free of signal wires until the tree is built, which removes them.
@@ -92,11 +92,8 @@ with open(f"{os.environ['REPORT_DIR']}/htree.txt", "w") as report:
         report.write(f"{name:16s} {layer} {um(x1):8.3f} {um(y1):8.3f} {um(x2):8.3f} {um(y2):8.3f} {um(lengths[name]):8.3f}\n")
     report.write("\ntap x y wire from clk (um)\n")
     for name, x, y in tap_points:
-        if name != "spine":
-            pin_x, pin_y = taps[name]
-            path = lengths["trunk"] + abs((west_x if x < trunk_x else east_x) - trunk_x) + abs(pin_y - centre_y)
-        else:
-            path = lengths["trunk"] + abs(x - trunk_x)
+        column = west_x if x < trunk_x else east_x
+        path = lengths["trunk"] + abs(column - trunk_x) + abs(y - centre_y)
         report.write(f"{name:10s} {um(x):8.3f} {um(y):8.3f} {um(path):8.3f}\n")
 print(open(f"{os.environ['REPORT_DIR']}/htree.txt").read())
 design.writeDb(f"{out}/2_3_htree.odb")

@@ -15,9 +15,10 @@ foreach obstruction [$block getObstructions] {
 }
 
 # TREE BUFFERS
-# The root stands in the band where the trunk meets the bar. It drives the whole bar, the four stubs
-# and the spine's tap buffer, which starts the spine's own tree (61 fF in all). A buffer at each
-# engine column cost 74 ps of insertion at SS and was left out.
+# The root stands in the band where the trunk meets the bar and drives the bar alone. A column
+# buffer at each end of the bar drives that column's two stubs and the spine tap buffer beside it.
+# With the root driving the whole bar and all four stubs (61 fF), the engine clk pins saw up to
+# 145 ps of slew at SS.
 proc place_buffer {name x y} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $::env(TOP_HTREE_BUFFER)]
@@ -35,28 +36,79 @@ proc new_clock_net {name} {
   return $net
 }
 
-# The spine's tap buffer stands at the west end of the bar, where the west stubs leave it, so that
-# its wire from the root is the engines' less one 20 um stub. At the floorplan's tap, a quarter of
-# the way out, it read 35 ps ahead of the engine taps at SS.
 lassign $htree_segment(trunk) layer x1 y1 root_x root_y
-lassign $htree_segment(bar_west) layer west_x
-set buffers [list [place_buffer htree_root $root_x $root_y] [place_buffer htree_spine_tap $west_x $root_y]]
-lassign $buffers root spine_tap
+set root [place_buffer htree_root $root_x $root_y]
+set bar [new_clock_net htree_bar]
+set buffers [list $root]
+foreach side {west east} {
+  lassign $htree_tap(spine_$side) x y
+  set column($side) [place_buffer htree_column_$side $x $y]
+  set column_net($side) [new_clock_net htree_column_$side]
+  [$column($side) findITerm A] connect $bar
+  [$column($side) findITerm Y] connect $column_net($side)
+  set tap($side) [place_buffer htree_spine_$side $x [expr {$y + 1.08}]]
+  set tap_net($side) [new_clock_net htree_spine_$side]
+  [$tap($side) findITerm A] connect $column_net($side)
+  [$tap($side) findITerm Y] connect $tap_net($side)
+  lappend buffers $column($side) $tap($side)
+}
 
 # NETS
-# clk keeps only the trunk to the root. Every spine sink moves behind the spine's tap.
+# clk keeps only the trunk to the root. Each engine pin goes to its column, and each spine sink to
+# the tap on its side of a split line. The line is the centre of the widest stretch between the
+# taps that holds no register, which falls between the ingress of streams 0 and 2 and the rest of
+# the band. A split at the trunk left 129 registers of stream 1's ingress on the west tap, 100 um
+# from it, and the tree reached them 60 ps late. A clock gate goes by the mean position of its
+# registers, since the gates stand near the trunk. The split is kept on the block for the tree stage.
 set clock [$block findNet clk]
-set bar [new_clock_net htree_bar]
-set spine [new_clock_net htree_spine]
+set positions {}
+foreach iterm [$clock getITerms] {
+  set inst [$iterm getInst]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend positions [lindex [$inst getLocation] 0]
+  }
+}
+set west_tap [ord::microns_to_dbu [lindex $htree_tap(spine_west) 0]]
+set east_tap [ord::microns_to_dbu [lindex $htree_tap(spine_east) 0]]
+set previous $west_tap
+set widest 0
+foreach x [lsort -integer $positions] {
+  if {$x <= $west_tap} continue
+  if {$x >= $east_tap} break
+  if {$x - $previous > $widest} {
+    set widest [expr {$x - $previous}]
+    set split [expr {($x + $previous) / 2}]
+  }
+  set previous $x
+}
+odb::dbIntProperty_create $block htree_split $split
+puts [format "spine taps split at x %.1f um, in a gap of %.1f um" [ord::dbu_to_microns $split] [ord::dbu_to_microns $widest]]
+
+proc sink_x {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [lindex [$inst getLocation] 0]
+  }
+  set total 0
+  set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      incr total [lindex [[$load getInst] getLocation] 0]
+      incr count
+    }
+  }
+  return [expr {$total / max($count, 1)}]
+}
 set engines 0
 foreach iterm [$clock getITerms] {
   set inst [$iterm getInst]
+  set side [expr {[sink_x $iterm] < $split ? "west" : "east"}]
   $iterm disconnect
   if {[[$inst getMaster] isBlock]} {
-    $iterm connect $bar
+    $iterm connect $column_net($side)
     incr engines
   } else {
-    $iterm connect $spine
+    $iterm connect $tap_net($side)
   }
 }
 if {$engines != 4} {
@@ -64,8 +116,6 @@ if {$engines != 4} {
 }
 [$root findITerm A] connect $clock
 [$root findITerm Y] connect $bar
-[$spine_tap findITerm A] connect $bar
-[$spine_tap findITerm Y] connect $spine
 
 # LEGALISATION
 detailed_placement
