@@ -21,21 +21,56 @@ close $congestion
 
 
 # H-TREE LAYERS
+# The H-tree belongs on M6 and M7. Below M6 only the via stack at each of its pins is allowed,
+# that is a guide within 2 um of a pin. Any other guide below M6 fails the stage.
 set layers [open $reports/5_1_htree_layers.txt w]
 puts $layers "net layer guide_um"
-foreach name {clk htree_bar} {
+set reach [ord::microns_to_dbu 2]
+set stray {}
+foreach name {clk htree_bar htree_column_west htree_column_east} {
+  set net [[ord::get_db_block] findNet $name]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend pins [$bpin getBBox]
+    }
+  }
   array unset length
-  foreach guide [[[ord::get_db_block] findNet $name] getGuides] {
+  foreach guide [$net getGuides] {
     set box [$guide getBox]
-    set layer [[$guide getLayer] getName]
-    if {![info exists length($layer)]} { set length($layer) 0.0 }
-    set length($layer) [expr {$length($layer) + [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]}]
+    set layer [$guide getLayer]
+    if {![info exists length([$layer getName])]} { set length([$layer getName]) 0.0 }
+    set length([$layer getName]) [expr {$length([$layer getName]) + [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]}]
+    if {[$layer getRoutingLevel] >= 6} continue
+    set near 0
+    foreach pin $pins {
+      if {[$box xMax] >= [$pin xMin] - $reach && [$box xMin] <= [$pin xMax] + $reach &&
+          [$box yMax] >= [$pin yMin] - $reach && [$box yMin] <= [$pin yMax] + $reach &&
+          max([$box dx], [$box dy]) <= 2 * $reach + max([$pin dx], [$pin dy])} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend stray [format "%s %s %.1f um at (%.1f, %.1f)" $name [$layer getName] \
+        [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
   }
   foreach layer [lsort [array names length]] {
-    puts $layers [format "%-16s %s %8.1f" $name $layer $length($layer)]
+    puts $layers [format "%-20s %s %8.1f" $name $layer $length($layer)]
   }
 }
+puts $layers "\n[llength $stray] H-tree guides below M6 away from a pin"
+foreach line $stray {
+  puts $layers $line
+}
 close $layers
+if {[llength $stray]} {
+  utl::error FLW 22 "[llength $stray] H-tree guides below M6 away from a pin, see 5_1_htree_layers.txt"
+}
 
 # REPORTS
 estimate_parasitics -global_routing
