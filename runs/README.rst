@@ -209,6 +209,16 @@ a figure that the stage does not produce yet.
      - 0 router violations, 1,550 M6.W.2 markers
      - 8,368
      - `both levels to GDS, third pass <full_pass_e6_t10.rst>`_
+   * - h5
+     - chalet_zc
+     - clock tree and its repair (4_cts) on t11's placement
+     - -149.8
+     - -106,975
+     - -1.4 (FF)
+     - --
+     - --
+     - 8,029
+     - `spine taps per column <top_clock_taps.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
