@@ -876,8 +876,15 @@ spine_east      326.096   170.512    M6 bar    274.2
 The four engine taps are equal in wire length to 0.2 um. The root buffer
 stands where the trunk meets the bar and drives the bar alone. A column
 buffer at each end of the bar drives that column's two stubs and the
-spine tap buffer beside it (``htree_spine_west`` and ``htree_spine_east``),
-so the spine taps see the same bar and column delay as the engine taps.
+spine tap buffer beside it (``htree_spine_west`` and ``htree_spine_east``).
+Each stub ends in a leaf buffer in the band, half a micron outside the
+engine's halo at its ``clk`` pin (``htree_leaf_u_engine0`` and so on), so
+the spine taps and the engine pins sit one buffer below the same column
+net. The global router keeps clock nets that drive no register clock on
+M6 and M7, and it counts an engine's ``clk`` pin as a register clock, so
+without the leaf buffers the stubs were routed on M2 to M5. The global
+route stage fails when a guide of the trunk, bar, columns or leaf nets
+lies below M6 more than 2 um from a pin of its net.
 
 The spine's registers sit beside the engine that they serve, not in
 groups at the ends of the band. Each register goes to the tap on its side
@@ -932,8 +939,9 @@ figure             pins
 clock insertion    every flop clock pin of both levels (SRAM clock pins
                    are left out)
 clock skew         latest less earliest arrival over the same pins
-tap spread         each engine's ``clk`` pin and the spine tap buffers'
-                   inputs (``htree_spine_west/A``, ``htree_spine_east/A``),
+tap spread         each engine's ``clk`` pin and the outputs of the other
+                   buffers on the column nets (``htree_spine_west/Y``,
+                   ``htree_spine_east/Y`` and the gate branches' roots),
                    as in the top's tap report
 =================  =======================================================
 

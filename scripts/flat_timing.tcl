@@ -320,27 +320,48 @@ item [expr {$skew <= $skew_limit}] \
 
 # H-TREE TAPS
 # As in the top's tap report, an engine's tap is its clk pin, read at the pins that it drives
-# inside the engine. Each engine column has a net of its own, and a spine tap is the other leaf
-# input on such a net, the first buffer of that side's tree.
+# inside the engine. The engine's tap net is the first net above its clk pin with more than one
+# load, the column net. A spine tap is any other load on a tap net, read at the buffer's output
+# when the load is a buffer, since the engine pins hang one buffer below that net.
+proc single_source {pin} {
+  return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+proc load_count {net} {
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
 set taps {}
 set tap_nets {}
+set leaf_cells {}
 foreach engine $engines {
   dict set taps $engine [dict get $entries $engine]
-  set net [get_full_name [get_nets -of_objects [get_pins $engine/clk]]]
-  if {$net ni $tap_nets} {
-    lappend tap_nets $net
+  set net [get_nets -of_objects [get_pins $engine/clk]]
+  while {[load_count $net] == 1 && [set source [single_source [get_pins $engine/clk]]] ne ""} {
+    set cell [get_cells -of_objects $source]
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} break
+    lappend leaf_cells [get_full_name $cell]
+    set net [get_nets -of_objects $input]
+  }
+  if {[get_full_name $net] ni $tap_nets} {
+    lappend tap_nets [get_full_name $net]
   }
 }
+set spine_taps 0
 foreach net $tap_nets {
-  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
-    if {![string match u_engine* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
-      dict set taps [get_full_name [get_cells -of_objects $pin]] [list $pin]
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_engine* [get_full_name $pin]] || [get_full_name $cell] in $leaf_cells} continue
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] == 1 && [string match BUF* [get_property $cell ref_name]]} {
+      dict set taps [get_full_name $cell] [list $outputs]
+    } else {
+      dict set taps [get_full_name $cell] [list $pin]
     }
+    incr spine_taps
   }
 }
 set tap_names [lsort [dict keys $taps]]
-item [expr {[llength $tap_names] == [llength $engines] + [llength $tap_nets]}] \
-  "H-tree taps on [join $tap_nets {, }]: [join $tap_names {, }]"
+item [expr {$spine_taps > 0}] "H-tree taps on [join $tap_nets {, }]: [join $tap_names {, }]"
 set tap_arrivals {}
 foreach name $tap_names {
   set pins [dict get $taps $name]

@@ -41,12 +41,13 @@ def test_passes_clean_design(tmp_path, mode, corner):
 
 
 def test_engine_taps_include_the_top_wire(tmp_path):
-    # The engines' clk pins hang on the same branches as the spine's registers. Without the top's
-    # wire their loads would read the clock port's own arrival.
+    # The engines' clk pins hang on the same net as the spine's registers, which are its other taps.
+    # Without the top's wire the engines' loads would read the clock port's own arrival.
     code, output = flat_timing(tmp_path)
     arrivals = taps(output, "func_ss")
-    assert sorted(arrivals) == ["spine", "u_engine0", "u_engine1", "u_engine2", "u_engine3"], output
-    assert all(arrivals[f"u_engine{index}"] >= arrivals["spine"] for index in range(4)), output
+    spine = [f"{kind}_reg{index}" for kind in ("in", "out") for index in range(4)]
+    assert sorted(arrivals) == sorted(spine + [f"u_engine{index}" for index in range(4)]), output
+    assert all(arrivals[f"u_engine{index}"] >= arrivals[name] for index in range(4) for name in spine), output
 
 
 def test_port_delays_count_from_a_spine_register(tmp_path):

@@ -10,14 +10,19 @@ set taps {}
 foreach inst [get_cells -filter "ref_name == czc_engine" *] {
   lappend taps [get_full_name $inst] [get_pins [get_full_name $inst]/clk]
 }
-# A spine tap is the input of its side's tap buffer, on the column net like the engine pins.
+# A spine tap is the output of a buffer on a column net, like the engines' leaf buffers: the tap
+# buffer of each side and, once the tree stage has placed it, the root of that side's gate branch.
+set engine_count [expr {[llength $taps] / 2}]
 foreach side {west east} {
-  lappend taps spine_$side [get_pins htree_spine_$side/A]
+  lappend taps spine_$side [get_pins htree_spine_$side/Y]
+  foreach pin [get_pins -quiet htree_spine_${side}_gates_root/Y] {
+    lappend taps spine_${side}_gates $pin
+  }
 }
 set spine_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]
 
 # WIRE ALONG THE TREE
-# From the clk pin through the root and the column buffer, taken between pin centres.
+# From the clk pin through every buffer up to the tap, taken between pin centres.
 proc pin_centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -27,18 +32,25 @@ proc manhattan {from to} {
   lassign $to x2 y2
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
-set block [ord::get_db_block]
-set root [$block findInst htree_root]
-set trunk [manhattan [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] [pin_centre [$root findITerm A]]]
+proc tree_wire {iterm} {
+  set block [ord::get_db_block]
+  set wire 0
+  if {[$iterm isOutputSignal]} {
+    set iterm [[$iterm getInst] findITerm A]
+  }
+  while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+    set wire [expr {$wire + [manhattan [pin_centre $driver] [pin_centre $iterm]]}]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return [expr {$wire + [manhattan [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]] [pin_centre $iterm]]}]
+}
 
 set summary [open $tap_report w]
 puts $summary [format "%-12s %9s %9s %9s %8s %8s %10s" tap "x (um)" "y (um)" "wire (um)" "SS (ps)" "FF (ps)" "slew SS"]
 foreach {name pin} $taps {
   set iterm [sta::sta_to_db_pin $pin]
-  set column_buffer [[[$iterm getNet] getFirstOutput] getInst]
   lassign [pin_centre $iterm] x y
-  set wire [expr {$trunk + [manhattan [pin_centre [$root findITerm Y]] [pin_centre [$column_buffer findITerm A]]] \
-    + [manhattan [pin_centre [$column_buffer findITerm Y]] [list $x $y]]}]
+  set wire [tree_wire $iterm]
   set arrival(ss,$name) [get_property $pin arrival_max_rise]
   set arrival(ff,$name) [get_property $pin arrival_min_rise]
   puts $summary [format "%-12s %9.3f %9.3f %9.1f %8.1f %8.1f %10.1f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
@@ -51,7 +63,7 @@ foreach {corner property insertion} [list ss arrival_max_rise $::env(TOP_ENGINE_
     lappend values $arrival($corner,$name)
   }
   set tap_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-  set engine_taps [lrange $values 0 end-2]
+  set engine_taps [lrange $values 0 [expr {$engine_count - 1}]]
   set engine_tap [expr {[tcl::mathop::+ {*}$engine_taps] / [llength $engine_taps]}]
   lassign $insertion least mean most
   set engine_low [expr {[tcl::mathfunc::min {*}$engine_taps] + $least}]

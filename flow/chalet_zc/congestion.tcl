@@ -1,6 +1,6 @@
 source $::env(TOP_FLOW_DIR)/load.tcl
 
-set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-$::env(TOP_MAX_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_MAX_LAYER) 0.25
 
 # GLOBAL ROUTE ESTIMATE

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_PNR)
-set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-$::env(TOP_MAX_LAYER)
 set reports $::env(REPORT_DIR)
 estimate_parasitics -placement
 

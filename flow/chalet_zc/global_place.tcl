@@ -7,7 +7,7 @@ check_constrained
 
 # CELLS AND LAYERS
 set_dont_use $::env(DONT_USE_PNR)
-set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-$::env(TOP_MAX_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_MAX_LAYER) 0.25
 
 # GLOBAL PLACEMENT

@@ -3,7 +3,7 @@ source $::env(TOP_FLOW_DIR)/checks.tcl
 
 read_constraints $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_PNR)
-set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-$::env(TOP_MAX_LAYER)
 set block [ord::get_db_block]
 
 # RESERVED ROUTE
@@ -116,6 +116,36 @@ if {$engines != 4} {
 }
 [$root findITerm A] connect $clock
 [$root findITerm Y] connect $bar
+
+# LEAF BUFFERS
+# Each engine pin hangs from a buffer of its own, placed in the band half a micron outside the
+# engine's halo, at its pin. The global router holds only the clock nets that drive no register
+# clock to the clock layers (M6 and M7), and it counts an engine pin as a register clock, so a
+# column net that reached the engines directly was routed on M2 to M5.
+set leaf_cell [[ord::get_db] findMaster $::env(TOP_HTREE_BUFFER)]
+set halo [ord::microns_to_dbu [expr {$::env(TOP_MACRO_HALO_UM) + 0.5}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set column_feed [$pin getNet]
+  set box [$pin getBBox]
+  set engine [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$leaf_cell getWidth] / 2}]
+  if {[$box yMin] - [$engine yMin] < [$engine yMax] - [$box yMax]} {
+    set y [expr {[$engine yMin] - $halo - [$leaf_cell getHeight]}]
+  } else {
+    set y [expr {[$engine yMax] + $halo}]
+  }
+  set leaf [odb::dbInst_create $block $leaf_cell htree_leaf_[$inst getName]]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  set leaf_net [new_clock_net htree_leaf_[$inst getName]]
+  $pin disconnect
+  $pin connect $leaf_net
+  [$leaf findITerm A] connect $column_feed
+  [$leaf findITerm Y] connect $leaf_net
+  lappend buffers $leaf
+}
 
 # LEGALISATION
 detailed_placement

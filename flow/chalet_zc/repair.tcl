@@ -3,7 +3,7 @@ source $::env(TOP_FLOW_DIR)/checks.tcl
 
 read_constraints $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_PNR)
-set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-$::env(TOP_MAX_LAYER)
 estimate_parasitics -placement
 
 # PORT BUFFERS

@@ -1,6 +1,7 @@
 # ROUTING LAYERS
-# The spine's clock keeps to M4 and up, like the H-tree, whose trunk and bar run on M6 and M7.
-set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+# Clock nets that drive no register clock keep to M6 and M7, the H-tree's layers. The router
+# applies the clock range to those nets only, and routes the leaf nets with the signals.
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-$::env(TOP_MAX_LAYER)
 
 # LAYER ADJUSTMENT
 # The band carries every west-to-east net, so its horizontal layers (M2, M4, M6) overflow at the

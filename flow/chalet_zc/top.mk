@@ -38,6 +38,7 @@ TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_HOLD_MARGIN ?= 10
 TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 8
+TOP_MACRO_HALO_UM ?= 1.08
 TOP_FILL_CELLS ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
                     FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -50,7 +51,8 @@ TOP_ENV = DESIGN=chalet_zc OUT_DIR=$(TOP_OUT) REPORT_DIR=$(TOP_OUT)/reports \
   TOP_BAND_MIN_UM=$(TOP_BAND_MIN_UM) TOP_CHANNEL_UM=$(TOP_CHANNEL_UM) TOP_PORT_BLOCK_UM=$(TOP_PORT_BLOCK_UM) TOP_PICTURE=$(TOP_OUT)/3_place.png FLOW_HOME=$(FLOW_HOME) \
   TOP_ENGINE_GDS=$(TOP_ENGINE_GDS) TOP_ENGINE_INSERTION_SS="$(TOP_ENGINE_INSERTION_SS)" TOP_ENGINE_INSERTION_FF="$(TOP_ENGINE_INSERTION_FF)" \
   TOP_HTREE_BUFFER=$(TOP_HTREE_BUFFER) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
-  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
+  TOP_MACRO_HALO_UM=$(TOP_MACRO_HALO_UM)
 
 # Every stage reads the previous database and writes its own, with a log of the same name and a
 # line in logs/runtimes.txt.
@@ -79,7 +81,7 @@ $(TOP_OUT)/stamps/$(1).hash: FORCE
 endef
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_FLOW_DIR)/synth.tcl flow/common/synth_libraries.tcl flow/common/synth_map.tcl flow/common/settings.mk,$(ASAP7_USE_VT) $(TOP_CLOCK_PS)))
-$(eval $(call top_stamp,floorplan,$(TOP_ENGINE_VIEWS) $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/load.tcl,$(TOP_BAND_UTILIZATION) $(TOP_BAND_MIN_UM) $(TOP_CHANNEL_UM) $(TOP_PORT_BLOCK_UM)))
+$(eval $(call top_stamp,floorplan,$(TOP_ENGINE_VIEWS) $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/load.tcl,$(TOP_BAND_UTILIZATION) $(TOP_BAND_MIN_UM) $(TOP_CHANNEL_UM) $(TOP_PORT_BLOCK_UM) $(TOP_MACRO_HALO_UM)))
 $(eval $(call top_stamp,scan,flow/common/scan_swap.py,$(TIE_LO)))
 $(eval $(call top_stamp,pins,$(TOP_FLOW_DIR)/pins.py,))
 $(eval $(call top_stamp,htree,$(TOP_FLOW_DIR)/htree.py,))
@@ -91,7 +93,7 @@ $(eval $(call top_stamp,detail_place,$(TOP_FLOW_DIR)/detail_place.tcl,))
 $(eval $(call top_stamp,picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
 $(eval $(call top_stamp,scan_stitch,$(TOP_FLOW_DIR)/scan_stitch.py,))
-$(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_HTREE_BUFFER)))
+$(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_HTREE_BUFFER) $(TOP_MACRO_HALO_UM)))
 $(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.tcl flow/common/libs.tcl $(TOP_FLOW_DIR)/load.tcl,$(TOP_CTS_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN)))
