@@ -64,7 +64,8 @@ ENGINE_ROUTE_ADJUST     ?= 0.25
 # Each flavour's rows take fill of their own flavour.
 ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
                              FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-ROUTE_THREADS           ?= 8
+# Routing results repeat only at the same thread count.
+ROUTE_THREADS           ?= 12
 # Run e6 read setup -27.4 ps and hold -5.1 ps on the routed database, and -33.4 ps and -4.6 ps
 # after the ECO stage, whose full second route gave back more than its repairs gained. The final
 # database is therefore taken from detailed routing; ENGINE_ECO=1 takes it from the ECO stage.
