@@ -1,8 +1,13 @@
 # GENERIC SYNTHESIS
-# Carry chains go to Kogge-Stone prefix trees.
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Carry chains go to Kogge-Stone prefix trees. No flop is merged into a memory read port
+# (-nordff), because that moves RTL registers and the layout is compared with the RTL.
+synth -top $top -flatten -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
+
+# FLOP NAMES
+# Under yosys -import the rename pass is called renames, since Tcl has its own rename.
+# Flops take the names of the registers they drive before opt -purge drops those wires.
 renames -wire
 opt -purge
 

@@ -19,10 +19,16 @@ foreach name $::env(KEEP_MODULES) {
 }
 tee -o $reports/synth_hierarchy.txt hierarchy -top $top
 
-# REPLICAS
-# Select copies are marked keep in the RTL, but Yosys only honours keep on the flop itself.
-# The mark is moved to the flops that drive those wires, so that the copies are not merged.
+# REGISTERS
+# Every RTL register keeps a flop of its own. The select copies carry keep on their wires, which
+# Yosys does not honour, and an unmarked register with the same inputs would be merged into a copy.
+# The layout is compared with the RTL register by register, and a copy whose original is gone
+# finds no partner. Enables and resets go into the flops first, since opt_dff skips kept flops.
 yosys proc
-setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+opt_expr
+opt_clean
+opt_dff
+opt_clean
+setattr -set keep 1 t:*dff*
 
 source flow/common/synth_map.tcl
