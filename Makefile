@@ -105,7 +105,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call content_stamp,synth,$(ENGINE_RTL) flow/czc_engine/synth.tcl flow/common/synth_libraries.tcl flow/common/synth_map.tcl flow/common/settings.mk,$(ASAP7_USE_VT) $(ENGINE_KEEP) $(ENGINE_PERIOD_PS)))
+$(eval $(call content_stamp,synth,$(ENGINE_RTL) flow/czc_engine/synth.tcl flow/common/synth_libraries.tcl flow/common/synth_map.tcl flow/common/sync_reset_map.v flow/common/settings.mk,$(ASAP7_USE_VT) $(ENGINE_KEEP) $(ENGINE_PERIOD_PS)))
 $(eval $(call content_stamp,floorplan,flow/common/libs.tcl flow/common/tracks.tcl flow/czc_engine/load.tcl flow/common/scan_swap.py flow/czc_engine/floorplan.py flow/czc_engine/floorplan.tcl,$(ENGINE_UTILIZATION) $(ENGINE_ASPECT) $(ENGINE_OUTLINE_WIDTH) $(ENGINE_OUTLINE_HEIGHT) $(ENGINE_PIN_KEEPOUT) $(ENGINE_HALO)))
 $(eval $(call content_stamp,pdn,flow/czc_engine/pdn.tcl flow/czc_engine/pins.py flow/czc_engine/supply_check.tcl,$(ENGINE_PIN_LAYER)))
 $(eval $(call content_stamp,gpl,flow/common/rc.tcl flow/czc_engine/sdc_check.tcl flow/czc_engine/global_place.tcl $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT),$(ENGINE_DENSITY)))

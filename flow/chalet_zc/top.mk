@@ -78,7 +78,7 @@ $(TOP_OUT)/stamps/$(1).hash: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_FLOW_DIR)/synth.tcl flow/common/synth_libraries.tcl flow/common/synth_map.tcl flow/common/settings.mk,$(ASAP7_USE_VT) $(TOP_CLOCK_PS)))
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_FLOW_DIR)/synth.tcl flow/common/synth_libraries.tcl flow/common/synth_map.tcl flow/common/sync_reset_map.v flow/common/settings.mk,$(ASAP7_USE_VT) $(TOP_CLOCK_PS)))
 $(eval $(call top_stamp,floorplan,$(TOP_ENGINE_VIEWS) $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/load.tcl,$(TOP_BAND_UTILIZATION) $(TOP_BAND_MIN_UM) $(TOP_CHANNEL_UM) $(TOP_PORT_BLOCK_UM)))
 $(eval $(call top_stamp,scan,flow/common/scan_swap.py,$(TIE_LO)))
 $(eval $(call top_stamp,pins,$(TOP_FLOW_DIR)/pins.py,))

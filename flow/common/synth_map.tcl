@@ -11,6 +11,12 @@ delete t:\$print
 renames -wire
 opt -purge
 
+# SYNCHRONOUS RESETS
+# The reset term of every flop goes to a kit gate at its D pin, which ABC does not restructure.
+# Folded into the next-state logic, a counter's low bit maps to Q & ~Q in reset, which stays
+# unknown in the four-state reset simulation although the RTL resets it.
+techmap -D RESET_AND=$::env(RESET_AND_CELL) -D RESET_OR=$::env(RESET_OR_CELL) -map flow/common/sync_reset_map.v
+
 # FLOPS
 dfflibmap -liberty $::env(DFF_LIB_SS) {*}$dont_use_args
 opt
