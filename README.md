@@ -33,7 +33,7 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 - The spine's clock tree below its single tap takes about 390 ps at SS, so the spine's registers arrive 94 ps after the engines' in t11, the largest insertion is 694.8 ps against 590, 68 port registers stay outside the sign-off's 44.45 ps window, and 11 clock pins see 82.8 ps of slew at TT. Two spine taps at the stub junctions, with column buffers and delay at each subtree's root, brought the clock stage to a skew of 74.1 ps and a spine mean 0.8 ps from the engines' on t11's placement, but were not routed and are not in main (design review, third review, T4 to T9).
 - Hold at the top misses by 13.4 ps at FF on 600 endpoints (the packed sector register into the skid), and the port budget check finds 23 of 66 engine pin figures outside the engine's budgets, both from the late spine clock.
 - The top's grid of t11 gives the band's edge rails 83 via stacks each and keeps the stacks' M6 pads at 0.624 um: sign-off reads 1.71% of drop (30.8% in t10) and no judged DRC marker (1,550 in t10). The bump points moved with the M8 straps, and `signoff/chalet_zc.power.toml` was refreshed from t11; the drop reads 1.711% on both sets of points.
-- The engine's compare against the RTL passes every item on run e7, whose synthesis kept every flop. That synthesis was taken back, because its netlists show control outputs unknown after reset in the four-state simulation: registers that the RTL leaves without reset (the reader's RAM copies among them) then reach `tile_credit` and `sector_valid`. The committed synthesis leaves about 4,400 points unpaired, as in e6, where a replay of bench and random inputs into the final netlist matched every output over 36,422 cycles.
+- The engine's compare against the RTL passes every item on run e7, whose synthesis kept every flop. That synthesis is committed again, with every synchronous reset placed as a kit gate at its flop's D pin. Without that, ABC folded the resets of three counter low bits into their next-state logic, where they read unknown through reset in the four-state simulation and reached `tile_credit`, `sector_valid` and `out_valid`. On the synthesized engine netlist the compare passes every item with 4 of 31,125 points left to random runs. No layout has been built from it with the reset gates yet.
 - The engine misses setup by 15.8 ps on 4 endpoints (the write buffer's reader copy into the staging SRAM), slew on 11 data pins at SS, and clock pin slew (134.6 ps at TT on 6 pins). e7 ran with the tree script of e6. The committed tree script, run on e6's placement and routed (trial e6c), gave setup -5.3 ps, hold +3.8 ps and a routed register spread of 49.6 ps, but has not run on this RTL.
 - The engine ECO stage repairs on extracted parasitics and legalises incrementally, but has not run to its end: routing only the changed nets stopped on DRT-1231 or crashed, and the run that routes every net again ran out of memory beside other routes. ENGINE_ECO stays 0.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
@@ -64,7 +64,7 @@ The test command is `make check`. It runs the model tests and the tests of the p
 | own check scripts | each fails on a bad input (`tests/test_own_checks.py`) |
 | engine early sign-off | lock, placement, exceptions, constrained, sdc pass |
 | top early sign-off | lock, exceptions, constrained, sdc pass |
-| four-state reset | no control output unknown after reset (22 items) on the final netlists of e6 and t11 and on the synthesized netlists of main; it fails (17 of 22) on synthesized netlists with every flop kept, which is why that synthesis is not in main |
+| four-state reset | no control output unknown after reset (22 items) on the final netlists of e6 and t11 and on the synthesized netlists of both levels with every flop kept (17 of 22 before the resets were placed at the D pins) |
 | scan shift | all eight engine chains (e7) and the spine's four (t11) shift a pattern on the final netlists |
 | floorplan targets | engine 24 of 24 on e7 and top 11 of 11 on t11 |
 | cell mix | hold buffers 2.42% of cell area, no SLVT (e6 and t11) |
