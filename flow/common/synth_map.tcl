@@ -1,10 +1,21 @@
 # GENERIC SYNTHESIS
-# Carry chains go to Kogge-Stone prefix trees.
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Carry chains go to Kogge-Stone prefix trees. No flop is merged into a memory read port
+# (-nordff), because that moves RTL registers and the layout is compared with the RTL.
+synth -top $top -flatten -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
+
+# FLOP NAMES
+# Under yosys -import the rename pass is called renames, since Tcl has its own rename.
+# Flops take the names of the registers they drive before opt -purge drops those wires.
 renames -wire
 opt -purge
+
+# SYNCHRONOUS RESETS
+# The reset term of every flop goes to a kit gate at its D pin, which ABC does not restructure.
+# Folded into the next-state logic, a counter's low bit maps to Q & ~Q in reset, which stays
+# unknown in the four-state reset simulation although the RTL resets it.
+techmap -D RESET_AND=$::env(RESET_AND_CELL) -D RESET_OR=$::env(RESET_OR_CELL) -map flow/common/sync_reset_map.v
 
 # FLOPS
 dfflibmap -liberty $::env(DFF_LIB_SS) {*}$dont_use_args
