@@ -321,11 +321,9 @@ item [expr {$skew <= $skew_limit}] \
 # H-TREE TAPS
 # As in the top's tap report, an engine's tap is its clk pin, read at the pins that it drives
 # inside the engine. The engine's tap net is the first net above its clk pin with more than one
-# load, the column net. A spine tap is any other load on a tap net, read at the buffer's output
-# when the load is a buffer, since the engine pins hang one buffer below that net.
-proc single_source {pin} {
-  return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-}
+# load, the column net, found within eight buffers. A spine tap is any other load on a tap net,
+# read at the buffer's output when the load is a buffer, since the engine pins hang one buffer
+# below that net.
 proc load_count {net} {
   return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
 }
@@ -335,12 +333,19 @@ set leaf_cells {}
 foreach engine $engines {
   dict set taps $engine [dict get $entries $engine]
   set net [get_nets -of_objects [get_pins $engine/clk]]
-  while {[load_count $net] == 1 && [set source [single_source [get_pins $engine/clk]]] ne ""} {
+  set steps 0
+  while {[load_count $net] == 1 && $steps <= 8} {
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $source] != 1} break
     set cell [get_cells -of_objects $source]
     set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
     if {[llength $input] != 1} break
     lappend leaf_cells [get_full_name $cell]
     set net [get_nets -of_objects $input]
+    incr steps
+  }
+  if {$steps > 8} {
+    item 0 "tap net of $engine: every net within 8 buffers of its clk pin has a single load"
   }
   if {[get_full_name $net] ni $tap_nets} {
     lappend tap_nets [get_full_name $net]
@@ -361,7 +366,10 @@ foreach net $tap_nets {
   }
 }
 set tap_names [lsort [dict keys $taps]]
-item [expr {$spine_taps > 0}] "H-tree taps on [join $tap_nets {, }]: [join $tap_names {, }]"
+set expected_nets [setting FLAT_TAP_NETS 2]
+set expected_spine [setting FLAT_SPINE_TAPS 4]
+item [expr {[llength $tap_nets] == $expected_nets && $spine_taps == $expected_spine}] \
+  "H-tree taps: $spine_taps spine taps on [llength $tap_nets] tap nets (expected $expected_spine on $expected_nets), [join $tap_nets {, }]: [join $tap_names {, }]"
 set tap_arrivals {}
 foreach name $tap_names {
   set pins [dict get $taps $name]

@@ -11,12 +11,15 @@ foreach inst [get_cells -filter "ref_name == czc_engine" *] {
   lappend taps [get_full_name $inst] [get_pins [get_full_name $inst]/clk]
 }
 # A spine tap is the output of a buffer on a column net, like the engines' leaf buffers: the tap
-# buffer of each side and, once the tree stage has placed it, the root of that side's gate branch.
+# buffer of each side and the root of that side's gate branch. Before the tree stage places the
+# gate branch, the tap buffer still drives every spine register, so the taps are read at its input.
 set engine_count [expr {[llength $taps] / 2}]
 foreach side {west east} {
-  lappend taps spine_$side [get_pins htree_spine_$side/Y]
-  foreach pin [get_pins -quiet htree_spine_${side}_gates_root/Y] {
-    lappend taps spine_${side}_gates $pin
+  set gate_root_pin [get_pins -quiet htree_spine_${side}_gates_root/Y]
+  if {$gate_root_pin eq ""} {
+    lappend taps spine_$side [get_pins htree_spine_$side/A]
+  } else {
+    lappend taps spine_$side [get_pins htree_spine_$side/Y] spine_${side}_gates $gate_root_pin
   }
 }
 set spine_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]

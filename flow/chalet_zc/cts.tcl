@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 # than 32 of a gate's registers stays with the gate.
 set split [[odb::dbIntProperty_find $block htree_split] getValue]
 foreach side {west east} {
-  set tap_net($side) [$block findNet htree_spine_$side]
+  set tap_net($side) [$block findNet htree_spine_${side}_net]
 }
 proc centre {iterms} {
   set x 0
@@ -102,7 +102,7 @@ foreach side {west east} {
       $iterm connect $gate_net($side)
     }
   }
-  [$gate_root($side) findITerm A] connect [$block findNet htree_column_$side]
+  [$gate_root($side) findITerm A] connect [$block findNet htree_column_${side}_net]
   [$gate_root($side) findITerm Y] connect $gate_net($side)
 }
 
@@ -111,7 +111,7 @@ foreach side {west east} {
 # otherwise. The tree builder splits the list at spaces and looks each name up as the database
 # spells it, escapes included, so the list is built as a plain string.
 set_max_transition -clock_path 60 [get_clocks clk]
-set tree_nets "htree_spine_west htree_spine_east htree_spine_west_gates htree_spine_east_gates"
+set tree_nets "htree_spine_west_net htree_spine_east_net htree_spine_west_gates htree_spine_east_gates"
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     append tree_nets " " [[[$inst findITerm GCLK] getNet] getName]

@@ -27,7 +27,7 @@ set layers [open $reports/5_1_htree_layers.txt w]
 puts $layers "net layer guide_um"
 set reach [ord::microns_to_dbu 2]
 set stray {}
-set tree_nets {clk htree_bar htree_column_west htree_column_east}
+set tree_nets {clk htree_bar htree_column_west_net htree_column_east_net}
 foreach net [[ord::get_db_block] getNets] {
   if {[string match htree_leaf_* [$net getName]]} {
     lappend tree_nets [$net getName]

@@ -18,10 +18,14 @@ foreach obstruction [$block getObstructions] {
 # The root stands in the band where the trunk meets the bar and drives the bar alone. A column
 # buffer at each end of the bar drives that column's two stubs and the spine tap buffer beside it.
 # With the root driving the whole bar and all four stubs (61 fF), the engine clk pins saw up to
-# 145 ps of slew at SS.
-proc place_buffer {name x y} {
+# 145 ps of slew at SS. The tap buffers and the engines' leaf buffers each drive a single light
+# load, where a BUFx12f is about 8 ps faster at SS than a BUFx24 with the same input. Nets end in
+# _net, because an instance and a net of one name make the SPEF's nodes of that net read as pins
+# of the instance.
+proc place_buffer {name x y {master ""}} {
   set block [ord::get_db_block]
-  set cell [[ord::get_db] findMaster $::env(TOP_HTREE_BUFFER)]
+  if {$master eq ""} { set master $::env(TOP_HTREE_BUFFER) }
+  set cell [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $cell $name]
   set left [expr {[ord::microns_to_dbu $x] - [$cell getWidth] / 2}]
   set bottom [expr {[ord::microns_to_dbu $y] - [$cell getHeight] / 2}]
@@ -43,11 +47,11 @@ set buffers [list $root]
 foreach side {west east} {
   lassign $htree_tap(spine_$side) x y
   set column($side) [place_buffer htree_column_$side $x $y]
-  set column_net($side) [new_clock_net htree_column_$side]
+  set column_net($side) [new_clock_net htree_column_${side}_net]
   [$column($side) findITerm A] connect $bar
   [$column($side) findITerm Y] connect $column_net($side)
-  set tap($side) [place_buffer htree_spine_$side $x [expr {$y + 1.08}]]
-  set tap_net($side) [new_clock_net htree_spine_$side]
+  set tap($side) [place_buffer htree_spine_$side $x [expr {$y + 1.08}] $::env(TOP_LEAF_BUFFER)]
+  set tap_net($side) [new_clock_net htree_spine_${side}_net]
   [$tap($side) findITerm A] connect $column_net($side)
   [$tap($side) findITerm Y] connect $tap_net($side)
   lappend buffers $column($side) $tap($side)
@@ -122,7 +126,7 @@ if {$engines != 4} {
 # engine's halo, at its pin. The global router holds only the clock nets that drive no register
 # clock to the clock layers (M6 and M7), and it counts an engine pin as a register clock, so a
 # column net that reached the engines directly was routed on M2 to M5.
-set leaf_cell [[ord::get_db] findMaster $::env(TOP_HTREE_BUFFER)]
+set leaf_cell [[ord::get_db] findMaster $::env(TOP_LEAF_BUFFER)]
 set halo [ord::microns_to_dbu [expr {$::env(TOP_MACRO_HALO_UM) + 0.5}]]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -139,7 +143,7 @@ foreach inst [$block getInsts] {
   set leaf [odb::dbInst_create $block $leaf_cell htree_leaf_[$inst getName]]
   $leaf setLocation $x $y
   $leaf setPlacementStatus PLACED
-  set leaf_net [new_clock_net htree_leaf_[$inst getName]]
+  set leaf_net [new_clock_net htree_leaf_[$inst getName]_net]
   $pin disconnect
   $pin connect $leaf_net
   [$leaf findITerm A] connect $column_feed

@@ -39,6 +39,7 @@ TOP_HOLD_MARGIN ?= 10
 TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 12
 TOP_MACRO_HALO_UM ?= 1.08
+TOP_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_L
 TOP_FILL_CELLS ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
                     FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -52,7 +53,7 @@ TOP_ENV = DESIGN=chalet_zc OUT_DIR=$(TOP_OUT) REPORT_DIR=$(TOP_OUT)/reports \
   TOP_ENGINE_GDS=$(TOP_ENGINE_GDS) TOP_ENGINE_INSERTION_SS="$(TOP_ENGINE_INSERTION_SS)" TOP_ENGINE_INSERTION_FF="$(TOP_ENGINE_INSERTION_FF)" \
   TOP_HTREE_BUFFER=$(TOP_HTREE_BUFFER) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
   TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
-  TOP_MACRO_HALO_UM=$(TOP_MACRO_HALO_UM)
+  TOP_MACRO_HALO_UM=$(TOP_MACRO_HALO_UM) TOP_LEAF_BUFFER=$(TOP_LEAF_BUFFER)
 
 # Every stage reads the previous database and writes its own, with a log of the same name and a
 # line in logs/runtimes.txt.
@@ -93,7 +94,7 @@ $(eval $(call top_stamp,detail_place,$(TOP_FLOW_DIR)/detail_place.tcl,))
 $(eval $(call top_stamp,picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
 $(eval $(call top_stamp,scan_stitch,$(TOP_FLOW_DIR)/scan_stitch.py,))
-$(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_HTREE_BUFFER) $(TOP_MACRO_HALO_UM)))
+$(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_HTREE_BUFFER) $(TOP_LEAF_BUFFER) $(TOP_MACRO_HALO_UM)))
 $(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.tcl flow/common/libs.tcl $(TOP_FLOW_DIR)/load.tcl,$(TOP_CTS_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN)))
