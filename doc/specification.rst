@@ -771,11 +771,13 @@ scan_in, scan_out in mode shift             4000 / 60       4000 / 0
 ==========================================  ==============  ==============
 
 * Input maximum: spine clock to output 81, one buffer and the boundary
-  wire 39, tap spread 15 and OCV on the unshared tree 30 give 165, so 180.
+  wire 39, tap spread 15 and OCV on the unshared tree 33 give 168, so 180.
+  The unshared tree is the engine's leaf buffer and its own tree on one
+  side and the spine's balanced subtree on the other, about 330 ps at SS.
 * Input minimum: the spine's hold buffers keep every input 40 past the
   engine's mean arrival at FF, tap spread and OCV included.
 * Output maximum: boundary wire and buffer 39, two spine hold buffers 78,
-  the spine flop's setup 43, tap spread 15 and OCV 30 give 205, so 220.
+  the spine flop's setup 43, tap spread 15 and OCV 33 give 208, so 220.
 * Output minimum: 0, because the engine holds each output until its mean
   arrival.
 * Scan ports in mode shift: the chains run from the top's south pins to
@@ -880,7 +882,10 @@ spine tap buffer beside it (``htree_spine_west`` and ``htree_spine_east``).
 Each stub ends in a leaf buffer in the band, half a micron outside the
 engine's halo at its ``clk`` pin (``htree_leaf_u_engine0`` and so on), so
 the spine taps and the engine pins sit one buffer below the same column
-net. The global router keeps clock nets that drive no register clock on
+net. The tap and leaf buffers drive one light load each and are BUFx12f,
+about 8 ps faster at SS than a BUFx24 there. The tree's nets are named
+apart from its buffers (``htree_column_west_net`` and so on), because a
+net that shares its name with an instance loses its parasitics in SPEF. The global router keeps clock nets that drive no register clock on
 M6 and M7, and it counts an engine's ``clk`` pin as a register clock, so
 without the leaf buffers the stubs were routed on M2 to M5. The global
 route stage fails when a guide of the trunk, bar, columns or leaf nets
@@ -921,7 +926,7 @@ The engine's port budgets are counted from its mean register arrival, so
 this insertion sits inside them. The top's tree takes the mean as the
 engine's latency behind each tap. With the 590 ps limit on insertion at
 any flop, the engine's latest flop at 349 ps leaves the H-tree about
-241 ps at SS.
+241 ps at SS, from ``clk`` to the engine pin, leaf buffer included.
 
 Flat timing
 ~~~~~~~~~~~

@@ -21,6 +21,11 @@ module czc_egress (
   output logic [7:0]    out_size
 );
 
+  // The checks hold from the first reset on, because every flop powers up unknown. The flag feeds
+  // only the assertions, so synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) checks_armed <= checks_armed | spine_reset;
+
   typedef struct packed {
     logic [1:0]   size;
     logic [1:0]   index;
@@ -203,7 +208,7 @@ module czc_egress (
 
       assign east_sector[l][HIGH-1:LOW] = read_copy ? slot_sector[1][HIGH-1:LOW] : slot_sector[0][HIGH-1:LOW];
 
-      assert property (@(posedge clk) disable iff (spine_reset) read_copy == read_slot);
+      assert property (@(posedge clk) disable iff (spine_reset | ~checks_armed) read_copy == read_slot);
     end
 
     assign out_data[256*l +: 256] = east_sector[l].data;
@@ -214,7 +219,7 @@ module czc_egress (
 
   // CHECKS
   // A compacted set fills lanes from lane 0 and must find its slot empty.
-  assert property (@(posedge clk) disable iff (spine_reset) packed_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
-  assert property (@(posedge clk) disable iff (spine_reset) ~arrival | (slot_valid[write_slot] == 4'b0000));
+  assert property (@(posedge clk) disable iff (spine_reset | ~checks_armed) packed_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
+  assert property (@(posedge clk) disable iff (spine_reset | ~checks_armed) ~arrival | (slot_valid[write_slot] == 4'b0000));
 
 endmodule
