@@ -271,3 +271,97 @@ it and says where that is still to come.
      - Chains are stitched within one subtree, or the crossings take hold
        cells.
      - sign-off hold in shift at FF, scan shift simulation (not yet built)
+
+Fourth review
+=============
+
+The leaf buffers at the engine pins were reviewed after they were built
+and before any layout with them was routed, by working insertion, tap,
+slew, OCV and layer cases through the scripts with the library tables and
+the tree stage's reports of a copy of run h5. Rows F7 to F9 were found by
+runs and tests of the same pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The leaf buffer puts about 29 ps at SS ahead of each engine pin, so
+       the engine's latest flop moves from 591 to 621 ps on the placement
+       estimate against the 590 ps limit.
+     - major
+     - The tap and leaf buffers, which drive one light load each, are
+       BUFx12f (about 8 ps faster at SS). Routing takes about 30 ps off
+       the estimate.
+     - tree stage tap report (engine taps 272.2 to 263.7 ps), flat timing
+       insertion at SS on the routed run t12
+   * - F2
+     - The flat script's walk up from an engine pin asked for the pin's
+       own driver on every pass, so a buffer on a leaf net would loop, and
+       its pass condition accepted any number of spine taps.
+     - major
+     - The walk follows the net, stops after eight buffers and fails
+       there, and two tap nets with four spine taps are required.
+     - ``tests/test_flat_timing.py``: generated H-tree case, a buffer on
+       a leaf net, a missing gate branch root (fails)
+   * - F3
+     - Before the gate branch exists, the tap buffer's output drives every
+       spine register, so the tap report of the H-tree stage read a tap
+       spread of 109 ps.
+     - minor
+     - Until the gate branch is placed, the spine taps are read at the tap
+       buffers' inputs.
+     - H-tree stage tap report
+   * - F4
+     - The port budgets' OCV on the unshared tree grows with the leaf
+       buffer, from about 30 to 33 ps at SS.
+     - minor
+     - The budget lines are recounted (168 and 208 ps against 180 and
+       220).
+     - port budget check on run t12
+   * - F5
+     - With the clock range at M6 and M7, every non-leaf net of the
+       spine's own tree needs a via stack to M6, where the band's grid
+       pads take about a quarter of the tracks.
+     - minor
+     - None before a full route; the global route's congestion report is
+       compared with run t11.
+     - global route congestion report of run t12
+   * - F6
+     - The trial behind the leaf buffers (a route of the H-tree nets alone
+       on a copy of h5) had no run record.
+     - minor
+     - The layer lengths before and after are in the run record of this
+       pass.
+     - run record *Release run (fifth pass)*
+   * - F7
+     - Each column, tap and leaf buffer had a net of its own name, so the
+       SPEF's nodes of those nets would read as pins of the instance and
+       the nets would lose their parasitics.
+     - major
+     - The tree's nets end in ``_net``.
+     - flat timing parasitic annotation on run t12; generated H-tree case
+       (8 nets partly annotated before the rename)
+   * - F8
+     - The east path's assertions were disabled only while
+       ``spine_reset`` is high, and every flop powers up at a random value,
+       so the engine's gate-level runs failed at time 0 (0 of 22 in run
+       e8's sign-off).
+     - major
+     - The checks wait for the first reset.
+     - gate-level runs of the engine's sign-off on e8's netlists (22 of
+       22)
+   * - F9
+     - With every flop kept, ABC folded the reset of three counter low
+       bits into their next-state logic, where it reads unknown through
+       reset in four-state simulation, and the unknown reached
+       ``tile_credit``, ``sector_valid`` and ``out_valid``.
+     - major
+     - Every synchronous reset is a kit AND2 or OR2 at its flop's D pin,
+       which ABC leaves alone.
+     - four-state reset check on the synthesized and final netlists

@@ -12,9 +12,9 @@ source $::env(TOP_FLOW_DIR)/route_layers.tcl
 # GLOBAL ROUTE
 # An overflow that the rounds leave is reported and left to the detailed router, so the stage
 # always writes its database. Eight rounds are run.
-tee -variable routing "global_route -congestion_iterations 8 -allow_congestion \
+tee -variable routing "route_tree_first -congestion_iterations 8 -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose"
-set start [string first "Final congestion report" $routing]
+set start [string last "Final congestion report" $routing]
 set congestion [open $reports/5_1_grt_congestion.txt w]
 puts $congestion [string range $routing $start [expr {$start + 1200}]]
 close $congestion
@@ -27,9 +27,9 @@ set layers [open $reports/5_1_htree_layers.txt w]
 puts $layers "net layer guide_um"
 set reach [ord::microns_to_dbu 2]
 set stray {}
-set tree_nets {clk htree_bar htree_column_west_net htree_column_east_net}
+set tree_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[string match htree_leaf_* [$net getName]]} {
+  if {[tree_net [$net getName]]} {
     lappend tree_nets [$net getName]
   }
 }
