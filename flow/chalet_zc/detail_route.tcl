@@ -6,7 +6,7 @@ set reports $::env(REPORT_DIR)
 # The repair after the first global route moved and added cells, so every net is routed again.
 # An overflow that remains is written to the congestion report and left to the detailed router.
 source $::env(TOP_FLOW_DIR)/route_layers.tcl
-route_tree_first -congestion_iterations 8 -allow_congestion -congestion_report_file $reports/5_2_congestion.rpt -verbose
+global_route -congestion_iterations 8 -allow_congestion -congestion_report_file $reports/5_2_congestion.rpt -verbose
 
 # FILL
 # Fill goes in ahead of detailed routing, so that the router sees the decaps' M1.

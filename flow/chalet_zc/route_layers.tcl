@@ -22,29 +22,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# H-TREE FIRST
-# The clock range binds only while a net is routed without congestion. Routed with every other
-# net, the bar left M6 for M2 to M5 over 40 um of the band's centre (run t12's first global route,
-# 49 guides below M6). The H-tree's nets are therefore routed alone first, and the rest after
-# them. The second route keeps the first one's guides, but it does not see their tracks, so the
-# detailed router settles the few crossings on M6 and M7.
+
+# H-TREE NETS
 proc tree_net {name} {
   return [expr {$name in {clk htree_bar} || [string match htree_column_*_net $name] || [string match htree_leaf_*_net $name]}]
-}
-
-proc route_tree_first {args} {
-  set tree {}
-  set rest {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[tree_net [$net getName]]} {
-      lappend tree [$net getName]
-    } else {
-      lappend rest [$net getName]
-    }
-  }
-  set_nets_to_route $tree
-  global_route -allow_congestion
-  set_nets_to_route $rest
-  global_route {*}$args
 }
