@@ -298,8 +298,8 @@ runs and tests of the same pass.
      - The tap and leaf buffers, which drive one light load each, are
        BUFx12f (about 8 ps faster at SS). Routing takes about 30 ps off
        the estimate.
-     - tree stage tap report (engine taps 272.2 to 263.7 ps), flat timing
-       insertion at SS on the routed run t12
+     - tree stage tap report (engine taps 272.2 to 263.7 ps); flat timing
+       on run t12 reads 599.8 ps, still over the limit
    * - F2
      - The flat script's walk up from an engine pin asked for the pin's
        own driver on every pass, so a buffer on a leaf net would loop, and
@@ -323,7 +323,8 @@ runs and tests of the same pass.
      - minor
      - The budget lines are recounted (168 and 208 ps against 180 and
        220).
-     - port budget check on run t12
+     - port budget check on run t12 (26 of 66 figures outside, the
+       hold side at FF among them)
    * - F5
      - With the clock range at M6 and M7, every non-leaf net of the
        spine's own tree needs a via stack to M6, where the band's grid
@@ -331,7 +332,7 @@ runs and tests of the same pass.
      - minor
      - None before a full route; the global route's congestion report is
        compared with run t11.
-     - global route congestion report of run t12
+     - global route of run t12: no overflow, M6 12.8% used
    * - F6
      - The trial behind the leaf buffers (a route of the H-tree nets alone
        on a copy of h5) had no run record.
@@ -345,8 +346,8 @@ runs and tests of the same pass.
        the nets would lose their parasitics.
      - major
      - The tree's nets end in ``_net``.
-     - flat timing parasitic annotation on run t12; generated H-tree case
-       (8 nets partly annotated before the rename)
+     - flat timing on run t12 (every driver annotated); generated H-tree
+       case (8 nets partly annotated before the rename)
    * - F8
      - The east path's assertions were disabled only while
        ``spine_reset`` is high, and every flop powers up at a random value,

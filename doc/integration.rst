@@ -71,9 +71,11 @@ M7 north through the channel between the two south engines to the band's
 centre line, then on M6 along the band in both directions to the x of
 each engine's ``clk`` pin, with M7 stubs north and south to those pins.
 A buffer at each end of the bar drives that column's stubs and a spine
-tap beside them, and each spine tap's tree reaches the spine registers on
-its side of the band. Each engine has its own balanced
-tree behind its pin (Chalet-ZC specification, Clocking).
+tap beside them. Each stub ends in a leaf buffer in the band at its
+engine's ``clk`` pin, and each spine tap's tree reaches the spine
+registers on its side of the band, with the side's clock gates on a branch
+of their own. Each engine has its own balanced tree behind its pin
+(Chalet-ZC specification, Clocking).
 
 ================  =====  ========  ========  ========  ===========
 segment           layer  x (um)    y from    y to      length (um)
@@ -241,13 +243,13 @@ each flop and a chain of odd length inverts its data end to end.
 ==========  ===========================  ======  ==================
 owner       ``scan_in``, ``scan_out``    chains  flops a chain
 ==========  ===========================  ======  ==================
-engine *e*  bits 8\ *e* + 7 to 8\ *e*    8       1,224 (run e6)
-spine       bits 35 to 32                4       2,838 or 2,839 (t10)
+engine *e*  bits 8\ *e* + 7 to 8\ *e*    8       1,226 or 1,227 (run e8)
+spine       bits 35 to 32                4       2,809 or 2,810 (t12)
 ==========  ===========================  ======  ==================
 
 All 36 chains shift together with ``scan_en`` at 1, at up to 100 MHz
-(mode shift, 10 ns). A load of the longest chain takes 2,839 cycles, which
-is 28.4 us at 100 MHz. ``make engine-scan-shift`` and
+(mode shift, 10 ns). A load of the longest chain takes 2,810 cycles, which
+is 28.1 us at 100 MHz. ``make engine-scan-shift`` and
 ``make top-scan-shift`` shift a pattern through every chain of the final
 netlists.
 
@@ -337,13 +339,11 @@ registered.
 Figures and open items
 ======================
 
-The figures come from runs e6 (engine) and t10 (top). The views were
-built on copies of those runs (``make engine-views`` and
-``make top-views``), and the budget check ran on them
-(``make port-budget``). The insertion figures from an ideal ``clk`` pin
-were read on t10 in an STA session of its own with the views'
-constraints. ``make signoff`` has not been run in one go, and no chip
-level tool has read the views yet.
+The figures come from runs e8 (engine) and t12 (top), whose views were
+built by ``make views`` inside the release run (record *Release run e8 and
+t12 (fifth pass)*). The port budget and flat timing figures come from
+``make port-budget`` and ``make flat-timing`` on the same databases. No
+chip level tool has read the views yet.
 
 .. list-table::
    :header-rows: 1
@@ -354,143 +354,84 @@ level tool has read the views yet.
      - Measured
      - Run
      - Status
-   * - Insertion from an ideal ``clk`` pin at SS, late (engine taps;
-       spine registers least, mean, most)
-     - 590 ps at any flop
-     - 129.5 to 136.4 ps; 455.5, 524.8, 610.9 ps
-     - t10
-     - open
-   * - Insertion from an ideal ``clk`` pin at FF, early (same order)
-     -
-     - 96.0 to 101.9 ps; 278.5, 317.0, 368.4 ps
-     - t10
-     -
-   * - Engine register insertion behind its ``clk`` pin (SS late, FF
-       early)
-     -
-     - 282.8 to 348.6 ps, mean 303.3; 139.4 to 189.2 ps, mean 155.7
-     - e6
-     -
-   * - ``chalet_zc`` Liberty, ``clk`` min and max clock tree path (rise,
-       no derate)
-     -
-     - SS 121.4 and 581.8 ps, TT 108.8 and 467.7 ps, FF 101.1 and
-       403.3 ps
-     - t10
-     -
    * - Flat timing over both levels: insertion, skew, tap spread at SS
      - 590, 100, 15 ps
-     - 641.4, 223.4, 39.1 ps
-     - e6, t10
+     - 599.8, 92.3, 24.5 ps (FF 332.7, 63.2, 16.5 ps)
+     - e8, t12
      - open
+   * - Engine taps at SS and FF (from the ``clk`` pin)
+     -
+     - 217.6 to 226.9 ps; 121.8 to 127.6 ps
+     - t12
+     -
+   * - Engine register insertion behind its ``clk`` pin, SS and FF
+     -
+     - 295.3 to 357.9 ps, mean 316.3; 149.6 to 196.0 ps, mean 163.3
+     - e8
+     -
    * - Flat timing: setup at SS, hold at SS and FF
      - 0
-     - -146.7 ps (``stall_west``); -90.0 and -86.0 ps (``in_data``)
-     - e6, t10
+     - -64.6 ps (``scan_in`` into an engine's first scan flop in mode
+       func); -9.8 and -9.2 ps (engine sector outputs into the spine)
+     - e8, t12
      - open
-   * - Top setup at SS, hold at FF
+   * - Top setup at SS, output setup at SS, hold at FF
      - 0
-     - -160.6 ps (1,253 endpoints, ``out_ready``); -13.2 ps (294)
-     - t10
+     - -35.0 ps (10 endpoints); -53.3 ps (559, ``out_data``); -9.2 ps
+       (320)
+     - t12
      - open
-   * - Top port register skew at SS; clock pin slew at TT
+   * - Top port register skew at SS, TT, FF; clock pin slew at TT
      - 44.45 ps; 60 ps
-     - 80.2 ps (133 of 2,603 registers); 83.6 ps (11 pins)
-     - t10
+     - passes at every corner; 129.1 ps on 1 pin
+     - t12
      - open
    * - Top slew at SS
      - 0.32 ns
-     - 0.357 ns, 10 pins
-     - t10
+     - 0.347 ns, 9 pins
+     - t12
      - open
-   * - Top DRC
+   * - Top DRC, LVS
      - none
-     - 1,550 M6.W.2 markers at the grid's M5 to M8 via stacks
-     - t10
-     - open
-   * - Static drop, engine
-     - 0.5%
-     - 0.227% (estimate)
-     - e6
+     - no judged marker; LVS passes
+     - t12
      - met
-   * - Static drop, top (VDD, VSS); both levels
-     - 2.5%; 3%
-     - 30.8%, 28.9% (estimate, two rails at the band's edges); 31.0%
-     - t10
-     - open
-   * - Engine setup at SS, hold at FF, slew at SS
-     - 0; 0; 0.32 ns
-     - -27.4 ps (32 endpoints); -5.1 ps (1); 0.367 ns (5 pins)
-     - e6
+   * - Static drop, engine; top; both levels
+     - 0.5%; 2.5%; 3%
+     - 0.227%; 1.711%; 1.937% (estimates)
+     - e8, t12
+     - met
+   * - Engine setup at SS, hold at FF, clock pin slew at TT
+     - 0; 0; 60 ps
+     - -17.5 ps (11 endpoints); -2.7 ps (9); 106.1 ps (3 pins)
+     - e8
      - open
    * - Engine compare against the RTL
-     - all points proved
-     - 4,445 points left to random runs
-     - e6
-     - open
+     - every item
+     - passes, 4 of 31,129 points left to random runs
+     - e8
+     - met
    * - Engine sign-off, which the top's levels check needs
      - SIGNOFF PASS
      - SIGNOFF OPEN
-     - e6
+     - e8
      - open
-   * - Engine inputs at SS, arrival after the engine's mean (functional
-       ports; ``scan_in`` in mode func)
-     - 180 ps; 700 ps
-     - 282.4 ps (``u_engine0/rst_n``), 46 of 1,244 pins over; 802.8 ps,
-       27 of 32 over
-     - e6, t10
+   * - Engine pin budgets at the top (``make port-budget``)
+     - inside every budget
+     - 26 of 66 figures outside: ``sector_stall`` up to 267.9 ps against
+       180 at SS; scan pins up to 754.6 ps against 700 in mode func;
+       inputs down to 25.5 ps against 40 at FF; outputs down to -58.2 ps
+       against 0 at FF
+     - e8, t12
      - open
-   * - Engine outputs at SS, time left to the spine register
-       (functional ports; ``scan_out`` in mode func)
-     - 220 ps; 700 ps
-     - 308.1 ps (``u_engine2/sector_data[134]``), 142 of 1,248 pins
-       over; 663.7 ps
-     - e6, t10
-     - open
-   * - Engine outputs at FF, spine hold requirement before the engine's
-       mean (mode func; ``tile_credit`` in mode shift)
-     - at least 0
-     - -104.7 ps (``u_engine3/sector_data[249]``), 1,187 of 1,248 pins
-       under; -74.7 ps, 12 of 12 under
-     - e6, t10
-     - open
-   * - Engine inputs at FF, arrival after the engine's mean (functional;
-       ``scan_in`` in mode shift)
-     - at least 40 ps; at least 60 ps
-     - 60.1 ps; 109.2 ps
-     - e6, t10
-     - met
-   * - Engine scan ports in mode shift (``scan_in``, ``scan_out``)
-     - 4000 ps
-     - 3331.9 ps, 3244.6 ps
-     - e6, t10
-     - met
 
 Notes on the rows above:
 
 * The port budget rows are misses against the engines' budgets, not
-  negative slack. Timed against the engines' Liberty views, the path out
-  of ``u_engine2/sector_data[134]`` has 404.7 ps of setup slack at SS,
-  and the one out of ``u_engine0/sector_size[0]`` (budget figure
-  -81.8 ps) has 37.7 ps of hold slack at FF, because each engine does
-  better than its budget. The budgets bind once an engine is rebuilt to
-  them alone.
-* The input misses at SS and the output misses at FF come from the
-  spine's registers clocking after the engines' mean. The spine's tree
-  below its tap takes about 390 ps at SS, the cause of the insertion and
-  skew rows too. ``rst_n`` also crosses to all four engines from one
-  register. The output misses at SS are delay cells from hold repair on
-  the sector paths (one ``HB4xp67`` of 248.8 ps on the worst).
-* In mode shift the engine's sector outputs reach no spine register,
-  because ``scan_en`` selects the chain input of every scan flop, and
-  ``scan_en`` is held constant in both modes. The check notes both and
-  judges neither.
-* The top's static drop comes from the supply rails at the band's edges,
-  which reach the M5 stripes by 9 vias against 83 on the next rail. The
-  grid stage alone, run again on t10 with the engines' halo at 0.3 um,
-  gave those rails 83 vias, and its DRC and the rest of the flow were not
-  run.
-* The top's ``out_ready`` path is formed within the cycle by the frozen
-  RTL, so the flow cannot remove it, and the top has no ECO stage.
-* Flat timing's hold and tap spread differ from the top's own reports for
-  reasons not analysed.
+  negative slack by themselves. The hold side at FF shows up as slack in
+  flat timing (-9.8 ps on the sector paths).
+* The top's east outputs miss because the east slots and their selects
+  sit in the middle of the band, about 240 ps of wire from the east pins.
+* The H-tree's bar lies partly on M4 at global route, against the plan's
+  M6 and M7.
+* The top has no ECO stage, so the last hold misses stand as routed.

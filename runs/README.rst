@@ -249,6 +249,36 @@ a figure that the stage does not produce yet.
      - --
      - 8,029
      - `spine taps per column <top_clock_taps.rst>`_
+   * - grt1
+     - chalet_zc
+     - trial: leaf buffers, H-tree stage and tree stage on a copy of h5
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `fifth pass <release_run_e8_t12.rst>`_
+   * - e8
+     - czc_engine
+     - GDS and sign-off in ``make signoff`` (OPEN: slack, clocks)
+     - -17.5
+     - -45.1
+     - -2.7 (FF)
+     - 0
+     - 0 router violations, no judged marker
+     - 8,289
+     - `fifth pass <release_run_e8_t12.rst>`_
+   * - t12
+     - chalet_zc
+     - GDS and sign-off on e8's views (OPEN: slack, clocks, electrical, levels)
+     - -53.3
+     - --
+     - -9.2 (FF)
+     - 0
+     - 0 router violations, no judged marker
+     - 7,866
+     - `fifth pass <release_run_e8_t12.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -2,39 +2,40 @@
 
 Chalet-ZC is a floating-point depth compressor for one GDDR7 memory partition. It takes 32-sample FP32 depth tiles on four 256-bit write streams from the L2, predicts a plane from each tile's anchor and gradients, strips the leading zero planes of every four-sample group, and packs the result into one to three 32-byte sectors (or four raw ones) on a 1024-bit bus to the memory controller. Four hardened engines (`czc_engine`) sit north and south of a central spine (`chalet_zc`), all on one 889 ps clock in ASAP7.
 
-![Routed top level, run t11](runs/chalet_zc_route_t11.png)
+![Routed top level, run t12](runs/chalet_zc_route_t12.png)
 
-The picture is the routed top level of run t11: the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red.
+The picture is the routed top level of run t12: the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red.
 
-**Status: not signed off.** The latest engine, run e7 (commit badedf0), carries the packed buffer's re-timed selects and ends in SIGNOFF FAIL: 24 checks pass, among them DRC, LVS, equivalence, IR drop and the gate-level bench, and the compare against the RTL passes every item. It misses setup by 15.8 ps on 4 endpoints, slew on 11 data pins, and clock pin slew (134.6 ps at TT on 6 pins), and its wire length moved from the recorded figure. The latest top, run t11 (commit 0ab365b), has the new power grid and was built on run e6's engine views: the grid, IR drop, routing, LVS, equivalence, the compare against the RTL and the gate-level bench pass, and setup (153.0 ps short on `out_ready`), hold (13.4 ps short at FF), port register skew and clock pin slew stay open. No top has been built on e7. Every miss stands in `signoff/pending`, and the run record is *Packed buffer, names and grid (fourth pass)*.
+**Status: not signed off, and release 1.0 is not declared.** Runs e8 (engine) and t12 (top) came from one `make signoff` started in a clean clone of commit 56ce02f with an empty build folder. The top's global route stopped twice on the H-tree layer check, so the top went on from its global route at commit cad6b59 and the remaining sign-off steps ran one by one; the record *Release run e8 and t12 (fifth pass)* lists every move of the clone. The engine ends in SIGNOFF OPEN (26 checks pass, the compare against the RTL among them; setup -17.5 ps on 11 endpoints, hold -2.7 ps at FF on 9 scan inputs, and clock pin slew 106.1 ps at TT on 3 pins stay open). The top ends in SIGNOFF OPEN (26 checks pass, DRC, LVS, IR drop, port register skew and the gate-level bench among them; setup, hold, clock pin slew, data slew and levels stay open). `signoff run --release` gives SIGNOFF FAIL at both levels on the same open checks. Every miss stands in `signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -15.8 ps setup (4 endpoints) and +1.8 ps hold at FF; top signed off -153.0 ps setup (1,104 endpoints, `out_ready`) and -13.4 ps hold at FF (600) | e7, badedf0; t11, 0ab365b |
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -17.5 ps setup (11 endpoints) and -2.7 ps hold at FF (9); top signed off -35.0 ps setup (10 endpoints, `scan_in` into the engines in mode func), -53.3 ps output setup (559, `out_data`) and -9.2 ps hold at FF (320) | e8, 56ce02f; t12, cad6b59 |
 | rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 60cc602 |
 | latency | at most 32 cycles | 26 cycles | bench workload, 60cc602 |
 | offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e6 |
-| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 694.8 ps, 184.8 ps, 3.6 ps (at FF 410.3 ps, 125.2 ps, 2.9 ps), alike in func and shift; engine alone 284.7 to 353.0 ps at SS in e7 | e6 and t11, flat script of 7ac5fe6; e7 |
-| hold buffers | under 10% of cell area | 2.42% over both levels (1,879 an engine, 4,138 in the spine) | e6 and t11 |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 599.8 ps, 92.3 ps, 24.5 ps (at FF 332.7 ps, 63.2 ps, 16.5 ps), alike in func and shift; engine alone 295.3 to 357.9 ps at SS | e8 and t12, cad6b59 |
+| hold buffers | under 10% of cell area | 1.84% over both levels (1,248 in the spine, 1.62% of its cells) | e8 and t12 |
 | SLVT cells | at most 25% | 0% at both levels | e6 and t10 |
-| engine outline | about 1.4:1, 53% starting utilization | 196.128 x 140.4 um, frozen in the configuration, 1.40:1, 53.0% at the floorplan, 54.7% routed | e7 |
+| engine outline | about 1.4:1, 53% starting utilization | 196.128 x 140.4 um, frozen in the configuration, 1.40:1, 53.0% at the floorplan (e7) | e7, e8 |
 | channels between engines | at most 12 um | 12.0 um (band 60 um) | t10 |
-| layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7 | e6 and t10 |
-| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.316%; top 1.711% (11.98 mV), the same on the bump points refreshed from t11 | e7; t11 |
-| size | about 115,000 cells (planned) | 53,745 cells an engine at synthesis | e6 |
+| layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7, the H-tree's trunk and columns on M6 and M7 and its bar 139 um on M4 at global route | e8 and t12 |
+| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.227%; top 1.711%; both levels 1.937% | e8; t12 |
+| size | about 115,000 cells (planned) | 54,469 cells an engine at synthesis | e8 |
 
 The size estimate rested on about 4,500 flops an engine, and the engine holds about 9,700. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
 
 ## Open items and weaknesses
 
-- The top misses setup by 153.0 ps at SS (run t11). Nearly every miss starts at `out_ready`: 355 ps of outside delay, then about 540 ps of buffers and gates into the east register's input selects and the slices' state, which the RTL forms from `out_ready` within the cycle. An east path with two slots and registered pointers, which leaves `out_ready` 52 flop inputs instead of 1,363, passes the bench, coverage and mutants but is not in main, because no top has been built on it (design review, third review, T1 to T3). No ECO stage exists at the top.
-- The spine's clock tree below its single tap takes about 390 ps at SS, so the spine's registers arrive 94 ps after the engines' in t11, the largest insertion is 694.8 ps against 590, 68 port registers stay outside the sign-off's 44.45 ps window, and 11 clock pins see 82.8 ps of slew at TT. Two spine taps at the stub junctions, with column buffers and delay at each subtree's root, brought the clock stage to a skew of 74.1 ps and a spine mean 0.8 ps from the engines' on t11's placement, but were not routed and are not in main (design review, third review, T4 to T9).
-- Hold at the top misses by 13.4 ps at FF on 600 endpoints (the packed sector register into the skid), and the port budget check finds 23 of 66 engine pin figures outside the engine's budgets, both from the late spine clock.
-- The top's grid of t11 gives the band's edge rails 83 via stacks each and keeps the stacks' M6 pads at 0.624 um: sign-off reads 1.71% of drop (30.8% in t10) and no judged DRC marker (1,550 in t10). The bump points moved with the M8 straps, and `signoff/chalet_zc.power.toml` was refreshed from t11; the drop reads 1.711% on both sets of points.
-- The engine's compare against the RTL passes every item on run e7, whose synthesis kept every flop. That synthesis is committed again, with every synchronous reset placed as a kit gate at its flop's D pin. Without that, ABC folded the resets of three counter low bits into their next-state logic, where they read unknown through reset in the four-state simulation and reached `tile_credit`, `sector_valid` and `out_valid`. On the synthesized engine netlist the compare passes every item with 4 of 31,125 points left to random runs. No layout has been built from it with the reset gates yet.
-- The engine misses setup by 15.8 ps on 4 endpoints (the write buffer's reader copy into the staging SRAM), slew on 11 data pins at SS, and clock pin slew (134.6 ps at TT on 6 pins). e7 ran with the tree script of e6. The committed tree script, run on e6's placement and routed (trial e6c), gave setup -5.3 ps, hold +3.8 ps and a routed register spread of 49.6 ps, but has not run on this RTL.
+- The top misses output setup by 53.3 ps at SS on 559 of 1,276 east outputs (run t12). The paths start at the east slots' read pointer copies and reach `out_data` through about 240 ps of wire buffers, because the slots and their selects sit in the middle of the band. Placing them in the east port block (design review, T3) was not built. `out_ready` itself has left the setup list (t11: -153.0 ps on 1,104 endpoints).
+- The top misses setup by 35.0 ps on 10 register paths, `scan_in` bits into the engines' scan inputs in mode func, and hold by 9.2 ps at FF on 320 endpoints (the ingress's west register into its skid). No ECO stage exists at the top.
+- The H-tree's bar leaves M6 under congestion: at global route it lies 139 um on M4 and 58 um on M6. Routing the H-tree's nets alone before the rest did not hold it there, so the stage's layer check reports FAIL and lets the flow go on.
+- The east side's gate branch root stands 40 um from its tap and reads 240.9 ps at SS against 217.6 ps at engine 0, so the tap spread is 24.5 ps against 15. The engine's latest flop, 357.9 ps behind its pin, gives a largest insertion of 599.8 ps against 590 (flat timing).
+- Port register skew at the top now passes at SS, TT and FF (t11: 85.3 ps at SS against 44.45). One clock pin, `u_egress.spine_sector[788]`, sees 129.1 ps of slew at TT against 60, and data slew exceeds 0.32 ns on 9 pins at SS (worst 0.347 ns, a wire buffer on an east path).
+- The port budget check finds 26 of 66 engine pin figures outside the engine's budgets (t11: 23): `sector_stall` arrives up to 267.9 ps after the engine's mean against 180 at SS, the scan pins miss their 700 ps by up to 55 ps in mode func, and at FF the spine's outputs into the engines arrive as early as 25.5 ps against 40 while the engines' outputs into the spine need their data held up to 58.2 ps longer than the budget's 0. Flat timing finds the same sector paths 9.8 ps short of hold.
+- The engine misses setup by 17.5 ps on 11 endpoints (the tile reader's `stored_place` into the staging SRAM's address), hold by 2.7 ps at FF on 9 scan inputs, and clock pin slew (106.1 ps at TT on 3 pins). The slew comes from one slew buffer that the tree script left 83 um from its three flops.
 - The engine ECO stage repairs on extracted parasitics and legalises incrementally, but has not run to its end: routing only the changed nets stopped on DRT-1231 or crashed, and the run that routes every net again ran out of memory beside other routes. ENGINE_ECO stays 0.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
 
@@ -49,7 +50,7 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 - Two random runs (seeds 1505 and 9226) were chosen because they make pass 2 lose two staging reads between beats 0 and 1 of a tile, which catches three predictor hand-off mutants. A timing change in the RTL can move that event, so these are picked seeds, not a directed test.
 - The bench is two-state (Verilator). Unknowns after reset are checked only by the four-state reset simulation in Icarus, on the final netlists.
 - The testbench's expected bit strings and its decompressor share one author.
-- `make signoff` has not been run in one go, and no release 1.0 exists. Run e7 was built from an empty build folder with `make engine-all`, and run t11 with `make top-final top-views` from t10's synthesis on e6's engine views; the sign-off steps were then run one by one (e7 with the engine's, e6 and t11 with the top's and the own scripts).
+- `make signoff` has not yet run in one go from a clean checkout to its end: in the fifth pass the top's global route stopped on the H-tree layer check, and the top was continued by hand from that stage (record *Release run e8 and t12 (fifth pass)*).
 - The top read its engine views from an early engine database in trial run t9; its build folder and figures are kept apart from the release's and serve only the decisions recorded for it.
 
 ## Tests
@@ -64,13 +65,13 @@ The test command is `make check`. It runs the model tests and the tests of the p
 | own check scripts | each fails on a bad input (`tests/test_own_checks.py`) |
 | engine early sign-off | lock, placement, exceptions, constrained, sdc pass |
 | top early sign-off | lock, exceptions, constrained, sdc pass |
-| four-state reset | no control output unknown after reset (22 items) on the final netlists of e6 and t11 and on the synthesized netlists of both levels with every flop kept (17 of 22 before the resets were placed at the D pins) |
-| scan shift | all eight engine chains (e7) and the spine's four (t11) shift a pattern on the final netlists |
-| floorplan targets | engine 24 of 24 on e7 and top 11 of 11 on t11 |
-| cell mix | hold buffers 2.42% of cell area, no SLVT (e6 and t11) |
-| flat timing | fails: setup -154.4 ps at SS, hold -5.1 ps at SS and -13.4 ps at FF over both levels, insertion 694.8 ps and skew 184.8 ps at SS; tap spread 3.6 ps passes (e6 and t11); fails on a SPEF that annotates too few nets (`tests/test_flat_timing.py`) |
-| port budget | fails: 23 of 66 engine pin figures outside the engine's budgets (e6 and t11); fails on a budget made too small (`tests/test_port_budget.py`) |
-| total IR drop | passes: engine 0.316% (e7) plus top 1.711% (t11) = 2.03% against 3% |
+| four-state reset | no control output unknown after reset (22 items) on the final netlists of e8 and t12; 17 of 22 on netlists with every flop kept before the resets were placed at the D pins |
+| scan shift | all eight engine chains (e8) and the spine's four (t12) shift a pattern on the final netlists |
+| floorplan targets | engine 24 of 24 on e8 and top 11 of 11 on t12 |
+| cell mix | hold buffers 1.84% of cell area over both levels, no SLVT (e8 and t12) |
+| flat timing | fails: setup -64.6 ps at SS, hold -9.8 ps at SS and -9.2 ps at FF, insertion 599.8 ps and tap spread 24.5 ps at SS; skew 92.3 ps passes (e8 and t12); fails on a SPEF that annotates too few nets and on a missing spine tap (`tests/test_flat_timing.py`) |
+| port budget | fails: 26 of 66 engine pin figures outside the engine's budgets (e8 and t12); fails on a budget made too small (`tests/test_port_budget.py`) |
+| total IR drop | passes: engine 0.227% (e8) plus top 1.711% (t12) = 1.94% against 3% |
 
 ## Building
 
