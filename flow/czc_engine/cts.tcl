@@ -330,12 +330,34 @@ for {set pass 0} {$pass < 12} {incr pass} {
 set target [mean [arrivals $free_registers]]
 
 # CLOCK PIN SLEW
-# A few flops stand far from the rest of their leaf, or hang on an upper tree net, and their clock
-# pins reached 79 ps of slew at TT once routed (60 allowed), about twice the placed estimate. Pins
-# over 35 ps at SS here get a tree buffer of their own, one for each net. The new buffer adds a
-# level, which left three flops of run e6 28 ps behind their branch. It is therefore fed from the
-# net above them that brings them closest to the target once early nets are padded with delay
-# buffers, and each net is tried with the buffer beside the flops and beside the net's driver.
+# A few flops stand far from the rest of their leaf, or hang on an upper tree net. Pins over 35 ps
+# at SS here get a tree buffer of their own at the centre of their flops. The slow flops of one net
+# can lie far apart (in run e9, two at y 40 um and one at y 122 um on one leaf of entry_store[2]),
+# so they are first grouped within 20 um of each other, and each group gets its own buffer.
+# The new buffer adds a level, so it is fed from the tree net of their branch that brings them
+# closest to the target once early nets are padded with delay buffers. The nets above them and
+# every net of the branch driven within 30 um are tried.
+# Routed clock slew came out about twice the placed estimate on these nets (106 ps at TT in run e8,
+# with the buffer 83 um from one of its flops). A feed is therefore held to half the 60 ps limit on
+# the new net and on every sink of the net that feeds it, where the long wire now hangs. A sink
+# that was already slower may not get slower.
+proc sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc worst_slew {pins} {
+  tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max_rise}]
+}
+
+set slew_limit 30.0
+set group_reach 20.0
+set feed_reach 30.0
 set slow [dict create]
 foreach inst [concat $free_registers {*}[lmap branch $branches {lindex $branch 1}]] {
   set pin [get_pins [$inst getName]/CLK]
@@ -343,8 +365,30 @@ foreach inst [concat $free_registers {*}[lmap branch $branches {lindex $branch 1
     dict lappend slow [[[$inst findITerm CLK] getNet] getName] $inst
   }
 }
-set index 0
+set groups {}
 dict for {net members} $slow {
+  set net_groups {}
+  foreach inst $members {
+    set placed 0
+    for {set index 0} {$index < [llength $net_groups]} {incr index} {
+      if {[distance $inst [lindex $net_groups $index 0]] <= $group_reach} {
+        lset net_groups $index [concat [lindex $net_groups $index] [list $inst]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend net_groups [list $inst]
+    }
+  }
+  foreach members $net_groups {
+    lappend groups [list $net $members]
+  }
+}
+
+set index 0
+foreach group $groups {
+  lassign $group net members
   set sum_x 0
   set sum_y 0
   set pins {}
@@ -354,44 +398,80 @@ dict for {net members} $slow {
     set sum_y [expr {$sum_y + $y}]
     lappend pins [get_pins [$inst getName]/CLK]
   }
-  set beside_flops [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-  set ancestors {}
-  for {set above [$block findNet $net]} {$above ne ""} {set above [parent_net $above]} {
-    lappend ancestors $above
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set feed_nets {}
+  for {set above [[[lindex $members 0] findITerm CLK] getNet]} {$above ne ""} {set above [parent_net $above]} {
+    lappend feed_nets $above
+  }
+  foreach tree_buffer [buffers_below [lindex $feed_nets end]] {
+    lassign [centre $tree_buffer] buffer_x buffer_y
+    set near [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu) <= $feed_reach}]
+    set tree_net [[$tree_buffer findITerm Y] getNet]
+    if {$near && [lsearch -exact $feed_nets $tree_net] < 0} {
+      lappend feed_nets $tree_net
+    }
   }
   insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins -buffer_name clk_slew_$index -net_name clk_slew_net_$index
   set buffer [[[[[lindex $members 0] findITerm CLK] getNet] getFirstOutput] getInst]
   [[$buffer findITerm Y] getNet] setSigType CLOCK
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   set input [$buffer findITerm A]
 
-  # Nets are tried from the leaf upwards, so that no net on the path tried still holds the wire
-  # of an earlier try.
+  # A net that the buffer leaves is estimated again, so that it holds no wire of an earlier try.
+  # Each net is also tried without the buffer, with the flops on it directly, which saves a level
+  # where a tree net of the branch is driven close by.
+  set leaf [[$buffer findITerm Y] getNet]
   set best ""
-  foreach above $ancestors {
+  foreach above $feed_nets {
+    set previous [$input getNet]
     $input disconnect
+    if {$previous ne "NULL"} {
+      est::estimate_parasitic_net [get_nets [$previous getName]]
+    }
+    set before [worst_slew [sink_pins $above]]
     $input connect $above
-    foreach place [list $beside_flops [centre [[$above getFirstOutput] getInst]]] {
-      lassign $place x y
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-      estimate_around $buffer
+    estimate_around $buffer
+    foreach direct {0 1} {
+      if {$direct} {
+        foreach inst $members {
+          [$inst findITerm CLK] disconnect
+          [$inst findITerm CLK] connect $above
+        }
+        est::estimate_parasitic_net [get_nets [$above getName]]
+      }
       set error [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
-      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
-      set steps [expr {$error < 0 ? round(-$error / 20.0) : 0}]
-      set score [expr {abs($error + 20.0 * $steps) + 2.0 * $steps + ($slew > 35.0 ? 1000.0 : 0.0)}]
+      set slew [worst_slew $pins]
+      set feed_slew [worst_slew [sink_pins $above]]
+      set fits [expr {$slew <= $slew_limit && $feed_slew <= max($slew_limit, $before + 1.0)}]
+      set steps [expr {$error < 0 && !$direct ? round(-$error / 20.0) : 0}]
+      set score [expr {abs($error + 20.0 * $steps) + 2.0 * $steps + ($fits ? 0.0 : 1000.0 + $slew + $feed_slew)}]
       if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $above $x $y]
+        set best [list $score $above $direct $slew $feed_slew $fits]
       }
     }
+    foreach inst $members {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $leaf
+    }
+    estimate_around $buffer
   }
-  lassign $best score above x y
+  lassign $best score above direct slew feed_slew fits
   $input disconnect
   $input connect $above
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  set name [$buffer getName]
+  if {$direct} {
+    remove_buffer $buffer
+  }
   estimate_parasitics -placement
+  if {!$fits} {
+    utl::warn FLW 13 [format "clock slew: no feed keeps %s under %.0f ps, best %.1f ps, %.1f on its feed" \
+      $name $slew_limit $slew $feed_slew]
+  }
 
   set padded 0
   set error [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
-  while {$padded < 4 && $error < -10.0} {
+  while {!$direct && $padded < 4 && $error < -10.0} {
     set net_above [$input getNet]
     $input disconnect
     set delay [add_buffer clk_delay_$delays $delay_buffer $x $y $net_above]
@@ -401,8 +481,9 @@ dict for {net members} $slow {
     estimate_parasitics -placement
     set error [expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $target}]
   }
-  puts [format "clock slew: %d flops on %s behind %s, fed from %s, %d delay buffers, %.1f ps from the target" \
-    [llength $members] $net [$buffer getName] [$above getName] $padded $error]
+  puts [format "clock slew: %d flops on %s %s at (%.1f, %.1f), fed from %s, %d delay buffers, %.1f ps from the target, slew %.1f ps, %.1f on its feed" \
+    [llength $members] $net [expr {$direct ? "moved without a buffer" : "behind $name"}] [expr {$x / $dbu}] [expr {$y / $dbu}] \
+    [$above getName] $padded $error $slew $feed_slew]
   incr index
 }
 detailed_placement
