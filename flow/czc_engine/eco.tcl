@@ -108,8 +108,11 @@ puts "eco: $skewed clock delay buffers"
 # judged on its placed estimate, which fell up to 22 ps short of the routed slew in run e4c (a
 # BUFx2 on a 90 um net, a hold buffer on an SRAM input), so this stage repairs to a wider slew
 # margin, and slew is repaired once more after the hold buffers, which are sized for delay.
+# Buffer removal is left out. Removing a buffer merges the routes of its two nets, and on guides
+# read back from the routed database that stops with GRT-0703 (no segment at the pin), which
+# ended the first try on run e9.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -125,18 +128,25 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALISATION
-# Only cells that are not legal move. A full legalisation puts every mirrored cell back in its row's
-# orientation (14,573 cells on the routed database of run e6), which leaves their wires off their
-# pins, and mirroring again would do the same.
-detailed_placement -incremental
+# Every cell that repair left alone is locked, so that only new and resized cells move. A full
+# legalisation puts every mirrored cell back in its row's orientation (14,573 cells on the routed
+# database of run e6), which leaves their wires off their pins.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# ROUTE AGAIN
-# Global routing is incremental, so only the changed nets get new guides, and every other net
-# keeps the guides that detailed routing saved. The detailed router cannot take only the changed
-# nets on this database: with the wires of every other net kept and their guides cleared, a trial
-# on the routed database of run e6 ended its first pass with 2.25 million violations and 392 open
-# nets. Every signal wire therefore goes, and the router follows the kept guides.
+# CHANGED NETS
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -144,7 +154,7 @@ foreach inst [$block getInsts] {
     dict set changed_cells $name 1
   }
 }
-set changed_nets 0
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
@@ -152,17 +162,67 @@ foreach net [$block getNets] {
     if {$changed} break
     set changed [dict exists $changed_cells [[$iterm getInst] getName]]
   }
-  incr changed_nets $changed
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
+    lappend rerouted [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco: $added cells added, [dict size $changed_cells] cells changed, $changed_nets nets changed"
+puts "eco: $added cells added, [dict size $changed_cells] cells changed, [llength $rerouted] nets to route"
+
+# GLOBAL ROUTE
+# Detailed routing saved its guides for every net, and the detailed router routes every net that
+# has guides, over the wires that it already has. With all guides kept, run e9 reached 1.97
+# million violations within the first pass (track assignment took every net, as in a full route).
+# The incremental global route reads the saved guides as the congestion of the untouched nets and
+# writes new ones for the changed nets. The guides of every net that keeps its wire are then
+# cleared, so that the detailed router leaves those wires alone.
 global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 15 "eco: $unguided nets to be routed have no guides"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1
+
+# DETAILED ROUTE
+# Cells next to a change can lose the access point that an untouched net's wire lands on, and the
+# router then stops with DRT-1231 about ten minutes in. The nets it names lose their wires, get
+# guides again from an incremental global route (a pin taken off and put back marks the net) and
+# the route starts again.
+set retries 0
+while {[catch {detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1} message]} {
+  set stranded {}
+  foreach word [regexp -all -inline {[^ \t\n(),]+/[^ \t\n(),]+} $message] {
+    set iterm [$block findITerm [string trimright $word .]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      lappend stranded [$iterm getNet]
+    }
+  }
+  if {[llength $stranded] == 0 || [incr retries] > 3} {
+    utl::error FLW 14 "eco: detailed route stopped: $message"
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $stranded] {
+    puts "eco: [$net getName] loses its wire after: $message"
+    lappend rerouted [$net getName]
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+}
 global_connect
 check_antennas
 
@@ -174,9 +234,10 @@ set setup_after [sta::format_time [sta::worst_slack_cmd max] 1]
 set hold_after [sta::format_time [sta::worst_slack_cmd min] 1]
 set slew_after [sta::max_slew_violation_count]
 set after [open $reports/6_3_eco_cells.rpt w]
-puts $after "nets changed $changed_nets"
+puts $after "nets rerouted [llength $rerouted]"
 puts $after "cells added $added"
 puts $after "cells changed [dict size $changed_cells]"
+puts $after "route retries $retries"
 puts $after "setup $setup_before to $setup_after ps, hold $hold_before to $hold_after ps"
 puts $after "slew violations $slew_before to $slew_after"
 puts $after "run time [expr {[clock seconds] - $started}] s"
