@@ -66,9 +66,9 @@ ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x
                              FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # Routing results repeat only at the same thread count.
 ROUTE_THREADS           ?= 12
-# Run e6 read setup -27.4 ps and hold -5.1 ps on the routed database, and -33.4 ps and -4.6 ps
-# after the ECO stage, whose full second route gave back more than its repairs gained. The final
-# database is therefore taken from detailed routing; ENGINE_ECO=1 takes it from the ECO stage.
+# The ECO stage now routes only the nets that it changes, but it has not yet run to its end
+# (run e10 was stopped for memory in its detailed route). The final database is therefore taken
+# from detailed routing, and ENGINE_ECO=1 takes it from the ECO stage.
 ENGINE_ECO              ?= 0
 ENGINE_FINAL_INPUT      := $(if $(filter 1,$(ENGINE_ECO)),6_3_eco,6_2_route)
 $(ENGINE_OUT)/%: export FINAL_INPUT := $(ENGINE_FINAL_INPUT)
