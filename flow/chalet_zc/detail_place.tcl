@@ -39,8 +39,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
+# EAST PORT BLOCK
+set block [ord::get_db_block]
+set east_edge 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+  }
+}
+set east_registers 0
+set east_inside 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match TIE* [[$inst getMaster] getName]]} continue
+  if {[regexp {^u_egress\.(g_east\[[0-9]\]\.(slot_sector|g_slice\[[0-9]+\]\.read_copy)|slot_valid|read_slot)} $name]} {
+    incr east_registers
+    if {[lindex [$inst getLocation] 0] >= $east_edge} {
+      incr east_inside
+    }
+  }
+}
+
 set summary [open $reports/3_place.txt w]
 puts $summary [format "spine cells %d, cell area %.1f um2" $cells $area]
+puts $summary [format "east slot, valid and pointer registers in the east port block: %d of %d" $east_inside $east_registers]
 puts $summary [string trim $timing]
 close $summary
 puts [read [open $reports/3_place.txt]]
