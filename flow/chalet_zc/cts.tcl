@@ -90,12 +90,24 @@ puts "clock gates: $clones clones"
 # on the same column net. The tree builder would otherwise hang the branch deep in the ungated tree.
 # Behind the tap buffer the gated groups were 18 ps later, and the latest of them set the largest
 # insertion.
+#
+# The root goes in the row above its tap buffer and is made FIRM. The tree builder moves a driver
+# that is only PLACED to the centre of its sinks, which left the east root 40 um from its tap in
+# run t12, and the legaliser then clears the site for it.
 foreach side {west east} {
   set gate_net($side) [odb::dbNet_create $block htree_spine_${side}_gates]
   $gate_net($side) setSigType CLOCK
   set gate_root($side) [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CTS_BUFFER)] htree_spine_${side}_gates_root]
-  $gate_root($side) setLocation {*}[[$block findInst htree_spine_$side] getLocation]
-  $gate_root($side) setPlacementStatus PLACED
+  set tap_box [[$block findInst htree_spine_$side] getBBox]
+  set root_y [$tap_box yMax]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == $root_y && [$row_box xMin] <= [$tap_box xMin] && [$row_box xMax] >= [$tap_box xMax]} {
+      $gate_root($side) setOrient [$row getOrient]
+    }
+  }
+  $gate_root($side) setLocation [$tap_box xMin] $root_y
+  $gate_root($side) setPlacementStatus FIRM
   foreach iterm [$tap_net($side) getITerms] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       $iterm disconnect
@@ -119,6 +131,67 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(TOP_CTS_BUFFER) -buf_list $::env(TOP_CTS_BUFFER) \
   -sink_clustering_enable
+
+# FAR REGISTERS
+# The tree builder leaves a few registers of a spread group far from their driver: alone on an
+# inner net of the tree, or at the end of a leaf net that spans up to 140 um. Their clock pins saw
+# up to 129 ps of slew at TT (u_egress.spine_sector[788] in run t12). Each register on an inner
+# net, and each register more than 40 um from its leaf buffer, is moved to the leaf net of the
+# same tree whose buffer is nearest to it.
+set reach [ord::microns_to_dbu 40]
+set moved 0
+foreach name [split $tree_nets " "] {
+  set pending [list [$block findNet $name]]
+  set leaves {}
+  set far {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set registers {}
+    set inner 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+        set inner 1
+      } elseif {[string match SDFH* $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$inner && [llength $registers]} {
+      lappend leaves [list $net $driver_x $driver_y]
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$inner || $distance > $reach} {
+        lappend far [list $iterm $distance]
+      }
+    }
+  }
+  foreach item $far {
+    lassign $item iterm closest
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $closest} {
+        set nearest $net
+        set closest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved
+    }
+  }
+}
+puts "far registers: $moved moved to a nearer leaf net"
 
 # LONG GATE WIRES
 # Each side's gate branch has only a dozen sinks, up to 150 um apart, and the tree builder gives
