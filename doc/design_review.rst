@@ -225,8 +225,9 @@ it and says where that is still to come.
        middle of the band (x 169 to 400 um).
      - major
      - The slots, the pointer copies and the output selects are placed
-       in the east port block.
-     - sign-off output setup at SS (not yet built)
+       in the east port block, by a fence per lane at global placement.
+     - run t14 through global route: east outputs +57.1 ps at SS (t13
+       +0.2 ps); sign-off output setup at SS not yet run
    * - T4
      - The spine's registers are not in west, middle and east groups but
        beside the engine they serve, so an east tap would drive about 80
