@@ -118,7 +118,7 @@ $(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/s
 $(eval $(call content_stamp,grt_repair,flow/czc_engine/global_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_ROUTE_ADJUST) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
 $(eval $(call content_stamp,grt,flow/czc_engine/global_reroute.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST)))
 $(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_FILL_CELLS)))
-$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
 $(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,$(ENGINE_FINAL_INPUT)))
 $(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
 
@@ -174,7 +174,8 @@ $(ENGINE_OUT)/6_2_route.odb: $(ENGINE_OUT)/6_1_grt.odb $(ENGINE_STAMP)/route.has
 # The last setup and hold misses are repaired on the routed database, with extracted parasitics.
 # ENGINE_ECO=0 takes the final database straight from detailed routing.
 $(ENGINE_OUT)/6_3_eco.odb: $(ENGINE_OUT)/6_2_route.odb $(ENGINE_STAMP)/eco.hash
-	$(call run_stage,$(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco)
+	$(call run_stage,ECO_PHASE=extract $(OPENROAD) flow/czc_engine/eco.tcl,6_3_eco_extract)
+	$(call run_stage,ECO_PHASE=repair $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco)
 
 $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/$(ENGINE_FINAL_INPUT).odb $(ENGINE_STAMP)/final.hash
 	$(call run_stage,$(OPENROAD) flow/czc_engine/final.tcl,6_4_final)

@@ -38,6 +38,8 @@ TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_HOLD_MARGIN ?= 10
 TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 12
+TOP_ECO ?= 1
+TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
 TOP_MACRO_HALO_UM ?= 1.08
 TOP_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_L
 TOP_FILL_CELLS ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
@@ -63,13 +65,14 @@ top_run = mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports && start=$$(date +%s) && \
 top_openroad = $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$(1) $(4) openroad -exit -no_init -threads $(NUM_THREADS) $(2),$(3))
 top_python = $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$(1) $(4) openroad -python -exit -threads $(NUM_THREADS) $(2),$(3))
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-final top-signoff top-scan-shift top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-signoff top-scan-shift top-early top-clean
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-place: $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/3_place_congestion.txt
 top-scan: $(TOP_OUT)/4_1_scan.odb
 top-cts: $(TOP_OUT)/4_cts.odb
 top-route: $(TOP_OUT)/5_route.odb
+top-eco: $(TOP_OUT)/5_3_eco.odb
 top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.png
 
 # CONTENT STAMPS
@@ -99,7 +102,8 @@ $(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.
 $(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN)))
 $(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_ROUTE_ADJUST) $(TOP_FILL_CELLS)))
-$(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
+$(eval $(call top_stamp,eco,$(TOP_FLOW_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS)))
+$(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF) $(TOP_FINAL_INPUT)))
 $(eval $(call top_stamp,gds,$(TOP_FLOW_DIR)/gds.py $(wildcard $(TOP_ENGINE_GDS)),))
 $(eval $(call top_stamp,final_picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,global_place,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_SDC),$(TOP_PLACE_DENSITY)))
@@ -189,8 +193,15 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb $(TOP_OUT)/stamps/global_route.hash
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_OUT)/stamps/detail_route.hash
 	$(call top_route,$<,$(TOP_FLOW_DIR)/detail_route.tcl,5_2_route)
 
+# ECO
+# The last setup, hold and slew misses are repaired on the routed database with extracted
+# parasitics, and only the nets that the repair changed are routed again.
+$(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_OUT)/stamps/eco.hash
+	$(call top_openroad,$<,$(TOP_FLOW_DIR)/eco.tcl,5_3_eco_extract,ECO_PHASE=extract)
+	$(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco)
+
 # FINAL
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_route.odb $(TOP_OUT)/stamps/final.hash
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/$(TOP_FINAL_INPUT).odb $(TOP_OUT)/stamps/final.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/final.tcl,6_1_final)
 
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_OUT)/stamps/gds.hash

@@ -20,13 +20,20 @@ foreach inst [$block getInsts] {
 }
 
 # EXTRACTED PARASITICS
-# Repair reads the routed wires of every net it leaves alone. The parasitics source is set to
-# placement without an estimate, so that a net that repair changes is estimated and no other.
-proc extracted_timing {spef report} {
+# Extraction rewrites the routed wires without the router's patches, and a detailed route after it
+# in the same session found 192,285 violations by a fifth of its first pass at the top (514 on the
+# same nets without it). The routed database is therefore extracted in a session of its own, and
+# this one reads the SPEF. With the parasitics source set to placement, a net that repair changes
+# is estimated again and no other.
+define_process_corner -ext_model_index 0 X
+set input_spef $::env(OUT_DIR)/6_3_eco_input.spef
+if {$::env(ECO_PHASE) eq "extract"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
+  write_spef $input_spef
+  exit
+}
+
+proc timing_summary {report} {
   report_worst_slack -max -digits 1 > $report
   report_worst_slack -min -digits 1 >> $report
   report_tns -digits 1 >> $report
@@ -34,35 +41,18 @@ proc extracted_timing {spef report} {
   puts [exec cat $report]
 }
 
-define_process_corner -ext_model_index 0 X
-extracted_timing $::env(OUT_DIR)/6_3_eco_input.spef $reports/6_3_eco_before.rpt
-set setup_before [sta::format_time [sta::worst_slack_cmd max] 1]
-set hold_before [sta::format_time [sta::worst_slack_cmd min] 1]
+read_spef -corner ss $input_spef
+read_spef -corner ff $input_spef
+timing_summary $reports/6_3_eco_before.rpt
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
 set slew_before [sta::max_slew_violation_count]
 est::set_parasitics_src placement
 
 # SNAPSHOT
-# A net counts as changed when its pins differ, or when any cell on it is new, moved, flipped or
-# of another master.
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-}
-
-proc cell_state {inst} {
-  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
-}
-
+source [file dirname $::env(LIBS_TCL)]/eco_route.tcl
 remove_fillers
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+eco_snapshot
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUST)
 global_route -start_incremental
 
@@ -108,9 +98,6 @@ puts "eco: $skewed clock delay buffers"
 # judged on its placed estimate, which fell up to 22 ps short of the routed slew in run e4c (a
 # BUFx2 on a 90 um net, a hold buffer on an SRAM input), so this stage repairs to a wider slew
 # margin, and slew is repaired once more after the hold buffers, which are sized for delay.
-# Buffer removal is left out. Removing a buffer merges the routes of its two nets, and on guides
-# read back from the routed database that stops with GRT-0703 (no segment at the pin), which
-# ended the first try on run e9.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 
@@ -127,124 +114,31 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 
-# LEGALISATION
-# Every cell that repair left alone is locked, so that only new and resized cells move. A full
-# legalisation puts every mirrored cell back in its row's orientation (14,573 cells on the routed
-# database of run e6), which leaves their wires off their pins.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CHANGED NETS
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    dict set changed_cells $name 1
-  }
-}
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} break
-    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
-  }
-  if {$changed} {
-    lappend rerouted [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco: $added cells added, [dict size $changed_cells] cells changed, [llength $rerouted] nets to route"
-
-# GLOBAL ROUTE
-# Detailed routing saved its guides for every net, and the detailed router routes every net that
-# has guides, over the wires that it already has. With all guides kept, run e9 reached 1.97
-# million violations within the first pass (track assignment took every net, as in a full route).
-# The incremental global route reads the saved guides as the congestion of the untouched nets and
-# writes new ones for the changed nets. The guides of every net that keeps its wire are then
-# cleared, so that the detailed router leaves those wires alone.
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  utl::error FLW 15 "eco: $unguided nets to be routed have no guides"
-}
+# LEGALISATION AND ROUTES
+# Buffer removal is left out of the repair above, because it merges the routes of two nets, and on
+# guides read back from the routed database that stopped with GRT-0703 (run e9).
+eco_legalise
+eco_reroute $reports/6_3_eco
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-
-# DETAILED ROUTE
-# Cells next to a change can lose the access point that an untouched net's wire lands on, and the
-# router then stops with DRT-1231 about ten minutes in. The nets it names lose their wires, get
-# guides again from an incremental global route (a pin taken off and put back marks the net) and
-# the route starts again.
-set retries 0
-while {[catch {detailed_route -output_drc $reports/6_3_eco_drc.rpt -verbose 1} message]} {
-  set stranded {}
-  foreach word [regexp -all -inline {[^ \t\n(),]+/[^ \t\n(),]+} $message] {
-    set iterm [$block findITerm [string trimright $word .]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      lappend stranded [$iterm getNet]
-    }
-  }
-  if {[llength $stranded] == 0 || [incr retries] > 3} {
-    utl::error FLW 14 "eco: detailed route stopped: $message"
-  }
-  global_route -start_incremental
-  foreach net [lsort -unique $stranded] {
-    puts "eco: [$net getName] loses its wire after: $message"
-    lappend rerouted [$net getName]
-    odb::dbWire_destroy [$net getWire]
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-}
+eco_detailed_route $reports/6_3_eco
 global_connect
 check_antennas
 
 # CHECK
 # The stage must only repair. Setup, hold or slew left worse than the routed database had them
-# fails it.
-extracted_timing $::env(OUT_DIR)/6_3_eco_output.spef $reports/6_3_eco_after.rpt
-set setup_after [sta::format_time [sta::worst_slack_cmd max] 1]
-set hold_after [sta::format_time [sta::worst_slack_cmd min] 1]
+# fails it, and make then deletes the database. It is written ahead of extraction.
+write_db $::env(OUT_DIR)/6_3_eco.odb
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/6_3_eco_output.spef
+read_spef -corner ss $::env(OUT_DIR)/6_3_eco_output.spef
+read_spef -corner ff $::env(OUT_DIR)/6_3_eco_output.spef
+timing_summary $reports/6_3_eco_after.rpt
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
 set slew_after [sta::max_slew_violation_count]
-set after [open $reports/6_3_eco_cells.rpt w]
-puts $after "nets rerouted [llength $rerouted]"
-puts $after "cells added $added"
-puts $after "cells changed [dict size $changed_cells]"
-puts $after "route retries $retries"
-puts $after "setup $setup_before to $setup_after ps, hold $hold_before to $hold_after ps"
-puts $after "slew violations $slew_before to $slew_after"
-puts $after "run time [expr {[clock seconds] - $started}] s"
-close $after
-puts [exec cat $reports/6_3_eco_cells.rpt]
+eco_summary $reports/6_3_eco_cells.rpt $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after \
+  [expr {[clock seconds] - $started}]
 if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0) || $slew_after > $slew_before} {
   utl::error FLW 12 "the ECO left timing worse than the routed database"
 }
-
-write_db $::env(OUT_DIR)/6_3_eco.odb

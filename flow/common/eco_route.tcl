@@ -1,0 +1,149 @@
+# SNAPSHOT
+# A net counts as changed when its pins differ, or when any cell on it is new, moved, flipped or
+# of another master.
+proc eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+proc eco_cell_state {inst} {
+  list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+
+proc eco_snapshot {} {
+  set ::eco_cells [dict create]
+  set ::eco_pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_cells [$inst getName] [eco_cell_state $inst]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_pins [$net getName] [eco_net_pins $net]
+    }
+  }
+}
+
+# LEGALISATION
+# Cells that were there before are locked, so that only new and resized cells move. A full
+# legalisation would also flip every mirrored cell back and leave its wires off its pins.
+proc eco_legalise {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_cells $name]
+        && [dict get $::eco_cells $name] eq [eco_cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc eco_changed_nets {} {
+  set moved [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne [eco_cell_state $inst]} {
+      dict set moved $name 1
+    }
+  }
+  set ::eco_moved [dict size $moved]
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set differs [expr {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [eco_net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$differs} break
+      set differs [dict exists $moved [[$iterm getInst] getName]]
+    }
+    if {$differs} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# ROUTES
+# Only the changed nets lose their wires. The incremental global route reads the guides that
+# detailed routing saved as the untouched nets' congestion and writes new guides for the changed
+# nets. Every net that keeps its wire then loses its guides, because the detailed router routes
+# every net that has guides, over its old wires, which is a full route.
+proc eco_reroute {prefix} {
+  set ::eco_added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $::eco_cells]}]
+  set ::eco_nets 0
+  foreach net [eco_changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr ::eco_nets
+  }
+  puts "eco: $::eco_moved cells new or changed, $::eco_nets nets to route again"
+  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+  eco_clear_guides
+}
+
+proc eco_clear_guides {} {
+  set unguided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    utl::error FLW 15 "eco: $unguided nets to be routed have no guides"
+  }
+}
+
+# A cell beside a change can take the access point that an untouched net's wire lands on, and the
+# router then stops with DRT-1231. The nets that it names lose their wires and get new guides (a
+# pin taken off and put back marks the net for the incremental global route), and the route
+# starts again.
+proc eco_detailed_route {prefix} {
+  set block [ord::get_db_block]
+  set retries 0
+  while {[catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1} message]} {
+    set stranded {}
+    foreach word [regexp -all -inline {[^ \t\n(),]+/[^ \t\n(),]+} $message] {
+      set iterm [$block findITerm [string trimright $word .]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend stranded [$iterm getNet]
+      }
+    }
+    if {[llength $stranded] == 0 || [incr retries] > 3} {
+      utl::error FLW 14 "eco: detailed route stopped: $message"
+    }
+    global_route -start_incremental
+    foreach net [lsort -unique $stranded] {
+      puts "eco: [$net getName] loses its wire after: $message"
+      odb::dbWire_destroy [$net getWire]
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr ::eco_nets
+    }
+    global_route -end_incremental
+    eco_clear_guides
+  }
+  set ::eco_retries $retries
+}
+
+proc eco_summary {file setup_before setup_after hold_before hold_after slew_before slew_after seconds} {
+  set summary [open $file w]
+  puts $summary "nets routed again $::eco_nets"
+  puts $summary "cells added $::eco_added"
+  puts $summary "cells new or changed $::eco_moved"
+  puts $summary "route retries $::eco_retries"
+  puts $summary [format "setup %.1f to %.1f ps, hold %.1f to %.1f ps" [expr {$setup_before * 1e12}] \
+    [expr {$setup_after * 1e12}] [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+  puts $summary "slew violations $slew_before to $slew_after"
+  puts $summary "run time $seconds s"
+  close $summary
+  puts [exec cat $file]
+}
