@@ -243,8 +243,8 @@ each flop and a chain of odd length inverts its data end to end.
 ==========  ===========================  ======  ==================
 owner       ``scan_in``, ``scan_out``    chains  flops a chain
 ==========  ===========================  ======  ==================
-engine *e*  bits 8\ *e* + 7 to 8\ *e*    8       1,226 or 1,227 (run e8)
-spine       bits 35 to 32                4       2,809 or 2,810 (t12)
+engine *e*  bits 8\ *e* + 7 to 8\ *e*    8       1,226 or 1,227 (run e9)
+spine       bits 35 to 32                4       2,809 or 2,810 (t13)
 ==========  ===========================  ======  ==================
 
 All 36 chains shift together with ``scan_en`` at 1, at up to 100 MHz
@@ -339,11 +339,11 @@ registered.
 Figures and open items
 ======================
 
-The figures come from runs e8 (engine) and t12 (top), whose views were
-built by ``make views`` inside the release run (record *Release run e8 and
-t12 (fifth pass)*). The port budget and flat timing figures come from
-``make port-budget`` and ``make flat-timing`` on the same databases. No
-chip level tool has read the views yet.
+The figures come from runs e9 (engine) and t13 (top) of release 1.0, whose
+views were built by ``make views`` inside the release run (record
+*Release 1.0 run, e9 and t13*). The port budget and flat timing figures
+come from ``make port-budget`` and ``make flat-timing`` in the same run.
+No chip level tool has read the views yet.
 
 .. list-table::
    :header-rows: 1
@@ -356,82 +356,87 @@ chip level tool has read the views yet.
      - Status
    * - Flat timing over both levels: insertion, skew, tap spread at SS
      - 590, 100, 15 ps
-     - 599.8, 92.3, 24.5 ps (FF 332.7, 63.2, 16.5 ps)
-     - e8, t12
+     - 611.4, 118.7, 45.6 ps (FF 346.8, 87.4, 33.2 ps)
+     - e9, t13
      - open
    * - Engine taps at SS and FF (from the ``clk`` pin)
      -
-     - 217.6 to 226.9 ps; 121.8 to 127.6 ps
-     - t12
+     - 202.8 to 234.2 ps; 111.6 to 134.9 ps (the east engines later)
+     - t13
      -
    * - Engine register insertion behind its ``clk`` pin, SS and FF
      -
-     - 295.3 to 357.9 ps, mean 316.3; 149.6 to 196.0 ps, mean 163.3
-     - e8
+     - 295.4 to 356.6 ps, mean 316.0; 149.7 to 195.0 ps, mean 163.1
+     - e9
      -
    * - Flat timing: setup at SS, hold at SS and FF
      - 0
-     - -64.6 ps (``scan_in`` into an engine's first scan flop in mode
-       func); -9.8 and -9.2 ps (engine sector outputs into the spine)
-     - e8, t12
+     - -55.2 ps (``out_data``), -50.8 ps into an engine's first scan
+       flop in mode func; -35.9 and -29.8 ps (engine sector outputs into
+       the spine, the spine sector register into the packed sector
+       register)
+     - e9, t13
      - open
    * - Top setup at SS, output setup at SS, hold at FF
      - 0
-     - -35.0 ps (10 endpoints); -53.3 ps (559, ``out_data``); -9.2 ps
-       (320)
-     - t12
+     - -17.4 ps (5 endpoints, ``scan_in`` in mode func); -55.2 ps (647,
+       ``out_data``); -29.8 ps (403)
+     - t13
      - open
-   * - Top port register skew at SS, TT, FF; clock pin slew at TT
+   * - Top port register skew at SS; clock pin slew at TT
      - 44.45 ps; 60 ps
-     - passes at every corner; 129.1 ps on 1 pin
-     - t12
+     - 58.9 ps (140 registers); 164.8 ps on 6 pins
+     - t13
      - open
    * - Top slew at SS
      - 0.32 ns
-     - 0.347 ns, 9 pins
-     - t12
+     - 0.417 ns, 21 pins
+     - t13
      - open
    * - Top DRC, LVS
      - none
      - no judged marker; LVS passes
-     - t12
+     - t13
      - met
    * - Static drop, engine; top; both levels
      - 0.5%; 2.5%; 3%
      - 0.227%; 1.711%; 1.937% (estimates)
-     - e8, t12
+     - e9, t13
      - met
    * - Engine setup at SS, hold at FF, clock pin slew at TT
      - 0; 0; 60 ps
-     - -17.5 ps (11 endpoints); -2.7 ps (9); 106.1 ps (3 pins)
-     - e8
+     - -16.6 ps (11 endpoints); -2.3 ps (7); 105.8 ps (3 pins)
+     - e9
      - open
    * - Engine compare against the RTL
      - every item
-     - passes, 4 of 31,129 points left to random runs
-     - e8
+     - passes
+     - e9
      - met
    * - Engine sign-off, which the top's levels check needs
      - SIGNOFF PASS
      - SIGNOFF OPEN
-     - e8
+     - e9
      - open
    * - Engine pin budgets at the top (``make port-budget``)
      - inside every budget
-     - 26 of 66 figures outside: ``sector_stall`` up to 267.9 ps against
-       180 at SS; scan pins up to 754.6 ps against 700 in mode func;
-       inputs down to 25.5 ps against 40 at FF; outputs down to -58.2 ps
+     - 25 of 66 figures outside: ``sector_stall`` up to 285.2 ps against
+       180 at SS; scan pins up to 742.3 ps against 700 in mode func;
+       inputs down to 25.6 ps against 40 at FF; outputs down to -80.4 ps
        against 0 at FF
-     - e8, t12
+     - e9, t13
      - open
 
 Notes on the rows above:
 
 * The port budget rows are misses against the engines' budgets, not
   negative slack by themselves. The hold side at FF shows up as slack in
-  flat timing (-9.8 ps on the sector paths).
+  flat timing (-29.8 ps on the sector paths).
 * The top's east outputs miss because the east slots and their selects
-  sit in the middle of the band, about 240 ps of wire from the east pins.
-* The H-tree's bar lies partly on M4 at global route, against the plan's
-  M6 and M7.
-* The top has no ECO stage, so the last hold misses stand as routed.
+  sit in the middle of the band in t13. Run t14 fences them into the east
+  port block (record *East port block and east clock branch*).
+* The east engines' taps arrive 31 ps after the west ones in t13, because
+  the east column also drives the east gate branch's root, 44 um from its
+  tap. Run t14 holds the root beside its tap.
+* The release run has no ECO stage at either level, so the last hold
+  misses stand as routed.

@@ -1,0 +1,153 @@
+=====================================
+Release 1.0 run, e9 and t13
+=====================================
+
+We ran ``make signoff`` once in a fresh clone of commit 25e5547, with an
+empty build folder on a newly set up machine, from 00:11 to 03:13 UTC
+(3 h 2 min). Nothing in the clone changed while it ran. Routing used 12
+threads at both levels and every other stage 4. Run e9 is its engine and
+run t13 its top. This is the run that release 1.0 names. Neither level
+reaches SIGNOFF PASS, so 1.0 is not signed off.
+
+The run went through in one piece: the H-tree layer check reported its
+miss at global route (FLW-22) and the stage went on, as it does since
+cad6b59. ``make signoff`` ended with exit status 2, because the flat timing
+and the port budget steps failed. Every other step passed or, for the two
+sign-off steps, wrote its verdict.
+
+Sign-off steps
+==============
+
+==================  =====================================================
+step                result
+==================  =====================================================
+engine scan shift   pass, all eight chains
+engine sign-off     SIGNOFF OPEN (slack, clocks), 25 checks passed
+engine --release    SIGNOFF FAIL (slack, clocks), 26 checks passed
+engine floorplan    pass, 24 of 24
+top scan shift      pass, all four chains
+top sign-off        SIGNOFF OPEN (slack, clocks, electrical, levels), 25
+                    checks passed
+top --release       SIGNOFF FAIL (slack, clocks, electrical, levels), 26
+                    checks passed
+flat timing         fail in all four sessions (hold and tap spread at SS
+                    and FF, insertion and skew at SS, and setup at SS
+                    in mode func)
+port budget         fail, 41 of 66 figures inside the budgets
+cell mix            pass, hold buffers 1.79% of cell area, no SLVT
+top floorplan       pass, 11 of 11
+four-state reset    pass, 22 of 22 on the final netlists
+total IR drop       pass, 0.227% plus 1.711% = 1.937% against 3%
+==================  =====================================================
+
+The ``--release`` runs were started on the same build folder once
+``make signoff`` had ended, each with an output folder of its own.
+
+Engine, run e9
+==============
+
+e9 runs e8's scripts on the same RTL. Its figures differ from e8's by at
+most 1.3 ps. We did not trace the stage at which the two runs part.
+
+==========================  ==========  ==========  ==========
+figure                      e8          e9          limit
+==========================  ==========  ==========  ==========
+setup SS (ps)               -17.5       -16.6       0
+endpoints missing setup     11          11          0
+hold FF (ps)                -2.7        -2.3        0
+endpoints missing hold      9           7           0
+clock pin slew TT (ps)      106.1       105.8       60
+register spread SS (ps)     62.6        61.3        about 40
+register spread FF (ps)     46.4        45.3        --
+IR drop, VDD                0.227%      0.227%      0.5%
+detailed route (s)          1,771       1,522       --
+==========================  ==========  ==========  ==========
+
+From the sign-off::
+
+  OPEN  slack   setup/func/SS: -0.016553 ns, u_tile_in/entry[1].stored_place[2]$_DFF_P_/QN
+                to u_stage_buf/ram[0].sram/macro/addr_in[5]; 11 of 20775 endpoints miss
+  OPEN  slack   hold/func/FF: -0.002253 ns, u_plane_stats/tile_addr[43]$_DFFE_PP_/QN
+                to u_tile_in/entry[0].stored_data[110]$_DFF_P_/SI; 7 of 20775 endpoints miss
+  OPEN  clocks  slew/func/TT: 105.84 ps (at most 60), u_packed_buf/entry_store[2].data[247]$_DFF_P_/CLK;
+                3 of 9815 pins over
+  SIGNOFF OPEN czc_engine (not signed off): 25 passed; open: slack, clocks
+
+Top, run t13
+============
+
+t13 repeats t12's scripts on e9's views. Global route ends without
+overflow and detailed route with no violation (2,458 s). The top came out
+worse than t12 on most timing figures. The east engines' taps arrive 31 ps
+after the west ones, since the east column net also drives the east gate
+branch's root, which the tree builder moved 43.7 um west of its tap (x
+282.3 um). That spread reaches the port registers and the hold paths
+between the engines and the spine.
+
+==============================  ==============  ==============  ==========
+figure                          t12             t13             limit
+==============================  ==============  ==============  ==========
+output setup SS (ps)            -53.3 (559)     -55.2 (647)     0
+setup SS, register paths (ps)   -35.0 (10)      -17.4 (5)       0
+hold FF (ps)                    -9.2 (320)      -29.8 (403)     0
+hold TT (ps)                    -3.5 (15)       -23.1 (42)      0
+data slew over 0.32 ns at SS    9 pins          21 pins         0
+clock pin slew TT (ps)          129.1           164.8           60
+port register skew SS (ps)      passes          58.9 (140)      44.45
+taps at SS (ps)                 217.6 to 226.9  202.4 to 248.0  --
+tap spread SS, gate roots in    24.5            45.6            15
+largest insertion SS            599.8           611.4           590
+skew over both levels SS        92.3            118.7           100
+hold buffers                    1,248           1,063           --
+H-tree bar at global route      139 um on M4    33 um on M4,    M6
+                                                181 um on M6
+==============================  ==============  ==============  ==========
+
+From the sign-off::
+
+  OPEN  slack       output_setup/func/SS: -0.0552 ns, u_egress.g_east[0].g_slice[0].read_copy$_DFF_P_/QN
+                    to out_data[29]; 647 of 1276 endpoints miss
+  OPEN  slack       setup/func/SS: -0.01741 ns, scan_in[21] to u_engine2/scan_in[5]; 5 of 23775 endpoints miss
+  OPEN  slack       hold/func/FF: -0.02976 ns, u_egress.spine_sector[49]$_DFF_P_/QN
+                    to u_egress.packed_sector[49]$_DFF_P_/D; 403 of 23775 endpoints miss
+  OPEN  clocks      port_skew/func/SS/clk: 0.058919 ns (at most 0.04445),
+                    u_egress.g_east[2].slot_sector[185]$_DFF_P_/CLK; 140 of 3755 port registers over
+  OPEN  clocks      slew/func/TT: 164.77 ps (at most 60), u_egress.g_east[2].slot_sector[185]$_DFF_P_/CLK;
+                    6 of 11237 pins over
+  OPEN  electrical  slew/func/SS: 21 pins over; worst wire2600/A 0.4174 ns (at most 0.32)
+  OPEN  levels      czc_engine: build/signoff/czc_engine/report.json says OPEN
+  SIGNOFF OPEN chalet_zc (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+* The output misses are t12's: the east slots, their pointer copies and
+  the selects stand in the middle of the band (design review, T3).
+* The hold misses sit on the spine sector register into the packed
+  sector register, whose clocks come from the east gate branch that the
+  east column drives, and on the engines' sector outputs into the spine.
+* The clock pin slew and the port skew come from the slot register
+  ``g_east[2].slot_sector[185]``, left at the end of a long leaf net.
+
+Flat timing
+===========
+
+===================================  ===============  ===============
+figure (func)                        SS               FF
+===================================  ===============  ===============
+setup WNS                            -55.2 ps         --
+setup into the engines               -50.8 ps         --
+hold WNS                             -35.9 ps         -29.8 ps
+hold out of the engines              -35.9 ps         -24.2 ps
+clock insertion (limit 590)          611.4 ps         346.8 ps
+skew (limit 100)                     118.7 ps         87.4 ps
+tap arrival spread (limit 15)        45.6 ps          33.2 ps
+===================================  ===============  ===============
+
+Mode shift gives the same clock and hold figures and meets setup.
+
+Not done
+========
+
+* No ECO stage ran at either level.
+* The east slots stay in the middle of the band, and the east gate
+  branch's root away from its tap, in this run. Both are built in later
+  commits and measured in run t14.
+* 25 of 66 port budget figures stay outside the engine's budgets.
