@@ -134,16 +134,64 @@ proc eco_detailed_route {prefix} {
   set ::eco_retries $retries
 }
 
-proc eco_summary {file setup_before setup_after hold_before hold_after slew_before slew_after seconds} {
-  set summary [open $file w]
+# TIMING
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc eco_timing {spef report} {
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  with_output_to_variable timing {
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set file [open $report w]
+  puts $file $timing
+  close $file
+  puts $timing
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count]]
+}
+
+# The first session extracts the routed database and stops. The second reads that SPEF, and with
+# the parasitics source set to placement, a net that repair changes is estimated again and no other.
+proc eco_parasitics {spef report} {
+  define_process_corner -ext_model_index 0 X
+  if {$::env(ECO_PHASE) eq "extract"} {
+    eco_extract $spef
+    exit
+  }
+  set before [eco_timing $spef $report]
+  est::set_parasitics_src placement
+  return $before
+}
+
+# CHECK
+# The stage must only repair. Setup, hold or slew left worse than the routed database had them
+# fails it, and make then deletes the database. The database is written ahead of extraction.
+proc eco_finish {database spef prefix before started} {
+  write_db $database
+  eco_extract $spef
+  set after [eco_timing $spef ${prefix}_after.rpt]
+  lassign $before setup_before hold_before slew_before
+  lassign $after setup_after hold_after slew_after
+  set added $::eco_added
+  set summary [open ${prefix}_cells.rpt w]
   puts $summary "nets routed again $::eco_nets"
-  puts $summary "cells added $::eco_added"
+  puts $summary "cells added $added"
   puts $summary "cells new or changed $::eco_moved"
   puts $summary "route retries $::eco_retries"
   puts $summary [format "setup %.1f to %.1f ps, hold %.1f to %.1f ps" [expr {$setup_before * 1e12}] \
     [expr {$setup_after * 1e12}] [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
   puts $summary "slew violations $slew_before to $slew_after"
-  puts $summary "run time $seconds s"
+  puts $summary "run time [expr {[clock seconds] - $started}] s"
   close $summary
-  puts [exec cat $file]
+  puts [exec cat ${prefix}_cells.rpt]
+  if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0) || $slew_after > $slew_before} {
+    utl::error FLW 12 "the ECO left timing worse than the routed database"
+  }
 }

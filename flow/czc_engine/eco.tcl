@@ -23,34 +23,11 @@ foreach inst [$block getInsts] {
 # Extraction rewrites the routed wires without the router's patches, and a detailed route after it
 # in the same session found 192,285 violations by a fifth of its first pass at the top (514 on the
 # same nets without it). The routed database is therefore extracted in a session of its own, and
-# this one reads the SPEF. With the parasitics source set to placement, a net that repair changes
-# is estimated again and no other.
-define_process_corner -ext_model_index 0 X
-set input_spef $::env(OUT_DIR)/6_3_eco_input.spef
-if {$::env(ECO_PHASE) eq "extract"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $input_spef
-  exit
-}
-
-proc timing_summary {report} {
-  report_worst_slack -max -digits 1 > $report
-  report_worst_slack -min -digits 1 >> $report
-  report_tns -digits 1 >> $report
-  report_check_types -max_slew -max_capacitance -violators >> $report
-  puts [exec cat $report]
-}
-
-read_spef -corner ss $input_spef
-read_spef -corner ff $input_spef
-timing_summary $reports/6_3_eco_before.rpt
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-set slew_before [sta::max_slew_violation_count]
-est::set_parasitics_src placement
+# this one reads the SPEF.
+source [file dirname $::env(LIBS_TCL)]/eco_route.tcl
+set before [eco_parasitics $::env(OUT_DIR)/6_3_eco_input.spef $reports/6_3_eco_before.rpt]
 
 # SNAPSHOT
-source [file dirname $::env(LIBS_TCL)]/eco_route.tcl
 remove_fillers
 eco_snapshot
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUST)
@@ -126,19 +103,4 @@ global_connect
 check_antennas
 
 # CHECK
-# The stage must only repair. Setup, hold or slew left worse than the routed database had them
-# fails it, and make then deletes the database. It is written ahead of extraction.
-write_db $::env(OUT_DIR)/6_3_eco.odb
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/6_3_eco_output.spef
-read_spef -corner ss $::env(OUT_DIR)/6_3_eco_output.spef
-read_spef -corner ff $::env(OUT_DIR)/6_3_eco_output.spef
-timing_summary $reports/6_3_eco_after.rpt
-set setup_after [sta::worst_slack_cmd max]
-set hold_after [sta::worst_slack_cmd min]
-set slew_after [sta::max_slew_violation_count]
-eco_summary $reports/6_3_eco_cells.rpt $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after \
-  [expr {[clock seconds] - $started}]
-if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0) || $slew_after > $slew_before} {
-  utl::error FLW 12 "the ECO left timing worse than the routed database"
-}
+eco_finish $::env(OUT_DIR)/6_3_eco.odb $::env(OUT_DIR)/6_3_eco_output.spef $reports/6_3_eco $before $started
