@@ -102,17 +102,20 @@ proc eco_clear_guides {} {
 }
 
 # A cell beside a change can take the access point that an untouched net's wire lands on, and the
-# router then stops with DRT-1231. The nets that it names lose their wires and get new guides (a
-# pin taken off and put back marks the net for the incremental global route), and the route
-# starts again.
+# router then stops with DRT-1231, whose error names no pin. The pins come from the router's own
+# lines, which tee keeps. Their nets lose their wires and get new guides (a pin taken off and put
+# back marks the net for the incremental global route), and the route starts again.
 proc eco_detailed_route {prefix} {
   set block [ord::get_db_block]
   set retries 0
-  while {[catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1} message]} {
+  while {[catch {tee -variable route_log "detailed_route -output_drc ${prefix}_drc.rpt -verbose 1"} message]} {
     set stranded {}
-    foreach word [regexp -all -inline {[^ \t\n(),]+/[^ \t\n(),]+} $message] {
-      set iterm [$block findITerm [string trimright $word .]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend stranded [$iterm getNet]
       }
     }
@@ -121,8 +124,10 @@ proc eco_detailed_route {prefix} {
     }
     global_route -start_incremental
     foreach net [lsort -unique $stranded] {
-      puts "eco: [$net getName] loses its wire after: $message"
-      odb::dbWire_destroy [$net getWire]
+      puts "eco: [$net getName] loses its wire after $message"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       set iterm [lindex [$net getITerms] 0]
       $iterm disconnect
       $iterm connect $net
