@@ -66,9 +66,10 @@ ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x
                              FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # Routing results repeat only at the same thread count.
 ROUTE_THREADS           ?= 12
-# The ECO stage now routes only the nets that it changes, but it has not yet run to its end
-# (run e10 was stopped for memory in its detailed route). The final database is therefore taken
-# from detailed routing, and ENGINE_ECO=1 takes it from the ECO stage.
+# The ECO stage routes only the nets that it changes, but it has not yet run to its end on e10:
+# once stopped for memory, once on DRT-1231 before the pins were read from the router's lines.
+# The final database is therefore taken from detailed routing, and ENGINE_ECO=1 takes it from the
+# ECO stage.
 ENGINE_ECO              ?= 0
 ENGINE_FINAL_INPUT      := $(if $(filter 1,$(ENGINE_ECO)),6_3_eco,6_2_route)
 $(ENGINE_OUT)/%: export FINAL_INPUT := $(ENGINE_FINAL_INPUT)

@@ -226,8 +226,8 @@ it and says where that is still to come.
      - major
      - The slots, the pointer copies and the output selects are placed
        in the east port block, by a fence per lane at global placement.
-     - run t14 through global route: east outputs +57.1 ps at SS (t13
-       +0.2 ps); sign-off output setup at SS not yet run
+     - sign-off of run t14: every ``out_data`` path meets setup at SS
+       (t13: -55.2 ps on 647)
    * - T4
      - The spine's registers are not in west, middle and east groups but
        beside the engine they serve, so an east tap would drive about 80
@@ -367,3 +367,53 @@ runs and tests of the same pass.
      - Every synchronous reset is a kit AND2 or OR2 at its flop's D pin,
        which ABC leaves alone.
      - four-state reset check on the synthesized and final netlists
+
+Findings of the sixth pass
+==========================
+
+No review was held in this pass. The rows below were found by runs, and
+each gives the run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F10
+     - The engine's tree script grouped slow clock pins by net alone, so
+       one slew buffer served flops 83 um apart and their pins saw
+       105.8 ps at TT (run e9).
+     - major
+     - Slow flops are grouped within 20 um, each group moves to a near
+       tree net or gets a buffer at its centre, and a feed is held to
+       30 ps of estimated slew.
+     - run e10: 27.6 ps at worst at TT, no pin over 60
+   * - F11
+     - The tree builder moves a driver that is only PLACED to the centre
+       of its sinks, so the east gate branch's root left its tap by 44 um
+       and loaded the east column, whose engines then arrived 31 ps after
+       the west ones (run t13).
+     - major
+     - Each gate branch root stands FIRM in the row above its tap buffer.
+     - run t14: tap spread 9.4 ps at SS after routing
+   * - F12
+     - The ECO stage extracted the routed database in the session that
+       then routed the changed nets, and extraction rewrites the routed
+       wires without the router's patches, so the router found 192,285
+       violations by a fifth of its first pass.
+     - major
+     - The routed database is extracted in a session of its own.
+     - the same 1,782 nets routed without extraction in the session: 514
+       violations at the same point; run t14e
+   * - F13
+     - With every net's guides kept, the ECO's detailed route took every
+       net again, as in a full route.
+     - major
+     - The guides of every net that keeps its wire are cleared after the
+       incremental global route.
+     - track assignment on 9,316 wires in run t14e, against 238,959 with
+       every guide kept on e9

@@ -279,6 +279,46 @@ a figure that the stage does not produce yet.
      - 0 router violations, no judged marker
      - 7,866
      - `fifth pass <release_run_e8_t12.rst>`_
+   * - e9
+     - czc_engine
+     - release 1.0: GDS and sign-off in one ``make signoff`` (OPEN: slack, clocks)
+     - -16.6
+     - -39.7
+     - -2.3 (FF)
+     - 0
+     - 0 router violations, no judged marker
+     - 8,289
+     - `release 1.0 <release_1_0_e9_t13.rst>`_
+   * - t13
+     - chalet_zc
+     - release 1.0: GDS and sign-off on e9's views (OPEN: slack, clocks, electrical, levels)
+     - -55.2
+     - --
+     - -29.8 (FF)
+     - 0
+     - 0 router violations, no judged marker
+     - 7,831
+     - `release 1.0 <release_1_0_e9_t13.rst>`_
+   * - e10
+     - czc_engine
+     - e9's placement, new tree script, to GDS and sign-off (OPEN: slack)
+     - +3.3
+     - 0
+     - -3.4 (FF)
+     - 0
+     - 0 router violations
+     - --
+     - `engine clock pin slew and ECO <engine_eco_e10.rst>`_
+   * - t14
+     - chalet_zc
+     - east port block and gate roots, GDS and sign-off on e9's views (OPEN: slack, clocks, electrical, levels)
+     - -38.4
+     - --
+     - -13.6 (FF)
+     - 0
+     - 0 router violations
+     - 7,275
+     - `east port block <east_block_t14.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -2,7 +2,7 @@
 East port block and east clock branch
 =====================================
 
-Run t14 is the top of commit 5721b83 (branch ``east-block``) on the engine
+Run t14 is the top of commit 5721b83 on the engine
 views of the release run at 25e5547, whose top is run t13. t13 repeats
 t12 and serves as the reference at every stage. Both were built from the
 same engine views with the same settings. t14 was run through global
@@ -106,23 +106,79 @@ ingress ``in_ready`` registers (-33.7 ps at global route, -24.3 ps in t13
 at placement) and the reset pipe into engine 0's sector gate enable
 (-8.2 ps), neither touched by this change.
 
+Routed and signed off
+=====================
+
+The detailed route was run again once memory allowed (8 threads, no
+violation left), followed by the final stage and the sign-off on e9's
+views, and the flat timing with e9's netlist and SPEF. Figures at SS
+unless marked:
+
+======================================  ==================  ==================
+figure                                  t13                 t14
+======================================  ==================  ==================
+east output setup (sign-off)            -55.2 ps (647)      every ``out_data``
+                                                            path met; worst
+                                                            output -38.4 ps
+                                                            (``scan_out[6]``,
+                                                            mode func)
+register setup (sign-off)               -17.4 ps (5)        -23.5 ps (3,
+                                                            ``rst_n`` into
+                                                            ``in_ready``)
+hold FF (sign-off)                      -29.8 ps (403)      -13.6 ps (541,
+                                                            ingress skid into
+                                                            stage)
+data slew over 0.32 ns                  21 pins             22 pins
+clock pin slew TT                       164.8 ps            passes
+port register skew SS                   58.9 ps (140)       50.8 ps (13)
+tap spread SS / FF (flat)               45.6 / 33.2 ps      9.3 / 5.7 ps
+largest insertion SS (flat)             611.4 ps            551.8 ps
+skew over both levels SS (flat)         118.7 ps            80.8 ps
+flat setup in mode func                 -55.2 ps            -63.7 ps
+                                                            (``scan_in`` into
+                                                            engine 3)
+flat hold SS / FF                       -35.9 / -29.8 ps    +1.2 / -13.6 ps
+hold buffers                            1,063               707
+======================================  ==================  ==================
+
+The sign-off passes DRC, LVS, IR drop, routing, the gate-level bench and
+24 other checks, and ends in SIGNOFF FAIL on ``record`` alone besides the
+open slack, clocks, electrical and levels: its cell area (7,275.4 um2) and
+wire length (692,010 um) are below the recorded t12 figures that the
+clone carried, because the east paths lost their wire buffers::
+
+  OPEN  slack   output_setup/func/SS: -0.03842 ns, u_engine0/scan_out[6] to scan_out[6]; 1 of 1276 endpoints miss
+  OPEN  slack   setup/func/SS: -0.023519 ns, rst_n to g_stream[2].u_ingress.in_ready$_DFF_P_/D; 3 of 23775 endpoints miss
+  OPEN  slack   hold/func/FF: -0.013648 ns, g_stream[3].u_ingress.skid_head[42]$_DFF_P_/QN
+                to g_stream[3].u_ingress.stage_a[42]$_DFF_P_/D; 541 of 23775 endpoints miss
+  OPEN  clocks  port_skew/func/SS/clk: 0.050818 ns (at most 0.04445),
+                u_egress.g_east[3].g_slice[0].read_copy$_DFF_P_/CLK; 13 of 3757 port registers over
+
+The port budget check finds 29 of 66 figures outside (t13: 25):
+``sector_stall`` and ``rst_n`` reach up to 274.1 ps against 180, the
+sector address outputs of engine 2 need up to 279.6 ps against 220, and
+the FF figures shrink (outputs -49.4 ps against t13's -80.4 ps).
+
+* Every clock target of the flat run passes in both modes at SS and FF.
+* The port skew miss is the read pointer copies in the port block, which
+  hang on the ungated east tree about 100 um from the tap and arrive
+  about 50 ps after the spine's mean.
+* The hold misses are spine paths inside the ingress and are left to the
+  ECO stage (record *ECO with only the changed nets routed, t14e*).
+* The scan misses in mode func are the channel paths between the south
+  pins and the engines, which the engine's 700 ps budget leaves with no
+  margin.
+
 Not checked
 ===========
 
-* Detailed route of t14 started at 02:06 UTC on 8 threads with 28 GB
-  available. Other jobs on the machine grew meanwhile, and the kernel
-  killed it at 02:30 in the router's iteration 1, after iteration 0
-  had ended with 15,119 violations. There was no time to run it again,
-  so the routed timing, DRC, flat timing and the sign-off of t14 are
-  missing. The release run's t13 is the routed reference for now.
-* t13's global route estimate reads the east outputs at +0.2 ps, yet t12
-  signed off at -53.3 ps on the same paths. The estimate is optimistic
-  here, so t14's margin at sign-off is not known. Both estimates were
-  read after the stage's repair, with some repaired nets not yet routed
-  (EST-0026).
-* The largest insertion on the placement estimate is now set by the
-  pointer copies in the port block (625.5 ps). They hang on the ungated
-  east tree about 100 um from the tap and arrive about 42 ps after the
-  spine's mean (port register skew +41.8 ps at SS against 44.45).
+* t13's global route estimate read the east outputs at +0.2 ps, yet t12
+  signed off at -53.3 ps on the same paths, so the estimate was
+  optimistic there. t14's sign-off settles it.
+* t14 was routed and signed off on the engine views of e9. No top has
+  yet been built on e10's views.
+* The first detailed route of t14 (02:06 UTC, 8 threads) was killed by
+  the kernel for memory in its iteration 1, beside other routes. The
+  figures above come from the second, started at 03:04 UTC.
 * ``out_ready`` to the pointer copies is the tightest path in the port
   block (+18.1 ps at global route, against +125.1 ps in t13).

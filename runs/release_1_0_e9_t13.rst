@@ -126,8 +126,39 @@ From the sign-off::
 * The clock pin slew and the port skew come from the slot register
   ``g_east[2].slot_sector[185]``, left at the end of a long leaf net.
 
+Tap report
+==========
+
+From the top's tap report at the final stage (``6_final_taps.rpt``, on
+the extracted parasitics)::
+
+  tap             x (um)    y (um) wire (um)  SS (ps)  FF (ps)    slew SS
+  u_engine0      117.948   200.706     307.0    203.1    111.9        8.3
+  u_engine1      326.076   200.706     305.2    234.2    134.9        9.1
+  u_engine2      117.948   140.304     306.9    202.8    111.6        8.2
+  u_engine3      326.076   140.304     305.2    234.0    134.7        9.1
+  spine_west     118.136   171.585     277.6    202.4    110.3       11.8
+  spine_west_gates   110.717   170.775     283.2    207.9    113.8       12.3
+  spine_east     326.252   171.585     275.9    236.6    134.5       22.1
+  spine_east_gates   282.329   171.045     318.2    248.0    143.6       13.0
+
+  ss tap spread 45.6 ps
+  ss spine mean less engine mean 14.3 ps, skew over both levels 118.4 ps, largest insertion 611.4 ps
+  ff tap spread 33.2 ps
+
 Flat timing
 ===========
+
+From ``make flat-timing`` (mode func at SS)::
+
+  FAIL func_ss setup WNS -55.2 ps TNS -10004.3 ps
+  FAIL func_ss hold WNS -35.9 ps TNS -2065.4 ps
+  FAIL func_ss setup into the engines: -50.8 ps from scan_in[21] to u_engine2/u_tile_in/port_data[238]$_DFF_P_/SI
+  FAIL func_ss hold out_of the engines: -35.9 ps from u_engine2/u_sector_out/data_slice[6].slice_data[28]$_DFF_P_/QN
+       to u_egress.spine_sector[836]$_DFF_P_/D
+  FAIL func_ss clock insertion 611.4 ps at u_egress.g_east[2].slot_sector[185]$_DFF_P_/CLK (limit 590)
+  FAIL func_ss clock skew 118.7 ps, earliest 492.7 ps at u_engine2/u_residual/predict/anchor[12]$_DFFE_PP_/CLK (limit 100)
+  FAIL func_ss tap arrival spread 45.6 ps over 8 taps (limit 15)
 
 ===================================  ===============  ===============
 figure (func)                        SS               FF

@@ -38,6 +38,8 @@ TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_HOLD_MARGIN ?= 10
 TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 12
+# The ECO stage has not yet run to its end (run t14e), so the final database comes from detailed
+# routing unless TOP_ECO=1.
 TOP_ECO ?= 0
 TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
 TOP_MACRO_HALO_UM ?= 1.08
