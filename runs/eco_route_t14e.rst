@@ -67,9 +67,20 @@ parasitics of t14::
 
 The router's first pass ended with 4,163 violations, against about 8,600
 at the same point of t13's full route, and its memory stayed at 14 GB.
-The stage now reads the pins from the router's own lines (commit
-3938e86), and its second try was still routing when these records were
-written.
+The stage then read the pins from the router's own lines (commit
+3938e86) and retried in the same session. The second try stopped at the
+same pin after the same passes, and its retry found 39,222 nets without
+wires or guides (FLW-15): an aborted detailed route leaves the database
+without most of its routing, so a retry cannot stay in the session::
+
+  [ERROR DRT-1231] Pin u_egress.packed_sector\[708\]$_DFF_P_/D does not have access point
+  eco: u_egress.lane_sector\[708\] loses its wire after DRT-1231
+  [ERROR FLW-0015] eco: 39222 nets to be routed have no guides
+
+The stage now writes the named nets to a list and fails, and its next
+try routes those nets again from the start. That path has not run. The
+pin's net already carried a hold buffer in this try, so the cause may lie
+in the pin's access rather than in an untouched wire.
 
 Not done
 ========

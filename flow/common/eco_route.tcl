@@ -81,9 +81,26 @@ proc eco_reroute {prefix} {
     }
     incr ::eco_nets
   }
+  eco_stranded_nets ${prefix}_stranded.txt
   puts "eco: $::eco_moved cells new or changed, $::eco_nets nets to route again"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
   eco_clear_guides
+}
+
+# Nets that an earlier try of the stage left without an access point lose their wires as well. A
+# pin taken off and put back marks such a net for the incremental global route.
+proc eco_stranded_nets {file} {
+  if {![file exists $file]} return
+  set block [ord::get_db_block]
+  foreach name [lsort -unique [split [string trim [read [open $file]]] "\n"]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr ::eco_nets
+  }
 }
 
 proc eco_clear_guides {} {
@@ -102,41 +119,27 @@ proc eco_clear_guides {} {
 }
 
 # A cell beside a change can take the access point that an untouched net's wire lands on, and the
-# router then stops with DRT-1231, whose error names no pin. The pins come from the router's own
-# lines, which tee keeps. Their nets lose their wires and get new guides (a pin taken off and put
-# back marks the net for the incremental global route), and the route starts again.
+# router then stops with DRT-1231, whose error names no pin. An aborted route leaves most nets
+# without wires or guides (39,222 in run t14e), so the session cannot go on. The nets of the pins
+# that the router's own lines name are added to a list that the next try of the stage routes
+# again, and the stage fails.
 proc eco_detailed_route {prefix} {
-  set block [ord::get_db_block]
-  set retries 0
-  while {[catch {tee -variable route_log "detailed_route -output_drc ${prefix}_drc.rpt -verbose 1"} message]} {
-    set stranded {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend stranded [$iterm getNet]
-      }
-    }
-    if {[llength $stranded] == 0 || [incr retries] > 3} {
-      utl::error FLW 14 "eco: detailed route stopped: $message"
-    }
-    global_route -start_incremental
-    foreach net [lsort -unique $stranded] {
-      puts "eco: [$net getName] loses its wire after $message"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-      incr ::eco_nets
-    }
-    global_route -end_incremental
-    eco_clear_guides
+  if {![catch {tee -variable route_log "detailed_route -output_drc ${prefix}_drc.rpt -verbose 1"} message]} {
+    return
   }
-  set ::eco_retries $retries
+  set block [ord::get_db_block]
+  set list [open ${prefix}_stranded.txt a]
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts $list [[$iterm getNet] getName]
+    }
+  }
+  close $list
+  utl::error FLW 14 "eco: detailed route stopped ($message); the nets named go into ${prefix}_stranded.txt for the next try"
 }
 
 # TIMING
@@ -189,7 +192,6 @@ proc eco_finish {database spef prefix before started} {
   puts $summary "nets routed again $::eco_nets"
   puts $summary "cells added $added"
   puts $summary "cells new or changed $::eco_moved"
-  puts $summary "route retries $::eco_retries"
   puts $summary [format "setup %.1f to %.1f ps, hold %.1f to %.1f ps" [expr {$setup_before * 1e12}] \
     [expr {$setup_after * 1e12}] [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
   puts $summary "slew violations $slew_before to $slew_after"

@@ -20,7 +20,7 @@ Release 1.0 figures are from runs e9 and t13 on commit 25e5547. Later figures na
 | rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 60cc602 |
 | latency | at most 32 cycles | 26 cycles | bench workload, 60cc602 |
 | offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e6 |
-| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 611.4 ps, 118.7 ps, 45.6 ps (at FF 346.8 ps, 87.4 ps, 33.2 ps), alike in func and shift; engine alone 295.4 to 356.6 ps at SS | e9 and t13, 25e5547 |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 611.4 ps, 118.7 ps, 45.6 ps (at FF 346.8 ps, 87.4 ps, 33.2 ps), alike in func and shift; engine alone 295.4 to 356.6 ps at SS. Run t14 on e9's views: 551.8 ps, 80.8 ps, 9.3 ps at SS (met) | e9 and t13, 25e5547; t14, 5721b83 |
 | hold buffers | under 10% of cell area | 1.79% over both levels (1,063 in the spine, 1.39% of its cells) | e9 and t13 |
 | SLVT cells | at most 25% | 0% at both levels | e9 and t13 |
 | engine outline | about 1.4:1, 53% starting utilization | 196.128 x 140.4 um, frozen in the configuration, 1.40:1, 53.0% at the floorplan (e7) | e7, e9 |
@@ -34,8 +34,8 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 ## Open items and weaknesses
 
 - Release 1.0 (e9 and t13) is not signed off at either level, and `signoff run --release` fails at both. The items below give the release figures first and then what later runs changed.
-- The top misses output setup by 55.2 ps at SS on 647 of 1,276 east outputs in t13, because the east slots, their pointer copies and the selects sit in the middle of the band. Run t14 fences them into the east port block (design review, T3), and every `out_data` path then meets setup at sign-off. Its one output miss is `scan_out[6]` in mode func (-38.4 ps).
-- The top misses hold by 29.8 ps at FF on 403 endpoints in t13 (the spine sector register into the packed sector register, and the engines' sector outputs into the spine sector register), and setup by 17.4 ps on 5 paths from `scan_in` into the engines' scan inputs in mode func. In t14 hold misses by 13.6 ps at FF on 541 ingress paths, setup by 23.5 ps on 3 paths from `rst_n` into the ingress `in_ready` registers, and the flat run finds the scan channel 63.7 ps short in mode func. The ECO stage that should take the hold and slew misses on the routed database stopped in its detailed route (DRT-1231) on t14.
+- The top misses output setup by 55.2 ps at SS on 647 of 1,276 east outputs in t13, because the east slots, their pointer copies and the selects sit in the middle of the band. Run t14 fences them into the east port block (design review, T3), and every `out_data` path then meets setup at sign-off. Its one output miss is `scan_out[6]` in mode func (-38.4 ps). Its sign-off also fails the record check, because its cell area and wire length differ from the recorded figures that its clone carried.
+- The top misses hold by 29.8 ps at FF on 403 endpoints in t13 (the spine sector register into the packed sector register, and the engines' sector outputs into the spine sector register), and setup by 17.4 ps on 5 paths from `scan_in` into the engines' scan inputs in mode func. In t14 hold misses by 13.6 ps at FF on 541 ingress paths, setup by 23.5 ps on 3 paths from `rst_n` into the ingress `in_ready` registers, and the flat run finds the scan channel 63.7 ps short in mode func. The ECO stage that should take the hold and slew misses on the routed database stopped twice in its detailed route on t14 (DRT-1231 on `u_egress.packed_sector[708]` D), and a retry in the same session is not possible, because the aborted route leaves 39,222 nets without wires or guides. The stage now lists the named nets for its next try, which has not run.
 - The east engines' taps arrive 31 ps after the west ones in t13 (tap spread 45.6 ps against 15, largest insertion 611.4 ps against 590, skew over both levels 118.7 ps against 100), because the tree builder moved the east gate branch's root 44 um from its tap, onto the east column net. Run t14 holds each root FIRM beside its tap, and its flat run meets every clock target in both modes (insertion 551.8 ps, skew 80.8 ps, tap spread 9.3 ps at SS). Port register skew still misses in t14 (50.8 ps at SS on 13 registers, the read pointer copies in the port block, which hang on the ungated east tree about 100 um from the tap).
 - One slot register, `u_egress.g_east[2].slot_sector[185]`, sits at the end of a long leaf in t13 and sees 164.8 ps of clock slew at TT against 60, and it sets the port register skew miss (58.9 ps at SS against 44.45, 140 registers). Data slew exceeds 0.32 ns on 21 pins at SS (worst 0.417 ns, wire buffers on east paths). Run t14 moves far registers to a near leaf of the same tree.
 - The H-tree's bar lies 33 um on M4 at global route in t13 (181 um on M6), so the layer check reports FAIL and the flow goes on. In t14 it passes.
