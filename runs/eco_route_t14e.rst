@@ -65,8 +65,9 @@ parasitics of t14::
   [INFO DRT-0184] Done with 5143 vertical wires in 16 frboxes and 4173 horizontal wires in 12 frboxes.
   [INFO DRT-0199]   Number of violations = 4163.
 
-The router's first pass ended with 4,163 violations, against about 8,600
-at the same point of t13's full route, and its memory stayed at 14 GB.
+The router's first pass ended with 4,163 violations, against 15,119 at
+the end of the first pass of t14's full route, and its memory stayed at
+14 GB.
 The stage then read the pins from the router's own lines (commit
 3938e86) and retried in the same session. The second try stopped at the
 same pin after the same passes, and its retry found 39,222 nets without
