@@ -118,12 +118,36 @@ foreach side {west east} {
   [$gate_root($side) findITerm Y] connect $gate_net($side)
 }
 
+# READ POINTER BRANCH
+# The east read pointer copies sit at the east edge, about 110 um from the east tap, at the far
+# end of the ungated tree. They arrived 50.8 ps after the spine mean at sign-off in run t14, beyond
+# the port register window. They take a branch of their own beside the gate branch root, which is
+# balanced as a group below and has its long wires split like the gate branches.
+set copy_net [odb::dbNet_create $block htree_spine_east_copies]
+$copy_net setSigType CLOCK
+set copy_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CTS_BUFFER)] htree_spine_east_copies_root]
+$copy_root setOrient [$gate_root(east) getOrient]
+$copy_root setLocation [[$gate_root(east) getBBox] xMax] [[$gate_root(east) getBBox] yMin]
+$copy_root setPlacementStatus FIRM
+set copies 0
+foreach inst [$block getInsts] {
+  if {[string match {u_egress.g_east*read_copy*} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $copy_net
+    incr copies
+  }
+}
+[$copy_root findITerm A] connect [$block findNet htree_column_east_net]
+[$copy_root findITerm Y] connect $copy_net
+puts "read pointer branch: $copies registers"
+
 # SPINE TREES
 # Each clock gate's output is listed as well, since a gated net is given no tree of its own
 # otherwise. The tree builder splits the list at spaces and looks each name up as the database
 # spells it, escapes included, so the list is built as a plain string.
 set_max_transition -clock_path 60 [get_clocks clk]
-set tree_nets "htree_spine_west_net htree_spine_east_net htree_spine_west_gates htree_spine_east_gates"
+set tree_nets "htree_spine_west_net htree_spine_east_net htree_spine_west_gates htree_spine_east_gates htree_spine_east_copies"
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     append tree_nets " " [[[$inst findITerm GCLK] getNet] getName]
@@ -233,8 +257,8 @@ proc split_long_wires {net limit} {
 set ::wire_buffers 0
 set limit [ord::microns_to_dbu 40]
 set branch_nets {}
-foreach side {west east} {
-  set pending [list [[$gate_root($side) findITerm Y] getNet]]
+foreach root [list $gate_root(west) $gate_root(east) $copy_root] {
+  set pending [list [[$root findITerm Y] getNet]]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -283,6 +307,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
     }
     if {[get_full_name $cell] in {htree_spine_west htree_spine_east}} {
       set group "ungated [lindex [split [get_full_name $cell] _] end]"
+      break
+    }
+    if {[get_full_name $cell] eq "htree_spine_east_copies_root"} {
+      set group "read pointers east"
       break
     }
     if {![string match BUF* $reference]} break
@@ -348,6 +376,8 @@ for {set round 0} {$round < 10} {incr round} {
     if {$short < $step / 2} continue
     if {[info exists gates($group)]} {
       set loads [list [$gates($group) findITerm CLK]]
+    } elseif {$group eq "read pointers east"} {
+      set loads [list [$copy_root findITerm A]]
     } else {
       set loads $ungated_root($group_side($group))
     }
@@ -398,6 +428,7 @@ dict for {name cell} $port_cells {
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   dict lappend port_leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
+
 set port_delays 0
 for {set round 0} {$round < 3} {incr round} {
   set spine_mean [mean_arrival $spine_clocks]
