@@ -12,6 +12,8 @@ estimate_parasitics -placement
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell BUFx12f_ASAP7_75t_R
 
+source $::env(TOP_FLOW_DIR)/channel_repeaters.tcl
+
 # ELECTRICAL AND SETUP REPAIR
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
