@@ -66,10 +66,9 @@ ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x
                              FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # Routing results repeat only at the same thread count.
 ROUTE_THREADS           ?= 12
-# The ECO stage routes only the nets that it changes, but it has not yet run to its end on e10:
-# once stopped for memory, once on DRT-1231 before the pins were read from the router's lines.
-# The final database is therefore taken from detailed routing, and ENGINE_ECO=1 takes it from the
-# ECO stage.
+# The ECO stage routes only the nets that it changes. Where the router stops on DRT-1231, a second
+# try also routes the nets that it named, and a third routes every net again on its guides.
+# ENGINE_ECO=0 takes the final database straight from detailed routing.
 ENGINE_ECO              ?= 0
 ENGINE_FINAL_INPUT      := $(if $(filter 1,$(ENGINE_ECO)),6_3_eco,6_2_route)
 $(ENGINE_OUT)/%: export FINAL_INPUT := $(ENGINE_FINAL_INPUT)
@@ -176,7 +175,12 @@ $(ENGINE_OUT)/6_2_route.odb: $(ENGINE_OUT)/6_1_grt.odb $(ENGINE_STAMP)/route.has
 # ENGINE_ECO=0 takes the final database straight from detailed routing.
 $(ENGINE_OUT)/6_3_eco.odb: $(ENGINE_OUT)/6_2_route.odb $(ENGINE_STAMP)/eco.hash
 	$(call run_stage,ECO_PHASE=extract $(OPENROAD) flow/czc_engine/eco.tcl,6_3_eco_extract)
-	$(call run_stage,ECO_PHASE=repair $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco)
+	rm -f $(ENGINE_RPT)/6_3_eco_stranded_nets.txt
+	for try in 1 2; do \
+	  $(call run_stage,ECO_PHASE=repair ECO_ROUTE=incremental $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_$$try) && exit 0; \
+	  grep -q 'FLW-0014' $(ENGINE_LOG)/6_3_eco_$$try.log || exit 1; \
+	done; \
+	$(call run_stage,ECO_PHASE=repair ECO_ROUTE=full $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_full)
 
 $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/$(ENGINE_FINAL_INPUT).odb $(ENGINE_STAMP)/final.hash
 	$(call run_stage,$(OPENROAD) flow/czc_engine/final.tcl,6_4_final)

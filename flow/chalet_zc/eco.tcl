@@ -25,6 +25,14 @@ remove_fillers
 eco_snapshot
 global_route -start_incremental
 
+# USEFUL SKEW
+# A flop that misses setup and is clocked early gets delay on its clock pin, as in the engine. No
+# flop is made later than 30 ps after the spine mean, which keeps the port registers inside their
+# window. insert_buffer crashes until the placer has run once in the session.
+detailed_placement -incremental
+set spine_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == CLK"]
+eco_useful_skew $::env(TOP_DELAY_BUFFER) 25.0 $::env(TOP_HOLD_MARGIN) [list $spine_clocks 30.0]
+
 # REPAIR
 # Setup first, then hold, then slew once more, since hold cells are sized for delay. Hold is
 # repaired as after the tree, with the margin on the engine boundary alone.

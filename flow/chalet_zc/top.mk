@@ -38,8 +38,7 @@ TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_HOLD_MARGIN ?= 10
 TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 12
-# The ECO stage has not yet run to its end (run t14e), so the final database comes from detailed
-# routing unless TOP_ECO=1.
+# TOP_ECO=0 takes the final database straight from detailed routing.
 TOP_ECO ?= 0
 TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
 TOP_MACRO_HALO_UM ?= 1.08
@@ -197,10 +196,16 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_OUT)/stamps/detail_route.ha
 
 # ECO
 # The last setup, hold and slew misses are repaired on the routed database with extracted
-# parasitics, and only the nets that the repair changed are routed again.
+# parasitics, and only the nets that the repair changed are routed again. Where the router stops
+# on DRT-1231, a second try also routes the nets that it named, and a third every net on its guides.
 $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_OUT)/stamps/eco.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/eco.tcl,5_3_eco_extract,ECO_PHASE=extract)
-	$(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco)
+	rm -f $(TOP_OUT)/reports/5_3_eco_stranded_nets.txt
+	for try in 1 2; do \
+	  ( $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE=incremental openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_$$try) ) && exit 0; \
+	  grep -q 'FLW-0014' $(TOP_OUT)/logs/5_3_eco_$$try.log || exit 1; \
+	done; \
+	$(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE=full openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_full)
 
 # FINAL
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/$(TOP_FINAL_INPUT).odb $(TOP_OUT)/stamps/final.hash

@@ -35,7 +35,20 @@ proc eco_legalise {} {
       lappend locked $inst
     }
   }
+  # A new or resized cell keeps a site free on each side, so that it does not abut a cell whose
+  # wires stay and take the access point of its pin. That is the likely cause of DRT-1231 in the
+  # ECO tries on runs t14 and e10; it was reasoned, not shown.
+  set moving [lmap inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isBlock]} continue
+    set inst
+  }]
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -72,27 +85,52 @@ proc eco_changed_nets {} {
 # detailed routing saved as the untouched nets' congestion and writes new guides for the changed
 # nets. Every net that keeps its wire then loses its guides, because the detailed router routes
 # every net that has guides, over its old wires, which is a full route.
+#
+# With ECO_ROUTE=full, every net loses its wire after the incremental global route and keeps its
+# guides, and the detailed route is a full one on the guides. The stage's make rule takes that
+# second try when the first stops with FLW-14 below.
 proc eco_reroute {prefix} {
   set ::eco_added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $::eco_cells]}]
   set ::eco_nets 0
+  set ::eco_changed_names {}
+  set listing [open ${prefix}_changed.txt w]
   foreach net [eco_changed_nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    puts $listing [$net getName]
+    lappend ::eco_changed_names [$net getName]
     incr ::eco_nets
   }
-  eco_stranded_nets ${prefix}_stranded.txt
+  close $listing
+  eco_stranded_nets ${prefix}_stranded_nets.txt
   puts "eco: $::eco_moved cells new or changed, $::eco_nets nets to route again"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+  set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+  if {$mode eq "full"} {
+    set ::eco_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr ::eco_nets
+    }
+    puts "eco: full route of $::eco_nets nets on their guides"
+  } elseif {$mode ne "incremental"} {
+    utl::error FLW 16 "eco: ECO_ROUTE is $mode, neither incremental nor full"
+  }
   eco_clear_guides
 }
 
-# Nets that an earlier try of the stage left without an access point lose their wires as well. A
-# pin taken off and put back marks such a net for the incremental global route.
+# The nets that an earlier try left with a pin that has no access point lose their wires too. A
+# pin taken off and put back marks the net for the incremental global route.
 proc eco_stranded_nets {file} {
   if {![file exists $file]} return
+  set handle [open $file]
+  set names [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
   set block [ord::get_db_block]
-  foreach name [lsort -unique [split [string trim [read [open $file]]] "\n"]] {
+  foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
@@ -100,6 +138,7 @@ proc eco_stranded_nets {file} {
     $iterm disconnect
     $iterm connect $net
     incr ::eco_nets
+    puts "eco: $name routed again, stranded in an earlier try"
   }
 }
 
@@ -118,28 +157,79 @@ proc eco_clear_guides {} {
   }
 }
 
-# A cell beside a change can take the access point that an untouched net's wire lands on, and the
-# router then stops with DRT-1231, whose error names no pin. An aborted route leaves most nets
-# without wires or guides (39,222 in run t14e), so the session cannot go on. The nets of the pins
-# that the router's own lines name are added to a list that the next try of the stage routes
-# again, and the stage fails.
+# The router can stop with DRT-1231 on a pin without an access point, ten minutes or more into the
+# route. An aborted route leaves most nets without wires or guides (39,222 in run t14e), so the
+# session cannot go on. The pins go to ${prefix}_stranded.txt with their nets, marked changed or
+# untouched, and the nets to ${prefix}_stranded_nets.txt, which the next try routes again. The
+# stage then fails with FLW-14, and the make rule tries again.
 proc eco_detailed_route {prefix} {
   if {![catch {tee -variable route_log "detailed_route -output_drc ${prefix}_drc.rpt -verbose 1"} message]} {
     return
   }
   set block [ord::get_db_block]
-  set list [open ${prefix}_stranded.txt a]
+  set pins [open ${prefix}_stranded.txt w]
+  set nets [open ${prefix}_stranded_nets.txt a]
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
       set iterm [$block findITerm [string map {\\ {}} $pin]]
     }
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      puts $list [[$iterm getNet] getName]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      puts $pins "$pin no net"
+      continue
+    }
+    set changed [expr {[lsearch -exact $::eco_changed_names [$net getName]] >= 0 ? "changed" : "untouched"}]
+    puts $pins "$pin [$net getName] $changed"
+    puts $nets [$net getName]
+  }
+  close $pins
+  close $nets
+  utl::error FLW 14 "eco: detailed route stopped ($message); pins without access in ${prefix}_stranded.txt"
+}
+
+# USEFUL SKEW
+# The endpoints are read first, since a netlist change invalidates the paths. insert_buffer appends
+# one counter to both names, so the buffer and its net need prefixes of their own: with one prefix,
+# run e6 gave 29 instances the names of their nets, which the netlist cannot hold and the
+# parasitics then miss. With a list of clock pins, no flop may end up more than late_limit ps after
+# their mean arrival.
+proc eco_useful_skew {buffer step hold_margin window} {
+  set late_ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend late_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set mean {}
+  if {[llength $window]} {
+    lassign $window clock_pins late_limit
+    set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  set skewed 0
+  foreach end $late_ends {
+    lassign $end pin_name slack
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ne "D"} continue
+    set output [get_pins -of_objects $cell -filter "lib_pin_name == QN"]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set room [expr {min([get_property $output slack_max], [get_property $pin slack_min] - $hold_margin) - 10.0}]
+    if {$mean ne ""} {
+      set room [expr {min($room, $mean + $late_limit - [get_property $clock_pin arrival_max_rise])}]
+    }
+    set count [expr {min(3, int(ceil((5.0 - $slack) / $step)), int(floor($room / $step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $buffer -load_pins $clock_pin -buffer_name clk_skew_buffer_$skewed \
+        -net_name clk_skew_net_$skewed
+      [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+      incr skewed
+    }
+    if {$count > 0} {
+      puts [format "eco: %s, slack %.1f ps, %d delay buffers on its clock" [get_full_name $cell] $slack $count]
     }
   }
-  close $list
-  utl::error FLW 14 "eco: detailed route stopped ($message); the nets named go into ${prefix}_stranded.txt for the next try"
+  puts "eco: $skewed clock delay buffers"
 }
 
 # TIMING
@@ -199,6 +289,7 @@ proc eco_finish {database spef prefix before started} {
   close $summary
   puts [exec cat ${prefix}_cells.rpt]
   if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0) || $slew_after > $slew_before} {
-    utl::error FLW 12 "the ECO left timing worse than the routed database"
+    file rename -force $database [file rootname $database]_rejected.odb
+    utl::error FLW 12 "the ECO left timing worse than the routed database; kept as [file rootname $database]_rejected.odb"
   }
 }

@@ -37,38 +37,10 @@ global_route -start_incremental
 # The last setup misses end on flops that are clocked early among their neighbours. Each such flop
 # gets up to three delay buffers in front of its clock pin, no more than its own outgoing paths
 # and the hold at its D pin can give up, 10 ps kept on each. Its SI pin is left to the shift hold
-# repair below. The endpoints are read first, since a netlist change invalidates the paths.
-# insert_buffer legalises each new buffer, which crashes (SIGFPE in the detailed placer) until the
-# placer has run once in the session. It appends one counter to both names, so the buffer and its
-# net need prefixes of their own: with one prefix, run e6 gave 29 instances the names of their nets,
-# which the netlist cannot hold and the parasitics then miss.
+# repair below. insert_buffer legalises each new buffer, which crashes (SIGFPE in the detailed
+# placer) until the placer has run once in the session.
 detailed_placement -incremental
-set late_ends {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  lappend late_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-set step 18.0
-set skewed 0
-foreach end $late_ends {
-  lassign $end pin_name slack
-  set pin [get_pins $pin_name]
-  set cell [get_cells -of_objects $pin]
-  if {![string match SDFH* [get_property $cell ref_name]] || [get_property $pin lib_pin_name] ne "D"} continue
-  set output [get_pins -of_objects $cell -filter "lib_pin_name == QN"]
-  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-  set room [expr {min([get_property $output slack_max], [get_property $pin slack_min] - $::env(HOLD_MARGIN)) - 10.0}]
-  set count [expr {min(3, int(ceil((5.0 - $slack) / $step)), int(floor($room / $step)))}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $::env(DELAY_BUFFER) -load_pins $clock_pin -buffer_name clk_skew_buffer_$skewed \
-      -net_name clk_skew_net_$skewed
-    [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
-    incr skewed
-  }
-  if {$count > 0} {
-    puts [format "eco: %s, slack %.1f ps, %d delay buffers on its clock" [get_full_name $cell] $slack $count]
-  }
-}
-puts "eco: $skewed clock delay buffers"
+eco_useful_skew $::env(DELAY_BUFFER) 18.0 $::env(HOLD_MARGIN) {}
 
 # REPAIR
 # As at global route: setup first, then hold with scan_en free. A net that repair creates is
