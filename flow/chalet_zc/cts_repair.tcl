@@ -20,6 +20,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
 repair_boundary_hold $::env(TOP_HOLD_MARGIN)
 
+# ENGINE PORT BUDGETS
+source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_port_budgets 5
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # LEGALISATION
 set_placement_padding -global -left 1 -right 1
 detailed_placement

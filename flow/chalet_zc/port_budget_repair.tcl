@@ -1,0 +1,215 @@
+# ENGINE PORT BUDGETS
+# The engine was signed off with inputs arriving 40 to 180 ps and outputs required 0 to 220 ps
+# after its mean register arrival R, which is its clk pin's arrival plus its mean insertion
+# (TOP_ENGINE_INSERTION_SS and _FF). The figures are taken as scripts/port_budget.tcl takes them,
+# with the latest arrivals at SS and the earliest at FF, and without clock uncertainty. The scan
+# pins keep budgets of their own and are left out.
+set port_budget_limits {input {40 180} output {0 220}}
+
+proc port_budget_scene_times {pin scene min_max} {
+  set times {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    set arrival {}
+    set slack {}
+    set iterator [$vertex path_iterator $edge $min_max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[lindex [$path tag] 1] ne $scene} continue
+      set value [$path arrival]
+      # A pin that no path of this kind reaches carries an infinite arrival.
+      if {abs($value) > 1e-6} continue
+      lappend arrival [expr {$value * 1e12}]
+      lappend slack [expr {[$path slack] * 1e12}]
+    }
+    $iterator finish
+    if {![llength $arrival]} continue
+    if {$min_max eq "max"} {
+      lappend times [list [tcl::mathfunc::max {*}$arrival] [tcl::mathfunc::min {*}$slack]]
+    } else {
+      lappend times [list [tcl::mathfunc::min {*}$arrival] [tcl::mathfunc::min {*}$slack]]
+    }
+  }
+  return $times
+}
+
+# Each figure is a dict of pin name to {direction SS FF}, where SS and FF are the check's used
+# times in ps (an empty string where no path reaches the pin).
+proc port_budget_figures {} {
+  set setup_uncertainty 27  ;# as in the SDC
+  set hold_uncertainty 8
+  set period [get_property [get_clocks clk] period]
+  set engines [get_cells -filter "ref_name == czc_engine" *]
+  set means [dict create \
+    ss [lindex $::env(TOP_ENGINE_INSERTION_SS) 1] ff [lindex $::env(TOP_ENGINE_INSERTION_FF) 1]]
+
+  # Hold repair leaves its own uncertainty on the boundary clock pins, so those go to zero too.
+  set clock_pins [concat [all_registers -clock_pins] [get_pins -of_objects $engines -filter "name == clk"]]
+  set_clock_uncertainty -setup 0 [get_clocks clk]
+  set_clock_uncertainty -hold 0 [get_clocks clk]
+  set_clock_uncertainty -hold 0 $clock_pins
+
+  set figures [dict create]
+  foreach engine $engines {
+    set name [get_full_name $engine]
+    set clock_pin [get_pins $name/clk]
+    get_property $clock_pin slack_max_rise
+    set reference [dict create]
+    foreach {scene min_max} {ss max ff min} {
+      set rise [lindex [port_budget_scene_times $clock_pin $scene $min_max] 0 0]
+      dict set reference $scene [expr {$rise + [dict get $means $scene]}]
+    }
+    foreach pin [get_pins $name/*] {
+      set port [get_name $pin]
+      if {$port in {clk VDD VSS} || [string match scan_* $port]} continue
+      if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+      set direction [get_property $pin direction]
+      get_property $pin slack_min_rise
+      set used {}
+      foreach {scene min_max} {ss max ff min} {
+        set times [port_budget_scene_times $pin $scene $min_max]
+        set mean_arrival [dict get $reference $scene]
+        if {![llength $times]} {
+          lappend used {}
+        } elseif {$direction eq "input"} {
+          set arrivals [lmap time $times {lindex $time 0}]
+          set arrival [expr {$min_max eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+          lappend used [expr {$arrival - $mean_arrival}]
+        } elseif {$min_max eq "max"} {
+          set required [tcl::mathfunc::min {*}[lmap time $times {expr [join $time +]}]]
+          lappend used [expr {$mean_arrival + $period - $required}]
+        } else {
+          set required [tcl::mathfunc::max {*}[lmap time $times {expr [join $time -]}]]
+          lappend used [expr {$mean_arrival - $required}]
+        }
+      }
+      dict set figures [get_full_name $pin] [list $direction {*}$used]
+    }
+  }
+
+  set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+  set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+  unset_clock_uncertainty -hold $clock_pins
+  return $figures
+}
+
+# One line a class: pins outside the limit and the worst figure.
+proc report_port_budgets {figures title} {
+  foreach direction {input output} {
+    lassign [dict get $::port_budget_limits $direction] least most
+    foreach {column corner} {1 ss 2 ff} {
+      set outside 0
+      set worst {}
+      dict for {pin figure} $figures {
+        if {[lindex $figure 0] ne $direction} continue
+        set value [lindex $figure $column]
+        if {$value eq ""} continue
+        if {$corner eq "ss"} {
+          if {$value > $most} { incr outside }
+          if {$worst eq "" || $value > [lindex $worst 0]} { set worst [list $value $pin] }
+        } else {
+          if {$value < $least} { incr outside }
+          if {$worst eq "" || $value < [lindex $worst 0]} { set worst [list $value $pin] }
+        }
+      }
+      set bound [expr {$corner eq "ss" ? "at most $most" : "at least $least"}]
+      puts [format "port budget %s %s %s %s ps: %d outside, worst %.1f ps at %s" \
+        $title [string toupper $corner] $direction $bound $outside [lindex $worst 0] [lindex $worst 1]]
+    }
+  }
+}
+
+proc port_budget_load_centre {net} {
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+    incr loads
+  }
+  return [list [ord::dbu_to_microns [expr {$x / $loads}]] [ord::dbu_to_microns [expr {$y / $loads}]]]
+}
+
+# REPAIR
+# Where an FF figure falls short, delay goes in beside the engine pin: a cell before an input pin
+# or right after an output pin. Each pass moves every short pin's last cell one step up the ladder,
+# or adds a cell once the last is the largest. A step that takes the pin's SS figure past its own
+# limit less the margin is taken back, and that pin is left as it is.
+proc repair_port_budgets {margin} {
+  set ladder {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set largest [expr {[llength $ladder] - 1}]
+  set block [ord::get_db_block]
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set cells [dict create]
+  set frozen [dict create]
+  set count 0
+  for {set pass 1} {$pass <= 12} {incr pass} {
+    set figures [port_budget_figures]
+    if {$pass == 1} {
+      report_port_budgets $figures before
+    }
+
+    # SS limit
+    foreach pin [dict keys $cells] {
+      lassign [dict get $figures $pin] direction late
+      set most [lindex [dict get $::port_budget_limits $direction] 1]
+      if {$late eq "" || $late <= $most - $margin || [dict exists $frozen $pin]} continue
+      set last [lindex [dict get $cells $pin] end]
+      set master [[$block findInst $last] getMaster]
+      set step [lsearch $ladder [$master getName]]
+      if {$step > 0} {
+        replace_cell [get_cells $last] [lindex $ladder [expr {$step - 1}]]
+      } else {
+        remove_buffers [get_cells $last]
+        dict set cells $pin [lrange [dict get $cells $pin] 0 end-1]
+        incr count -1
+      }
+      dict set frozen $pin 1
+    }
+
+    # FF shortfall
+    set short 0
+    dict for {pin figure} $figures {
+      lassign $figure direction late early
+      set least [lindex [dict get $::port_budget_limits $direction] 0]
+      if {$early eq "" || $early >= $least + $margin || [dict exists $frozen $pin]} continue
+      incr short
+      set chain [expr {[dict exists $cells $pin] ? [dict get $cells $pin] : {}}]
+      set step [expr {[llength $chain] ? [lsearch $ladder [[[$block findInst [lindex $chain end]] getMaster] getName]] : $largest}]
+      if {$step < $largest} {
+        replace_cell [get_cells [lindex $chain end]] [lindex $ladder [expr {$step + 1}]]
+        continue
+      }
+      set engine_pin [get_pins $pin]
+      set name port_budget_[incr ::port_budget_serial]
+      if {$direction eq "input"} {
+        set box [[$block findITerm $pin] getBBox]
+        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+        insert_buffer -buffer_cell [lindex $ladder 0] -load_pins $engine_pin -location $location -buffer_name $name
+        set inserted [[[[$block findITerm $pin] getNet] getFirstOutput] getInst]
+      } else {
+        # The cell stands beside the loads, not the pin. An HB cell at the pin drove the whole wire
+        # into the spine, which cost up to three times its FF delay at SS.
+        set location [port_budget_load_centre [[$block findITerm $pin] getNet]]
+        insert_buffer -buffer_cell [lindex $ladder 0] -net [get_nets -of_objects $engine_pin] -location $location -buffer_name $name
+        foreach iterm [[[$block findITerm $pin] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            set inserted [$iterm getInst]
+          }
+        }
+      }
+      dict lappend cells $pin [$inserted getName]
+      incr count
+    }
+    puts "port budget pass $pass: $short pins short at FF, $count cells"
+    estimate_parasitics -placement
+    if {!$short} break
+  }
+  report_port_budgets [port_budget_figures] after
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  puts "port budget repair: $count cells on [llength [dict keys $cells]] pins, [dict size $frozen] pins held by their SS limit"
+  return $count
+}
