@@ -3,8 +3,8 @@
 # band's lower edge, and so are the wire buffers that repair_design puts on the straight line over
 # the south engines. The scan channels and rst_n are therefore buffered here: the port buffer
 # stands at the channel's mouth and drives the channel wire alone, and repeaters divide the band
-# wire to the far end evenly. Their nets are dont_touch, because the later repairs with
-# -max_wire_length would otherwise stack more buffers at the mouth. The cells can still be sized.
+# wire to the far end evenly. The later repairs with -max_wire_length would otherwise stack more
+# buffers at the mouth, so channel_nets.tcl holds the nets around them.
 set channel_block [ord::get_db_block]
 set channel_dbu [$channel_block getDbUnitsPerMicron]
 set channel_spacing [expr {55 * $channel_dbu}]
@@ -71,16 +71,13 @@ proc channel_build {port} {
   set segments [expr {max(1, int(ceil(double($length) / $channel_spacing)))}]
 
   channel_place $buffer $mouth [expr {$output ? $channel_output_cell : $channel_input_cell}]
-  $port_net setDoNotTouch 1
   if {$segments == 1} {
-    $far_net setDoNotTouch 1
     return [list $port $length 0]
   }
 
   # Inputs run from the mouth to the loads, outputs from the engine pin to the port buffer.
   set name [string map {[ _ ] {}} $port]
   set driven $far_net
-  set chain [list $far_net]
   set last_loads [expr {$output ? [list [$buffer findITerm A]] : $loads}]
   foreach iterm $last_loads {
     $iterm disconnect
@@ -92,13 +89,9 @@ proc channel_build {port} {
     [$repeater findITerm A] connect $driven
     set driven [odb::dbNet_create $channel_block channel_${name}_$index]
     [$repeater findITerm Y] connect $driven
-    lappend chain $driven
   }
   foreach iterm $last_loads {
     $iterm connect $driven
-  }
-  foreach net $chain {
-    $net setDoNotTouch 1
   }
   return [list $port $length [expr {$segments - 1}]]
 }

@@ -13,7 +13,10 @@ estimate_parasitics -placement
 # SETUP REPAIR
 # A bound on wire length makes repair buffer the few long nets that end on engine pins, such as
 # the stall register's net to all four engines, whose slew the engine view does not limit.
+source $::env(TOP_FLOW_DIR)/channel_nets.tcl
+channel_nets_fixed 1
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
+channel_nets_fixed 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 
 # HOLD REPAIR

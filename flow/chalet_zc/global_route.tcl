@@ -101,7 +101,10 @@ source $::env(TOP_FLOW_DIR)/clock_taps.tcl
 # REPAIR ON ROUTES
 # Timing is repaired on the global route's parasitics as after the tree. Incremental routing is
 # left out, as in the engine, and the detailed route stage routes the repaired database afresh.
+source $::env(TOP_FLOW_DIR)/channel_nets.tcl
+channel_nets_fixed 1
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
+channel_nets_fixed 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
 repair_boundary_hold $::env(TOP_HOLD_MARGIN)

@@ -13,9 +13,12 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell BUFx12f_ASAP7_75t_R
 
 source $::env(TOP_FLOW_DIR)/channel_repeaters.tcl
+source $::env(TOP_FLOW_DIR)/channel_nets.tcl
 
 # ELECTRICAL AND SETUP REPAIR
+channel_nets_fixed 1
 repair_design -slew_margin 20 -cap_margin 20
+channel_nets_fixed 0
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 50
 

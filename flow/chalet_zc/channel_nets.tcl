@@ -1,0 +1,34 @@
+# CHANNEL NETS
+# The scan and rst_n channels keep their repeaters through repair_design, whose wire length bound
+# would otherwise stack buffers at the channel's mouth. The nets are dont_touch only around those
+# calls: repair_timing stopped with ODB-0372 when one of its moves reached such a net (run t15).
+proc channel_nets_fixed {flag} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set ports {rst_n}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isSignal] && [$pin getNet] ne "NULL"} {
+          dict set nets [[$pin getNet] getName] [$pin getNet]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match channel_* [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isSignal] && [$pin getNet] ne "NULL"} {
+        dict set nets [[$pin getNet] getName] [$pin getNet]
+      }
+    }
+  }
+  dict for {name net} $nets {
+    $net setDoNotTouch $flag
+  }
+}
