@@ -13,8 +13,9 @@ proc channel_nets_fixed {flag} {
     set net [[$block findBTerm $port] getNet]
     dict set nets [$net getName] $net
     foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
       foreach pin [[$iterm getInst] getITerms] {
-        if {[$pin isSignal] && [$pin getNet] ne "NULL"} {
+        if {([$pin isInputSignal] || [$pin isOutputSignal]) && [$pin getNet] ne "NULL"} {
           dict set nets [[$pin getNet] getName] [$pin getNet]
         }
       }
@@ -23,7 +24,7 @@ proc channel_nets_fixed {flag} {
   foreach inst [$block getInsts] {
     if {![string match channel_* [$inst getName]]} continue
     foreach pin [$inst getITerms] {
-      if {[$pin isSignal] && [$pin getNet] ne "NULL"} {
+      if {([$pin isInputSignal] || [$pin isOutputSignal]) && [$pin getNet] ne "NULL"} {
         dict set nets [[$pin getNet] getName] [$pin getNet]
       }
     }
