@@ -55,36 +55,6 @@ proc eco_legalise {} {
   check_placement -verbose
 }
 
-# NEIGHBOURS
-# A new cell changes the access points of the pins of the cells that abut it in its row. A net
-# that kept its wire onto such a pin stopped the router with DRT-1231 (an untouched scan enable
-# net, then an untouched data net, in the ECO tries on run e10). The nets of every cell within
-# 2 um of a new or changed cell in its row are therefore routed again as well.
-proc eco_neighbours {moved} {
-  set reach [ord::microns_to_dbu 2]
-  set rows [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$inst getName] [$box xMin] [$box xMax]]
-  }
-  set beside [dict create]
-  dict for {name unused} $moved {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach cell [dict get $rows [$box yMin]] {
-      lassign $cell other left right
-      if {$right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach && ![dict exists $moved $other]} {
-        dict set beside $other 1
-      }
-    }
-  }
-  set ::eco_beside [dict size $beside]
-  return $beside
-}
-
 proc eco_changed_nets {} {
   set moved [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -94,7 +64,6 @@ proc eco_changed_nets {} {
     }
   }
   set ::eco_moved [dict size $moved]
-  set beside [eco_neighbours $moved]
   set changed {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
@@ -102,8 +71,7 @@ proc eco_changed_nets {} {
     set differs [expr {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [eco_net_pins $net]}]
     foreach iterm [$net getITerms] {
       if {$differs} break
-      set inst [[$iterm getInst] getName]
-      set differs [expr {[dict exists $moved $inst] || [dict exists $beside $inst]}]
+      set differs [dict exists $moved [[$iterm getInst] getName]]
     }
     if {$differs} {
       lappend changed $net
@@ -136,7 +104,7 @@ proc eco_reroute {prefix} {
   }
   close $listing
   eco_stranded_nets ${prefix}_stranded_nets.txt
-  puts "eco: $::eco_moved cells new or changed, $::eco_beside beside them, $::eco_nets nets to route again"
+  puts "eco: $::eco_moved cells new or changed, $::eco_nets nets to route again"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
   set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
   if {$mode eq "full"} {
