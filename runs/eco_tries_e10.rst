@@ -28,7 +28,7 @@ A new cell beside it is the likely cause, but that was reasoned and not
 shown: a free site on each side of every new cell did not move the
 engine's first stop, and rerouting the nets of every cell within 2 um of
 a change in its row (1,622 cells, 4,597 nets in all) did not prevent the
-third.
+third, so that rule was taken out of the stage again.
 
 Tries
 =====

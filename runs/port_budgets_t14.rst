@@ -4,7 +4,7 @@ Engine port budgets at the top, run t14
 
 The engine was signed off against port budgets that count from its mean
 register arrival R, which is the clk pin's arrival plus the engine's mean
-insertion (316.0 ps at SS, 163.1 ps at FF for the rel2 engine). Inputs must
+insertion (316.0 ps at SS, 163.1 ps at FF for run e9's engine). Inputs must
 arrive 40 to 180 ps after R, and outputs are required 0 to 220 ps after it.
 The top's hold repair works against the engine's timing view, whose
 clock-to-output at FF is about 80 ps longer than R. As a result, nothing in the
@@ -41,7 +41,7 @@ Results
 =======
 
 The step was run by hand on a copy of t14's ``4_3_tree.odb`` through
-``cts_repair.tcl`` with the rel2 engine. The figures come from the legalised
+``cts_repair.tcl`` with run e9's engine. The figures come from the legalised
 ``4_cts.odb`` with placement parasitics. t14's own ``4_cts.odb`` was read the
 same way for comparison.
 
