@@ -36,8 +36,9 @@ def finish():
 # neither as cells nor as area; an engine's own cells come from its database.
 physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 # repair_timing -hold names every buffer that it inserts hold<N>, and ECOs keep the name. The
-# delay cells that the flow puts in front of scan inputs are named scan_hold_<stage>_<N>.
-hold_name = re.compile(r"(^|/)(hold\d+|scan_hold_[a-z]+_\d+)$")
+# delay cells that the flow puts in front of scan inputs are named scan_hold_<stage>_<N>, and
+# those at engine pins short of their port budget at FF port_budget_<N>.
+hold_name = re.compile(r"(^|/)(hold\d+|scan_hold_[a-z]+_\d+|port_budget_\d+)$")
 buffer_master = re.compile(r"^(BUF|HB)")
 
 

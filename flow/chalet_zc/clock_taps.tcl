@@ -121,7 +121,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [$inst getName]] || [string match port_budget_* [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }

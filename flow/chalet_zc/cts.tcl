@@ -121,8 +121,10 @@ foreach side {west east} {
 # READ POINTER BRANCH
 # The east read pointer copies sit at the east edge, about 110 um from the east tap, at the far
 # end of the ungated tree. They arrived 50.8 ps after the spine mean at sign-off in run t14, beyond
-# the port register window. They take a branch of their own beside the gate branch root, which is
-# balanced as a group below and has its long wires split like the gate branches.
+# the port register window. They take a branch of their own, whose root stands beside the gate
+# branch root and hangs on the gate branch, so that the east column keeps its two spine taps (on
+# the column net it made a fifth tap for the flat timing check, run t15). The branch is balanced
+# as a group below, and its long wires are split with the gate branch's.
 set copy_net [odb::dbNet_create $block htree_spine_east_copies]
 $copy_net setSigType CLOCK
 set copy_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CTS_BUFFER)] htree_spine_east_copies_root]
@@ -138,7 +140,7 @@ foreach inst [$block getInsts] {
     incr copies
   }
 }
-[$copy_root findITerm A] connect [$block findNet htree_column_east_net]
+[$copy_root findITerm A] connect $gate_net(east)
 [$copy_root findITerm Y] connect $copy_net
 puts "read pointer branch: $copies registers"
 
@@ -257,7 +259,7 @@ proc split_long_wires {net limit} {
 set ::wire_buffers 0
 set limit [ord::microns_to_dbu 40]
 set branch_nets {}
-foreach root [list $gate_root(west) $gate_root(east) $copy_root] {
+foreach root [list $gate_root(west) $gate_root(east)] {
   set pending [list [[$root findITerm Y] getNet]]
   while {[llength $pending]} {
     set net [lindex $pending 0]

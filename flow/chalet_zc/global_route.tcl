@@ -108,6 +108,8 @@ channel_nets_fixed 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
 repair_boundary_hold $::env(TOP_HOLD_MARGIN)
+source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
+repair_port_budgets 5
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
