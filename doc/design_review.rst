@@ -417,3 +417,94 @@ each gives the run that covers its fix.
        incremental global route.
      - track assignment on 9,316 wires in run t14e, against 238,959 with
        every guide kept on e9
+
+Seventh review
+==============
+
+The east read pointer branch, the south channel repeaters and the engine
+port budget repair were reviewed against the requirements while run t15,
+the first build with all three, was routing. The cases were worked through
+the scripts and the reports of runs t14 and t15 up to global route. Run
+t15 itself was built before the review, so it carries R1 and R6, whose
+fixes are committed but not yet built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The copies' root hangs on the east column net, so with its group
+       delay buffer the column has a third spine load, and the flat
+       timing check, which expects four spine taps on two column nets,
+       finds five. The tree stage's tap report leaves the branch out.
+     - major
+     - The root hangs on the east gate branch, whose root already stands
+       beside the tap.
+     - flat timing on t15 (fails); the next top build
+   * - R2
+     - With the copies now early (about -19 ps against the mean at global
+       route), ``out_ready`` into ``read_copy`` keeps +2.3 ps at global
+       route, against +39.0 ps at t14's sign-off.
+     - minor
+     - Balance the copies to the mean plus 15 to 20 ps, inside the
+       window, or size the ``out_ready`` port buffer.
+     - sign-off setup of t15
+   * - R3
+     - The ``rst_n`` repeaters give nothing: setup repair removed them
+       once their nets were released, and the unbuffered channel wire
+       from the pin (27.2 fF, 75.9 ps) dominates. ``rst_n`` into
+       ``in_ready`` reads -29.5 ps at global route in t15.
+     - major
+     - Route the channel wires on a low-resistance layer. If that is not
+       enough, the ``rst_n`` pin position or the clearing of ``in_ready``
+       in the first reset cycle goes back to the plan, with a bench reset
+       run.
+     - open
+   * - R4
+     - Setup repair without ``-skip_buffer_removal`` can remove any
+       channel repeater on a failing path (R3 is such a case).
+     - minor
+     - Hold the repeater cells rather than the nets, or skip buffer
+       removal in those repairs.
+     - open
+   * - R5
+     - The channel change was judged on slack at placement (+35.5 ps on
+       ``scan_out[6]``), while the misses are routed and flat (-38.4 ps at
+       t14's sign-off, -63.7 ps flat into engine 3). The 140 um channel
+       wire on M3 is left as it was.
+     - major
+     - As R3: a low-resistance layer for the channel wires, judged on the
+       routed sign-off and flat timing.
+     - sign-off and flat timing of t15
+   * - R6
+     - The budget repair runs once, at the tree stage with placement
+       parasitics. On t15's routed database 210 engine inputs are short at
+       FF again (worst 33.8 ps against 40).
+     - major
+     - The repair is repeated after global route's hold repair and in the
+       ECO stage.
+     - t15's ECO stage (696 cells, no pin short at FF afterwards); the
+       next top build for global route
+   * - R7
+     - The hold buffer share counts only ``hold<N>``, while the budget
+       repair adds about 1,600 delay cells (t15 reads 1.05% without them,
+       about 3% with them).
+     - minor
+     - ``port_budget_<N>`` cells count as hold buffers in the cell mix
+       check and the tap report.
+     - cell mix check on the next build
+
+The cases that held: the copies and the slots they select share only the
+east column net, and the only path between the branches
+(``slot_valid`` into ``read_copy``) keeps its hold after repair; nothing
+is dont_touch during hold repair; shift hold on the scan inputs keeps at
+least 70 ps at FF; no ``scan_in`` pin is nearer than one repeater spacing
+(100.6 um at least); the repeaters sit ahead of the reset stages, so the
+release order is unchanged; the budget cells do not break the engine's SS
+input budget where the step holds them; and t15's global route has no
+overflow.
