@@ -319,6 +319,36 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,275
      - `east port block <east_block_t14.rst>`_
+   * - e10e
+     - czc_engine
+     - ECO stage tries on e10's routed database (not to its end)
+     - -2.3 (full route, rejected)
+     - --
+     - -1.8 (FF, full route, rejected)
+     - 0
+     - 0 (full route); 213 (stopped)
+     - --
+     - `ECO route tries <eco_tries_e10.rst>`_
+   * - t14p
+     - chalet_zc
+     - t14's tree stage rerun with the port budget repair (placement parasitics)
+     - -44.0
+     - -455.1
+     - -0.9
+     - --
+     - --
+     - --
+     - `engine port budgets at the top <port_budgets_t14.rst>`_
+   * - t15
+     - chalet_zc
+     - read pointer branch, channel repeaters, budget repair; GDS and sign-off on e10's views
+     - -23.5
+     - --
+     - -7.0 (FF)
+     - 0
+     - 0 router violations
+     - 7,414
+     - `top run t15 <top_t15.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

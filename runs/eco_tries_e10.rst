@@ -8,7 +8,8 @@ t14e*). On e10 the repair adds 448 cells (144 hold buffers, 159 slew
 buffers and others) and changes 456 cells and 889 nets. Every try below
 starts from e10's routed database with the same repair, so only the
 routing differs. The runs were started by hand or through ``make
-engine-eco`` in the e10 build, at 6 or 8 router threads as noted.
+engine-eco`` in the e10 build, at 6 or 8 router threads as noted. Together
+they are listed as run e10e.
 
 Cause
 =====

@@ -9,7 +9,8 @@ arrive 40 to 180 ps after R, and outputs are required 0 to 220 ps after it.
 The top's hold repair works against the engine's timing view, whose
 clock-to-output at FF is about 80 ps longer than R. As a result, nothing in the
 flow kept the top inside the budgets. On t14's routed database
-``make port-budget`` failed 29 of 66 figures.
+``make port-budget`` failed 29 of 66 figures. The trial below is listed as
+run t14p.
 
 We added a flow step, ``repair_port_budgets`` in
 ``flow/chalet_zc/port_budget_repair.tcl``, which ``cts_repair.tcl`` calls after

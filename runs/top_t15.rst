@@ -1,0 +1,92 @@
+=====================================================
+Top run t15: read pointer branch, channels, budgets
+=====================================================
+
+Run t15 builds the top from synthesis on run e10's engine views (e10's
+routed database, without an ECO stage) at 8 router threads, with three
+changes over t14:
+
+* the east read pointer copies on a clock branch of their own (commit
+  911ea5d);
+* repeater chains on the south scan channels and ``rst_n`` from the
+  channel mouth (commits 29c43a2, 93a15c8 and 1a09c47);
+* delay at engine pins whose FF port budget is short, after the hold
+  repair at the tree stage (commit ffe33cc, record *Engine port budgets
+  at the top, run t14*).
+
+Its final stage was run twice. The first sign-off could not parse the
+final netlist, because the channel repeaters carry the names of the nets
+that they drive (gatesim, equiv, rtl, structure, crossings, power and ir
+stopped on ``channel_scan_in_0_2``, and 97 nets read no parasitics). The
+final stage now renames such instances (commit c0b0642), and the second
+final stage renamed 97. Placement, tree and routes are the same in both.
+
+Stages
+======
+
+The repair at the channel mouth took ``scan_out[6]`` from +101.9 to
++137.4 ps at placement (t14's database, record in commit 29c43a2). t15's
+stages, at SS with 27 ps setup uncertainty:
+
+=====================  ==========  ==========  ====================
+stage                  setup (ps)  hold (ps)   note
+=====================  ==========  ==========  ====================
+placement              +4.9        +6.6        ideal clocks
+global route repair    -29.6       0.0         ``rst_n`` into ``in_ready``, reset into the engine 0 gate
+routed, final stage    -23.6       -7.0 (FF)   0 router violations, 2,218 s
+=====================  ==========  ==========  ====================
+
+The tree stage put every port register within -20.6 to +23.0 ps of the
+spine mean at SS (-8.5 to +20.9 ps at FF), with the read pointer copies at
+570.1 to 574.8 ps, against t14's -13.4 to +41.8 ps. The routed tap report
+reads a tap spread of 9.9 ps at SS. The port budget step added 1,614
+delay cells at the tree stage. The cell mix counts 818 hold buffers
+(1.13% of the top's cell area) without them.
+
+Flat timing
+===========
+
+``make flat-timing`` on both final netlists and SPEF (e10 and t15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t15
+     - t14
+   * - setup at SS, func
+     - -40.1 ps (``scan_in[7]`` into engine 0's SI)
+     - -63.7 ps
+   * - hold at SS, func
+     - +1.9 ps
+     - --
+   * - hold at FF, func
+     - -7.0 ps (782.3 ps in all)
+     - -13.6 ps
+   * - clock insertion, SS
+     - 549.6 ps (limit 590)
+     - 551.8 ps
+   * - clock skew, SS
+     - 67.0 ps (limit 100)
+     - 80.8 ps
+   * - tap spread, SS
+     - 9.8 ps (limit 15)
+     - 9.3 ps
+   * - H-tree taps
+     - FAIL: 5 spine taps on 2 column nets
+     - pass
+
+The fifth tap is the read pointer branch's delay buffer on the east
+column net. The seventh review found it before the run ended (R1), and
+the branch now hangs on the east gate branch, which has not been built.
+
+ECO
+===
+
+The ECO stage was run once by hand on a copy of t15's routed database.
+Its repair added 696 port budget cells (FF engine inputs short on 210
+pins before, 0 after) and changed 1,234 cells and 2,464 nets. Its route
+stopped in a later pass with DRT-1231 on an engine pin,
+``u_engine1/sector_stall``, which no retry of the stage reroutes, since
+the pin belongs to the macro. The final stage is therefore t15's routed
+database.
