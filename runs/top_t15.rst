@@ -90,3 +90,21 @@ stopped in a later pass with DRT-1231 on an engine pin,
 ``u_engine1/sector_stall``, which no retry of the stage reroutes, since
 the pin belongs to the macro. The final stage is therefore t15's routed
 database.
+
+Port budgets
+============
+
+``make port-budget`` on t15's final netlist and SPEF passes 50 of 66
+figures (t14: 37). The FF outputs of the engines now hold (t14: up to
+-49.4 ps on 274 to 312 pins an engine; t15: -9.2 ps on 9 pins of engine
+0). The misses left:
+
+* FF inputs down to 33.8 ps against 40 (108, 15, 85 and 3 pins of
+  engines 0 to 3). The step left every input at 45.0 ps or more at the
+  tree stage, and the routes took the margin (review finding R6).
+* ``rst_n`` of engines 1 and 3 at 266.7 and 265.2 ps against 180 at SS,
+  from one reset register for four engines.
+* ``sector_addr`` and ``sector_data`` of engine 2 up to 280.0 ps against
+  220 at SS (41 pins), and 3 pins of engine 0, whose spine registers stand
+  about 170 ps of wire from the pins.
+* ``scan_in`` of engine 0 at 726.1 ps against 700 in mode func (2 pins).
