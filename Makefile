@@ -118,8 +118,8 @@ $(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/s
 $(eval $(call content_stamp,grt_repair,flow/czc_engine/global_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_ROUTE_ADJUST) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
 $(eval $(call content_stamp,grt,flow/czc_engine/global_reroute.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST)))
 $(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_FILL_CELLS)))
-$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
-$(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,$(ENGINE_FINAL_INPUT)))
+$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/common/cell_names.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/common/cell_names.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,$(ENGINE_FINAL_INPUT)))
 $(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
 
 # ENGINE STAGES

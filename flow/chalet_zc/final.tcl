@@ -8,18 +8,9 @@ set out $::env(OUT_DIR)
 set reports $::env(REPORT_DIR)
 
 # NAMES
-# The channel repeaters carry the names of the nets that they drive. A Verilog netlist cannot hold
-# that, and sign-off then read no parasitics on 97 nets and could not parse the netlist (run t15).
-# Such an instance takes a suffix here, as in the engine, which changes no cell, wire or view.
-set renamed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
-    $inst rename ${name}_cell
-    incr renamed
-  }
-}
-puts "instances renamed apart from their nets: $renamed"
+# The channel repeaters carry the names of the nets that they drive.
+source [file dirname $::env(LIBS_TCL)]/cell_names.tcl
+rename_cells_apart_from_nets
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.

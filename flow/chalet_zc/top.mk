@@ -104,7 +104,7 @@ $(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR
 $(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/channel_nets.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN)))
 $(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_ROUTE_ADJUST) $(TOP_FILL_CELLS)))
 $(eval $(call top_stamp,eco,$(TOP_FLOW_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS)))
-$(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF) $(TOP_FINAL_INPUT)))
+$(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl flow/common/cell_names.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF) $(TOP_FINAL_INPUT)))
 $(eval $(call top_stamp,gds,$(TOP_FLOW_DIR)/gds.py $(wildcard $(TOP_ENGINE_GDS)),))
 $(eval $(call top_stamp,final_picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,global_place,$(TOP_FLOW_DIR)/global_place.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_SDC),$(TOP_PLACE_DENSITY)))

@@ -10,14 +10,8 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # NAMES
-# An instance that carries its net's name makes the SPEF node of that net read as a pin of the
-# instance, so the net loses its parasitics. Such an instance takes a suffix, as at the final stage.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_cell
-  }
-}
+source [file dirname $::env(LIBS_TCL)]/cell_names.tcl
+rename_cells_apart_from_nets
 
 # EXTRACTED PARASITICS
 # Extraction rewrites the routed wires without the router's patches, and a detailed route after it

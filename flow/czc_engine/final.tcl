@@ -21,19 +21,10 @@ foreach inst $kept {
 puts "supplies joined on [llength $kept] kept cells"
 
 # NAMES
-# The clock tree stage names its SRAM clock feeds and its slew buffers after their nets, and
-# insert_buffer gives both the same counter, so those instances carry their nets' names. A Verilog
-# netlist cannot hold that, and sign-off then reads no parasitics on those nets (run e6). Such an
-# instance takes a suffix here, which changes no cell, wire or timing view.
-set renamed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
-    $inst rename ${name}_cell
-    incr renamed
-  }
-}
-puts "instances renamed apart from their nets: $renamed"
+# The clock tree stage names its SRAM clock feeds and its slew buffers after their nets, since
+# insert_buffer gives both the same counter.
+source [file dirname $::env(LIBS_TCL)]/cell_names.tcl
+rename_cells_apart_from_nets
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches.
