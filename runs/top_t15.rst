@@ -108,3 +108,24 @@ figures (t14: 37). The FF outputs of the engines now hold (t14: up to
   220 at SS (41 pins), and 3 pins of engine 0, whose spine registers stand
   about 170 ps of wire from the pins.
 * ``scan_in`` of engine 0 at 726.1 ps against 700 in mode func (2 pins).
+
+Sign-off
+========
+
+The first sign-off of the renamed final stage fell on a pending row for
+clocks, which nothing failed any more, and on the recorded figures. With
+the row removed, the engine signed off again (run e10, SIGNOFF OPEN on
+slack, 26 checks pass, its routing check now run alone) and both runs
+were recorded into ``runs/signoff.csv``. The top's second sign-off::
+
+  setup/func/SS -0.025844 ns, scan_in[7] to u_engine0/scan_in[7]; 5 of 23775 endpoints miss
+  hold/func/FF -0.007012 ns, g_stream[0].u_ingress.west_data[242] QN to skid_tail[242] D; 303 miss
+  slew/func/SS 19 pins over; worst input1259/A 0.409 ns (at most 0.32)
+  drop/VDD 1.6763 %, drop/VSS 1.713 % (at most 2.5)
+  SIGNOFF OPEN chalet_zc (not signed off): 26 passed; open: slack, electrical, levels
+
+Against t14, port register skew and clock pin slew now pass, the output
+setup misses are gone, and hold at FF moved from -13.6 ps on 541
+endpoints to -7.0 ps on 303. Setup on ``scan_in`` into engine 0 and the
+slew at the channel mouth remain, because each port drives the 140 um
+channel wire unbuffered.

@@ -2,13 +2,13 @@
 
 Chalet-ZC is a floating-point depth compressor for one GDDR7 memory partition. It takes 32-sample FP32 depth tiles on four 256-bit write streams from the L2, predicts a plane from each tile's anchor and gradients, strips the leading zero planes of every four-sample group, and packs the result into one to three 32-byte sectors (or four raw ones) on a 1024-bit bus to the memory controller. Four hardened engines (`czc_engine`) sit north and south of a central spine (`chalet_zc`), all on one 889 ps clock in ASAP7.
 
-![Routed top level, run t13](runs/chalet_zc_route_t13.png)
+![Routed top level, run t15](runs/chalet_zc_route_t15.png)
 
-The picture is the routed top level of run t13, the top of release 1.0: the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red.
+The picture is the routed top level of run t15: the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red. Release 1.0's top is run t13 (`runs/chalet_zc_route_t13.png`).
 
 **Status: release 1.0 is not signed off.** Release 1.0 is commit 25e5547, built by one `make signoff` from a clean clone with an empty build folder, which ran to its end in 3 h 2 min without a step by hand (runs e9 and t13, record *Release 1.0 run, e9 and t13*). The engine ends in SIGNOFF OPEN (25 checks pass; setup -16.6 ps on 11 endpoints, hold -2.3 ps at FF on 7 scan inputs and clock pin slew 105.8 ps at TT on 3 pins stay open). The top ends in SIGNOFF OPEN (25 checks pass, DRC, LVS, IR drop and the gate-level bench among them; setup, hold, clock pin slew, port register skew, data slew and levels stay open). `signoff run --release` gives SIGNOFF FAIL at both levels. Flat timing and the port budget check fail; every other own check passes.
 
-Since the release, the engine's tree script puts slow clock pins on a near tree net or behind a buffer at their centre (run e10: no clock pin over 60 ps at TT, 27.6 ps at worst), the top fences the east slots, their pointer copies and the output selects into the east port block and holds the gate branch roots beside their taps (run t14 on e9's views: every `out_data` path meets setup, and the flat run meets every clock target, with insertion 551.8 ps, skew 80.8 ps and tap spread 9.3 ps at SS), and both levels have an ECO stage that repairs on the routed database and routes again only the nets that it changes. The ECO stage has not yet run to its end at either level (record *ECO with only the changed nets routed, t14e*), so `ENGINE_ECO` and `TOP_ECO` stay 0. No `make signoff` has run on these commits yet. Every miss stands in `signoff/pending`.
+Since the release, run e10 closed the engine's clock pin slew (27.6 ps at worst at TT) and reads SIGNOFF OPEN on hold alone (-3.4 ps at FF on 5 scan inputs). Run t15, the top on e10's views, moves the east read pointer copies onto a clock branch of their own, buffers the south scan channels and `rst_n` from the channel mouth, and adds delay at engine pins whose FF port budget is short (record *Top run t15*). Its sign-off ends in SIGNOFF OPEN: 26 checks pass, port register skew, clock pin slew, DRC, LVS, IR drop and the gate-level bench among them, and setup (-25.8 ps on 5 scan paths in mode func), hold (-7.0 ps at FF on 303 ingress paths), data slew on 19 pins and levels stay open (e10 is OPEN on slack). Its flat run meets every clock target (insertion 549.6 ps, skew 67.0 ps, tap spread 9.8 ps at SS) and fails its tap count, which a later commit fixes without a build yet. The ECO stage has not run to its end at either level: its routes stop on DRT-1231 at pins of nets that the repair did not touch, and a full route on the guides lost 5.6 ps of setup in the engine (record *ECO route tries on e10 and t14, DRT-1231*). `ENGINE_ECO` and `TOP_ECO` stay 0. No `make signoff` has run on these commits. Every miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -16,17 +16,17 @@ Release 1.0 figures are from runs e9 and t13 on commit 25e5547. Later figures na
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -16.6 ps setup (11 endpoints) and -2.3 ps hold at FF (7); top signed off -55.2 ps output setup (647, `out_data`), -17.4 ps setup (5, `scan_in` into the engines in mode func) and -29.8 ps hold at FF (403) | e9, t13, 25e5547 |
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -16.6 ps setup (11 endpoints) and -2.3 ps hold at FF (7); top signed off -55.2 ps output setup (647, `out_data`), -17.4 ps setup (5, `scan_in` into the engines in mode func) and -29.8 ps hold at FF (403). Run e10: +3.3 ps setup, -3.4 ps hold at FF (5). Run t15: -25.8 ps setup (5, `scan_in` in mode func), -7.0 ps hold at FF (303) | e9, t13, 25e5547; e10; t15, 1a09c47 |
 | rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 60cc602 |
 | latency | at most 32 cycles | 26 cycles | bench workload, 60cc602 |
 | offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e6 |
-| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 611.4 ps, 118.7 ps, 45.6 ps (at FF 346.8 ps, 87.4 ps, 33.2 ps), alike in func and shift; engine alone 295.4 to 356.6 ps at SS. Run t14 on e9's views: 551.8 ps, 80.8 ps, 9.3 ps at SS (met) | e9 and t13, 25e5547; t14, 5721b83 |
-| hold buffers | under 10% of cell area | 1.79% over both levels (1,063 in the spine, 1.39% of its cells) | e9 and t13 |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 611.4 ps, 118.7 ps, 45.6 ps (at FF 346.8 ps, 87.4 ps, 33.2 ps), alike in func and shift; engine alone 295.4 to 356.6 ps at SS. Run t15 on e10's views: 549.6 ps, 67.0 ps, 9.8 ps at SS (met; the tap count check fails on a fifth spine tap) | e9 and t13, 25e5547; t15, 1a09c47 |
+| hold buffers | under 10% of cell area | 1.79% over both levels (1,063 in the spine, 1.39% of its cells). Run t15: 818 in the spine (1.13% of its cells), plus 1,614 port budget delay cells that its cell mix did not count (about 2% more of the spine's cells, estimated) | e9 and t13; t15 |
 | SLVT cells | at most 25% | 0% at both levels | e9 and t13 |
 | engine outline | about 1.4:1, 53% starting utilization | 196.128 x 140.4 um, frozen in the configuration, 1.40:1, 53.0% at the floorplan (e7) | e7, e9 |
 | channels between engines | at most 12 um | 12.0 um (band 60 um) | t13 |
 | layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7, the H-tree's trunk and columns on M6 and M7 and its bar 33 um on M4 and 181 um on M6 at global route | e9 and t13 |
-| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.227%; top 1.711%; both levels 1.937% | e9; t13 |
+| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.227%; top 1.711%; both levels 1.937%. Run t15: top 1.713% | e9; t13; t15 |
 | size | about 115,000 cells (planned) | 54,469 cells an engine at synthesis | e9 |
 
 The size estimate rested on about 4,500 flops an engine, and the engine holds about 9,700. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
@@ -34,13 +34,14 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 ## Open items and weaknesses
 
 - Release 1.0 (e9 and t13) is not signed off at either level, and `signoff run --release` fails at both. The items below give the release figures first and then what later runs changed.
-- The top misses output setup by 55.2 ps at SS on 647 of 1,276 east outputs in t13, because the east slots, their pointer copies and the selects sit in the middle of the band. Run t14 fences them into the east port block (design review, T3), and every `out_data` path then meets setup at sign-off. Its one output miss is `scan_out[6]` in mode func (-38.4 ps). Its sign-off also fails the record check, because its cell area and wire length differ from the recorded figures that its clone carried.
-- The top misses hold by 29.8 ps at FF on 403 endpoints in t13 (the spine sector register into the packed sector register, and the engines' sector outputs into the spine sector register), and setup by 17.4 ps on 5 paths from `scan_in` into the engines' scan inputs in mode func. In t14 hold misses by 13.6 ps at FF on 541 ingress paths, setup by 23.5 ps on 3 paths from `rst_n` into the ingress `in_ready` registers, and the flat run finds the scan channel 63.7 ps short in mode func. The ECO stage that should take the hold and slew misses on the routed database stopped twice in its detailed route on t14 (DRT-1231 on `u_egress.packed_sector[708]` D), and a retry in the same session is not possible, because the aborted route leaves 39,222 nets without wires or guides. The stage now lists the named nets for its next try, which has not run.
-- The east engines' taps arrive 31 ps after the west ones in t13 (tap spread 45.6 ps against 15, largest insertion 611.4 ps against 590, skew over both levels 118.7 ps against 100), because the tree builder moved the east gate branch's root 44 um from its tap, onto the east column net. Run t14 holds each root FIRM beside its tap, and its flat run meets every clock target in both modes (insertion 551.8 ps, skew 80.8 ps, tap spread 9.3 ps at SS). Port register skew still misses in t14 (50.8 ps at SS on 13 registers, the read pointer copies in the port block, which hang on the ungated east tree about 100 um from the tap).
-- One slot register, `u_egress.g_east[2].slot_sector[185]`, sits at the end of a long leaf in t13 and sees 164.8 ps of clock slew at TT against 60, and it sets the port register skew miss (58.9 ps at SS against 44.45, 140 registers). Data slew exceeds 0.32 ns on 21 pins at SS (worst 0.417 ns, wire buffers on east paths). Run t14 moves far registers to a near leaf of the same tree.
-- The H-tree's bar lies 33 um on M4 at global route in t13 (181 um on M6), so the layer check reports FAIL and the flow goes on. In t14 it passes.
-- The port budget check finds 25 of 66 engine pin figures outside the engine's budgets in the release run: `sector_stall` arrives up to 285.2 ps after the engine's mean against 180 at SS, the scan pins miss their 700 ps by up to 42 ps in mode func, and at FF the spine's outputs into the engines arrive as early as 25.6 ps against 40 while the engines' outputs into the spine need their data held up to 80.4 ps longer than the budget's 0. Flat timing finds the same sector paths 35.9 ps short of hold at SS.
-- The engine misses setup by 16.6 ps on 11 endpoints in e9 (the tile reader's `stored_place` into the staging SRAM's address), hold by 2.3 ps at FF on 7 scan inputs, and clock pin slew (105.8 ps at TT on 3 pins, from one slew buffer that drove flops 83 um apart). Run e10 closes the clock pin slew and reads +3.3 ps setup, which is a new route's noise rather than a repair, and -3.4 ps hold at FF on 5 scan inputs. Its register spread at SS is 64.6 ps against the aim of about 40. The engine's ECO stage stopped in its detailed route on e10 (DRT-1231 on a scan enable pin) before the fix that reads the router's pins, and was not run again.
+- Run t15 misses setup by 25.8 ps at SS on 5 scan paths in mode func (`scan_in[7]` into engine 0), and the flat run by 40.1 ps on the same channel. The channel repeaters start at the channel mouth, because the channel between the south engines has no rows, so each port still drives about 140 um of wire (record *Top run t15*). That wire also gives the 19 data slew misses (worst 0.409 ns at the `scan_in[6]` mouth buffer). A low-resistance layer for the channel wires is the proposed fix (design review, R3 and R5), not yet tried.
+- Run t15 misses hold by 7.0 ps at FF on 303 ingress paths (`west_data` into `skid_tail`). The ECO stage, which should take them, stopped on DRT-1231 at an engine pin (`u_engine1/sector_stall`).
+- The ECO stage's routes stop on DRT-1231 at pins whose nets the repair did not touch (three such nets in the engine tries on e10). Rerouting a named net moves the stop to the next pin, rerouting the neighbours of every change did not converge, and a full route on the guides ran clean but lost 5.6 ps of setup, which FLW-12 rejects (record *ECO route tries on e10 and t14, DRT-1231*).
+- The `rst_n` path into the ingress `in_ready` registers met setup at t15's sign-off, but read -29.5 ps at global route. Setup repair removed its channel repeaters (design review, R3 and R4).
+- The flat timing check counts five spine taps on the column nets in t15, the fifth being the delay buffer ahead of the read pointer branch (design review, R1). The branch now hangs on the east gate branch, which has not been built.
+- The port budget check passes 50 of 66 figures on t15 (37 on t14). The engines' FF outputs now hold. FF inputs drift below 40 ps between the tree stage and the route (211 pins, worst 33.8 ps), `rst_n` reaches engines 1 and 3 at 266.7 ps against 180 from one reset register, engine 2's sector outputs need 280.0 ps against 220, and engine 0's `scan_in` 726.1 ps against 700. The budget repair now also runs after global route (design review, R6), not yet built. A reset register for each engine column needs an RTL change.
+- The engine misses hold by 3.4 ps at FF on 5 scan inputs in e10, which the ECO stage would take, and its register spread at SS is 64.6 ps against the aim of about 40.
+- The top of run t15 was built on e10's engine views, and the commits after 1a09c47 (read pointer branch on the gate branch, budget repair after global route, budget cells counted as hold buffers) have not been built.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
 
   | level | mutant | why it survives |
