@@ -341,7 +341,7 @@ a figure that the stage does not produce yet.
      - `engine port budgets at the top <port_budgets_t14.rst>`_
    * - t15
      - chalet_zc
-     - read pointer branch, channel repeaters, budget repair; GDS and sign-off on e10's views
+     - read pointer branch, channel repeaters, budget repair; GDS and sign-off on e10's views (OPEN: slack, electrical, levels)
      - -23.5
      - --
      - -7.0 (FF)
