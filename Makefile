@@ -56,6 +56,7 @@ ENGINE_SRAM_CLOCK_REACH ?= 200
 ENGINE_SRAM_BUFFER_DELAY ?= 25
 ENGINE_SKEW_TOLERANCE   ?= 6
 ENGINE_HOLD_MARGIN      ?= 10
+ENGINE_SCAN_HOLD_MARGIN ?= 25
 ENGINE_SCAN_HOLD_CELL   ?= HB1xp67_ASAP7_75t_$(PRIMARY_VT)
 ENGINE_SLEW_MARGIN      ?= 20
 ENGINE_ECO_SLEW_MARGIN  ?= 35
@@ -83,6 +84,7 @@ $(ENGINE_OUT)/%: export SRAM_CLOCK_REACH := $(ENGINE_SRAM_CLOCK_REACH)
 $(ENGINE_OUT)/%: export SRAM_BUFFER_DELAY := $(ENGINE_SRAM_BUFFER_DELAY)
 $(ENGINE_OUT)/%: export SKEW_TOLERANCE := $(ENGINE_SKEW_TOLERANCE)
 $(ENGINE_OUT)/%: export HOLD_MARGIN := $(ENGINE_HOLD_MARGIN)
+$(ENGINE_OUT)/%: export SCAN_HOLD_MARGIN := $(ENGINE_SCAN_HOLD_MARGIN)
 $(ENGINE_OUT)/%: export SCAN_HOLD_CELL := $(ENGINE_SCAN_HOLD_CELL)
 $(ENGINE_OUT)/%: export SLEW_MARGIN := $(ENGINE_SLEW_MARGIN)
 $(ENGINE_OUT)/%: export ECO_SLEW_MARGIN := $(ENGINE_ECO_SLEW_MARGIN)
@@ -114,11 +116,11 @@ $(eval $(call content_stamp,repair,flow/czc_engine/repair.tcl,$(ENGINE_SETUP_MAR
 $(eval $(call content_stamp,detail,flow/czc_engine/detail_place.tcl flow/czc_engine/picture.tcl,))
 $(eval $(call content_stamp,tree,flow/czc_engine/cts.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_CTS_BUFFER) $(ENGINE_DELAY_BUFFER) $(ENGINE_GATE_TAP_REACH) $(ENGINE_SKEW_TOLERANCE) $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_SRAM_CLOCK_REACH) $(ENGINE_SRAM_BUFFER_DELAY)))
 $(eval $(call content_stamp,scan,flow/czc_engine/scan_stitch.py,$(ENGINE_SCAN_CHAINS) $(ENGINE_PORT_BUFFER)))
-$(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/scan_hold.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
-$(eval $(call content_stamp,grt_repair,flow/czc_engine/global_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_ROUTE_ADJUST) $(ENGINE_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
+$(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/scan_hold.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SCAN_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
+$(eval $(call content_stamp,grt_repair,flow/czc_engine/global_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_ROUTE_ADJUST) $(ENGINE_HOLD_MARGIN) $(ENGINE_SCAN_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
 $(eval $(call content_stamp,grt,flow/czc_engine/global_reroute.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST)))
 $(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_FILL_CELLS)))
-$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/common/cell_names.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/common/cell_names.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SCAN_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
 $(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/common/cell_names.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,$(ENGINE_FINAL_INPUT)))
 $(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
 

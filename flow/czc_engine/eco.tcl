@@ -47,7 +47,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_bu
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file dirname [info script]]/scan_hold.tcl
-repair_scan_hold scan_hold_eco $::env(HOLD_MARGIN) {}
+repair_scan_hold scan_hold_eco $::env(HOLD_MARGIN) $::env(SCAN_HOLD_MARGIN) {}
 # On the routed database, hold repair can stop with RSZ-3009 when it picks an input port as the
 # place for a buffer. What it repaired until then stays, and the stage goes on.
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN)} message]} {

@@ -35,7 +35,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file dirname [info script]]/scan_hold.tcl
-repair_scan_hold scan_hold_grt $::env(HOLD_MARGIN) {}
+repair_scan_hold scan_hold_grt $::env(HOLD_MARGIN) $::env(SCAN_HOLD_MARGIN) {}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]

@@ -4,14 +4,21 @@
 # a functional path 147 ps in one run. Each SI that misses hold first gets delay cells of its own.
 # So does a register fed straight from an input port, where hold repair stops with RSZ-3009 when
 # it tries to buffer the port itself.
-proc repair_scan_hold {prefix margin parasitics} {
+#
+# An SI takes the larger scan margin. Run e10 lost up to 13.4 ps of hold on SI pins between the
+# global route repair and sign-off (-3.4 ps at FF on five of them), and a delay cell on an SI
+# costs no functional path.
+proc repair_scan_hold {prefix margin scan_margin parasitics} {
   set cell [lindex [get_lib_cells */$::env(SCAN_HOLD_CELL)] 0]
   set inserted 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $margin] {
+    set limit [expr {max($margin, $scan_margin)}]
+    foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $limit] {
       set pin [get_property $path endpoint]
-      if {[get_property $pin lib_pin_name] eq "SI" || [[get_property $path startpoint] is_top_level_port]} {
+      set slack [get_property $path slack]
+      if {([get_property $pin lib_pin_name] eq "SI" && $slack < $scan_margin)
+          || ([[get_property $path startpoint] is_top_level_port] && $slack < $margin)} {
         lappend pins $pin
       }
     }
