@@ -26,7 +26,7 @@ module chalet_zc (
 );
 
   // RESET
-  logic engine_rst_n;
+  logic [3:0] engine_rst_n;
   logic spine_reset;
   logic ready_allow;
 
@@ -98,7 +98,7 @@ module chalet_zc (
   // ENGINES
   czc_engine u_engine0 (
     .clk              (clk),
-    .rst_n            (engine_rst_n),
+    .rst_n            (engine_rst_n[0]),
     .tile_valid       (tile_valid[0]),
     .tile_abort       (tile_abort[0]),
     .tile_data        (tile_data[255:0]),
@@ -119,7 +119,7 @@ module chalet_zc (
 
   czc_engine u_engine1 (
     .clk              (clk),
-    .rst_n            (engine_rst_n),
+    .rst_n            (engine_rst_n[1]),
     .tile_valid       (tile_valid[1]),
     .tile_abort       (tile_abort[1]),
     .tile_data        (tile_data[511:256]),
@@ -140,7 +140,7 @@ module chalet_zc (
 
   czc_engine u_engine2 (
     .clk              (clk),
-    .rst_n            (engine_rst_n),
+    .rst_n            (engine_rst_n[2]),
     .tile_valid       (tile_valid[2]),
     .tile_abort       (tile_abort[2]),
     .tile_data        (tile_data[767:512]),
@@ -161,7 +161,7 @@ module chalet_zc (
 
   czc_engine u_engine3 (
     .clk              (clk),
-    .rst_n            (engine_rst_n),
+    .rst_n            (engine_rst_n[3]),
     .tile_valid       (tile_valid[3]),
     .tile_abort       (tile_abort[3]),
     .tile_data        (tile_data[1023:768]),

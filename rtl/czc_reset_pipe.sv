@@ -2,13 +2,13 @@
 module czc_reset_pipe (
   input  logic clk,
   input  logic rst_n,
-  output logic engine_rst_n,  // stage 1, registered once more in each engine
+  output logic [3:0] engine_rst_n,  // stage 1, one copy an engine, registered once more inside
   output logic spine_reset,   // any of stages 0 to 3 low
   output logic ready_allow    // next value of in_ready may be high
 );
 
   logic stage0;
-  logic stage1;
+  (* keep *) logic stage1;  // also copied beside each engine below
   logic stage2;
   logic stage3;
 
@@ -20,7 +20,16 @@ module czc_reset_pipe (
     stage3 <= stage2;
   end
 
-  assign engine_rst_n = stage1;
+  // ENGINE COPIES
+  // One register drove all four engine pins about 100 um away and missed the engines' 180 ps
+  // input budget by 87 ps (run t15), so each engine takes its own copy of stage 1.
+  for (genvar engine = 0; engine < 4; engine++) begin : g_engine
+    (* keep *) logic stage1_copy;  // stage1
+    always_ff @(posedge clk) begin
+      stage1_copy <= stage0;
+    end
+    assign engine_rst_n[engine] = stage1_copy;
+  end
 
   // SPINE RESET
   // Stage 2 copies the engines' own port stage and stage 3 holds the spine

@@ -1,15 +1,11 @@
 # CHANNEL NETS
-# The scan and rst_n channels keep their repeaters through repair_design, whose wire length bound
+# The rst_n channel keeps its repeaters through repair_design, whose wire length bound
 # would otherwise stack buffers at the channel's mouth. The nets are dont_touch only around those
 # calls: repair_timing stopped with ODB-0372 when one of its moves reached such a net (run t15).
 proc channel_nets_fixed {flag} {
   set block [ord::get_db_block]
   set nets [dict create]
-  set ports {rst_n}
-  for {set bit 0} {$bit < 32} {incr bit} {
-    lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
-  }
-  foreach port $ports {
+  foreach port {rst_n} {
     set net [[$block findBTerm $port] getNet]
     dict set nets [$net getName] $net
     foreach iterm [$net getITerms] {

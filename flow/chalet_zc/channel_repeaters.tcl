@@ -1,10 +1,10 @@
 # SOUTH CHANNEL REPEATERS
 # The south channel has no rows, so a buffer at a south pin is legalised about 140 um north at the
 # band's lower edge, and so are the wire buffers that repair_design puts on the straight line over
-# the south engines. The scan channels and rst_n are therefore buffered here: the port buffer
-# stands at the channel's mouth and drives the channel wire alone, and repeaters divide the band
-# wire to the far end evenly. The later repairs with -max_wire_length would otherwise stack more
-# buffers at the mouth, so channel_nets.tcl holds the nets around them.
+# the south engines. rst_n, the one data pin left in the channel, is therefore buffered here: the
+# port buffer stands at the channel's mouth and drives the channel wire alone, and repeaters
+# divide the band wire to the far end evenly. The later repairs with -max_wire_length would
+# otherwise stack more buffers at the mouth, so channel_nets.tcl holds the nets around them.
 set channel_block [ord::get_db_block]
 set channel_dbu [$channel_block getDbUnitsPerMicron]
 set channel_spacing [expr {55 * $channel_dbu}]
@@ -96,11 +96,7 @@ proc channel_build {port} {
   return [list $port $length [expr {$segments - 1}]]
 }
 
-set channel_ports {rst_n}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend channel_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
-}
-foreach port $channel_ports {
+foreach port {rst_n} {
   lassign [channel_build $port] port length repeaters
   puts [format "channel %s: %.1f um from the mouth, %d repeaters" $port [expr {double($length) / $channel_dbu}] $repeaters]
 }

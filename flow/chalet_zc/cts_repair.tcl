@@ -21,7 +21,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 
 # HOLD REPAIR
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
-repair_boundary_hold $::env(TOP_HOLD_MARGIN)
+repair_boundary_hold $::env(TOP_HOLD_MARGIN) $::env(TOP_INNER_HOLD_MARGIN)
 
 # ENGINE PORT BUDGETS
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl

@@ -39,7 +39,7 @@ eco_useful_skew $::env(TOP_DELAY_BUFFER) 25.0 $::env(TOP_HOLD_MARGIN) [list $spi
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 -skip_buffer_removal
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
-repair_boundary_hold $::env(TOP_HOLD_MARGIN)
+repair_boundary_hold $::env(TOP_HOLD_MARGIN) $::env(TOP_INNER_HOLD_MARGIN)
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
 repair_port_budgets 5
 repair_design -slew_margin 20 -cap_margin 20

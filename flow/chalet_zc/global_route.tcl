@@ -107,9 +107,15 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
 channel_nets_fixed 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
-repair_boundary_hold $::env(TOP_HOLD_MARGIN)
+repair_boundary_hold $::env(TOP_HOLD_MARGIN) $::env(TOP_INNER_HOLD_MARGIN)
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
 repair_port_budgets 5
+
+# Hold and budget cells come after the first pass, and run t15 signed off with 18 pins over the
+# slew limit behind them and behind resized drivers (up to 0.347 ns at SS against 0.32).
+channel_nets_fixed 1
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
+channel_nets_fixed 0
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -2,11 +2,12 @@
 # Setup at SS and hold at both corners in one session. Shift paths join the hold repair with scan_en
 # free, and the scan inputs keep the functional minimum of 0.
 #
-# Paths across the engine edge are timed from the engine's view on one side, so they alone take the
-# hold margin. It goes on as clock uncertainty at the engines' clk pins and at the spine registers
-# that the engines feed, which replaces the clock's own 8 ps there. The other 9,900 registers, most
-# of them on scan hops only, are repaired to the plain uncertainty.
-proc repair_boundary_hold {margin} {
+# Paths across the engine edge are timed from the engine's view on one side, so they take the
+# larger boundary margin. It goes on as clock uncertainty at the engines' clk pins and at the spine
+# registers that the engines feed, on top of the clock's own 8 ps there. Every register takes the
+# inner margin, because routing took up to 7 ps of hold from spine paths that the global route
+# repair had left at 0 (the ingress west_data into skid_tail, run t15).
+proc repair_boundary_hold {margin inner_margin} {
   set hold_uncertainty 8
   unset_case_analysis [get_ports scan_en]
   set engines [get_cells -filter "ref_name == czc_engine" *]
@@ -29,13 +30,13 @@ proc repair_boundary_hold {margin} {
       }
     }
   }
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] $boundary_clocks
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + max(0, $margin - $inner_margin)}] $boundary_clocks
   puts "boundary hold margin on [llength $boundary_clocks] clock pins"
 
   # The platform bars every *xp* cell, the HB delay cells among them. Hold repair takes them back,
   # since one holds as long as several BUFx2.
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $inner_margin
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set_clock_uncertainty -hold $hold_uncertainty $boundary_clocks
   set_case_analysis 0 [get_ports scan_en]

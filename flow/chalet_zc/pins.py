@@ -64,16 +64,27 @@ for x, groups, middle in ((die.xMin(), west, []), (die.xMax(), east, ["out_ready
                 y += side * pitch
 
 # SOUTH EDGE
-# The clock enters on M7 at the channel's centre, under the H-tree's trunk. Reset and scan take M5
-# beside it and stay inside the channel, since the south engines sit on the die edge.
+# The clock enters on M7 at the channel's centre, under the H-tree's trunk, with rst_n and
+# scan_en on M5 beside it.
 place("clk", "M7", on_track(centre_x, "M7"), die.yMin())
 scan_pitch = 3 * layers.findLayer("M5").getPitch()
 base = on_track(centre_x, "M5")
 place("rst_n", "M5", base - scan_pitch, die.yMin())
 place("scan_en", "M5", base + scan_pitch, die.yMin())
-for index in range(36):
-    place(f"scan_in[{index}]", "M5", base - (2 + index) * scan_pitch, die.yMin())
-    place(f"scan_out[{index}]", "M5", base + (2 + index) * scan_pitch, die.yMin())
+
+# Scan pins stand at the foot of the port blocks, whose rows reach the south edge, so the port
+# buffer sits at the pin. From the channel each pin drove 140 um of wire with no row under it
+# (run t15). Each port block takes the chains of the engine column on its side and two of the
+# spine's, whose stitching starts them at that end of the band.
+port_west = (die.xMin(), engines["u_engine2"].xMin())
+port_east = (engines["u_engine3"].xMax(), die.xMax())
+scan_sides = ((port_west, list(range(0, 8)) + list(range(16, 24)) + [32, 33]),
+              (port_east, list(range(8, 16)) + list(range(24, 32)) + [34, 35]))
+for (west_x, east_x), chains in scan_sides:
+    names = [name for bit in chains for name in (f"scan_in[{bit}]", f"scan_out[{bit}]")]
+    step = (east_x - west_x) // (len(names) + 1)
+    for index, name in enumerate(names, start=1):
+        place(name, "M5", on_track(west_x + index * step, "M5"), die.yMin())
 
 # CHECKS
 problems = []
@@ -84,9 +95,13 @@ for bterm in block.getBTerms():
         continue
     box = pins[0].getBBox()
     name = bterm.getName()
-    if name.startswith("scan_") or name in ("clk", "rst_n"):
+    if name in ("clk", "rst_n", "scan_en"):
         if box.xMin() < channel_west or box.xMax() > channel_east or box.yMin() != die.yMin():
             problems.append(f"{name} is outside the south channel")
+    elif name.startswith("scan_"):
+        inside = any(box.xMin() >= low and box.xMax() <= high for low, high in (port_west, port_east))
+        if not inside or box.yMin() != die.yMin():
+            problems.append(f"{name} is outside the south edge of a port block")
     elif name.startswith("in_") and box.xMin() != die.xMin():
         problems.append(f"{name} is not on the west edge")
     elif name.startswith("out_") and box.xMax() != die.xMax():

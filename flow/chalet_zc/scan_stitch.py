@@ -73,13 +73,14 @@ def from_port(flop):
 
 
 # CHAIN REGIONS
-# The scan pins stand at the foot of the channel between the south engines, so every chain starts
-# near the middle of the band. The flops are split at their median x into a west and an east half,
-# and each half at its median y into a north and a south region, one chain a region. A chain runs
-# outward in columns of 4 um that alternate direction.
+# The scan pins stand at the foot of the port blocks, so every chain starts at its end of the
+# band. The flops are split at their median x into a west and an east half, and each half at its
+# median y into a north and a south region, one chain a region. A chain runs inward from the die
+# edge in columns of 4 um that alternate direction.
 flops.sort(key=lambda inst: (centre(inst)[0], inst.getName()))
 halves = [flops[:len(flops) // 2], flops[len(flops) // 2:]]
-split_x = (centre(halves[0][-1])[0] + centre(halves[1][0])[0]) / 2
+die = block.getDieArea()
+anchors = [die.xMin() / dbu, die.xMax() / dbu]
 
 
 def serpentine(group, anchor, outward):
@@ -93,8 +94,8 @@ def serpentine(group, anchor, outward):
 # CLOCK GROUPS
 # Flops behind different clock gates share little of the tree, and a scan hop between two of them
 # needed a hold buffer in most cases. Within its region a chain therefore takes the flops of one
-# gate after another, nearest the middle first, each group in its own serpentine. The group that
-# reaches closest to the middle goes last and is run back towards it, because scan_out has the
+# gate after another, nearest the die edge first, each group in its own serpentine. The group that
+# reaches closest to the edge goes last and is run back towards it, because scan_out has the
 # functional 445 ps budget.
 def clock_group(flop):
     source = driver(flop.findITerm("CLK").getNet())
@@ -104,21 +105,21 @@ def clock_group(flop):
 
 
 regions = []
-for half in halves:
+for half, anchor in zip(halves, anchors):
     half = sorted(half, key=lambda inst: (centre(inst)[1], inst.getName()))
-    regions += [half[len(half) // 2:], half[:len(half) // 2]]
+    regions += [(half[len(half) // 2:], anchor), (half[:len(half) // 2], anchor)]
 chains = []
-for region in regions:
+for region, anchor in regions:
     groups = {}
     for flop in region:
         groups.setdefault(clock_group(flop), []).append(flop)
-    order = sorted(groups, key=lambda name: (sum(abs(centre(inst)[0] - split_x) for inst in groups[name]) / len(groups[name]), name))
-    last = min(order, key=lambda name: (min(abs(centre(inst)[0] - split_x) for inst in groups[name]), name))
+    order = sorted(groups, key=lambda name: (sum(abs(centre(inst)[0] - anchor) for inst in groups[name]) / len(groups[name]), name))
+    last = min(order, key=lambda name: (min(abs(centre(inst)[0] - anchor) for inst in groups[name]), name))
     order = [name for name in order if name != last] + [last]
     chain = []
     for name in order[:-1]:
-        chain += serpentine(groups[name], split_x, True)
-    chain += serpentine(groups[order[-1]], split_x, False)
+        chain += serpentine(groups[name], anchor, True)
+    chain += serpentine(groups[order[-1]], anchor, False)
     position = len(chain) - 1
     while position > 0 and from_port(chain[position]):
         position -= 1

@@ -36,6 +36,7 @@ TOP_HTREE_BUFFER ?= BUFx24_ASAP7_75t_L
 TOP_CTS_BUFFER ?= BUFx12_ASAP7_75t_L
 TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_HOLD_MARGIN ?= 10
+TOP_INNER_HOLD_MARGIN ?= 10
 TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 12
 # TOP_ECO=0 takes the final database straight from detailed routing.
@@ -55,7 +56,7 @@ TOP_ENV = DESIGN=chalet_zc OUT_DIR=$(TOP_OUT) REPORT_DIR=$(TOP_OUT)/reports \
   TOP_BAND_MIN_UM=$(TOP_BAND_MIN_UM) TOP_CHANNEL_UM=$(TOP_CHANNEL_UM) TOP_PORT_BLOCK_UM=$(TOP_PORT_BLOCK_UM) TOP_PICTURE=$(TOP_OUT)/3_place.png FLOW_HOME=$(FLOW_HOME) \
   TOP_ENGINE_GDS=$(TOP_ENGINE_GDS) TOP_ENGINE_INSERTION_SS="$(TOP_ENGINE_INSERTION_SS)" TOP_ENGINE_INSERTION_FF="$(TOP_ENGINE_INSERTION_FF)" \
   TOP_HTREE_BUFFER=$(TOP_HTREE_BUFFER) TOP_CTS_BUFFER=$(TOP_CTS_BUFFER) TOP_DELAY_BUFFER=$(TOP_DELAY_BUFFER) \
-  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
+  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_INNER_HOLD_MARGIN=$(TOP_INNER_HOLD_MARGIN) TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) TOP_FILL_CELLS="$(TOP_FILL_CELLS)" \
   TOP_MACRO_HALO_UM=$(TOP_MACRO_HALO_UM) TOP_LEAF_BUFFER=$(TOP_LEAF_BUFFER)
 
 # Every stage reads the previous database and writes its own, with a log of the same name and a
@@ -100,10 +101,10 @@ $(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
 $(eval $(call top_stamp,scan_stitch,$(TOP_FLOW_DIR)/scan_stitch.py,))
 $(eval $(call top_stamp,htree_build,$(TOP_FLOW_DIR)/htree_build.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_HTREE_BUFFER) $(TOP_LEAF_BUFFER) $(TOP_MACRO_HALO_UM)))
 $(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.tcl flow/common/libs.tcl $(TOP_FLOW_DIR)/load.tcl,$(TOP_CTS_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
-$(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/channel_nets.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
-$(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/channel_nets.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN)))
+$(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/channel_nets.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
+$(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/channel_nets.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN)))
 $(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_ROUTE_ADJUST) $(TOP_FILL_CELLS)))
-$(eval $(call top_stamp,eco,$(TOP_FLOW_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_HOLD_MARGIN) $(TOP_FILL_CELLS)))
+$(eval $(call top_stamp,eco,$(TOP_FLOW_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN) $(TOP_FILL_CELLS)))
 $(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl flow/common/cell_names.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF) $(TOP_FINAL_INPUT)))
 $(eval $(call top_stamp,gds,$(TOP_FLOW_DIR)/gds.py $(wildcard $(TOP_ENGINE_GDS)),))
 $(eval $(call top_stamp,final_picture,$(TOP_FLOW_DIR)/picture.py,))
