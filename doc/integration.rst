@@ -6,8 +6,8 @@ Chalet-ZC is hardened as one block, ``chalet_zc``, that chip integration
 places once in each of the GPU's eight memory partitions. It holds four
 hardened engines (``czc_engine``) above and below a spine band, one clock
 domain on ``clk`` at 889 ps, and a synchronous reset. Tiles enter on the
-west edge, sectors leave on the east edge, and the clock, reset and scan
-pins sit at the middle of the south edge. The ports and their behaviour
+west edge, sectors leave on the east edge, the clock and reset pins sit
+at the middle of the south edge, and the scan pins at its two ends. The ports and their behaviour
 are given in the interface document (Chalet-ZC interface, Top-level
 ports).
 
@@ -53,9 +53,19 @@ The north edge has no pins.
      - on the die's centre line
    * - south
      - M5
-     - ``rst_n``, ``scan_en``, ``scan_in`` (36), ``scan_out`` (36)
-     - x 216.68 to 227.34
-     - ``scan_in`` west of ``clk``, ``scan_out`` east of it
+     - ``rst_n``, ``scan_en``
+     - x 221.87, 222.16
+     - beside ``clk``
+   * - south
+     - M5
+     - ``scan_in``, ``scan_out`` bits 0 to 7, 16 to 23, 32, 33
+     - x 0.54 to 19.31
+     - each ``scan_in`` bit followed by its ``scan_out`` bit, in bit order
+   * - south
+     - M5
+     - ``scan_in``, ``scan_out`` bits 8 to 15, 24 to 31, 34, 35
+     - x 424.67 to 443.44
+     - as at the west end
 
 West and east pins are on a 0.128 um pitch, centred on the band's centre
 line (y 170.51 um), so streams 0 and 1 and lanes 0 and 1 are north of it.

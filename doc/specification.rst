@@ -170,7 +170,9 @@ full reset, and a reset drops every tile and sector in flight.
 ``rst_n`` is registered at the port (reset stage 0). The engines get it
 through two more stages, one in the spine and one at the engine port, so an
 engine is in reset from two cycles after stage 0 falls until two cycles
-after it rises. The spine's port logic and every spine pipeline valid bit
+after it rises. The spine stage is built as four equal registers, one
+beside each engine's ``rst_n`` pin, so that no engine pin is reached by a
+long wire in the cycle that the engine's input budget allows. The spine's port logic and every spine pipeline valid bit
 are reset while any of stage 0, the two engine stages and one further stage
 is low. The spine therefore enters reset no later than the engines and
 leaves it one cycle after them. The ``in_ready`` registers take ``rst_n``
@@ -788,17 +790,17 @@ scan_in, scan_out in mode shift             4000 / 60       4000 / 0
   hold and OCV it needs the data about 50 ps after that mean. Delay cells
   of that size inside the engine would break the 100 ps that mode func
   leaves for the same path (below) once 5% OCV on a 400 ps tree is
-  counted, so the top holds ``scan_in`` instead. Its channel wire alone
-  gives more than 60 ps at FF.
+  counted, so the top holds ``scan_in`` instead. Its wire from the south
+  pin, about 250 um with repeaters, gives more than 60 ps at FF.
 
 The engine's ``scan_in`` and ``scan_out`` bits go straight to the top's
-south pins through the channel between the south engines, without a spine
-register, so in mode func they share one period with the top's own budget
-for those pins. Counted from the mean arrival at SS, a path has 889 ps less
+south pins at the foot of the port blocks, without a spine register, so in
+mode func they share one period with the top's own budget for those pins. Counted from the mean arrival at SS, a path has 889 ps less
 27 ps of setup uncertainty, that is 862 ps. We take from it:
 
 * 445 ps, the top's own budget at its south pins;
-* about 255 ps for the channel wire and its repeaters.
+* about 255 ps for the top's wire and its repeaters, up the port block and
+  along the band to the engine's scan pins.
 
 That leaves the engine 162 ps from ``clk`` to ``scan_out`` and from
 ``scan_in`` to the first flop's setup, which is an input and output delay
@@ -807,9 +809,11 @@ chains that begin and end on the flops nearest their pins. A first split
 gave the engine 102 ps and the top a 40 ps margin, but 5% OCV on the
 engine's 400 ps tree alone takes about 40 ps, and the engine's
 first flops clock early, so ``scan_in`` missed that budget by 35 ps after
-the clock tree. The top now has no margin on these paths, and the placed
-top of the earlier split needed 273 ps of channel on its worst
-``scan_out`` bit, so the top has to buffer the channel tighter than that.
+the clock tree. The top now has no margin on these paths. From pins in the
+channel between the south engines, each pin drove about 140 um of wire
+with no row under it, and ``scan_in`` into engine 0 missed by 25.8 ps
+(run t15), so the pins moved to the port blocks, whose rows reach the
+south edge.
 
 ``sector_stall`` comes from the stall register of the engine's column and
 reaches both the
@@ -853,7 +857,11 @@ holds the west and east port registers. The die is 444.0 x 341.0 um.
 
 West pins are centred on the band on M6, streams 0 and 1 north of its
 centre line and 2 and 3 south, and the east pins are placed the same way.
-``clk``, ``rst_n`` and the scan pins are at the middle of the south edge.
+``clk``, ``rst_n`` and ``scan_en`` are at the middle of the south edge, at
+the foot of the channel. The scan pins are at the foot of the port blocks:
+the west block takes the chains of engines 0 and 2 and spine chains 32 and
+33, the east block the others, and the spine's chains start and end at
+their block.
 The top routes signals on M2 to M7 and keeps M8 and M9 for power.
 
 Clocking

@@ -31,7 +31,7 @@ unset_case_analysis [get_ports scan_en]
 # since one holds as long as several BUFx2.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file dirname [info script]]/scan_hold.tcl
-repair_scan_hold scan_hold_cts $::env(HOLD_MARGIN) $::env(SCAN_HOLD_MARGIN) -placement
+repair_scan_hold scan_hold_cts $::env(HOLD_MARGIN) $::env(HOLD_MARGIN) -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]

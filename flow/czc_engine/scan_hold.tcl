@@ -5,9 +5,10 @@
 # So does a register fed straight from an input port, where hold repair stops with RSZ-3009 when
 # it tries to buffer the port itself.
 #
-# An SI takes the larger scan margin. Run e10 lost up to 13.4 ps of hold on SI pins between the
-# global route repair and sign-off (-3.4 ps at FF on five of them), and a delay cell on an SI
-# costs no functional path.
+# At global route an SI takes the larger scan margin. Run e10 lost up to 13.4 ps of hold on SI
+# pins between that repair and sign-off (-3.4 ps at FF on five of them). The tree stage keeps the
+# plain margin: with 25 ps there, 9,084 SI pins took 10,130 delay cells and setup after global
+# route fell from -9.7 to -16.5 ps.
 proc repair_scan_hold {prefix margin scan_margin parasitics} {
   set cell [lindex [get_lib_cells */$::env(SCAN_HOLD_CELL)] 0]
   set inserted 0
