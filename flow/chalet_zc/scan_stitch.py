@@ -129,6 +129,7 @@ for region, anchor in regions:
 # STITCHING
 # SDFHx1 has only QN, so every stage inverts and a chain of odd length inverts its pattern.
 buffer_master = db.findMaster(port_buffer)
+bottom_row = min(row.getOrigin()[1] for row in block.getRows())
 for index, chain in enumerate(chains):
     bit = first_bit + index
     scan_in = block.findBTerm(f"scan_in[{bit}]")
@@ -145,7 +146,9 @@ for index, chain in enumerate(chains):
             flop.findITerm("QN").connect(net)
 
     # The RTL drives scan_out low through a tie and a buffer that synthesis shares between the
-    # four bits. The buffer stays as the port's driver, at the strength of the other south outputs.
+    # four bits. The buffer stays as the port's driver, at the strength of the other south outputs,
+    # and moves to the foot of its pin. Left in the band, it drove 200 um of wire to the pin, 359 ps
+    # at SS (trial t16).
     port_net = scan_out.getNet()
     source = driver(port_net) if port_net is not None else None
     if is_tie(source) or source is None:
@@ -158,6 +161,9 @@ for index, chain in enumerate(chains):
         port_driver.findITerm("A").disconnect()
         port_driver.findITerm("A").connect(net)
         port_driver.swapMaster(buffer_master)
+        pin = scan_out.getBPins()[0].getBBox()
+        port_driver.setLocation((pin.xMin() + pin.xMax()) // 2 - buffer_master.getWidth() // 2, bottom_row)
+        port_driver.setPlacementStatus("PLACED")
         if tied is not None and not [iterm for iterm in tied.getITerms() if not is_tie(iterm)]:
             for iterm in list(tied.getITerms()):
                 odb.dbInst.destroy(iterm.getInst())
