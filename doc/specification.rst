@@ -170,9 +170,10 @@ full reset, and a reset drops every tile and sector in flight.
 ``rst_n`` is registered at the port (reset stage 0). The engines get it
 through two more stages, one in the spine and one at the engine port, so an
 engine is in reset from two cycles after stage 0 falls until two cycles
-after it rises. The spine stage is built as four equal registers, one
-beside each engine's ``rst_n`` pin, so that no engine pin is reached by a
-long wire in the cycle that the engine's input budget allows. The spine's port logic and every spine pipeline valid bit
+after it rises. The spine stage has four equal copies besides its own
+register, one for each engine, which the placer puts next to that engine's
+``rst_n`` pin. One register for all four pins left engines 1 and 3 at
+267 ps against their 180 ps input budget (run t15). The spine's port logic and every spine pipeline valid bit
 are reset while any of stage 0, the two engine stages and one further stage
 is low. The spine therefore enters reset no later than the engines and
 leaves it one cycle after them. The ``in_ready`` registers take ``rst_n``
@@ -791,7 +792,8 @@ scan_in, scan_out in mode shift             4000 / 60       4000 / 0
   of that size inside the engine would break the 100 ps that mode func
   leaves for the same path (below) once 5% OCV on a 400 ps tree is
   counted, so the top holds ``scan_in`` instead. Its wire from the south
-  pin, about 250 um with repeaters, gives more than 60 ps at FF.
+  pin, 210 to 320 um with repeaters, gives most of the 60 ps at FF, and
+  the top's port budget repair adds delay where it falls short.
 
 The engine's ``scan_in`` and ``scan_out`` bits go straight to the top's
 south pins at the foot of the port blocks, without a spine register, so in

@@ -3,8 +3,18 @@
 # after its mean register arrival R, which is its clk pin's arrival plus its mean insertion
 # (TOP_ENGINE_INSERTION_SS and _FF). The figures are taken as scripts/port_budget.tcl takes them,
 # with the latest arrivals at SS and the earliest at FF, and without clock uncertainty. The scan
-# pins keep budgets of their own and are left out.
+# pins keep budgets of their own: scan_in arrives 60 ps after R at the least (mode shift) and 700 at
+# the most (mode func), and scan_out is required 0 to 700 ps after R. Hold repair does not give
+# scan_in its 60 ps, because the engine's view asks for less.
 set port_budget_limits {input {40 180} output {0 220}}
+
+proc port_budget_limit {pin direction} {
+  switch -glob [lindex [split $pin /] end] {
+    scan_in* { return {60 700} }
+    scan_out* { return {0 700} }
+    default { return [dict get $::port_budget_limits $direction] }
+  }
+}
 
 proc port_budget_scene_times {pin scene min_max} {
   set times {}
@@ -61,7 +71,7 @@ proc port_budget_figures {} {
     }
     foreach pin [get_pins $name/*] {
       set port [get_name $pin]
-      if {$port in {clk VDD VSS} || [string match scan_* $port]} continue
+      if {$port in {clk VDD VSS scan_en}} continue
       if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
       set direction [get_property $pin direction]
       get_property $pin slack_min_rise
@@ -96,7 +106,6 @@ proc port_budget_figures {} {
 # One line a class: pins outside the limit and the worst figure.
 proc report_port_budgets {figures title} {
   foreach direction {input output} {
-    lassign [dict get $::port_budget_limits $direction] least most
     foreach {column corner} {1 ss 2 ff} {
       set outside 0
       set worst {}
@@ -104,16 +113,17 @@ proc report_port_budgets {figures title} {
         if {[lindex $figure 0] ne $direction} continue
         set value [lindex $figure $column]
         if {$value eq ""} continue
+        lassign [port_budget_limit $pin $direction] least most
         if {$corner eq "ss"} {
           if {$value > $most} { incr outside }
-          if {$worst eq "" || $value > [lindex $worst 0]} { set worst [list $value $pin] }
+          if {$worst eq "" || $value - $most > [lindex $worst 2]} { set worst [list $value $pin [expr {$value - $most}]] }
         } else {
           if {$value < $least} { incr outside }
-          if {$worst eq "" || $value < [lindex $worst 0]} { set worst [list $value $pin] }
+          if {$worst eq "" || $least - $value > [lindex $worst 2]} { set worst [list $value $pin [expr {$least - $value}]] }
         }
       }
-      set bound [expr {$corner eq "ss" ? "at most $most" : "at least $least"}]
-      puts [format "port budget %s %s %s %s ps: %d outside, worst %.1f ps at %s" \
+      set bound [expr {$corner eq "ss" ? "over its most" : "under its least"}]
+      puts [format "port budget %s %s %s %s: %d outside, worst %.1f ps at %s" \
         $title [string toupper $corner] $direction $bound $outside [lindex $worst 0] [lindex $worst 1]]
     }
   }
@@ -155,7 +165,7 @@ proc repair_port_budgets {margin} {
     # SS limit
     foreach pin [dict keys $cells] {
       lassign [dict get $figures $pin] direction late
-      set most [lindex [dict get $::port_budget_limits $direction] 1]
+      set most [lindex [port_budget_limit $pin $direction] 1]
       if {$late eq "" || $late <= $most - $margin || [dict exists $frozen $pin]} continue
       set last [lindex [dict get $cells $pin] end]
       set master [[$block findInst $last] getMaster]
@@ -174,7 +184,7 @@ proc repair_port_budgets {margin} {
     set short 0
     dict for {pin figure} $figures {
       lassign $figure direction late early
-      set least [lindex [dict get $::port_budget_limits $direction] 0]
+      set least [lindex [port_budget_limit $pin $direction] 0]
       if {$early eq "" || $early >= $least + $margin || [dict exists $frozen $pin]} continue
       incr short
       set chain [expr {[dict exists $cells $pin] ? [dict get $cells $pin] : {}}]

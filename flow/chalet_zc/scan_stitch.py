@@ -83,11 +83,13 @@ die = block.getDieArea()
 anchors = [die.xMin() / dbu, die.xMax() / dbu]
 
 
+# A run back towards the edge ends its last column at the bottom, nearest the south pins.
 def serpentine(group, anchor, outward):
     def key(inst):
         x, y = centre(inst)
         index = int(abs(x - anchor) // column)
-        return (index if outward else -index, y if index % 2 == 0 else -y, inst.getName())
+        upward = (index % 2 == 0) == outward
+        return (index if outward else -index, y if upward else -y, inst.getName())
     return sorted(group, key=key)
 
 
