@@ -71,7 +71,10 @@ ROUTE_THREADS           ?= 12
 # try also routes the nets that it named, and a third routes every net again on its guides.
 # ENGINE_ECO=0 takes the final database straight from detailed routing.
 ENGINE_ECO              ?= 0
-ENGINE_FINAL_INPUT      := $(if $(filter 1,$(ENGINE_ECO)),6_3_eco,6_2_route)
+ENGINE_ROUTED           := $(if $(filter 1,$(ENGINE_ECO)),6_3_eco,6_2_route)
+# The threshold swap stage takes the last setup and hold misses without a new route.
+ENGINE_SWAP             ?= 1
+ENGINE_FINAL_INPUT      := $(if $(filter 1,$(ENGINE_SWAP)),6_3_swap,$(ENGINE_ROUTED))
 $(ENGINE_OUT)/%: export FINAL_INPUT := $(ENGINE_FINAL_INPUT)
 $(ENGINE_OUT)/%: export SCAN_CHAINS := $(ENGINE_SCAN_CHAINS)
 $(ENGINE_OUT)/%: export CTS_BUFFER := $(ENGINE_CTS_BUFFER)
@@ -121,6 +124,7 @@ $(eval $(call content_stamp,grt_repair,flow/czc_engine/global_route.tcl flow/czc
 $(eval $(call content_stamp,grt,flow/czc_engine/global_reroute.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST)))
 $(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_FILL_CELLS)))
 $(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/common/cell_names.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SCAN_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,swap,flow/czc_engine/swap.tcl flow/common/vt_swap.tcl,$(ENGINE_ROUTED)))
 $(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/common/cell_names.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,$(ENGINE_FINAL_INPUT)))
 $(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
 
@@ -183,6 +187,10 @@ $(ENGINE_OUT)/6_3_eco.odb: $(ENGINE_OUT)/6_2_route.odb $(ENGINE_STAMP)/eco.hash
 	  grep -q 'FLW-0014' $(ENGINE_LOG)/6_3_eco_$$try.log || exit 1; \
 	done; \
 	$(call run_stage,ECO_PHASE=repair ECO_ROUTE=full $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_full)
+
+$(ENGINE_OUT)/6_3_swap.odb: $(ENGINE_OUT)/$(ENGINE_ROUTED).odb $(ENGINE_STAMP)/swap.hash
+	$(call run_stage,SWAP_PHASE=extract SWAP_INPUT=$(ENGINE_ROUTED) $(OPENROAD) flow/czc_engine/swap.tcl,6_3_swap_extract)
+	$(call run_stage,SWAP_PHASE=swap SWAP_INPUT=$(ENGINE_ROUTED) $(OPENROAD) flow/czc_engine/swap.tcl,6_3_swap)
 
 $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/$(ENGINE_FINAL_INPUT).odb $(ENGINE_STAMP)/final.hash
 	$(call run_stage,$(OPENROAD) flow/czc_engine/final.tcl,6_4_final)

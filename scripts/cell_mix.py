@@ -38,7 +38,7 @@ physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 # repair_timing -hold names every buffer that it inserts hold<N>, and ECOs keep the name. The
 # delay cells that the flow puts in front of scan inputs are named scan_hold_<stage>_<N>, and
 # those at engine pins short of their port budget at FF port_budget_<N>.
-hold_name = re.compile(r"(^|/)(hold\d+|scan_hold_[a-z]+_\d+|port_budget_\d+)$")
+hold_name = re.compile(r"(^|/)(hold\d+|hold_inner_[\d_]+|scan_hold_[a-z]+_\d+|port_budget_\d+)$")
 buffer_master = re.compile(r"^(BUF|HB)")
 
 

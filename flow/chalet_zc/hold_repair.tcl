@@ -2,11 +2,34 @@
 # Setup at SS and hold at both corners in one session. Shift paths join the hold repair with scan_en
 # free, and the scan inputs keep the functional minimum of 0.
 #
-# Paths across the engine edge are timed from the engine's view on one side, so they take the
-# larger boundary margin. It goes on as clock uncertainty at the engines' clk pins and at the spine
-# registers that the engines feed, on top of the clock's own 8 ps there. Every register takes the
-# inner margin, because routing took up to 7 ps of hold from spine paths that the global route
-# repair had left at 0 (the ingress west_data into skid_tail, run t15).
+# Paths across the engine edge are timed from the engine's view on one side, so they alone take the
+# hold margin. It goes on as clock uncertainty at the engines' clk pins and at the spine registers
+# that the engines feed, which replaces the clock's own 8 ps there. The other registers are
+# repaired to the plain uncertainty, and then every functional data pin to the inner margin with
+# a delay cell at the pin. Routing took up to 7 ps of hold from spine paths that the global route
+# repair had left at 0 (the ingress west_data into skid_tail, run t15). The inner margin leaves
+# out paths from input ports: applied by repair_timing to every path, it put hold cells on
+# out_ready, which all east slot valid bits share, and took their setup from -71 to -155 ps
+# (trial t16).
+proc repair_inner_hold {margin} {
+  set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin] {
+    if {[[get_property $path startpoint] is_top_level_port]} continue
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "D" && [get_property $pin slack_max] >= 60} {
+      lappend pins $pin
+    }
+  }
+  set inserted 0
+  foreach pin $pins {
+    insert_buffer -buffer_cell [get_name $cell] -load_pins $pin -buffer_name hold_inner_$inserted \
+      -net_name hold_inner_net_$inserted
+    incr inserted
+  }
+  puts "inner hold margin: $inserted delay cells"
+}
+
 proc repair_boundary_hold {margin inner_margin} {
   set hold_uncertainty 8
   unset_case_analysis [get_ports scan_en]
@@ -30,14 +53,15 @@ proc repair_boundary_hold {margin inner_margin} {
       }
     }
   }
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + max(0, $margin - $inner_margin)}] $boundary_clocks
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] $boundary_clocks
   puts "boundary hold margin on [llength $boundary_clocks] clock pins"
 
   # The platform bars every *xp* cell, the HB delay cells among them. Hold repair takes them back,
   # since one holds as long as several BUFx2.
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $inner_margin
+  repair_timing -hold -hold_margin 0
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set_clock_uncertainty -hold $hold_uncertainty $boundary_clocks
+  repair_inner_hold $inner_margin
   set_case_analysis 0 [get_ports scan_en]
 }

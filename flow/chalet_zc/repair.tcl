@@ -6,6 +6,30 @@ set_dont_use $::env(DONT_USE_PNR)
 set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-$::env(TOP_MAX_LAYER)
 estimate_parasitics -placement
 
+# STALL REGISTERS
+# Each stall register goes to the middle of the sector_stall pins that it drives. Its next state
+# comes from out_ready with about 500 ps to spare, while an engine gives the pin 180 ps. Left to
+# the placer beside the east logic, stall_west stood about 200 um from engines 0 and 2 and missed
+# by 64 ps at global route (trial t16).
+set block [ord::get_db_block]
+foreach {register engines} {stall_west {u_engine0 u_engine2} stall_east {u_engine1 u_engine3}} {
+  set flop [$block findInst "u_egress.${register}\$_DFF_P_"]
+  if {$flop eq "NULL"} {
+    utl::error FLW 18 "stall register $register not found"
+  }
+  set x 0
+  set y 0
+  foreach engine $engines {
+    lassign [[$block findITerm $engine/sector_stall] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  $flop setLocation [expr {$x / [llength $engines]}] [expr {$y / [llength $engines]}]
+  $flop setPlacementStatus PLACED
+  puts [format "%s placed at (%.1f, %.1f) um" $register [ord::dbu_to_microns [expr {$x / [llength $engines]}]] \
+    [ord::dbu_to_microns [expr {$y / [llength $engines]}]]]
+}
+
 # PORT BUFFERS
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell BUFx12f_ASAP7_75t_R

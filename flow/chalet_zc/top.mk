@@ -41,7 +41,10 @@ TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 12
 # TOP_ECO=0 takes the final database straight from detailed routing.
 TOP_ECO ?= 0
-TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
+# The threshold swap stage takes the last setup, hold and slew misses without a new route.
+TOP_SWAP ?= 1
+TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_SWAP)),5_4_swap,$(TOP_ROUTED))
 TOP_MACRO_HALO_UM ?= 1.08
 TOP_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_L
 TOP_FILL_CELLS ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
@@ -105,6 +108,7 @@ $(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR
 $(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/channel_nets.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN)))
 $(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_ROUTE_ADJUST) $(TOP_FILL_CELLS)))
 $(eval $(call top_stamp,eco,$(TOP_FLOW_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN) $(TOP_FILL_CELLS)))
+$(eval $(call top_stamp,swap,$(TOP_FLOW_DIR)/swap.tcl flow/common/vt_swap.tcl,$(TOP_ROUTED)))
 $(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl flow/common/cell_names.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF) $(TOP_FINAL_INPUT)))
 $(eval $(call top_stamp,gds,$(TOP_FLOW_DIR)/gds.py $(wildcard $(TOP_ENGINE_GDS)),))
 $(eval $(call top_stamp,final_picture,$(TOP_FLOW_DIR)/picture.py,))
@@ -207,6 +211,11 @@ $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_OUT)/stamps/eco.hash
 	  grep -q 'FLW-0014' $(TOP_OUT)/logs/5_3_eco_$$try.log || exit 1; \
 	done; \
 	$(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE=full openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_full)
+
+# THRESHOLD SWAP
+$(TOP_OUT)/5_4_swap.odb: $(TOP_OUT)/$(TOP_ROUTED).odb $(TOP_OUT)/stamps/swap.hash
+	$(call top_openroad,$<,$(TOP_FLOW_DIR)/swap.tcl,5_4_swap_extract,SWAP_PHASE=extract)
+	$(call top_openroad,$<,$(TOP_FLOW_DIR)/swap.tcl,5_4_swap,SWAP_PHASE=swap)
 
 # FINAL
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/$(TOP_FINAL_INPUT).odb $(TOP_OUT)/stamps/final.hash
