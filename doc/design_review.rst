@@ -508,3 +508,91 @@ least 70 ps at FF; no ``scan_in`` pin is nearer than one repeater spacing
 release order is unchanged; the budget cells do not break the engine's SS
 input budget where the step holds them; and t15's global route has no
 overflow.
+
+Eighth review
+=============
+
+The changes made for runs e11 and t17 were reviewed against the
+requirements while trial run t16 (the top on e10's views) was at its tree
+stage: the scan pins at the foot of the port blocks, the four ``rst_n``
+stage copies, the engine port registers moved to their pins, the top's
+inner hold margin and second slew repair, and the engine's scan hold
+margin. The cases were worked through the commits and the reports of
+runs t15, e10, e11 and t16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the sector registers at the engine pins, the tap split moved
+       into engine 0 and 2's register rows, their gate was cloned across
+       it, and ``spine_valid[0]``, not moved, stood about 150 um from its
+       gate's other registers: clock pin slew 162.4 ps at TT and the
+       largest insertion 632.5 ps at SS.
+     - major
+     - The move is taken out again. Engine 2's sector output budget stays
+       open.
+     - tree stage of t16 (second try) and t17
+   * - S2
+     - The spine chains' ``scan_out`` buffers stayed in the band, 200 um
+       from their pins: -261.8 ps on ``scan_out[33]`` at the tree stage.
+     - major
+     - The buffers move to the foot of their pins, and a returning chain
+       ends at the bottom of its last column.
+     - tree stage of t17, sign-off setup
+   * - S3
+     - A chain's first flop is fed from ``scan_in`` and is also an SI pin,
+       so the scan hold margin would give it more delay cells on a path
+       that has 162 ps.
+     - major
+     - Open in code: the scan margin still applies to it at global route.
+       e11's route showed no ``scan_in`` path among its setup misses, and
+       the engine's sign-off judges it.
+     - engine sign-off setup of e11
+   * - S4
+     - A 25 ps SI margin at the tree stage took 10,130 delay cells and
+       6.8 ps of setup at global route.
+     - major
+     - The scan margin applies at global route only, at 15 ps. The last
+       misses are taken by the threshold swap stage.
+     - e11 (540 SI cells at global route)
+   * - S5
+     - The farthest ``scan_in`` route, from the south-west corner to engine
+       0, is 317 um against 306 um from the channel, with 255 ps allowed.
+     - major
+     - Repeaters stand in the port block's rows all along it. Judged on
+       routed timing.
+     - sign-off setup of t17, flat timing, port budget
+   * - S6
+     - Hold repair gives ``scan_in`` only what the engine's view asks for,
+       not the 60 ps that the engine assumes in mode shift.
+     - major
+     - The scan pins join the port budget repair, with 60 ps at FF and
+       700 ps at SS.
+     - port budget check of t17
+   * - S7
+     - A moved sector register drives the whole wire into the compaction
+       logic from an SDFHx1.
+     - minor
+     - Void with S1.
+     - none
+   * - S8
+     - The specification still placed the scan pins in the channel, gave
+       250 um for the longest scan route, and said nothing held the reset
+       copies beside their pins.
+     - minor
+     - Text corrected (210 to 320 um, copies placed by the placer).
+     - specification
+
+The cases that held: the plan and the requirements put the scan pins on
+the south edge without fixing their place on it, and the floorplan check
+still passes; the reset release order and the clearing of ``in_ready`` are
+unchanged, since ``ready_allow`` keeps the original stage 1; the five
+stage 1 registers keep their names through synthesis, so equivalence can
+pair them; the boundary hold margin is the same total as before.

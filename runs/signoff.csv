@@ -17,15 +17,15 @@ chalet_zc,wire_length_um,691645
 czc_engine,bench_cycles,2435
 czc_engine,bench_latency_cycles,26
 czc_engine,bench_tile_bytes_per_cycle,128
-czc_engine,cell_area_um2,8322.64
+czc_engine,cell_area_um2,8340.74
 czc_engine,core_area_um2,27264.4
 czc_engine,die_area_um2,27536.4
 czc_engine,excepted_endpoints,0
 czc_engine,exceptions,2
-czc_engine,hold_slack_ns,-0.003384
+czc_engine,hold_slack_ns,0.003073
 czc_engine,period_ns,0.889
-czc_engine,power_mw,77.4694
-czc_engine,setup_slack_ns,0.003349
+czc_engine,power_mw,77.4951
+czc_engine,setup_slack_ns,0.006173
 czc_engine,synth_cells,54469
 czc_engine,timed_endpoints,42190
-czc_engine,wire_length_um,457582
+czc_engine,wire_length_um,458520
