@@ -13,11 +13,16 @@
 # (trial t16).
 proc repair_inner_hold {margin} {
   set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
-  set pins {}
+  # The endpoints are read off every path first, since a setup slack query frees the hold paths.
+  set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin] {
     if {[[get_property $path startpoint] is_top_level_port]} continue
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] eq "D" && [get_property $pin slack_max] >= 60} {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set pins {}
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property $pin lib_pin_name] eq "D" && [get_property $pin slack_max] >= 60} {
       lappend pins $pin
     }
   }
