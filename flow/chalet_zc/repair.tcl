@@ -24,9 +24,20 @@ foreach {register engines} {stall_west {u_engine0 u_engine2} stall_east {u_engin
     incr x $pin_x
     incr y $pin_y
   }
-  $flop setLocation [expr {$x / [llength $engines]}] [expr {$y / [llength $engines]}]
-  $flop setPlacementStatus PLACED
-  puts [format "%s placed at (%.1f, %.1f) um" $register [ord::dbu_to_microns [expr {$x / [llength $engines]}]] \
+  # The inverter that fans the stall out goes along, or it would stay where the placer put it.
+  set cells [list $flop]
+  set net [[$flop findITerm QN] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set next [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {![regexp {^(INV|BUF)} [[$next getMaster] getName]]} break
+    lappend cells $next
+    set net [[$next findITerm Y] getNet]
+  }
+  foreach cell $cells {
+    $cell setLocation [expr {$x / [llength $engines]}] [expr {$y / [llength $engines]}]
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "%s and %d cells after it placed at (%.1f, %.1f) um" $register [expr {[llength $cells] - 1}] [ord::dbu_to_microns [expr {$x / [llength $engines]}]] \
     [ord::dbu_to_microns [expr {$y / [llength $engines]}]]]
 }
 
