@@ -349,6 +349,36 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,414
      - `top run t15 <top_t15.rst>`_
+   * - e11 (first try)
+     - czc_engine
+     - 25 ps SI hold margin from the tree stage; stopped after global route
+     - -16.5
+     - -156.0
+     - --
+     - 0
+     - --
+     - --
+     - `engine run e11 <engine_e11.rst>`_
+   * - e11
+     - czc_engine
+     - 15 ps SI hold margin at global route, Vt swap stage, GDS and sign-off (PASS)
+     - +6.2
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 8,341
+     - `engine run e11 <engine_e11.rst>`_
+   * - t16
+     - chalet_zc
+     - trial on e10's views: scan pins in the port blocks, reset copies; to the tree stage and global route
+     - -86.1
+     - -452.9
+     - 10.0 (FF)
+     - 0
+     - --
+     - --
+     - `top runs t16 and t17 <top_t17.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -77,6 +77,20 @@ proc vt_swap_slew {guard} {
   return [dict size $drivers]
 }
 
+# PARASITICS
+# Extraction drops the router's patches from the database, so it has a session of its own, which
+# writes the SPEF and ends. The swap session reads that SPEF at both corners.
+proc vt_swap_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  if {$::env(SWAP_PHASE) eq "extract"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    exit
+  }
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+
 # STAGE
 # Setup is judged in mode func, and hold with scan_en free, so that shift paths count too. The
 # stage must only repair: a figure left worse than the routed database had it fails the stage.
