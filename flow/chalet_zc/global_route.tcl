@@ -107,7 +107,9 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
 channel_nets_fixed 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
-repair_boundary_hold $::env(TOP_HOLD_MARGIN) $::env(TOP_INNER_HOLD_MARGIN)
+# The inner margin is left to the tree stage: insert_buffer here dropped the global routes, and
+# check_antennas then stopped the stage with ANT-0008 (run t17).
+repair_boundary_hold $::env(TOP_HOLD_MARGIN) 0
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
 repair_port_budgets 5
 

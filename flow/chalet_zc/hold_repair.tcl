@@ -67,6 +67,8 @@ proc repair_boundary_hold {margin inner_margin} {
   repair_timing -hold -hold_margin 0
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set_clock_uncertainty -hold $hold_uncertainty $boundary_clocks
-  repair_inner_hold $inner_margin
+  if {$inner_margin > 0} {
+    repair_inner_hold $inner_margin
+  }
   set_case_analysis 0 [get_ports scan_en]
 }
