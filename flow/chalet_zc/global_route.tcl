@@ -143,8 +143,8 @@ close $summary
 puts [exec cat $reports/5_1_repair.txt]
 
 # ANTENNAS
-# The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so nothing is repaired.
-# Run ahead of the timing, repair_antennas left estimate_parasitics without routes (EST-0005).
-check_antennas
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so nothing is repaired,
+# and the check runs after detailed routing. Here, after the budget cells, it found no global
+# routes and stopped the stage (ANT-0008, runs t16 and t17).
 
 write_db $::env(OUT_DIR)/5_1_grt.odb

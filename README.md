@@ -8,7 +8,7 @@ The picture is the routed top level of run t15: the four engines as macros under
 
 **Status: release 1.0 is not signed off.** Release 1.0 is commit 25e5547, built by one `make signoff` from a clean clone with an empty build folder, which ran to its end in 3 h 2 min without a step by hand (runs e9 and t13, record *Release 1.0 run, e9 and t13*). The engine ends in SIGNOFF OPEN (25 checks pass; setup -16.6 ps on 11 endpoints, hold -2.3 ps at FF on 7 scan inputs and clock pin slew 105.8 ps at TT on 3 pins stay open). The top ends in SIGNOFF OPEN (25 checks pass, DRC, LVS, IR drop and the gate-level bench among them; setup, hold, clock pin slew, port register skew, data slew and levels stay open). `signoff run --release` gives SIGNOFF FAIL at both levels. Flat timing and the port budget check fail; every other own check passes.
 
-Since the release, run e10 closed the engine's clock pin slew (27.6 ps at worst at TT) and reads SIGNOFF OPEN on hold alone (-3.4 ps at FF on 5 scan inputs). Run t15, the top on e10's views, moves the east read pointer copies onto a clock branch of their own, buffers the south scan channels and `rst_n` from the channel mouth, and adds delay at engine pins whose FF port budget is short (record *Top run t15*). Its sign-off ends in SIGNOFF OPEN: 26 checks pass, port register skew, clock pin slew, DRC, LVS, IR drop and the gate-level bench among them, and setup (-25.8 ps on 5 scan paths in mode func), hold (-7.0 ps at FF on 303 ingress paths), data slew on 19 pins and levels stay open (e10 is OPEN on slack). Its flat run meets every clock target (insertion 549.6 ps, skew 67.0 ps, tap spread 9.8 ps at SS) and fails its tap count, which a later commit fixes without a build yet. The ECO stage has not run to its end at either level: its routes stop on DRT-1231 at pins of nets that the repair did not touch, and a full route on the guides lost 5.6 ps of setup in the engine (record *ECO route tries on e10 and t14, DRT-1231*). `ENGINE_ECO` and `TOP_ECO` stay 0. No `make signoff` has run on these commits. Every miss stands in `signoff/pending`.
+Since the release, the engine signs off. Run e11 (commit 02ee516) ends in **SIGNOFF PASS czc_engine** (28 checks pass; setup +6.2 ps, hold +3.1 ps at FF), the first time at either level. It repairs scan inputs to a wider hold margin at global route and adds a stage after detailed routing that swaps cells between their LVT and RVT twins, which share one layout, so the routed database needs no new route (record *Engine run e11*). The top run t17 on e11's views moves the scan pins to the foot of the port blocks, gives each engine its own reset stage register and uses the same swap stage (record *Top runs t16 and t17*). TOP_STATUS The ECO stage with a new route has not run to its end at either level (DRT-1231, record *ECO route tries on e10 and t14, DRT-1231*), and `ENGINE_ECO` and `TOP_ECO` stay 0. Every miss stands in `signoff/pending`.
 
 ## Targets
 
