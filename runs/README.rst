@@ -379,6 +379,16 @@ a figure that the stage does not produce yet.
      - --
      - --
      - `top runs t16 and t17 <top_t17.rst>`_
+   * - t17
+     - chalet_zc
+     - scan pins in the port blocks, reset copies, stall registers, Vt swap stage; GDS and sign-off on e11's views (OPEN: slack, electrical)
+     - -2.1
+     - -2.1
+     - +1.6 (FF)
+     - 0
+     - 0 router violations
+     - 7,492
+     - `top runs t16 and t17 <top_t17.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -53,3 +53,69 @@ The inverter now moves with it, and the second try read -29.9 ps at the
 same stage, on ``rst_n`` into ``in_ready`` as in t15 (-28.8 ps).
 The first try's tree stage had also crashed in the inner hold repair,
 which read setup slack while it still held the hold paths.
+
+Two more stops followed in t17: the global route stage ended on
+``check_antennas`` (ANT-0008, no global routes after the budget cells),
+which t16 had also hit. The check now runs after detailed routing only.
+
+Stages of t17
+=============
+
+=====================  ==========  ==========  ====================================
+stage                  setup (ps)  hold (ps)   note
+=====================  ==========  ==========  ====================================
+placement              +11.6       --          ideal clocks
+tree stage repair      -29.9       -0.7        ``rst_n`` into ``in_ready``
+global route repair    -39.5       0.0         ``rst_n`` into ``in_ready``, 4 endpoints
+routed, before swaps   -21.0       -3.9        0 router violations, 2,445 s
+after Vt swaps         -8.8        +1.6        37 cells to LVT, 37 to RVT
+=====================  ==========  ==========  ====================================
+
+The tree stage put 408 hold buffers and 1,147 inner margin cells in
+(t15: 760 hold buffers). The swap stage read::
+
+  cells made LVT for setup and slew 37
+  cells made RVT for hold 37
+  setup -21.0 to -8.8 ps, hold -3.9 to 1.6 ps
+  slew violations 27 to 8
+
+Its setup pass alone reached +6.0 ps. The hold pass then slowed a cell on
+``in_data[987]`` into ``west_data[219]`` by more than the 15 ps that the
+guard kept at the cell's output, and left that one endpoint at -8.8 ps.
+The guard should be checked again after each swap, or the path's own
+slack used. Not built in this round.
+
+At the final stage the taps spread 10.9 ps at SS, skew over both levels
+is 68.9 ps and the largest insertion 532.4 ps. The cell mix counts 3,492
+hold, inner margin and budget cells (3.65% of the spine's cell area).
+``rst_n`` into ``in_ready`` met setup after routing, and the longest
+``scan_in`` path (into engine 0) keeps +9.3 ps.
+
+Sign-off
+========
+
+``make signoff`` ran both levels' sign-off and the own checks on e11 and
+t17. The top's sign-off, with the pending rows of t15 still in place::
+
+  setup/func/SS -0.002116 ns, in_data[987] to g_stream[3].u_ingress.west_data[219]$_DFF_P_/D; 1 of 23783 endpoints miss
+  slew/func/SS 8 pins over; worst _25639_/A 0.3361 ns (at most 0.32)
+
+Hold passes at every corner, as do clocks, IR drop, LVS, routing, the
+gate-level bench, coverage and mutants. Sign-off reads the setup miss
+6.7 ps smaller than the final stage (-8.8 ps).
+
+``make flat-timing`` on both final netlists and SPEF:
+
+=========================  ===========  ===========
+figure                     t15 (e10)    t17 (e11)
+=========================  ===========  ===========
+setup at SS, func          -40.1 ps     -8.3 ps
+hold at FF, func           -7.0 ps      +1.5 ps
+clock insertion, SS        549.6 ps     527.0 ps
+clock skew, SS             67.0 ps      63.5 ps
+tap spread, SS             9.8 ps       10.9 ps
+H-tree taps                FAIL (5)     pass (4 on 2 nets)
+=========================  ===========  ===========
+
+The flat setup miss is ``scan_in[8]`` into engine 1's first scan flop,
+which the top's sign-off, timing the engine by its view, passes.

@@ -2,13 +2,13 @@
 
 Chalet-ZC is a floating-point depth compressor for one GDDR7 memory partition. It takes 32-sample FP32 depth tiles on four 256-bit write streams from the L2, predicts a plane from each tile's anchor and gradients, strips the leading zero planes of every four-sample group, and packs the result into one to three 32-byte sectors (or four raw ones) on a 1024-bit bus to the memory controller. Four hardened engines (`czc_engine`) sit north and south of a central spine (`chalet_zc`), all on one 889 ps clock in ASAP7.
 
-![Routed top level, run t15](runs/chalet_zc_route_t15.png)
+![Routed top level, run t17](runs/chalet_zc_route_t17.png)
 
-The picture is the routed top level of run t15: the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red. Release 1.0's top is run t13 (`runs/chalet_zc_route_t13.png`).
+The picture is the routed top level of run t17: the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red. Release 1.0's top is run t13 (`runs/chalet_zc_route_t13.png`).
 
 **Status: release 1.0 is not signed off.** Release 1.0 is commit 25e5547, built by one `make signoff` from a clean clone with an empty build folder, which ran to its end in 3 h 2 min without a step by hand (runs e9 and t13, record *Release 1.0 run, e9 and t13*). The engine ends in SIGNOFF OPEN (25 checks pass; setup -16.6 ps on 11 endpoints, hold -2.3 ps at FF on 7 scan inputs and clock pin slew 105.8 ps at TT on 3 pins stay open). The top ends in SIGNOFF OPEN (25 checks pass, DRC, LVS, IR drop and the gate-level bench among them; setup, hold, clock pin slew, port register skew, data slew and levels stay open). `signoff run --release` gives SIGNOFF FAIL at both levels. Flat timing and the port budget check fail; every other own check passes.
 
-Since the release, the engine signs off. Run e11 (commit 02ee516) ends in **SIGNOFF PASS czc_engine** (28 checks pass; setup +6.2 ps, hold +3.1 ps at FF), the first time at either level. It repairs scan inputs to a wider hold margin at global route and adds a stage after detailed routing that swaps cells between their LVT and RVT twins, which share one layout, so the routed database needs no new route (record *Engine run e11*). The top run t17 on e11's views moves the scan pins to the foot of the port blocks, gives each engine its own reset stage register and uses the same swap stage (record *Top runs t16 and t17*). TOP_STATUS The ECO stage with a new route has not run to its end at either level (DRT-1231, record *ECO route tries on e10 and t14, DRT-1231*), and `ENGINE_ECO` and `TOP_ECO` stay 0. Every miss stands in `signoff/pending`.
+Since the release, the engine signs off. Run e11 (commit 02ee516) ends in **SIGNOFF PASS czc_engine** (28 checks pass; setup +6.2 ps, hold +3.1 ps at FF), the first time at either level. It repairs scan inputs to a wider hold margin at global route and adds a stage after detailed routing that swaps cells between their LVT and RVT twins, which share one layout, so the routed database needs no new route (record *Engine run e11*). The top run t17 on e11's views moves the scan pins to the foot of the port blocks, gives each engine its own reset stage register and uses the same swap stage (record *Top runs t16 and t17*). Its sign-off reads setup -2.1 ps at SS on one endpoint (`in_data[987]`, which a hold swap slowed) and 8 pins over the slew limit (worst 0.336 ns), and passes hold at every corner, clocks, IR drop, LVS, routing and the gate-level bench. TOP_VERDICT Its flat run meets hold, insertion (527.0 ps), skew (63.5 ps), tap spread (10.9 ps) and the tap count, and misses setup by 8.3 ps at SS on `scan_in[8]` into engine 1. The ECO stage with a new route has not run to its end at either level (DRT-1231, record *ECO route tries on e10 and t14, DRT-1231*), and `ENGINE_ECO` and `TOP_ECO` stay 0. Every miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -16,12 +16,12 @@ Release 1.0 figures are from runs e9 and t13 on commit 25e5547. Later figures na
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -16.6 ps setup (11 endpoints) and -2.3 ps hold at FF (7); top signed off -55.2 ps output setup (647, `out_data`), -17.4 ps setup (5, `scan_in` into the engines in mode func) and -29.8 ps hold at FF (403). Run e10: +3.3 ps setup, -3.4 ps hold at FF (5). Run t15: -25.8 ps setup (5, `scan_in` in mode func), -7.0 ps hold at FF (303) | e9, t13, 25e5547; e10; t15, 1a09c47 |
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -16.6 ps setup (11 endpoints) and -2.3 ps hold at FF (7); top signed off -55.2 ps output setup (647, `out_data`), -17.4 ps setup (5, `scan_in` into the engines in mode func) and -29.8 ps hold at FF (403). Run e10: +3.3 ps setup, -3.4 ps hold at FF (5). Run t15: -25.8 ps setup (5, `scan_in` in mode func), -7.0 ps hold at FF (303). **Run e11: +6.2 ps setup, +3.1 ps hold at FF, SIGNOFF PASS.** Run t17 on e11's views: setup -2.1 ps (1 endpoint), hold met at SS, TT and FF | e9, t13, 25e5547; e10; t15, 1a09c47; e11, 02ee516; t17 |
 | rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 60cc602 |
 | latency | at most 32 cycles | 26 cycles | bench workload, 60cc602 |
 | offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e6 |
-| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 611.4 ps, 118.7 ps, 45.6 ps (at FF 346.8 ps, 87.4 ps, 33.2 ps), alike in func and shift; engine alone 295.4 to 356.6 ps at SS. Run t15 on e10's views: 549.6 ps, 67.0 ps, 9.8 ps at SS (met; the tap count check fails on a fifth spine tap) | e9 and t13, 25e5547; t15, 1a09c47 |
-| hold buffers | under 10% of cell area | 1.79% over both levels (1,063 in the spine, 1.39% of its cells). Run t15: 818 in the spine (1.13% of its cells), plus 1,614 port budget delay cells that its cell mix did not count (about 2% more of the spine's cells, estimated) | e9 and t13; t15 |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 611.4 ps, 118.7 ps, 45.6 ps (at FF 346.8 ps, 87.4 ps, 33.2 ps), alike in func and shift; engine alone 295.4 to 356.6 ps at SS. Run t15 on e10's views: 549.6 ps, 67.0 ps, 9.8 ps at SS (met; the tap count check fails on a fifth spine tap). Run t17 on e11: 527.0 ps, 63.5 ps, 10.9 ps at SS and 288.0 ps, 46.6 ps, 6.6 ps at FF, tap count met | e9 and t13, 25e5547; t15, 1a09c47; e11 and t17 |
+| hold buffers | under 10% of cell area | 1.79% over both levels (1,063 in the spine, 1.39% of its cells). Run t15: 818 in the spine (1.13% of its cells), plus 1,614 port budget delay cells that its cell mix did not count (about 2% more of the spine's cells, estimated). Run t17: 3,492 hold, inner margin and budget cells, 3.65% of the spine's cell area (final stage report) | e9 and t13; t15; t17 |
 | SLVT cells | at most 25% | 0% at both levels | e9 and t13 |
 | engine outline | about 1.4:1, 53% starting utilization | 196.128 x 140.4 um, frozen in the configuration, 1.40:1, 53.0% at the floorplan (e7) | e7, e9 |
 | channels between engines | at most 12 um | 12.0 um (band 60 um) | t13 |
@@ -34,14 +34,15 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 ## Open items and weaknesses
 
 - Release 1.0 (e9 and t13) is not signed off at either level, and `signoff run --release` fails at both. The items below give the release figures first and then what later runs changed.
-- Run t15 misses setup by 25.8 ps at SS on 5 scan paths in mode func (`scan_in[7]` into engine 0), and the flat run by 40.1 ps on the same channel. The channel repeaters start at the channel mouth, because the channel between the south engines has no rows, so each port still drives about 140 um of wire (record *Top run t15*). That wire also gives the 19 data slew misses (worst 0.409 ns at the `scan_in[6]` mouth buffer). A low-resistance layer for the channel wires is the proposed fix (design review, R3 and R5), not yet tried.
-- Run t15 misses hold by 7.0 ps at FF on 303 ingress paths (`west_data` into `skid_tail`). The ECO stage, which should take them, stopped on DRT-1231 at an engine pin (`u_engine1/sector_stall`).
-- The ECO stage's routes stop on DRT-1231 at pins whose nets the repair did not touch (three such nets in the engine tries on e10). Rerouting a named net moves the stop to the next pin, rerouting the neighbours of every change did not converge, and a full route on the guides ran clean but lost 5.6 ps of setup, which FLW-12 rejects (record *ECO route tries on e10 and t14, DRT-1231*).
-- The `rst_n` path into the ingress `in_ready` registers met setup at t15's sign-off, but read -29.5 ps at global route. Setup repair removed its channel repeaters (design review, R3 and R4).
-- The flat timing check counts five spine taps on the column nets in t15, the fifth being the delay buffer ahead of the read pointer branch (design review, R1). The branch now hangs on the east gate branch, which has not been built.
-- The port budget check passes 50 of 66 figures on t15 (37 on t14). The engines' FF outputs now hold. FF inputs drift below 40 ps between the tree stage and the route (211 pins, worst 33.8 ps), `rst_n` reaches engines 1 and 3 at 266.7 ps against 180 from one reset register, engine 2's sector outputs need 280.0 ps against 220, and engine 0's `scan_in` 726.1 ps against 700. The budget repair now also runs after global route (design review, R6), not yet built. A reset register for each engine column needs an RTL change.
-- The engine misses hold by 3.4 ps at FF on 5 scan inputs in e10, which the ECO stage would take, and its register spread at SS is 64.6 ps against the aim of about 40.
-- The top of run t15 was built on e10's engine views, and the commits after 1a09c47 (read pointer branch on the gate branch, budget repair after global route, budget cells counted as hold buffers) have not been built.
+- Run t17 misses setup by 2.1 ps at SS on one endpoint (`in_data[987]` into `west_data[219]`). The Vt swap stage's setup pass left +6.0 ps, and its hold pass then slowed a cell on that path by more than the 15 ps guard that it had read at the cell's output. Re-reading the guard after each swap is the next fix (record *Top runs t16 and t17*). Its 8 slew misses (worst 0.336 ns) sit on spine egress nets.
+- The flat run of e11 and t17 misses setup by 8.3 ps at SS on `scan_in[8]` into engine 1's first scan flop, where the top's sign-off, which times the engine by its view, reads +9.3 ps on the worst such path.
+- The `rst_n` path into the four ingress `in_ready` registers misses setup before routing (-39.5 ps at global route in t17, -29.5 ps in t15). `rst_n` must stay at the middle of the south edge, so its wire runs about 140 um up the plain channel and then to the west edge. A low-resistance layer for that wire, or the clearing of `in_ready` one cycle later, is proposed (design review, R3) and not yet tried.
+- The ECO stage with a new route stops on DRT-1231 at pins of nets that the repair did not touch (record *ECO route tries on e10 and t14, DRT-1231*). Not tried again in this round. The Vt swap stage now takes the last setup, hold and slew misses without a route, but it cannot add a cell, so a miss that needs one still has no stage.
+- Engine 2's sector outputs miss their 220 ps port budget (about 250 to 280 ps), because the spine's sector registers stand away from the pins. Moving them to the pins fixed the budget in trial t16 but broke the clock tree (design review, S1), so it was taken out.
+- The engine's register spread at SS is 56.6 ps in e11 against the aim of about 40. The flat skew target (100 ps) does not need less.
+- The engine's scan hold margin also reaches each chain's first flop, which is fed from `scan_in` (design review, S3). e11 shows no miss there.
+- The farthest `scan_in` path, from the south-west corner to engine 0, is about 317 um against 255 ps (design review, S5); it read -2.1 ps at t17's tree stage.
+- The engine build folder's swap stage was run again after a refactor of its script and gave the same figures (29 and 13 cells, setup +6.2 ps, hold +3.1 ps); the top then needed no rebuild, because the views did not change.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
 
   | level | mutant | why it survives |
@@ -85,6 +86,7 @@ Each stage writes its database under `build/`, and a stage reruns when the conte
 |---|---|
 | `make engine-place` | engine synthesized, floorplanned, scan-swapped and placed in `build/czc_engine/` |
 | `make engine-all` | the engine on through its clock tree, scan chains, routing, GDS and its views (LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in `build/czc_engine/views/`; `ENGINE_ECO=1` puts the ECO stage between routing and GDS |
+| `ENGINE_SWAP`, `TOP_SWAP` | 1 by default: the Vt swap stage (LVT twins on setup and slew misses, RVT twins on hold misses, no new route) between routing and the final stage |
 | `make top-eco` | the top's ECO stage on its routed database; `TOP_ECO=0` takes the final database straight from detailed routing |
 | `make top-final` | the top from synthesis to its merged GDS in `build/chalet_zc/` (needs the engine's views) |
 | `make engine-scan-shift`, `make top-scan-shift` | the scan shift simulation through every chain of each final netlist |
