@@ -119,3 +119,13 @@ H-tree taps                FAIL (5)     pass (4 on 2 nets)
 
 The flat setup miss is ``scan_in[8]`` into engine 1's first scan flop,
 which the top's sign-off, timing the engine by its view, passes.
+
+The sign-off ended in SIGNOFF FAIL on the pending row for levels, which
+nothing failed any more (e11 passes), and the row is removed. Without it
+the top is OPEN on slack and electrical, with 27 checks passing, DRC
+among them. ``make port-budget`` passes 49 of 66 figures (t15: 50). The
+scan pins now miss their 700 ps in mode func by up to 41.6 ps, on
+``scan_out`` of every engine, so the port block position costs the scan
+outputs what it gave the scan inputs' slew. The cell mix, both floorplan
+checks, both scan shift runs, the four-state reset run and the total IR
+drop pass.

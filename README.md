@@ -8,7 +8,7 @@ The picture is the routed top level of run t17: the four engines as macros under
 
 **Status: release 1.0 is not signed off.** Release 1.0 is commit 25e5547, built by one `make signoff` from a clean clone with an empty build folder, which ran to its end in 3 h 2 min without a step by hand (runs e9 and t13, record *Release 1.0 run, e9 and t13*). The engine ends in SIGNOFF OPEN (25 checks pass; setup -16.6 ps on 11 endpoints, hold -2.3 ps at FF on 7 scan inputs and clock pin slew 105.8 ps at TT on 3 pins stay open). The top ends in SIGNOFF OPEN (25 checks pass, DRC, LVS, IR drop and the gate-level bench among them; setup, hold, clock pin slew, port register skew, data slew and levels stay open). `signoff run --release` gives SIGNOFF FAIL at both levels. Flat timing and the port budget check fail; every other own check passes.
 
-Since the release, the engine signs off. Run e11 (commit 02ee516) ends in **SIGNOFF PASS czc_engine** (28 checks pass; setup +6.2 ps, hold +3.1 ps at FF), the first time at either level. It repairs scan inputs to a wider hold margin at global route and adds a stage after detailed routing that swaps cells between their LVT and RVT twins, which share one layout, so the routed database needs no new route (record *Engine run e11*). The top run t17 on e11's views moves the scan pins to the foot of the port blocks, gives each engine its own reset stage register and uses the same swap stage (record *Top runs t16 and t17*). Its sign-off reads setup -2.1 ps at SS on one endpoint (`in_data[987]`, which a hold swap slowed) and 8 pins over the slew limit (worst 0.336 ns), and passes hold at every corner, clocks, IR drop, LVS, routing and the gate-level bench. TOP_VERDICT Its flat run meets hold, insertion (527.0 ps), skew (63.5 ps), tap spread (10.9 ps) and the tap count, and misses setup by 8.3 ps at SS on `scan_in[8]` into engine 1. The ECO stage with a new route has not run to its end at either level (DRT-1231, record *ECO route tries on e10 and t14, DRT-1231*), and `ENGINE_ECO` and `TOP_ECO` stay 0. Every miss stands in `signoff/pending`.
+Since the release, the engine signs off. Run e11 (commit 02ee516) ends in **SIGNOFF PASS czc_engine** (28 checks pass; setup +6.2 ps, hold +3.1 ps at FF), the first time at either level. It repairs scan inputs to a wider hold margin at global route and adds a stage after detailed routing that swaps cells between their LVT and RVT twins, which share one layout, so the routed database needs no new route (record *Engine run e11*). The top run t17 on e11's views moves the scan pins to the foot of the port blocks, gives each engine its own reset stage register and uses the same swap stage (record *Top runs t16 and t17*). Its sign-off reads setup -2.1 ps at SS on one endpoint (`in_data[987]`, which a hold swap slowed) and 8 pins over the slew limit (worst 0.336 ns), and passes hold at every corner, clocks, IR drop, LVS, routing and the gate-level bench. It ends in SIGNOFF FAIL only on a pending row for levels that no longer applied (e11 passes), which is now removed, so the top is OPEN on slack and electrical (27 checks pass, DRC among them). The port budget check passes 49 of 66 figures (scan outputs over 700 ps in mode func, engine 2's sector outputs and FF inputs short after routing). Its flat run meets hold, insertion (527.0 ps), skew (63.5 ps), tap spread (10.9 ps) and the tap count, and misses setup by 8.3 ps at SS on `scan_in[8]` into engine 1. The ECO stage with a new route has not run to its end at either level (DRT-1231, record *ECO route tries on e10 and t14, DRT-1231*), and `ENGINE_ECO` and `TOP_ECO` stay 0. Every miss stands in `signoff/pending`.
 
 ## Targets
 
