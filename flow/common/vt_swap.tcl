@@ -28,6 +28,7 @@ proc vt_swap_candidates {kind target guard} {
       if {$pin eq "" || [get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq "" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+      if {[dict exists $::vt_swap_refused [get_full_name $cell]]} continue
       set master [get_property $cell ref_name]
       if {![string match *_ASAP7_75t_$from $master] || [vt_twin $master $to] eq ""} continue
       if {[get_property $pin $other] < $guard} continue
@@ -38,18 +39,47 @@ proc vt_swap_candidates {kind target guard} {
   return $found
 }
 
-proc vt_swap {kind target guard passes} {
+# The worst slack of the other check at the cell's outputs.
+proc vt_swap_other_slack {cell kind} {
+  set other [expr {$kind eq "max" ? "slack_min" : "slack_max"}]
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set worst [expr {min($worst, [get_property $pin $other])}]
+  }
+  return $worst
+}
+
+# Each swap is read again at once: a cell whose swap leaves the other check under its own target
+# at the cell's outputs takes its old master back. In run t17 the guard was read before a pass,
+# and the hold pass slowed one path that other swaps of the same pass had already shortened, from
+# +6.0 ps to -2.1 ps of setup at sign-off.
+# A cell taken back is not tried again, so that a hold path can take its next cell.
+set ::vt_swap_refused [dict create]
+proc vt_swap {kind target guard passes other_target} {
   set swapped 0
+  set taken_back 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set found [vt_swap_candidates $kind $target $guard]
     if {![dict size $found]} break
+    set kept 0
     dict for {name twin} $found {
-      replace_cell [get_cells $name] $twin
-      incr swapped
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      replace_cell $cell $twin
+      if {[vt_swap_other_slack $cell $kind] < $other_target} {
+        replace_cell $cell $master
+        dict set ::vt_swap_refused $name 1
+        incr taken_back
+        continue
+      }
+      incr kept
     }
-    puts [format "vt swap %s pass %d: %d cells, worst slack %.1f ps" \
-      [expr {$kind eq "max" ? "setup" : "hold"}] $pass [dict size $found] [expr {[sta::worst_slack_cmd $kind] * 1e12}]]
+    incr swapped $kept
+    puts [format "vt swap %s pass %d: %d of %d cells kept, worst slack %.1f ps" \
+      [expr {$kind eq "max" ? "setup" : "hold"}] $pass $kept [dict size $found] [expr {[sta::worst_slack_cmd $kind] * 1e12}]]
+    if {!$kept} break
   }
+  puts "vt swap [expr {$kind eq "max" ? "setup" : "hold"}]: $swapped cells, $taken_back swaps taken back"
   return $swapped
 }
 
@@ -104,11 +134,13 @@ proc vt_swap_figures {} {
 
 proc vt_swap_stage {prefix database setup_target hold_target guard} {
   set before [vt_swap_figures]
-  set setup_cells [vt_swap max $setup_target $guard 8]
+  set setup_cells [vt_swap max $setup_target $guard 8 $hold_target]
   incr setup_cells [vt_swap_slew $guard]
   unset_case_analysis [get_ports scan_en]
-  set hold_cells [vt_swap min $hold_target $guard 8]
+  set hold_cells [vt_swap min $hold_target $guard 8 $setup_target]
   set_case_analysis 0 [get_ports scan_en]
+  # A last setup pass takes what hold swaps still cost, each swap read again against hold.
+  incr setup_cells [vt_swap max $setup_target $guard 4 $hold_target]
   set after [vt_swap_figures]
   lassign $before setup_before hold_before slew_before
   lassign $after setup_after hold_after slew_after
