@@ -815,7 +815,16 @@ the clock tree. The top now has no margin on these paths. From pins in the
 channel between the south engines, each pin drove about 140 um of wire
 with no row under it, and ``scan_in`` into engine 0 missed by 25.8 ps
 (run t15), so the pins moved to the port blocks, whose rows reach the
-south edge.
+south edge. Left to ``repair_design``, the wire from there took uneven
+repeaters, one of them driving 109 um across a corner of engine 3, and the
+top used up to 296 ps from an engine's ``scan_out`` to its port (run t17).
+The top therefore wires each engine scan pin itself, as it wires
+``rst_n``: the port buffer at the pin, and BUFx12f repeaters at even steps
+of at most 75 um up the port block's rows to the band's edge and along it
+to the engine pin. Estimated at placement on t17's global placement, the
+five pins that we read then took 179 to 212 ps from ``scan_out`` to the
+port and 201 to 206 ps from the port to ``scan_in``, against 210 to 238
+and 294 to 296 ps before.
 
 ``sector_stall`` comes from the stall register of the engine's column and
 reaches both the
@@ -856,6 +865,13 @@ of the spine overflowed there (see the run record of the band height). At
 at 60 um it routes without overflow (run record: both levels to GDS,
 third pass), so the band is 60.2 um. A port block of 19.9 um at each end
 holds the west and east port registers. The die is 444.0 x 341.0 um.
+
+The spine registers that capture an engine's sector outputs are placed
+beside their pins after global placement, 2 to 3 um into the band, and
+legalised with the rest. The placer had put engine 2's in the east of the
+band beside the egress logic, 173 um from their pins on average against
+8 um for engine 3, and 33 of its outputs used up to 284.6 ps of their
+220 ps budget (run t17).
 
 West pins are centred on the band on M6, streams 0 and 1 north of its
 centre line and 2 and 3 south, and the east pins are placed the same way.

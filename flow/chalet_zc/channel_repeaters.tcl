@@ -100,3 +100,115 @@ foreach port {rst_n} {
   lassign [channel_build $port] port length repeaters
   puts [format "channel %s: %.1f um from the mouth, %d repeaters" $port [expr {double($length) / $channel_dbu}] $repeaters]
 }
+
+# ENGINE SCAN PINS
+# An engine's scan pins stand on its spine edge near its clk pin, and the top's at the foot of the
+# port blocks. Left to repair_design, the wire between them took uneven repeaters, one of them
+# driving 109 um across a corner of an engine, and the top used 290 ps of the 255 that the
+# engine's scan budget leaves it (run t17, scan_out[30]). Each engine scan pin is therefore
+# wired as rst_n is: the port buffer at the pin, and repeaters at even steps up the port block's
+# rows to the band and along the band to the engine pin. The spine's chains are stitched after
+# placement and keep their own port buffers. A BUFx12f stage takes about 26 ps before its load,
+# so the repeaters stand 75 um apart rather than the 55 um of rst_n: at placement, 55 um gave
+# 35 ps a stage and 223 ps from engine 1's scan_out[4] to its port.
+set scan_spacing [expr {75 * $channel_dbu}]
+set band_top [[$channel_block getDieArea] yMax]
+foreach inst [$channel_block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > 0} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+  }
+}
+
+# The point at a distance along the path from the pin up the port block to the run's level, then
+# across to the engine pin's x and on to its y.
+proc scan_point {corners distance} {
+  for {set index 1} {$index < [llength $corners]} {incr index} {
+    lassign [lindex $corners [expr {$index - 1}]] from_x from_y
+    lassign [lindex $corners $index] to_x to_y
+    set leg [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    if {$distance <= $leg} {
+      set fraction [expr {$leg == 0 ? 0.0 : double($distance) / $leg}]
+      return [list [expr {round($from_x + ($to_x - $from_x) * $fraction)}] [expr {round($from_y + ($to_y - $from_y) * $fraction)}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $corners end]
+}
+
+proc scan_build {port} {
+  global channel_block channel_dbu scan_spacing channel_input_cell channel_output_cell channel_repeater_cell band_bottom band_top
+  set bterm [$channel_block findBTerm $port]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [llength [$port_net getITerms]] != 1} {
+    return {}
+  }
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  if {[[$buffer getMaster] isBlock]} {
+    return {}
+  }
+  set far_net "NULL"
+  foreach iterm [$buffer getITerms] {
+    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $port_net} {
+      set far_net [$iterm getNet]
+    }
+  }
+  if {$far_net eq "NULL" || [llength [$far_net getITerms]] != 2} {
+    return {}
+  }
+  set engine_pin {}
+  foreach iterm [$far_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set engine_pin $iterm
+    }
+  }
+  if {$engine_pin eq ""} {
+    return {}
+  }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [$pin yMin]
+  lassign [$engine_pin getAvgXY] found far_x far_y
+  set level [expr {min(max($far_y, $band_bottom + 2 * $channel_dbu), $band_top - 4 * $channel_dbu)}]
+  set corners [list [list $pin_x $pin_y] [list $pin_x $level] [list $far_x $level] [list $far_x $far_y]]
+  set length [expr {abs($level - $pin_y) + abs($far_x - $pin_x) + abs($far_y - $level)}]
+  set segments [expr {max(1, int(ceil(double($length) / $scan_spacing)))}]
+
+  set master [expr {$output ? $channel_output_cell : $channel_input_cell}]
+  set die_east [expr {[[$channel_block getDieArea] xMax] - [$master getWidth] / 2}]
+  channel_place $buffer [list [expr {min($pin_x, $die_east)}] $pin_y] $master
+  if {$segments == 1} {
+    return [list $port $length 0]
+  }
+  set name [string map {[ _ ] {}} $port]
+  set driven $far_net
+  set last_loads [expr {$output ? [list [$buffer findITerm A]] : [list $engine_pin]}]
+  foreach iterm $last_loads {
+    $iterm disconnect
+  }
+  for {set index 1} {$index < $segments} {incr index} {
+    set distance [expr {$output ? $length * ($segments - $index) / $segments : $length * $index / $segments}]
+    set repeater [odb::dbInst_create $channel_block $channel_repeater_cell channel_${name}_$index]
+    channel_place $repeater [scan_point $corners $distance] $channel_repeater_cell
+    [$repeater findITerm A] connect $driven
+    set driven [odb::dbNet_create $channel_block channel_${name}_$index]
+    [$repeater findITerm Y] connect $driven
+  }
+  foreach iterm $last_loads {
+    $iterm connect $driven
+  }
+  return [list $port $length [expr {$segments - 1}]]
+}
+
+set scan_wired 0
+foreach bterm [$channel_block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+  set built [scan_build [$bterm getName]]
+  if {![llength $built]} continue
+  lassign $built port length repeaters
+  puts [format "scan wire %s: %.1f um, %d repeaters" $port [expr {double($length) / $channel_dbu}] $repeaters]
+  incr scan_wired
+}
+if {$scan_wired != 64} {
+  utl::error FLW 19 "scan wires: $scan_wired engine scan pins wired, 64 expected"
+}
