@@ -148,7 +148,13 @@ proc port_budget_load_centre {net} {
 # or right after an output pin. Each pass moves every short pin's last cell one step up the ladder,
 # or adds a cell once the last is the largest. A step that takes the pin's SS figure past its own
 # limit less the margin is taken back, and that pin is left as it is.
-proc repair_port_budgets {margin} {
+#
+# The FF shortfall may take a margin of its own: from global route to sign-off, t17's earliest
+# engine inputs fell by up to 9.1 ps (45.0 ps after the repair, 35.9 ps at sign-off).
+proc repair_port_budgets {margin {early_margin ""}} {
+  if {$early_margin eq ""} {
+    set early_margin $margin
+  }
   set ladder {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set largest [expr {[llength $ladder] - 1}]
   set block [ord::get_db_block]
@@ -185,7 +191,7 @@ proc repair_port_budgets {margin} {
     dict for {pin figure} $figures {
       lassign $figure direction late early
       set least [lindex [port_budget_limit $pin $direction] 0]
-      if {$early eq "" || $early >= $least + $margin || [dict exists $frozen $pin]} continue
+      if {$early eq "" || $early >= $least + $early_margin || [dict exists $frozen $pin]} continue
       incr short
       set chain [expr {[dict exists $cells $pin] ? [dict get $cells $pin] : {}}]
       set step [expr {[llength $chain] ? [lsearch $ladder [[[$block findInst [lindex $chain end]] getMaster] getName]] : $largest}]
