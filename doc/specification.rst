@@ -866,13 +866,6 @@ at 60 um it routes without overflow (run record: both levels to GDS,
 third pass), so the band is 60.2 um. A port block of 19.9 um at each end
 holds the west and east port registers. The die is 444.0 x 341.0 um.
 
-The spine registers that capture an engine's sector outputs are placed
-beside their pins after global placement, 2 to 3 um into the band, and
-legalised with the rest. The placer had put engine 2's in the east of the
-band beside the egress logic, 173 um from their pins on average against
-8 um for engine 3, and 33 of its outputs used up to 284.6 ps of their
-220 ps budget (run t17).
-
 West pins are centred on the band on M6, streams 0 and 1 north of its
 centre line and 2 and 3 south, and the east pins are placed the same way.
 ``clk``, ``rst_n`` and ``scan_en`` are at the middle of the south edge, at
