@@ -41,6 +41,78 @@ foreach {register engines} {stall_west {u_engine0 u_engine2} stall_east {u_engin
     [ord::dbu_to_microns [expr {$y / [llength $engines]}]]]
 }
 
+# ENGINE OUTPUT REGISTERS
+# The spine registers that capture an engine's sector outputs go beside their pins, since the
+# engine leaves the top 220 ps from the pin to the register. Left to the placer, engine 2's stood
+# 173 um from their pins on average, in the east of the band beside the egress logic, against
+# 8 um for engine 3, and 33 of its outputs used up to 284.6 ps (run t17). The register's own output
+# then crosses the band with the whole cycle. A gate between a pin and its register goes along,
+# and so does every other register under the same clock gate, or it would stand far from the rest
+# of its gate's registers (design review, S1).
+proc engine_output_sinks {net depth} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$depth < 4 && [regexp {^(BUF|INV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[engine_output_sinks [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    } else {
+      lappend sinks [list $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach engine [$block getInsts] {
+  if {![[$engine getMaster] isBlock]} continue
+  set north [expr {[[$engine getBBox] yMin] > 0}]
+  set registers [dict create]
+  set gates 0
+  foreach iterm [$engine getITerms] {
+    if {![string match sector_* [[$iterm getMTerm] getName]] || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set y [expr {$north ? $pin_y - 3 * $dbu : $pin_y + 2 * $dbu}]
+    foreach sink [engine_output_sinks [$iterm getNet] 0] {
+      lassign $sink inst pin
+      $inst setLocation $pin_x $y
+      $inst setPlacementStatus PLACED
+      if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "D"} {
+        dict lappend registers [[$inst findITerm CLK] getNet] $inst
+      } else {
+        incr gates
+      }
+    }
+  }
+
+  set moved 0
+  set followers 0
+  dict for {net group} $registers {
+    set x 0
+    set y 0
+    foreach register $group {
+      lassign [$register getLocation] left bottom
+      incr x $left
+      incr y $bottom
+    }
+    set centre [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match SDFH* [[$inst getMaster] getName]] || $inst in $group} continue
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+      incr followers
+    }
+    incr moved [llength $group]
+  }
+  puts "[$engine getName]: $moved output registers and $gates gates beside their pins, $followers registers moved with them"
+}
+
 # PORT BUFFERS
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell BUFx12f_ASAP7_75t_R
