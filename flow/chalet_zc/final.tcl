@@ -1,9 +1,6 @@
 source $::env(TOP_FLOW_DIR)/load.tcl
 source $::env(TOP_FLOW_DIR)/checks.tcl
 
-set ::clock_tree_built 1
-read_constraints $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 set out $::env(OUT_DIR)
 set reports $::env(REPORT_DIR)
 
@@ -26,13 +23,19 @@ write_spef $out/6_final.spef
 read_spef -corner ss $out/6_final.spef
 read_spef -corner ff $out/6_final.spef
 
+# The SDC picks its port reference register from the clock arrivals, so it is read once the
+# parasitics are in, as at sign-off.
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 # TIMING
 report_checks -scenes ss -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/6_final_setup.rpt
-report_checks -scenes ff -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/6_final_hold.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/6_final_hold.rpt
 report_checks -scenes ss -path_delay max -format end -group_path_count 200 > $reports/6_final_setup_endpoints.rpt
-report_checks -scenes ff -path_delay min -format end -group_path_count 200 > $reports/6_final_hold_endpoints.rpt
+report_checks -path_delay min -format end -group_path_count 200 > $reports/6_final_hold_endpoints.rpt
 
-# Setup binds at SS and hold at FF, so the worst of each is that corner's.
+# Hold is the worse of SS and FF: a short path into a late register misses at SS first (run t18).
 with_output_to_variable timing {
   report_worst_slack -max -digits 1
   report_tns -max -digits 1

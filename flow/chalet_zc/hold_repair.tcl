@@ -42,6 +42,22 @@ proc repair_boundary_hold {margin inner_margin} {
   set boundary_clocks [get_pins -of_objects $engines -filter "name == clk"]
   set pending [get_pins -of_objects $engines -filter "direction == output"]
   set seen [dict create]
+
+  # The first flop of each spine chain takes the margin as well. With none, scan_in[34] into its
+  # chain's first SI pin missed hold by 3.9 ps at SS after routing (run t18).
+  foreach port [get_ports scan_in*] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net ne ""} {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match SDFH* [get_property $cell ref_name]]} {
+          lappend boundary_clocks [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        } elseif {[get_property $cell ref_name] ne "czc_engine"} {
+          lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+  }
   while {[llength $pending]} {
     set pin [lindex $pending 0]
     set pending [lrange $pending 1 end]
