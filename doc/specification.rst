@@ -866,14 +866,6 @@ at 60 um it routes without overflow (run record: both levels to GDS,
 third pass), so the band is 60.2 um. A port block of 19.9 um at each end
 holds the west and east port registers. The die is 444.0 x 341.0 um.
 
-The spine registers that capture an engine's sector outputs are placed
-beside their pins after global placement, 2 to 3 um into the band, with
-the gate between ``sector_valid`` and its register and with the other
-register under the same clock gate (``spine_valid``). The placer had put
-engine 2's in the east of the band beside the egress logic, 173 um from
-their pins on average against 8 um for engine 3, and 33 of its outputs
-used up to 284.6 ps of their 220 ps budget (run t17).
-
 West pins are centred on the band on M6, streams 0 and 1 north of its
 centre line and 2 and 3 south, and the east pins are placed the same way.
 ``clk``, ``rst_n`` and ``scan_en`` are at the middle of the south edge, at
@@ -924,9 +916,7 @@ of a split line, which is the middle of the widest stretch between the
 two taps that holds no ungated register (x 154 um on run t11's placement,
 between the ingress of streams 0 and 2 and the rest of the band). A clock
 gate whose registers lie on both sides, 32 or more on each, is cloned, and
-each copy is placed at the centre of its own registers. A gate whose
-registers on one side spread over more than 60 um is split further, into
-one copy on the same tap for every 40 um. Each side has an
+each copy is placed at the centre of its own registers. Each side has an
 ungated tree under its tap buffer and a branch for its clock gates, whose
 root stands beside the tap buffer. Every wire of a gate branch is kept
 under 40 um with buffers.

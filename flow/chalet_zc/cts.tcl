@@ -85,46 +85,6 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates: $clones clones"
 
-# GATE PARTS
-# A gate whose registers on its side spread over more than 60 um is split into copies on the same
-# tap, one for every 40 um, each at the centre of its own registers. With the sector registers
-# along 100 um of an engine's edge, one gate's tree reached them 30 ps after the target (run t18,
-# first try at the tree stage).
-set parts 0
-set dbu [$block getDbUnitsPerMicron]
-foreach gate [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] {
-  set output [[$gate findITerm GCLK] getNet]
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] < 64} continue
-  set loads [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] 0]}]]
-  set span [expr {[lindex $loads end 1] - [lindex $loads 0 1]}]
-  if {$span <= 60 * $dbu} continue
-  set count [expr {int(ceil(double($span) / (40 * $dbu)))}]
-  set size [expr {int(ceil(double([llength $loads]) / $count))}]
-  for {set part 1} {$part < $count} {incr part} {
-    set chunk [lmap entry [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $entry 0}]
-    if {![llength $chunk]} continue
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
-    set copy_net [odb::dbNet_create $block "[$output getName]_part$part"]
-    $copy_net setSigType CLOCK
-    foreach pin {ENA SE CLK} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$copy findITerm GCLK] connect $copy_net
-    foreach iterm $chunk {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation {*}[centre $chunk]
-    $copy setPlacementStatus PLACED
-    set gate_side([$copy getName]) $gate_side([$gate getName])
-    incr parts
-  }
-  $gate setLocation {*}[centre [lmap entry [lrange $loads 0 [expr {$size - 1}]] {lindex $entry 0}]]
-  puts [format "%s: %d registers over %.1f um in %d parts" [$gate getName] [llength $loads] [expr {double($span) / $dbu}] $count]
-}
-puts "clock gates: $parts parts"
-
 # GATE BRANCHES
 # The clock gates of each side take a branch of their own, whose root stands beside the tap buffer
 # on the same column net. The tree builder would otherwise hang the branch deep in the ungated tree.
