@@ -596,3 +596,114 @@ still passes; the reset release order and the clearing of ``in_ready`` are
 unchanged, since ``ready_allow`` keeps the original stage 1; the five
 stage 1 registers keep their names through synthesis, so equivalence can
 pair them; the boundary hold margin is the same total as before.
+
+Ninth review
+============
+
+The changes made for runs t18 and t19 were reviewed against the
+requirements while t19 was at global route: the Vt swap stage's guard read
+after each swap, the engine scan wires, the sector output registers at
+their engine pins with their gate and ``spine_valid``, the clock gates
+split into parts of 40 um, the global route slew and budget margins, the
+hold margin on the spine chains' first flops, and the SDC read after the
+parasitics in the swap and final stages. The cases were worked through
+the commits and the reports of runs t17, t18, trial t18x and t19 up to
+global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S9
+     - The repair stages (tree repair, global route, ECO) still read the
+       SDC before the parasitics, so their port reference register is
+       picked from arrivals without wires, as the swap and final stages'
+       was when t18's ``scan_in[34]`` read 3.9 ps better than sign-off.
+       Sign-off also picks one register a corner, the flow one for both.
+     - major
+     - Open. Read the SDC after ``estimate_parasitics`` in those stages and
+       print the chosen register in each log.
+     - sign-off hold at SS and FF on port paths
+   * - S10
+     - The gate moved with ``spine_valid`` also takes ``spine_reset``, whose
+       net then reaches the four engines' pin rows: setup from
+       ``u_reset_pipe.stage3`` into stream 0's ingress control flops reads
+       -48.2 ps at t19's global route (35 endpoints), where t18x, without
+       the gate move, had none among its 20 worst paths.
+     - major
+     - Routing took setup to +7.9 ps in t19, but t19 signed off worse than t18
+       (S17), so the move is taken out again. A branch of ``spine_reset`` of
+       its own is proposed for the next try.
+     - t19 routed and sign-off setup
+   * - S11
+     - ``spine_valid`` and the sector registers now drive the compaction
+       logic from the engines' pin rows, about 250 um from the egress for
+       engines 0 and 2: ``spine_valid[2]`` into ``packed_sector[591]`` read
+       -12.4 ps before repair at t18x's global route and +9.1 ps after it.
+     - major
+     - t19's routed setup was +7.9 ps. Void while the move is taken out.
+     - t19 routed and sign-off setup
+   * - S12
+     - Chains are stitched by clock gate before the gates are split into
+       parts, so a chain crosses between parts of one gate, whose arrivals
+       differ by up to 24.2 ps at SS (t19 tree stage). Hold buffers at the
+       tree repair rose from 411 (t18) to 577 (t19).
+     - minor
+     - Open. Cut the parts at the stitch's column edges, or stitch by part.
+     - sign-off shift hold
+   * - S13
+     - The 12 ps FF budget margin was derived from inputs (-8.6 ps from
+       global route to sign-off in t18), but it also applies to outputs,
+       which rose by 2.4 ps; t19 put 1,337 budget cells in at global route.
+     - minor
+     - Open. Keep 12 ps for inputs and 5 ps for outputs.
+     - port budget check, cell mix
+   * - S14
+     - The swap stage's guard took no swap back in t18s or t18, yet the last
+       setup pass still found 4 cells under target after the hold pass.
+       A twin's input pin capacitance changes its driver's delay to other
+       loads, and the slew swaps are not read again. The stage fails only
+       when the worst slack ends worse than the routed database's.
+     - minor
+     - Open. Guard the drivers of the swapped cell's inputs too, and fail on
+       any endpoint newly under target.
+     - swap stage report
+   * - S15
+     - The flow never judges hold at TT, where t18 also missed by 0.2 ps
+       on its own TT reference register.
+     - minor
+     - Open.
+     - sign-off hold at TT
+   * - S16
+     - t19's tree repair ran with the hold repair script from before the
+       spine chains' first flops joined the boundary margin (1,252 clock
+       pins), and its global route with the new one (1,256).
+     - minor
+     - Stated in t19's record. The next build reruns from the tree repair.
+     - t19 record
+   * - S17
+     - (found in t19's sign-off) The tree stage moves the sector gates and
+       their parts about 180 um west after ``scan_en`` was buffered for the
+       gates' old places, so one ``scan_en`` branch reached them: slew
+       0.354 ns at SS on three SE pins. The flat tap spread rose to 15.8 ps.
+     - major
+     - The move and the parts are taken out (commit a05ba33). Moving the
+       gates with their registers at the repair stage is the fix to try.
+     - t19 sign-off electrical, flat timing
+
+The cases that held: the scan wires take 58 to 76 um steps, the top's
+share of the scan budget is at most 226.4 ps of 255 at SS in t18 and the
+FF minimum 79.8 ps of 60, and the 68 port buffers at the port blocks' foot
+stand in three rows without crowding; in t19 at global route the engines'
+sector outputs use at most 214.3 ps of their 220, with 4.18% hold and
+budget cells against the 10% limit; the gate parts keep the port
+registers within -19.6 to +23.7 ps of their mean at SS, the largest
+insertion at 564.9 ps and the clock pin slew at 52.9 ps at TT (limit 60);
+the first flop margin reached all four spine chains at the cost of one
+hold cell on their D paths; and nothing in the swap or final stage needs
+the SDC before the parasitics are read.

@@ -389,6 +389,76 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,492
      - `top runs t16 and t17 <top_t17.rst>`_
+   * - t18s
+     - chalet_zc
+     - Vt swap stage with the guard read after each swap, on t17's routed database; final stage only
+     - +6.0
+     - 0
+     - +2.4 (FF)
+     - 0
+     - --
+     - --
+     - `top runs t18 and t19 <top_t18.rst>`_
+   * - t18 (first try)
+     - chalet_zc
+     - sector output registers at their engine pins; stopped at the tree stage (gate groups up to 614 ps against 577)
+     - -29.9
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `top runs t18 and t19 <top_t18.rst>`_
+   * - t18x
+     - chalet_zc
+     - the same move with gate parts, to global route on t17's placement (one engine output over budget, against 51)
+     - -32.4 (before repair)
+     - -165.9
+     - -10.1 (before repair)
+     - --
+     - --
+     - --
+     - `top runs t18 and t19 <top_t18.rst>`_
+   * - t18
+     - chalet_zc
+     - scan wires, 30% slew margin, new swap stage; GDS and sign-off on e11's views (slew met; OPEN on one hold path at SS)
+     - +11.9
+     - 0
+     - -3.9 (SS)
+     - 0
+     - 0 router violations
+     - 7,615
+     - `top runs t18 and t19 <top_t18.rst>`_
+   * - t19
+     - chalet_zc
+     - sector registers at their pins, gate parts; GDS and sign-off on e11's views (OPEN: slew on 3 gate SE pins, hold -3.9 ps at FF)
+     - +7.9
+     - 0
+     - -3.9 (FF)
+     - 0
+     - 0 router violations
+     - 7,755
+     - `top runs t18 and t19 <top_t18.rst>`_
+   * - e12
+     - czc_engine
+     - clean run of 9de5175 from an empty build folder; GDS and sign-off (PASS)
+     - +6.9
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 8,341
+     - `top runs t18 and t19 <top_t18.rst>`_
+   * - t18r
+     - chalet_zc
+     - clean run of 9de5175 on e12's views; GDS and sign-off (OPEN: hold -0.7 ps at SS on one path)
+     - +11.7
+     - 0
+     - -0.7 (SS)
+     - 0
+     - 0 router violations
+     - 7,613
+     - `top runs t18 and t19 <top_t18.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
