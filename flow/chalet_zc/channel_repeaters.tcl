@@ -20,18 +20,6 @@ foreach inst [$channel_block getInsts] {
   }
 }
 
-proc channel_point {mouth far distance} {
-  lassign $mouth mouth_x mouth_y
-  lassign $far far_x far_y
-  set across [expr {abs($far_x - $mouth_x)}]
-  if {$distance <= $across} {
-    set step [expr {$far_x >= $mouth_x ? $distance : -$distance}]
-    return [list [expr {$mouth_x + $step}] $mouth_y]
-  }
-  set step [expr {$distance - $across}]
-  return [list $far_x [expr {$far_y >= $mouth_y ? $mouth_y + $step : $mouth_y - $step}]]
-}
-
 proc channel_place {inst point master} {
   $inst swapMaster $master
   lassign $point x y
@@ -40,7 +28,41 @@ proc channel_place {inst point master} {
   $inst setPlacementStatus PLACED
 }
 
+# The point at a distance along a path of corners, from the pin.
+proc channel_point {corners distance} {
+  for {set index 1} {$index < [llength $corners]} {incr index} {
+    lassign [lindex $corners [expr {$index - 1}]] from_x from_y
+    lassign [lindex $corners $index] to_x to_y
+    set leg [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    if {$distance <= $leg} {
+      set fraction [expr {$leg == 0 ? 0.0 : double($distance) / $leg}]
+      return [list [expr {round($from_x + ($to_x - $from_x) * $fraction)}] [expr {round($from_y + ($to_y - $from_y) * $fraction)}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+  return [lindex $corners end]
+}
+
 # Every repeater and net is created in the order that the signal passes, from the driver side.
+# Inputs run from the pin to the loads, outputs from the engine pin to the port buffer.
+proc channel_chain {name driven last_loads corners length segments output} {
+  global channel_block channel_repeater_cell
+  foreach iterm $last_loads {
+    $iterm disconnect
+  }
+  for {set index 1} {$index < $segments} {incr index} {
+    set distance [expr {$output ? $length * ($segments - $index) / $segments : $length * $index / $segments}]
+    set repeater [odb::dbInst_create $channel_block $channel_repeater_cell channel_${name}_$index]
+    channel_place $repeater [channel_point $corners $distance] $channel_repeater_cell
+    [$repeater findITerm A] connect $driven
+    set driven [odb::dbNet_create $channel_block channel_${name}_$index]
+    [$repeater findITerm Y] connect $driven
+  }
+  foreach iterm $last_loads {
+    $iterm connect $driven
+  }
+}
+
 proc channel_build {port} {
   global channel_block channel_spacing channel_input_cell channel_output_cell channel_repeater_cell band_bottom
   set bterm [$channel_block findBTerm $port]
@@ -75,24 +97,10 @@ proc channel_build {port} {
     return [list $port $length 0]
   }
 
-  # Inputs run from the mouth to the loads, outputs from the engine pin to the port buffer.
   set name [string map {[ _ ] {}} $port]
-  set driven $far_net
   set last_loads [expr {$output ? [list [$buffer findITerm A]] : $loads}]
-  foreach iterm $last_loads {
-    $iterm disconnect
-  }
-  for {set index 1} {$index < $segments} {incr index} {
-    set distance [expr {$output ? $length * ($segments - $index) / $segments : $length * $index / $segments}]
-    set repeater [odb::dbInst_create $channel_block $channel_repeater_cell channel_${name}_$index]
-    channel_place $repeater [channel_point $mouth $far $distance] $channel_repeater_cell
-    [$repeater findITerm A] connect $driven
-    set driven [odb::dbNet_create $channel_block channel_${name}_$index]
-    [$repeater findITerm Y] connect $driven
-  }
-  foreach iterm $last_loads {
-    $iterm connect $driven
-  }
+  set corners [list $mouth [list [lindex $far 0] [lindex $mouth 1]] $far]
+  channel_chain $name $far_net $last_loads $corners $length $segments $output
   return [list $port $length [expr {$segments - 1}]]
 }
 
@@ -104,7 +112,7 @@ foreach port {rst_n} {
 # ENGINE SCAN PINS
 # An engine's scan pins stand on its spine edge near its clk pin, and the top's at the foot of the
 # port blocks. Left to repair_design, the wire between them took uneven repeaters, one of them
-# driving 109 um across a corner of an engine, and the top used 290 ps of the 255 that the
+# driving 109 um across a corner of an engine, and the top used 293 ps of the 255 that the
 # engine's scan budget leaves it (run t17, scan_out[30]). Each engine scan pin is therefore
 # wired as rst_n is: the port buffer at the pin, and repeaters at even steps up the port block's
 # rows to the band and along the band to the engine pin. The spine's chains are stitched after
@@ -117,22 +125,6 @@ foreach inst [$channel_block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > 0} {
     set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
   }
-}
-
-# The point at a distance along the path from the pin up the port block to the run's level, then
-# across to the engine pin's x and on to its y.
-proc scan_point {corners distance} {
-  for {set index 1} {$index < [llength $corners]} {incr index} {
-    lassign [lindex $corners [expr {$index - 1}]] from_x from_y
-    lassign [lindex $corners $index] to_x to_y
-    set leg [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    if {$distance <= $leg} {
-      set fraction [expr {$leg == 0 ? 0.0 : double($distance) / $leg}]
-      return [list [expr {round($from_x + ($to_x - $from_x) * $fraction)}] [expr {round($from_y + ($to_y - $from_y) * $fraction)}]]
-    }
-    set distance [expr {$distance - $leg}]
-  }
-  return [lindex $corners end]
 }
 
 proc scan_build {port} {
@@ -181,22 +173,8 @@ proc scan_build {port} {
     return [list $port $length 0]
   }
   set name [string map {[ _ ] {}} $port]
-  set driven $far_net
   set last_loads [expr {$output ? [list [$buffer findITerm A]] : [list $engine_pin]}]
-  foreach iterm $last_loads {
-    $iterm disconnect
-  }
-  for {set index 1} {$index < $segments} {incr index} {
-    set distance [expr {$output ? $length * ($segments - $index) / $segments : $length * $index / $segments}]
-    set repeater [odb::dbInst_create $channel_block $channel_repeater_cell channel_${name}_$index]
-    channel_place $repeater [scan_point $corners $distance] $channel_repeater_cell
-    [$repeater findITerm A] connect $driven
-    set driven [odb::dbNet_create $channel_block channel_${name}_$index]
-    [$repeater findITerm Y] connect $driven
-  }
-  foreach iterm $last_loads {
-    $iterm connect $driven
-  }
+  channel_chain $name $far_net $last_loads $corners $length $segments $output
   return [list $port $length [expr {$segments - 1}]]
 }
 
