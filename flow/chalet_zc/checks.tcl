@@ -35,6 +35,20 @@ proc read_constraints {sdc} {
   }
 }
 
+# PORT REFERENCE
+# The SDC times its ports from the register whose clock arrival is nearest the mean, and picks it
+# when it is read. The stages read it once before the parasitics, so that the tree's nets are known
+# as clock nets, and again through this proc after each estimate, as sign-off reads it after the
+# SPEF. The register chosen is printed, so a log shows which reference a repair worked to.
+proc read_port_reference {sdc} {
+  array unset ::clock_arrival::chosen
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "port reference $key: [get_full_name $::clock_arrival::chosen($key)]"
+  }
+}
+
 proc check_constrained {} {
   with_output_to_variable found { check_setup -verbose }
   if {[string trim $found] ne ""} {

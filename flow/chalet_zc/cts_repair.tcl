@@ -9,6 +9,7 @@ set_dont_use $::env(DONT_USE_PNR)
 set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-$::env(TOP_MAX_LAYER)
 set reports $::env(REPORT_DIR)
 estimate_parasitics -placement
+read_port_reference $::env(TOP_SDC)
 
 # SETUP REPAIR
 # A bound on wire length makes repair buffer the few long nets that end on engine pins, such as
@@ -42,6 +43,7 @@ check_supplies
 
 # REPORTS
 estimate_parasitics -placement
+read_port_reference $::env(TOP_SDC)
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/4_cts_hold.rpt
 report_clock_skew -digits 1 > $reports/4_cts_skew.rpt

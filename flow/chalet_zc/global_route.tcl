@@ -83,6 +83,7 @@ if {[llength $stray]} {
 
 # REPORTS
 estimate_parasitics -global_routing
+read_port_reference $::env(TOP_SDC)
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_1_grt_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_1_grt_hold.rpt
 with_output_to_variable timing {
@@ -132,6 +133,7 @@ global_connect
 check_supplies
 
 estimate_parasitics -global_routing
+read_port_reference $::env(TOP_SDC)
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_1_repair_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_1_repair_hold.rpt
 with_output_to_variable timing {
