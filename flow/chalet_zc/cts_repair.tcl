@@ -28,6 +28,7 @@ repair_boundary_hold $::env(TOP_HOLD_MARGIN) $::env(TOP_INNER_HOLD_MARGIN)
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+repair_port_budgets_late 10 -placement
 repair_port_budgets 5
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -112,6 +112,7 @@ source $::env(TOP_FLOW_DIR)/hold_repair.tcl
 # check_antennas then stopped the stage with ANT-0008 (run t17).
 repair_boundary_hold $::env(TOP_HOLD_MARGIN) 0
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
+repair_port_budgets_late 10 -global_routing
 repair_port_budgets 5 12
 
 # Hold and budget cells come after the first pass, and run t15 signed off with 18 pins over the

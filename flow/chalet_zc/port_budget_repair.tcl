@@ -184,6 +184,14 @@ proc repair_port_budgets {margin {early_margin ""}} {
         incr count -1
       }
       dict set frozen $pin 1
+      set taken_back 1
+    }
+    # Trial t20's tree repair stopped with EST-0104 (inconsistent parasitics state) in its sixth
+    # pass, the first that could take cells back there. Its cause was not found, so the estimate
+    # is made again after any take-back, before the pass adds cells.
+    if {[info exists taken_back]} {
+      unset taken_back
+      estimate_parasitics -placement
     }
 
     # FF shortfall
@@ -228,4 +236,103 @@ proc repair_port_budgets {margin {early_margin ""}} {
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   puts "port budget repair: $count cells on [llength [dict keys $cells]] pins, [dict size $frozen] pins held by their SS limit"
   return $count
+}
+
+# LATE FIGURES
+# The FF repair above only adds delay. An SS figure over its limit is a path to or from an engine
+# pin that setup repair leaves alone, since the engine's view times the pin against the engine's
+# own registers, with hundreds of ps of slack. In the clean run of 9de5175 (t18r) three engine 2
+# inputs used up to 210.9 ps against 180: a flop's QN with 135.5 ps of clock to output, then an
+# INVx1 of 71.0 ps into the pin. Each pass takes the worst SS path of every pin within the margin
+# of its limit and gives each cell on it (on the top's side of the pin) the next larger cell of its
+# family and threshold. Delay and hold cells are left alone, since the FF repair would only add
+# them back. A pin whose figure a pass left no better is not tried again.
+proc port_budget_larger {master} {
+  if {![info exists ::port_budget_dont_use]} {
+    set ::port_budget_dont_use [dict create]
+    foreach pattern $::env(DONT_USE_PNR) {
+      foreach cell [get_lib_cells -quiet */$pattern] {
+        dict set ::port_budget_dont_use [get_name $cell] 1
+      }
+    }
+  }
+  if {![regexp {^(.*?)(x(?:p?[0-9]+)(?:p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $master -> family size threshold]} {
+    return ""
+  }
+  if {[string match HB* $family]} {
+    return ""
+  }
+  set current [get_lib_cells -quiet */$master]
+  if {$current eq ""} {
+    return ""
+  }
+  set area [get_property [lindex $current 0] area]
+  set pins [lsort [lmap pin [get_lib_pins -of_objects [lindex $current 0]] {get_name $pin}]]
+  set best ""
+  set best_area 1e30
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$threshold] {
+    set name [get_name $cell]
+    if {$name eq $master || [dict exists $::port_budget_dont_use $name]} continue
+    if {![regexp "^${family}x(?:p?\[0-9\]+)(?:p\[0-9\]+)?f?_ASAP7_75t_$threshold\$" $name]} continue
+    if {[lsort [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]] ne $pins} continue
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area && $cell_area < $best_area} {
+      set best $name
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+
+proc repair_port_budgets_late {margin parasitics {passes 4}} {
+  set block [ord::get_db_block]
+  set given_up [dict create]
+  set resized 0
+  set last [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set figures [port_budget_figures]
+    set late {}
+    dict for {pin figure} $figures {
+      lassign $figure direction ss
+      set most [lindex [port_budget_limit $pin $direction] 1]
+      if {$ss eq "" || $ss <= $most - $margin || [string match *scan_* $pin] || [dict exists $given_up $pin]} continue
+      if {[dict exists $last $pin] && $ss >= [dict get $last $pin] - 0.5} {
+        dict set given_up $pin 1
+        continue
+      }
+      dict set last $pin $ss
+      lappend late [list $pin $direction $ss]
+    }
+    if {$pass == 1} {
+      puts "port budget late: [llength $late] pins within $margin ps of their SS limit"
+    }
+    if {![llength $late]} break
+    set sized [dict create]
+    foreach item $late {
+      lassign $item pin direction ss
+      set side [expr {$direction eq "input" ? "-to" : "-from"}]
+      set path [lindex [find_timing_paths $side [get_pins $pin] -path_delay max -group_path_count 1] 0]
+      if {$path eq ""} continue
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $point_pin]
+        set name [get_full_name $cell]
+        if {[dict exists $sized $name] || [get_property $cell ref_name] eq "czc_engine"} continue
+        if {[string match port_budget_* $name] || [string match hold* $name]} continue
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+        set larger [port_budget_larger [get_property $cell ref_name]]
+        if {$larger eq ""} continue
+        replace_cell $cell $larger
+        dict set sized $name $larger
+        incr resized
+      }
+    }
+    puts "port budget late pass $pass: [llength $late] pins, [dict size $sized] cells resized"
+    estimate_parasitics $parasitics
+    if {![dict size $sized]} break
+  }
+  report_port_budgets [port_budget_figures] late
+  puts "port budget late repair: $resized cells resized, [dict size $given_up] pins left as they were"
+  return $resized
 }
