@@ -626,9 +626,11 @@ global route.
        was when t18's ``scan_in[34]`` read 3.9 ps better than sign-off.
        Sign-off also picks one register a corner, the flow one for both.
      - major
-     - Open. Read the SDC after ``estimate_parasitics`` in those stages and
-       print the chosen register in each log.
-     - sign-off hold at SS and FF on port paths
+     - Fixed for the tree repair and global route stages (commit f1b053f):
+       the SDC is read again after each estimate and the chosen register is
+       printed. The ECO stage, which is off, still reads it before its
+       SPEF. See S22 for the corners.
+     - sign-off hold at SS and FF on port paths (clean run of f1b053f)
    * - S10
      - The gate moved with ``spine_valid`` also takes ``spine_reset``, whose
        net then reaches the four engines' pin rows: setup from
@@ -707,3 +709,99 @@ insertion at 564.9 ps and the clock pin slew at 52.9 ps at TT (limit 60);
 the first flop margin reached all four spine chains at the cost of one
 hold cell on their D paths; and nothing in the swap or final stage needs
 the SDC before the parasitics are read.
+
+Tenth review
+============
+
+The changes made after the clean run of 9de5175 were reviewed while trial
+t20 ran: the SDC read again after each parasitics estimate, delay ahead of
+the clock gate of the sector registers that capture engine 0's and engine
+2's outputs (t20), and a sizing pass for port budget figures over their SS
+limit. The cases were worked on the clean run's sign-off database (t18r)
+with OpenSTA, and on t20's tree stage reports. The rows give what was done
+with each finding in trials t21 and t22 afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S18
+     - t20's tree repair stopped with ``EST-0104`` (inconsistent
+       parasitics state) in the sixth pass of the FF budget repair, which
+       t18r's tree repair never reached. The gate delay had raised the
+       outputs short at FF from 910 (worst -45.5 ps) to 1,051 (worst
+       -73.9 ps).
+     - critical
+     - The delay is taken out (S19). The FF budget repair estimates again
+       after any take-back. t22's repair stage later stopped on the same
+       error where new nets made through OpenDB met ``buffer_ports``, and
+       an estimate after those edits cleared it. The call that raised the
+       error in t20 was not found.
+     - t22 tree repair and repair stage logs
+   * - S19
+     - Delay ahead of the whole gate also delays the registers beside the
+       engine's pins, whose outputs have 8.8 to 82 ps at FF in t18r. Two
+       buffers take about 47.8 ps from the SS figure and 31.6 ps from the
+       FF figure, and FF repair cells cost about twice their FF delay at
+       SS, so 107 of 437 delayed pins would end worse at SS.
+     - major
+     - t21 put the delay on leaves alone, where every captured output kept
+       12 ps at FF. Only one of engine 2's 14 late leaves had that room at
+       the tree stage, and its tree repair read engine 2's outputs at up to
+       253.9 ps (25 pins over), so the delay was taken out. t22 places the
+       sector registers at their pins instead, with their clock gate and
+       a ``spine_reset`` branch (S10).
+     - port budget check on t22
+   * - S20
+     - The sizing pass keeps sizes that gained nothing (149 resized, 72 of
+       88 pins left as they were on t18's tree database), and it could
+       resize the FF repair's own cells.
+     - minor
+     - Delay and hold cells are now skipped. Sizes that gain nothing stay
+       and are not taken back.
+     - global route log, cell report
+   * - S21
+     - A stage stamp did not list a script that the stage sources
+       (``checks.tcl`` in the tree, tree repair and global route stages).
+     - minor
+     - Listed (commit 40d2322).
+     - a rebuild after an edit
+   * - S22
+     - The flow picks one port reference register for both corners,
+       sign-off one a corner (t18r: an ingress register at SS, an east
+       slot register at FF). On an SS session of the flow's SPEF
+       ``scan_in[34]`` read +1.5 ps of hold, where sign-off read -0.7 ps.
+     - minor
+     - Open. The spine chains' first flops keep the 10 ps boundary
+       margin (commit c30e7ef).
+     - sign-off hold at SS and FF on port paths
+   * - S23
+     - The specification's clocking section still said every spine group
+       is balanced to the engines' mean.
+     - minor
+     - Void with the delay taken out. The floorplan section states where
+       the sector registers go.
+     - the specification
+   * - S24
+     - The tree stage read engine 0's and 2's worst outputs at 245.7 and
+       249.5 ps, where sign-off read 264.6 and 257.3 ps on the same
+       placement.
+     - minor
+     - Void with the delay taken out. The budget repair at global route
+       keeps the SS outputs 5 ps under their limit.
+     - port budget check
+
+The cases that held: after the second read nothing names the first
+reference register; the clock gate enables of the delayed groups keep
+over 120 ps of setup at SS and about 185 ps of hold at FF; the compaction
+logic keeps about 69 ps of setup from the delayed registers; five scan
+hops into them lose up to 20 ps of hold at FF, which the hold repair
+covers; with two buffers the flat skew comes to about 97.6 ps against 100
+and the insertion to about 560 ps against 590; and the sizing pass took
+the engine inputs over 180 ps at the tree repair from 5 to 1 without
+touching their FF figures.

@@ -866,6 +866,17 @@ at 60 um it routes without overflow (run record: both levels to GDS,
 third pass), so the band is 60.2 um. A port block of 19.9 um at each end
 holds the west and east port registers. The die is 444.0 x 341.0 um.
 
+The spine registers that capture an engine's sector outputs are placed
+beside their pins after global placement, 2 to 3 um into the band, with
+the gate between ``sector_valid`` and its register, the other register
+under the same clock gate (``spine_valid``) and the clock gate itself at
+their centre. That gate's ``spine_reset`` input takes a branch of its own
+from a buffer beside the reset pipe. Left to the placer, the west engines'
+sector registers stood in the east of the band beside the egress logic,
+about 250 um from their pins, and engine 0's and engine 2's sector
+outputs used up to 264.6 and 257.3 ps of their 220 ps budget (the clean
+run of commit 9de5175, t18r).
+
 West pins are centred on the band on M6, streams 0 and 1 north of its
 centre line and 2 and 3 south, and the east pins are placed the same way.
 ``clk``, ``rst_n`` and ``scan_en`` are at the middle of the south edge, at
