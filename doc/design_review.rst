@@ -639,9 +639,10 @@ global route.
        the gate move, had none among its 20 worst paths.
      - major
      - Routing took setup to +7.9 ps in t19, but t19 signed off worse than t18
-       (S17), so the move is taken out again. A branch of ``spine_reset`` of
-       its own is proposed for the next try.
-     - t19 routed and sign-off setup
+       (S17), so the move is taken out again. In t22 the moved gates take a
+       branch of ``spine_reset`` of their own, from a buffer beside the reset
+       pipe, and no reset path is among its 20 worst at global route.
+     - t19 and t22 routed and sign-off setup
    * - S11
      - ``spine_valid`` and the sector registers now drive the compaction
        logic from the engines' pin rows, about 250 um from the egress for
@@ -694,9 +695,11 @@ global route.
        gates' old places, so one ``scan_en`` branch reached them: slew
        0.354 ns at SS on three SE pins. The flat tap spread rose to 15.8 ps.
      - major
-     - The move and the parts are taken out (commit a05ba33). Moving the
-       gates with their registers at the repair stage is the fix to try.
-     - t19 sign-off electrical, flat timing
+     - The move and the parts are taken out (commit a05ba33). The gates
+       now move with their registers at the repair stage (commit fa56fc7),
+       and t22 signed off with no slew miss. Its flat run reads a tap
+       spread of 13.2 ps at SS (limit 15).
+     - t19 and t22 sign-off electrical, flat timing
 
 The cases that held: the scan wires take 58 to 76 um steps, the top's
 share of the scan budget is at most 226.4 ps of 255 at SS in t18 and the

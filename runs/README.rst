@@ -459,6 +459,56 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,613
      - `top runs t18 and t19 <top_t18.rst>`_
+   * - e13
+     - czc_engine
+     - clean run of f1b053f from an empty build folder; GDS and sign-off (PASS)
+     - +6.2
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 8,341
+     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+   * - t20c
+     - chalet_zc
+     - clean run of f1b053f on e13's views; GDS and sign-off (FAIL: slew 0.3235 ns on one pin, stale pending row)
+     - +6.6
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router violations
+     - 7,615
+     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+   * - t20
+     - chalet_zc
+     - delay ahead of the sector gates of engines 0 and 2; stopped at the tree repair (EST-0104)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+   * - t21
+     - chalet_zc
+     - delay ahead of sector leaves with FF room; stopped at global route
+     - -27.2 (tree repair)
+     - --
+     - +0.1 (tree repair)
+     - --
+     - --
+     - --
+     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+   * - t22
+     - chalet_zc
+     - sector registers at their pins with their clock gate; GDS and sign-off on e11's views (OPEN: hold -0.5 ps at FF on one path)
+     - +7.0
+     - 0
+     - -0.5 (FF)
+     - 0
+     - 0 router violations
+     - 7,723
+     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
