@@ -509,6 +509,16 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,723
      - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+   * - t23
+     - chalet_zc
+     - t22 with the inner hold margin on input port paths; stopped at global route
+     - +0.5 (global route)
+     - 0
+     - -12.0 (FF, global route)
+     - 0
+     - --
+     - --
+     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -131,7 +131,23 @@ repair had just made, and the stage crashed::
    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*) in /usr/local/bin/openroad.bin
    3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*) in /usr/local/bin/openroad.bin
 
-The second pass was taken out and global route run again.
+The second pass was taken out and global route run again. It ended with
+setup +0.5 ps and hold -12.0 ps at FF on one path::
+
+  in_data[507] (in)                         284.2
+  input673/Y (BUFx12f_ASAP7_75t_R)          297.8
+  wire12853/Y (BUFx16f_ASAP7_75t_R)         311.4
+  wire12852/Y (BUFx16f_ASAP7_75t_R)         323.7 g_stream[1].u_ingress.west_data[251]/D
+  required                                  335.8   slack -12.0 ps
+
+The ``in_data`` paths had 60 ps of setup slack at the tree repair and so
+took the new delay cells there, but only about 1 ps at global route, whose
+setup repair removed 9 buffers. The last slew repair then drove the net
+with two fast repeaters after the hold repair had run, and t22, without
+the new cells, read +0.1 ps at the same point. The run was stopped before
+detailed routing and the change taken out. A margin for input port paths
+must be judged on the setup slack at global route, where the inner margin
+cannot go in (ANT-0008 in run t17).
 
 What was not run
 ================
@@ -140,7 +156,7 @@ What was not run
   global route, where the global route's own read engine 2's outputs up
   to 3 ps higher (222.4 against 219.4 ps in t23's first try). Estimating
   on global routes there is what crashed t23's first try.
-* No clean run of fa56fc7 or of the t23 changes. t22 and t23 ran in the
+* No clean run of fa56fc7. t22 and t23 ran in the
   working builds on e11's views, and t22's sign-off judged e11's GDS.
 * The ECO stage with a new route (DRT-1231) and ``--release`` were not run.
 * The slew miss of t20c was not repaired; its cause (a long scan hop from

@@ -38,11 +38,11 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 ## Open items and weaknesses
 
 - Release 1.0 (e9 and t13) is not signed off at either level, and `signoff run --release` fails at both. The items below give the release figures first and then what later runs changed.
-- Trial t22 misses hold by 0.5 ps at FF from `out_ready` into `read_slot`, the latest flop of the spine (538.2 ps at SS), against sign-off's FF port reference register, which arrives 73 ps before it. The flow picks one port reference for both corners and sign-off one a corner (design review, S22), and the flow's inner hold margin left out input port paths. Trial t23 gives those paths the margin where setup allows. The flat run of t22 misses the same path by 0.5 ps and passes everything else; the clean run's top (t20c) met hold everywhere.
+- Trial t22 misses hold by 0.5 ps at FF from `out_ready` into `read_slot`, the latest flop of the spine (538.2 ps at SS), against sign-off's FF port reference register, which arrives 73 ps before it. The flow picks one port reference for both corners and sign-off one a corner (design review, S22), and the flow's inner hold margin left out input port paths. Trial t23 gave those paths the inner margin at the tree repair, which left an `in_data` path at -12.0 ps of hold at global route, and was stopped. The flat run of t22 misses the same path by 0.5 ps and passes everything else; the clean run's top (t20c) met hold everywhere.
 - The clean run's top (t20c) missed slew by 3.5 ps on one pin, an inverter behind `u_egress.packed_sector[707]`, an LVT flop whose QN also drives a long scan hop, so the swap stage had no stronger twin to give. t22 has no such pin, but nothing in the flow stops the case from coming back.
 - The `rst_n` path into the four ingress `in_ready` registers misses setup before routing (-39.5 ps at global route in t17, -29.5 ps in t15). `rst_n` must stay at the middle of the south edge, so its wire runs about 140 um up the plain channel and then to the west edge. A low-resistance layer for that wire, or the clearing of `in_ready` one cycle later, is proposed (design review, R3) and not yet tried.
 - The ECO stage with a new route stops on DRT-1231 at pins of nets that the repair did not touch (record *ECO route tries on e10 and t14, DRT-1231*). Not tried again in this round. The Vt swap stage now takes the last setup, hold and slew misses without a route, but it cannot add a cell, so a miss that needs one still has no stage.
-- The port budget check: in the clean run (t20c) engine 2's sector outputs reach 265.2 ps against 220 (38 pins) and engine 0's 255.5 ps (10 pins), and three engine 2 inputs 203.8 ps against 180. With the sector registers at their pins and the sizing pass, t22 misses one figure, engine 1's `sector_valid` at 220.8 ps. The FF budget repair at global route judges its 5 ps SS guard on placement parasitics, which read 3 ps under the global route's own (design review, S24 and the record of t22). Delaying the capture clock instead (trials t20 and t21) cost as much at FF as it gave at SS and was taken out.
+- The port budget check: in the clean run (t20c) engine 2's sector outputs reach 265.2 ps against 220 (38 pins) and engine 0's 255.5 ps (10 pins), and three engine 2 inputs 203.8 ps against 180. With the sector registers at their pins and the sizing pass, t22 misses one figure, engine 1's `sector_valid` at 220.8 ps. The FF budget repair at global route judges its 5 ps SS guard on placement parasitics, which read 3 ps under the global route's own (record of the clean run of f1b053f and trials t20 to t23). Delaying the capture clock instead (trials t20 and t21) cost as much at FF as it gave at SS and was taken out.
 - Design review S12 to S15 (the chain hops between gate parts, the FF budget margin on outputs, the swap stage's guard, hold at TT in the flow) and S22 (one port reference for both corners in the flow) are open; see the ninth and tenth reviews. The ECO stage still reads its SDC before its SPEF.
 - The engine's register spread at SS is 56.6 ps in e11 against the aim of about 40. The flat skew target (100 ps) does not need less.
 - The engine's scan hold margin also reaches each chain's first flop, which is fed from `scan_in` (design review, S3). e11 shows no miss there.
