@@ -110,17 +110,19 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
 # The inner margin is left to the tree stage: insert_buffer here dropped the global routes, and
 # check_antennas then stopped the stage with ANT-0008 (run t17).
-repair_boundary_hold $::env(TOP_HOLD_MARGIN) 0
+repair_boundary_hold $::env(TOP_HOLD_MARGIN) 0 1
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
 repair_port_budgets_late 10 -global_routing
-repair_port_budgets 5 12
+repair_port_budgets 5 12 -global_routing
 
 # Hold and budget cells come after the first pass, and run t15 signed off with 18 pins over the
 # slew limit behind them and behind resized drivers (up to 0.347 ns at SS against 0.32).
 # Run t17 signed off with 8 pins over it (0.336 ns at most), all on three egress flop outputs that
 # drive a scan input and one or two gates. Estimated at placement on t17's global route database,
 # _13538_ read 0.242 ns, under the 0.256 ns that a 20% margin leaves, and 0.336 ns once routed.
-# Both passes here take 30%.
+# Both passes here take 30%. The pass runs on placement parasitics: on the global route's, the nets
+# that the budget repair has just made have no routes, and repair_design crashed on them (t23).
+estimate_parasitics -placement
 channel_nets_fixed 1
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 120
 channel_nets_fixed 0

@@ -35,7 +35,7 @@ proc repair_inner_hold {margin} {
   puts "inner hold margin: $inserted delay cells"
 }
 
-proc repair_boundary_hold {margin inner_margin} {
+proc repair_boundary_hold {margin inner_margin {port_registers 0}} {
   set hold_uncertainty 8
   unset_case_analysis [get_ports scan_en]
   set engines [get_cells -filter "ref_name == czc_engine" *]
@@ -58,6 +58,31 @@ proc repair_boundary_hold {margin inner_margin} {
       }
     }
   }
+  # Sign-off picks its port reference register for each corner, the flow one for both. Trial t22
+  # signed off with out_ready into read_slot 0.5 ps short of hold at FF, where sign-off's FF
+  # reference arrives 73 ps before read_slot. At global route, a register that an input port
+  # reaches takes the margin as well where its D pin has 60 ps of setup slack. The in_data registers
+  # have about 1 ps there and are left out (t23 gave them delay cells at the tree stage, and one
+  # of them read -12.0 ps of hold at global route).
+  if {$port_registers} {
+    set ports {}
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if {$name ni {clk scan_en} && ![string match scan_in* $name]} {
+        lappend ports $port
+      }
+    }
+    set port_clocks 0
+    foreach endpoint [get_fanout -from $ports -endpoints_only -flat -trace_arcs timing] {
+      if {[get_property $endpoint is_port] || [get_property $endpoint lib_pin_name] ne "D"} continue
+      set cell [get_cells -of_objects $endpoint]
+      if {![string match SDFH* [get_property $cell ref_name]] || [get_property $endpoint slack_max] < 60} continue
+      lappend boundary_clocks [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      incr port_clocks
+    }
+    puts "input port registers with the boundary hold margin: $port_clocks"
+  }
+
   while {[llength $pending]} {
     set pin [lindex $pending 0]
     set pending [lrange $pending 1 end]

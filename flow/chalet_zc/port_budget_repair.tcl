@@ -151,7 +151,11 @@ proc port_budget_load_centre {net} {
 #
 # The FF shortfall may take a margin of its own: from global route to sign-off, t17's earliest
 # engine inputs fell by up to 9.1 ps (45.0 ps after the repair, 35.9 ps at sign-off).
-proc repair_port_budgets {margin {early_margin ""}} {
+#
+# At global route the figures are read on the global route's parasitics. On placement ones the SS
+# guard read engine 2's outputs up to 3 ps low there (t23), and t22 signed off with engine 1's
+# sector_valid at 220.8 ps after the repair had left it inside the guard.
+proc repair_port_budgets {margin {early_margin ""} {parasitics -placement}} {
   if {$early_margin eq ""} {
     set early_margin $margin
   }
@@ -191,7 +195,7 @@ proc repair_port_budgets {margin {early_margin ""}} {
     # is made again after any take-back, before the pass adds cells.
     if {[info exists taken_back]} {
       unset taken_back
-      estimate_parasitics -placement
+      estimate_parasitics $parasitics
     }
 
     # FF shortfall
@@ -229,7 +233,7 @@ proc repair_port_budgets {margin {early_margin ""}} {
       incr count
     }
     puts "port budget pass $pass: $short pins short at FF, $count cells"
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     if {!$short} break
   }
   report_port_budgets [port_budget_figures] after
