@@ -780,9 +780,12 @@ with each finding in trials t21 and t22 afterwards.
        slot register at FF). On an SS session of the flow's SPEF
        ``scan_in[34]`` read +1.5 ps of hold, where sign-off read -0.7 ps.
      - minor
-     - Open. The spine chains' first flops keep the 10 ps boundary
-       margin (commit c30e7ef).
-     - sign-off hold at SS and FF on port paths
+     - Open at its cause. The spine chains' first flops keep the 10 ps
+       boundary margin (commit c30e7ef), and at global route the registers
+       that input ports reach take it too where setup allows (commit
+       4ba5d58). t22 missed hold by 0.5 ps at FF on ``out_ready`` into
+       ``read_slot`` without it, and t24 met hold with it.
+     - sign-off hold at SS and FF on port paths (t24)
    * - S23
      - The specification's clocking section still said every spine group
        is balanced to the engines' mean.

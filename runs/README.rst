@@ -468,7 +468,7 @@ a figure that the stage does not produce yet.
      - 0
      - 0 router violations
      - 8,341
-     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+     - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
    * - t20c
      - chalet_zc
      - clean run of f1b053f on e13's views; GDS and sign-off (FAIL: slew 0.3235 ns on one pin, stale pending row)
@@ -478,7 +478,7 @@ a figure that the stage does not produce yet.
      - 0
      - 0 router violations
      - 7,615
-     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+     - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
    * - t20
      - chalet_zc
      - delay ahead of the sector gates of engines 0 and 2; stopped at the tree repair (EST-0104)
@@ -488,7 +488,7 @@ a figure that the stage does not produce yet.
      - --
      - --
      - --
-     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+     - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
    * - t21
      - chalet_zc
      - delay ahead of sector leaves with FF room; stopped at global route
@@ -498,7 +498,7 @@ a figure that the stage does not produce yet.
      - --
      - --
      - --
-     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+     - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
    * - t22
      - chalet_zc
      - sector registers at their pins with their clock gate; GDS and sign-off on e11's views (OPEN: hold -0.5 ps at FF on one path)
@@ -508,7 +508,7 @@ a figure that the stage does not produce yet.
      - 0
      - 0 router violations
      - 7,723
-     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+     - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
    * - t23
      - chalet_zc
      - t22 with the inner hold margin on input port paths; stopped at global route
@@ -518,7 +518,17 @@ a figure that the stage does not produce yet.
      - 0
      - --
      - --
-     - `clean run of f1b053f and trials t20 to t23 <top_t22.rst>`_
+     - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
+   * - t24
+     - chalet_zc
+     - t22 from global route with the hold margin on input port registers and the budget repair on global route parasitics; GDS and sign-off on e11's views
+     - +4.8
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 7,710
+     - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -2,18 +2,18 @@ name,figure,value
 chalet_zc,bench_cycles,2435
 chalet_zc,bench_latency_cycles,26
 chalet_zc,bench_tile_bytes_per_cycle,128
-chalet_zc,cell_area_um2,7723.38
+chalet_zc,cell_area_um2,7710.37
 chalet_zc,core_area_um2,151165
 chalet_zc,die_area_um2,151408
 chalet_zc,excepted_endpoints,0
 chalet_zc,exceptions,2
-chalet_zc,hold_slack_ns,-0.000474
+chalet_zc,hold_slack_ns,0.003059
 chalet_zc,period_ns,0.889
-chalet_zc,power_mw,356.444
-chalet_zc,setup_slack_ns,0.006955
+chalet_zc,power_mw,356.341
+chalet_zc,setup_slack_ns,0.004834
 chalet_zc,synth_cells,28711
 chalet_zc,timed_endpoints,50120
-chalet_zc,wire_length_um,696386
+chalet_zc,wire_length_um,695501
 czc_engine,bench_cycles,2435
 czc_engine,bench_latency_cycles,26
 czc_engine,bench_tile_bytes_per_cycle,128

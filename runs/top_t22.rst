@@ -1,5 +1,5 @@
 =====================================================================
-The clean run of f1b053f (e13 and t20c), and top trials t20 to t23
+The clean run of f1b053f (e13 and t20c), and top trials t20 to t24
 =====================================================================
 
 The clean run of 9de5175 (t18r) left the top one hold path short, 0.7 ps
@@ -149,15 +149,54 @@ detailed routing and the change taken out. A margin for input port paths
 must be judged on the setup slack at global route, where the inner margin
 cannot go in (ANT-0008 in run t17).
 
+Trial t24
+=========
+
+t24 reruns t22 from its tree repair database with two changes at global
+route (commit 4ba5d58):
+
+* every register that an input port reaches takes the 10 ps boundary hold
+  margin where its D pin has 60 ps of setup slack (1,061 registers,
+  ``read_slot`` among them, and not the ``in_data`` registers), through
+  clock uncertainty, so that the repair stays in ``repair_timing``;
+* the FF budget repair reads its figures on the global route's
+  parasitics, and the last slew repair goes back to placement parasitics.
+
+=========================================  ==============  ==============
+figure                                     t22             t24
+=========================================  ==============  ==============
+setup after global route repair (ps)       +1.1            +1.1
+hold after global route repair (ps)        +0.1            +0.2
+budget cells at global route               1,531           1,207
+setup at sign-off (ps)                     +7.0            +4.8
+hold at sign-off (ps)                      -0.5 FF         +3.1 FF
+slew pins over at sign-off                 0               0
+port budget figures passing                65 of 66        66 of 66
+flat run                                   FF hold -0.5    pass
+cell mix (hold and budget cells)           3.00%           2.97%
+=========================================  ==============  ==============
+
+Sign-off of t24 (``--record``, in its own folder) passed 28 checks and
+every slack item, and failed only the pending row for slack, which no
+longer applied::
+
+  fail pending/*: nothing fails under the pending row chalet_zc:slack: remove the row
+
+The rows were removed and sign-off run again (folder ``t24_signoff2``).
+The flat run passes every item in both modes (insertion 532.5 ps, skew
+62.7 ps and tap spread 12.9 ps at SS; hold +9.0 ps at SS and +3.1 ps at
+FF), and scan shift (4 of 4 chains), cell mix, the reset check, the
+floorplan check and IR (0.256% plus 1.714% = 1.970%) pass.
+
 What was not run
 ================
 
-* The FF budget repair judges its SS guard on placement parasitics at
-  global route, where the global route's own read engine 2's outputs up
-  to 3 ps higher (222.4 against 219.4 ps in t23's first try). Estimating
-  on global routes there is what crashed t23's first try.
-* No clean run of fa56fc7. t22 and t23 ran in the
-  working builds on e11's views, and t22's sign-off judged e11's GDS.
+* The FF budget repair judged its SS guard on placement parasitics at
+  global route up to t23. In t24 it reads the global route's, and the
+  last slew repair keeps placement parasitics, because on the global
+  route's it crashed on the budget repair's new nets in t23's first try.
+* No clean run of fa56fc7 or 4ba5d58. t22 to t24 ran in the working
+  builds on e11's views, and their sign-offs judged e11's GDS.
 * The ECO stage with a new route (DRT-1231) and ``--release`` were not run.
 * The slew miss of t20c was not repaired; its cause (a long scan hop from
   an LVT flop's QN) can recur wherever the placer leaves one.
