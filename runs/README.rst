@@ -521,7 +521,7 @@ a figure that the stage does not produce yet.
      - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
    * - t24
      - chalet_zc
-     - t22 from global route with the hold margin on input port registers and the budget repair on global route parasitics; GDS and sign-off on e11's views
+     - t22 from global route with the hold margin on input port registers and the budget repair on global route parasitics; GDS and sign-off on e11's views (PASS after the stale pending rows were removed)
      - +4.8
      - 0
      - +3.1 (FF)

@@ -182,7 +182,10 @@ longer applied::
 
   fail pending/*: nothing fails under the pending row chalet_zc:slack: remove the row
 
-The rows were removed and sign-off run again (folder ``t24_signoff2``).
+The rows were removed and sign-off run again in a folder of its own::
+
+  SIGNOFF PASS chalet_zc: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
 The flat run passes every item in both modes (insertion 532.5 ps, skew
 62.7 ps and tap spread 12.9 ps at SS; hold +9.0 ps at SS and +3.1 ps at
 FF), and scan shift (4 of 4 chains), cell mix, the reset check, the

@@ -12,7 +12,7 @@ Since the release, the engine signs off. Run e11 (commit 02ee516) ended in **SIG
 
 The latest full build is one `make signoff` from a fresh clone of commit f1b053f with an empty build folder (2 h 58 min, record *The clean run of f1b053f (e13 and t20c), and top trials t20 to t24*). Its engine, run e13, ends in **SIGNOFF PASS czc_engine** (setup +6.2 ps, hold +3.1 ps at FF). Its top, run t20c, meets every slack item (setup +6.6 ps, hold +3.0 ps at FF), DRC, LVS, IR drop, clocks and the gate-level bench, and ends in SIGNOFF FAIL on slew at one pin (0.3235 ns against 0.32 at SS, an inverter behind an LVT flop whose output also drives a long scan hop) and on a pending row that no longer applied. Its flat run passes every item in both modes, and every other own check passes but the port budget check (62 of 66 figures). The design is therefore not signed off.
 
-The head commits place the west engines' sector registers at their engine pins, with their clock gate and a branch of `spine_reset` of their own, add a sizing pass for engine pins over their SS budget, give the registers that input ports reach the boundary hold margin at global route, and run the FF budget repair there on the global route's parasitics. Trial t24 built them from t22's tree repair database in the working build, on e11's views, not from a clean checkout. Its sign-off passed 28 checks and every slack item (setup +4.8 ps, hold +3.1 ps at FF) and failed only on a pending row that no longer applied; the rows were removed and sign-off run again. Its flat run, port budget check (66 of 66), scan shift, cell mix, reset check, floorplan check and IR total pass. The head commits have not been built by one `make signoff` from a clean checkout, so the design is not yet signed off. The ECO stage with a new route has not run to its end at either level (DRT-1231), and `ENGINE_ECO` and `TOP_ECO` stay 0.
+The head commits place the west engines' sector registers at their engine pins, with their clock gate and a branch of `spine_reset` of their own, add a sizing pass for engine pins over their SS budget, give the registers that input ports reach the boundary hold margin at global route, and run the FF budget repair there on the global route's parasitics. Trial t24 built them from t22's tree repair database in the working build, on e11's views, not from a clean checkout. Its sign-off passed 28 checks and every slack item (setup +4.8 ps, hold +3.1 ps at FF) and failed only on a pending row that no longer applied; with the rows removed, sign-off run again gave **SIGNOFF PASS chalet_zc** (29 checks pass) on e11's signed-off views. Its flat run, port budget check (66 of 66), scan shift, cell mix, reset check, floorplan check and IR total pass. The head commits have not been built by one `make signoff` from a clean checkout, so the design is not yet signed off. The ECO stage with a new route has not run to its end at either level (DRT-1231), and `ENGINE_ECO` and `TOP_ECO` stay 0.
 
 ## Targets
 
