@@ -11,11 +11,13 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # EXTRACTED PARASITICS
+# The port reference register is picked again once the SPEF is read, before and after the repair.
 # Extraction rewrites the routed wires without the router's patches, and a detailed route after it
 # in the same session then found 192,285 violations by a fifth of its first pass (against 514 on
 # the same nets without it). The routed database is therefore extracted in a session of its own,
 # and this one reads the SPEF.
 source [file dirname $::env(LIBS_TCL)]/eco_route.tcl
+set ::eco_after_spef {read_port_reference $::env(TOP_SDC)}
 set before [eco_parasitics $::env(OUT_DIR)/5_3_eco_input.spef $reports/5_3_eco_before.rpt]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_3_eco_before_hold.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_3_eco_before_setup.rpt

@@ -238,9 +238,14 @@ proc eco_extract {spef} {
   write_spef $spef
 }
 
+# A stage whose SDC picks a register from the clock arrivals sets ::eco_after_spef to the command
+# that reads the SDC again, so that the pick is made on the extracted parasitics, as at sign-off.
 proc eco_timing {spef report} {
   read_spef -corner ss $spef
   read_spef -corner ff $spef
+  if {[info exists ::eco_after_spef]} {
+    uplevel #0 $::eco_after_spef
+  }
   with_output_to_variable timing {
     report_worst_slack -max -digits 1
     report_tns -max -digits 1
