@@ -67,10 +67,13 @@ ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x
                              FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # Routing results repeat only at the same thread count.
 ROUTE_THREADS           ?= 12
-# The ECO stage routes only the nets that it changes. Where the router stops on DRT-1231, a second
-# try also routes the nets that it named, and a third routes every net again on its guides.
+# The ECO stage routes only the nets that it changes. Where the router stops on DRT-1231, or ends its
+# passes with violations, a second try also routes the nets that it named, and a third routes every
+# net again on its guides.
 # ENGINE_ECO=0 takes the final database straight from detailed routing.
 ENGINE_ECO              ?= 0
+# Passes of the ECO stage's detailed route before the nets of any violation left are routed again.
+ENGINE_ECO_ROUTE_PASSES ?= 6
 ENGINE_ROUTED           := $(if $(filter 1,$(ENGINE_ECO)),6_3_eco,6_2_route)
 # The threshold swap stage takes the last setup and hold misses without a new route.
 ENGINE_SWAP             ?= 1
@@ -123,7 +126,7 @@ $(eval $(call content_stamp,cts,flow/czc_engine/cts_repair.tcl flow/czc_engine/s
 $(eval $(call content_stamp,grt_repair,flow/czc_engine/global_route.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_ROUTE_ADJUST) $(ENGINE_HOLD_MARGIN) $(ENGINE_SCAN_HOLD_MARGIN) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
 $(eval $(call content_stamp,grt,flow/czc_engine/global_reroute.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST)))
 $(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_FILL_CELLS)))
-$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/common/cell_names.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SCAN_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS)))
+$(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/common/cell_names.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SCAN_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS) $(ENGINE_ECO_ROUTE_PASSES)))
 $(eval $(call content_stamp,swap,flow/czc_engine/swap.tcl flow/common/vt_swap.tcl,$(ENGINE_ROUTED)))
 $(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/common/cell_names.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,$(ENGINE_FINAL_INPUT)))
 $(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
@@ -183,7 +186,7 @@ $(ENGINE_OUT)/6_3_eco.odb: $(ENGINE_OUT)/6_2_route.odb $(ENGINE_STAMP)/eco.hash
 	$(call run_stage,ECO_PHASE=extract $(OPENROAD) flow/czc_engine/eco.tcl,6_3_eco_extract)
 	rm -f $(ENGINE_RPT)/6_3_eco_stranded_nets.txt
 	for try in 1 2; do \
-	  $(call run_stage,ECO_PHASE=repair ECO_ROUTE=incremental $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_$$try) && exit 0; \
+	  $(call run_stage,ECO_PHASE=repair ECO_ROUTE=incremental ECO_ROUTE_PASSES=$(ENGINE_ECO_ROUTE_PASSES) $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_$$try) && exit 0; \
 	  grep -q 'FLW-0014' $(ENGINE_LOG)/6_3_eco_$$try.log || exit 1; \
 	done; \
 	$(call run_stage,ECO_PHASE=repair ECO_ROUTE=full $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_full)

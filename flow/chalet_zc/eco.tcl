@@ -1,6 +1,14 @@
 source $::env(TOP_FLOW_DIR)/load.tcl
 source $::env(TOP_FLOW_DIR)/checks.tcl
 
+# NAMES
+# The channel repeaters carry the names of the nets that they drive, and the SPEF node of such a
+# net reads as a pin of the cell, so the net would lose its parasitics here (222 nets in the clean
+# run of f1b053f, STA-1652). They are renamed in both sessions, before extraction, as in the final
+# stage.
+source [file dirname $::env(LIBS_TCL)]/cell_names.tcl
+rename_cells_apart_from_nets
+
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -36,15 +44,24 @@ set spine_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *]
 eco_useful_skew $::env(TOP_DELAY_BUFFER) 25.0 $::env(TOP_HOLD_MARGIN) [list $spine_clocks 30.0]
 
 # REPAIR
-# Setup first, then hold, then slew once more, since hold cells are sized for delay. Hold is
-# repaired as after the tree, with the margin on the engine boundary alone.
+# Setup first, then hold, then slew once more, since hold cells are sized for delay. Hold and the
+# port budgets are repaired as at global route: the boundary margin on the engine pins and on the
+# registers that input ports reach, no inner margin (it took 392 delay cells in the first try on the
+# clean run of f1b053f), and the budget figures over their SS limit and under their FF one, with the
+# nets that the budget repair changes estimated again alone. The channel nets stay as routed.
+source $::env(TOP_FLOW_DIR)/channel_nets.tcl
+channel_nets_fixed 1
 repair_design -slew_margin 20 -cap_margin 20
+channel_nets_fixed 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 -skip_buffer_removal
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
-repair_boundary_hold $::env(TOP_HOLD_MARGIN) $::env(TOP_INNER_HOLD_MARGIN)
+repair_boundary_hold $::env(TOP_HOLD_MARGIN) 0 1
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
-repair_port_budgets 5
+repair_port_budgets_late 5 -changed
+repair_port_budgets 5 5 -changed
+channel_nets_fixed 1
 repair_design -slew_margin 20 -cap_margin 20
+channel_nets_fixed 0
 
 # LEGALISATION AND ROUTES
 eco_legalise

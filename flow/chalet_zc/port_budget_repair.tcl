@@ -155,6 +155,37 @@ proc port_budget_load_centre {net} {
 # At global route the figures are read on the global route's parasitics. On placement ones the SS
 # guard read engine 2's outputs up to 3 ps low there (t23), and t22 signed off with engine 1's
 # sector_valid at 220.8 ps after the repair had left it inside the guard.
+# PARASITICS
+# With -changed (the ECO stage, on extracted parasitics), only the nets of the repair's cells and of
+# their engine pins are estimated again, so that every other net keeps its SPEF figures.
+proc port_budget_estimate {parasitics cells} {
+  if {$parasitics ne "-changed"} {
+    estimate_parasitics $parasitics
+    return
+  }
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [dict keys $cells] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] 1
+    }
+  }
+  foreach name [concat {*}[dict values $cells]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+}
+
 proc repair_port_budgets {margin {early_margin ""} {parasitics -placement}} {
   if {$early_margin eq ""} {
     set early_margin $margin
@@ -195,7 +226,7 @@ proc repair_port_budgets {margin {early_margin ""} {parasitics -placement}} {
     # is made again after any take-back, before the pass adds cells.
     if {[info exists taken_back]} {
       unset taken_back
-      estimate_parasitics $parasitics
+      port_budget_estimate $parasitics $cells
     }
 
     # FF shortfall
@@ -233,7 +264,7 @@ proc repair_port_budgets {margin {early_margin ""} {parasitics -placement}} {
       incr count
     }
     puts "port budget pass $pass: $short pins short at FF, $count cells"
-    estimate_parasitics $parasitics
+    port_budget_estimate $parasitics $cells
     if {!$short} break
   }
   report_port_budgets [port_budget_figures] after
@@ -333,7 +364,7 @@ proc repair_port_budgets_late {margin parasitics {passes 4}} {
       }
     }
     puts "port budget late pass $pass: [llength $late] pins, [dict size $sized] cells resized"
-    estimate_parasitics $parasitics
+    port_budget_estimate $parasitics [dict create {} [dict keys $sized]]
     if {![dict size $sized]} break
   }
   report_port_budgets [port_budget_figures] late

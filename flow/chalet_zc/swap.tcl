@@ -1,6 +1,14 @@
 source $::env(TOP_FLOW_DIR)/load.tcl
 source $::env(TOP_FLOW_DIR)/checks.tcl
 
+# NAMES
+# The channel repeaters carry the names of the nets that they drive, and the SPEF node of such a
+# net reads as a pin of the cell, so the net would lose its parasitics here (222 nets in the clean
+# run of f1b053f, STA-1652). They are renamed in both sessions, before extraction, as in the final
+# stage.
+source [file dirname $::env(LIBS_TCL)]/cell_names.tcl
+rename_cells_apart_from_nets
+
 # VT SWAP
 # The SDC picks its port reference register from the clock arrivals when it is read, so it is read
 # after the parasitics, as at sign-off. Read before them, the reference left scan_in[34] into its

@@ -41,6 +41,8 @@ TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 12
 # TOP_ECO=0 takes the final database straight from detailed routing.
 TOP_ECO ?= 0
+# Passes of the ECO stage's detailed route before the nets of any violation left are routed again.
+TOP_ECO_ROUTE_PASSES ?= 6
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
 # The threshold swap stage takes the last setup, hold and slew misses without a new route.
 TOP_SWAP ?= 1
@@ -107,8 +109,8 @@ $(eval $(call top_stamp,tree,$(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_taps.
 $(eval $(call top_stamp,cts_repair,$(TOP_FLOW_DIR)/cts_repair.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_FLOW_DIR)/channel_nets.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl $(TOP_SDC),$(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN) $(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF)))
 $(eval $(call top_stamp,global_route,$(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_FLOW_DIR)/channel_nets.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ROUTE_ADJUST) $(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN)))
 $(eval $(call top_stamp,detail_route,$(TOP_FLOW_DIR)/detail_route.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_ROUTE_ADJUST) $(TOP_FILL_CELLS)))
-$(eval $(call top_stamp,eco,$(TOP_FLOW_DIR)/eco.tcl flow/common/eco_route.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN) $(TOP_FILL_CELLS)))
-$(eval $(call top_stamp,swap,$(TOP_FLOW_DIR)/swap.tcl flow/common/vt_swap.tcl,$(TOP_ROUTED)))
+$(eval $(call top_stamp,eco,$(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_FLOW_DIR)/channel_nets.tcl flow/common/eco_route.tcl flow/common/cell_names.tcl $(TOP_FLOW_DIR)/hold_repair.tcl $(TOP_FLOW_DIR)/port_budget_repair.tcl $(TOP_FLOW_DIR)/route_layers.tcl,$(TOP_HOLD_MARGIN) $(TOP_INNER_HOLD_MARGIN) $(TOP_FILL_CELLS) $(TOP_ECO_ROUTE_PASSES)))
+$(eval $(call top_stamp,swap,$(TOP_FLOW_DIR)/swap.tcl flow/common/vt_swap.tcl flow/common/cell_names.tcl,$(TOP_ROUTED)))
 $(eval $(call top_stamp,final,$(TOP_FLOW_DIR)/final.tcl flow/common/cell_names.tcl $(TOP_FLOW_DIR)/clock_taps.tcl,$(TOP_ENGINE_INSERTION_SS) $(TOP_ENGINE_INSERTION_FF) $(TOP_FINAL_INPUT)))
 $(eval $(call top_stamp,gds,$(TOP_FLOW_DIR)/gds.py $(wildcard $(TOP_ENGINE_GDS)),))
 $(eval $(call top_stamp,final_picture,$(TOP_FLOW_DIR)/picture.py,))
@@ -202,12 +204,13 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_OUT)/stamps/detail_route.ha
 # ECO
 # The last setup, hold and slew misses are repaired on the routed database with extracted
 # parasitics, and only the nets that the repair changed are routed again. Where the router stops
-# on DRT-1231, a second try also routes the nets that it named, and a third every net on its guides.
+# on DRT-1231, or ends its passes with violations, a second try also routes the nets that it named,
+# and a third every net on its guides.
 $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_OUT)/stamps/eco.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/eco.tcl,5_3_eco_extract,ECO_PHASE=extract)
 	rm -f $(TOP_OUT)/reports/5_3_eco_stranded_nets.txt
 	for try in 1 2; do \
-	  ( $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE=incremental openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_$$try) ) && exit 0; \
+	  ( $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE=incremental ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_$$try) ) && exit 0; \
 	  grep -q 'FLW-0014' $(TOP_OUT)/logs/5_3_eco_$$try.log || exit 1; \
 	done; \
 	$(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE=full openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_full)

@@ -162,13 +162,17 @@ proc eco_clear_guides {} {
 # session cannot go on. The pins go to ${prefix}_stranded.txt with their nets, marked changed or
 # untouched, and the nets to ${prefix}_stranded_nets.txt, which the next try routes again. The
 # stage then fails with FLW-14, and the make rule tries again.
-proc eco_detailed_route {prefix} {
-  if {![catch {tee -variable route_log "detailed_route -output_drc ${prefix}_drc.rpt -verbose 1"} message]} {
-    return
-  }
+#
+# A route can also end with violations that it cannot clear, since a net that keeps its wire is
+# fixed: on the clean run of f1b053f, 23 shorts on M2 stayed from the fourth pass to the eighth,
+# while the router's memory rose from 16 to 38 GB in its stubborn passes. The route is therefore
+# held to ECO_ROUTE_PASSES passes, and the nets of any violation left go to the same list, so that
+# the next try routes them again too.
+proc eco_route_nets {prefix route_log} {
   set block [ord::get_db_block]
   set pins [open ${prefix}_stranded.txt w]
   set nets [open ${prefix}_stranded_nets.txt a]
+  set count 0
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -182,10 +186,53 @@ proc eco_detailed_route {prefix} {
     set changed [expr {[lsearch -exact $::eco_changed_names [$net getName]] >= 0 ? "changed" : "untouched"}]
     puts $pins "$pin [$net getName] $changed"
     puts $nets [$net getName]
+    incr count
+  }
+  if {[file exists ${prefix}_drc.rpt]} {
+    set handle [open ${prefix}_drc.rpt]
+    set report [read $handle]
+    close $handle
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name in {VDD VSS}} continue
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+          set net [$block findNet $name]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 17 "eco: the route's violation report names net $name, which the block does not hold"
+        }
+        set changed [expr {[lsearch -exact $::eco_changed_names [$net getName]] >= 0 ? "changed" : "untouched"}]
+        puts $pins "violation [$net getName] $changed"
+        puts $nets [$net getName]
+        incr count
+      }
+    }
   }
   close $pins
   close $nets
-  utl::error FLW 14 "eco: detailed route stopped ($message); pins without access in ${prefix}_stranded.txt"
+  return $count
+}
+
+proc eco_detailed_route {prefix} {
+  file delete -force ${prefix}_drc.rpt
+  set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 64}]
+  set failed [catch {tee -variable route_log "detailed_route -output_drc ${prefix}_drc.rpt -verbose 1 -droute_end_iter $passes"} message]
+  if {!$failed} {
+    set left 0
+    if {[file exists ${prefix}_drc.rpt]} {
+      set left [regexp -all -line {^\s*violation type:} [exec cat ${prefix}_drc.rpt]]
+    }
+    if {$left == 0} {
+      return
+    }
+    set message "$left violations left after $passes passes"
+  }
+  set count [eco_route_nets $prefix $route_log]
+  if {$count == 0} {
+    utl::error FLW 18 "eco: detailed route failed ($message) and named no net to route again"
+  }
+  utl::error FLW 14 "eco: detailed route stopped ($message); $count nets to route again in ${prefix}_stranded.txt"
 }
 
 # USEFUL SKEW
