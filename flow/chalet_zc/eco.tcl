@@ -57,7 +57,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 -skip_buffer
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
 repair_boundary_hold $::env(TOP_HOLD_MARGIN) 0 1
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
-repair_port_budgets_late 5 -changed
+repair_port_budgets_late 5 -changed 4 1
 repair_port_budgets 5 5 -changed
 channel_nets_fixed 1
 repair_design -slew_margin 20 -cap_margin 20

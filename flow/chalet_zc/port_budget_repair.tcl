@@ -319,7 +319,7 @@ proc port_budget_larger {master} {
   return $best
 }
 
-proc repair_port_budgets_late {margin parasitics {passes 4}} {
+proc repair_port_budgets_late {margin parasitics {passes 4} {take_back 0}} {
   set block [ord::get_db_block]
   set given_up [dict create]
   set resized 0
@@ -343,6 +343,8 @@ proc repair_port_budgets_late {margin parasitics {passes 4}} {
     }
     if {![llength $late]} break
     set sized [dict create]
+    set original [dict create]
+    set owners [dict create]
     foreach item $late {
       lassign $item pin direction ss
       set side [expr {$direction eq "input" ? "-to" : "-from"}]
@@ -358,14 +360,48 @@ proc repair_port_budgets_late {margin parasitics {passes 4}} {
         if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
         set larger [port_budget_larger [get_property $cell ref_name]]
         if {$larger eq ""} continue
+        dict set original $name [get_property $cell ref_name]
         replace_cell $cell $larger
         dict set sized $name $larger
+        dict lappend owners $pin $name
         incr resized
       }
     }
     puts "port budget late pass $pass: [llength $late] pins, [dict size $sized] cells resized"
-    port_budget_estimate $parasitics [dict create {} [dict keys $sized]]
+    # A resized cell keeps its wires, so on extracted parasitics (-changed) nothing is estimated
+    # again.
+    if {$parasitics ne "-changed"} {
+      estimate_parasitics $parasitics
+    }
     if {![dict size $sized]} break
+
+    # TAKE-BACK
+    # In the ECO's first try on the clean run of f1b053f, the pass left engine 2's outputs worse
+    # (sector_addr[32] from 265.2 to 276.9 ps), estimated again or not. With take_back, the sizes
+    # made for a pin that the pass left no better are taken back, and the pin is not tried again.
+    # The global route stage runs without it, as in the clean runs, where sizes that gain nothing
+    # stay (design review S20).
+    if {!$take_back} continue
+    set after [port_budget_figures]
+    set taken_back 0
+    foreach item $late {
+      lassign $item pin direction ss
+      if {![dict exists $owners $pin]} continue
+      set now [lindex [dict get $after $pin] 1]
+      if {$now ne "" && $now < $ss - 0.5} continue
+      foreach name [dict get $owners $pin] {
+        replace_cell [get_cells $name] [dict get $original $name]
+        incr resized -1
+        incr taken_back
+      }
+      dict set given_up $pin 1
+    }
+    if {$taken_back} {
+      puts "port budget late pass $pass: $taken_back sizes taken back"
+      if {$parasitics ne "-changed"} {
+        estimate_parasitics $parasitics
+      }
+    }
   }
   report_port_budgets [port_budget_figures] late
   puts "port budget late repair: $resized cells resized, [dict size $given_up] pins left as they were"
