@@ -11,9 +11,14 @@ at the middle of the south edge, and the scan pins at its two ends. The ports an
 are given in the interface document (Chalet-ZC interface, Top-level
 ports).
 
-The block is not signed off. The figures that decide how far each open
-item is from its limit are kept in one table at the end (Figures and open
-items), and the sections below refer to it rather than repeat them.
+The block is signed off at commit cd57f22: one ``make signoff`` from a
+fresh clone with an empty build folder gave SIGNOFF PASS at ``czc_engine``
+(run e14) and at ``chalet_zc`` (run t25c), and every own check passed
+(record *The clean run of cd57f22 (e14 and t25c), and ECO trials t20e and
+e14e*). The hand-off views are those that run wrote with ``make views``.
+The first table at the end (Signed-off figures) gives that run's figures;
+the table after it keeps release 1.0's figures and open items as they were
+recorded, and the sections below still quote some of them.
 
 Outline and pins
 ================
@@ -346,8 +351,56 @@ it and are estimates:
 The Liberty views hold no SRAM arc, because every engine port is
 registered.
 
-Figures and open items
-======================
+Signed-off figures
+==================
+
+From runs e14 and t25c of commit cd57f22 (the clean run above), by
+``signoff`` and by ``make flat-timing``, which reads both final netlists
+with each engine's SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 34 16
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - Top setup at SS; hold at SS, TT and FF
+     - 0
+     - +4.8 ps; +13.1, +7.1, +3.1 ps
+     - t25c
+   * - Engine setup at SS; hold at FF
+     - 0
+     - +6.2 ps; +3.1 ps
+     - e14
+   * - Flat timing: setup at SS; hold at SS and FF (func and shift)
+     - 0
+     - +4.8 ps; +9.0 and +3.1 ps
+     - e14, t25c
+   * - Flat timing: insertion, skew, tap spread at SS
+     - 590, 100, 15 ps
+     - 532.5, 62.7, 12.9 ps
+     - e14, t25c
+   * - Taps at SS (spine taps and engine ``clk`` pins)
+     -
+     - 181.3 to 194.2 ps; at FF 97.4 to 106.5 ps
+     - t25c
+   * - Engine register insertion behind its ``clk`` pin, SS and FF
+     -
+     - 293.1 to 349.6 ps, mean 313.2; 145.8 to 190.3 ps, mean 161.2
+     - e14
+   * - Engine pin budgets at the top (``make port-budget``)
+     - inside every budget
+     - 66 of 66 figures inside
+     - e14, t25c
+   * - Static IR drop, engine plus top
+     - 3%
+     - 0.256% plus 1.714% = 1.970%
+     - e14, t25c
+
+Figures and open items of release 1.0
+=====================================
 
 The figures come from runs e9 (engine) and t13 (top) of release 1.0, whose
 views were built by ``make views`` inside the release run (record
@@ -449,4 +502,5 @@ Notes on the rows above:
   the east column also drives the east gate branch's root, 44 um from its
   tap. Run t14 holds the root beside its tap.
 * The release run has no ECO stage at either level, so the last hold
-  misses stand as routed.
+  misses stand as routed. The signed-off build (cd57f22) has none either;
+  its swap stage took the last misses without a new route.

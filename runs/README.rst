@@ -529,6 +529,36 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,710
      - `clean run of f1b053f and trials t20 to t24 <top_t22.rst>`_
+   * - e14
+     - czc_engine
+     - clean run of cd57f22 from an empty build folder; GDS and sign-off (PASS)
+     - +6.2
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 8,341
+     - `clean run of cd57f22 and ECO trials <clean_e14_t25c.rst>`_
+   * - t25c
+     - chalet_zc
+     - clean run of cd57f22 on e14's views; GDS and sign-off (PASS), every own check passes; final netlist the same as t24's
+     - +4.8
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 7,710
+     - `clean run of cd57f22 and ECO trials <clean_e14_t25c.rst>`_
+   * - t20e
+     - chalet_zc
+     - ECO stage on t20c's routed database (second try routes clean), swap, GDS and sign-off on e13's views (PASS)
+     - +6.3
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router violations
+     - 7,637
+     - `clean run of cd57f22 and ECO trials <clean_e14_t25c.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -4,50 +4,56 @@ Chalet-ZC is a floating-point depth compressor for one GDDR7 memory partition. I
 
 ![Routed top level, run t24](runs/chalet_zc_route_t24.png)
 
-The picture is the routed top level of trial t24 (sector registers at their engine pins): the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red. Release 1.0's top is run t13 (`runs/chalet_zc_route_t13.png`).
+The picture is the routed top level of trial t24 (sector registers at their engine pins): the four engines as macros under the bump map, the 60 um spine band across the middle, and the H-tree's nets in red. The clean run t25c drew the same picture byte for byte, since its final netlist is t24's. Release 1.0's top is run t13 (`runs/chalet_zc_route_t13.png`).
 
-**Status: release 1.0 is not signed off.** Release 1.0 is commit 25e5547, built by one `make signoff` from a clean clone with an empty build folder, which ran to its end in 3 h 2 min without a step by hand (runs e9 and t13, record *Release 1.0 run, e9 and t13*). The engine ends in SIGNOFF OPEN (25 checks pass; setup -16.6 ps on 11 endpoints, hold -2.3 ps at FF on 7 scan inputs and clock pin slew 105.8 ps at TT on 3 pins stay open). The top ends in SIGNOFF OPEN (25 checks pass, DRC, LVS, IR drop and the gate-level bench among them; setup, hold, clock pin slew, port register skew, data slew and levels stay open). `signoff run --release` gives SIGNOFF FAIL at both levels. Flat timing and the port budget check fail; every other own check passes.
+**Status: commit cd57f22 is signed off at both levels.** One `make signoff` from a fresh clone of cd57f22 with an empty build folder ran to its end in 3 h 28 min without a step by hand (record *The clean run of cd57f22 (e14 and t25c), and ECO trials t20e and e14e*):
 
-Since the release, the engine signs off. Run e11 (commit 02ee516) ended in **SIGNOFF PASS czc_engine** (28 checks pass; setup +6.2 ps, hold +3.1 ps at FF), with scan inputs repaired to a wider hold margin at global route and a stage after detailed routing that swaps cells between their LVT and RVT twins, which share one layout (record *Engine run e11*).
+- engine, run e14: **SIGNOFF PASS czc_engine** (27 checks pass; setup +6.2 ps, hold +3.1 ps at FF);
+- top, run t25c: **SIGNOFF PASS chalet_zc** (29 checks pass; setup +4.8 ps, hold +3.1 ps at FF);
+- every own check passes: the flat run in both modes (insertion 532.5 ps, skew 62.7 ps, tap spread 12.9 ps at SS), the port budget check (66 of 66), both scan shifts, both floorplan checks, the cell mix (2.97%), the reset check and the total IR drop (1.970%).
 
-The latest full build is one `make signoff` from a fresh clone of commit f1b053f with an empty build folder (2 h 58 min, record *The clean run of f1b053f (e13 and t20c), and top trials t20 to t24*). Its engine, run e13, ends in **SIGNOFF PASS czc_engine** (setup +6.2 ps, hold +3.1 ps at FF). Its top, run t20c, meets every slack item (setup +6.6 ps, hold +3.0 ps at FF), DRC, LVS, IR drop, clocks and the gate-level bench, and ends in SIGNOFF FAIL on slew at one pin (0.3235 ns against 0.32 at SS, an inverter behind an LVT flop whose output also drives a long scan hop) and on a pending row that no longer applied. Its flat run passes every item in both modes, and every other own check passes but the port budget check (62 of 66 figures). The design is therefore not signed off.
+`signoff run --release` on the clean run's results also gives **SIGNOFF PASS** at both levels (28 checks pass at the engine, 30 at the top).
 
-The head commits place the west engines' sector registers at their engine pins, with their clock gate and a branch of `spine_reset` of their own, add a sizing pass for engine pins over their SS budget, give the registers that input ports reach the boundary hold margin at global route, and run the FF budget repair there on the global route's parasitics. Trial t24 built them from t22's tree repair database in the working build, on e11's views, not from a clean checkout. Its sign-off passed 28 checks and every slack item (setup +4.8 ps, hold +3.1 ps at FF) and failed only on a pending row that no longer applied; with the rows removed, sign-off run again gave **SIGNOFF PASS chalet_zc** (29 checks pass) on e11's signed-off views. Its flat run, port budget check (66 of 66), scan shift, cell mix, reset check, floorplan check and IR total pass. The head commits have not been built by one `make signoff` from a clean checkout, so the design is not yet signed off. The ECO stage with a new route has not run to its end at either level (DRT-1231), and `ENGINE_ECO` and `TOP_ECO` stay 0.
+The commits after cd57f22 change the ECO stage, which both levels leave out by default (`ENGINE_ECO=0`, `TOP_ECO=0`), the top's swap stage, which now renames the channel repeaters apart from their nets before extraction, and an option of the port budget procedures that only the ECO stage passes. They have not been built by one `make signoff` from a clean checkout. From t25c's databases, the head's tree repair, global route, swap and final stages each rebuilt t25c's database byte for byte; the detailed route stage and the engine's stages did not change.
+
+Release 1.0 (commit 25e5547, runs e9 and t13, record *Release 1.0 run, e9 and t13*) ended in SIGNOFF OPEN at both levels and is not signed off; the record keeps its figures.
 
 ## Targets
 
-Release 1.0 figures are from runs e9 and t13 on commit 25e5547. Later figures name their run.
+Release 1.0 figures are from runs e9 and t13 on commit 25e5547. Later figures name their run; the signed-off figures are those of runs e14 and t25c on commit cd57f22.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -16.6 ps setup (11 endpoints) and -2.3 ps hold at FF (7); top signed off -55.2 ps output setup (647, `out_data`), -17.4 ps setup (5, `scan_in` into the engines in mode func) and -29.8 ps hold at FF (403). Run e10: +3.3 ps setup, -3.4 ps hold at FF (5). Run t15: -25.8 ps setup (5, `scan_in` in mode func), -7.0 ps hold at FF (303). **Run e11: +6.2 ps setup, +3.1 ps hold at FF, SIGNOFF PASS; run e12 (clean run): +6.9 ps, +3.1 ps, SIGNOFF PASS.** Run t17 on e11's views: setup -2.1 ps (1 endpoint). Run t18r on e12's views: setup +11.7 ps, hold -0.7 ps at SS on 1 endpoint, met at TT and FF. **Run e13 (clean run): +6.2 ps, +3.1 ps, SIGNOFF PASS.** Run t20c on e13's views: setup +6.6 ps, hold +3.0 ps at FF, every slack item met. Trial t22 on e11's views: setup +7.0 ps, hold -0.5 ps at FF on 1 endpoint. Trial t24 on e11's views: setup +4.8 ps, hold +3.1 ps at FF, every slack item met | e9, t13, 25e5547; e10; t15, 1a09c47; e11, 02ee516; t17; e12 and t18r, 9de5175; e13 and t20c, f1b053f; t22, fa56fc7; t24, 4ba5d58 |
+| clock | 889 ps, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | engine signed off -16.6 ps setup (11 endpoints) and -2.3 ps hold at FF (7); top signed off -55.2 ps output setup (647, `out_data`), -17.4 ps setup (5, `scan_in` into the engines in mode func) and -29.8 ps hold at FF (403). Run e10: +3.3 ps setup, -3.4 ps hold at FF (5). Run t15: -25.8 ps setup (5, `scan_in` in mode func), -7.0 ps hold at FF (303). **Run e11: +6.2 ps setup, +3.1 ps hold at FF, SIGNOFF PASS; run e12 (clean run): +6.9 ps, +3.1 ps, SIGNOFF PASS.** Run t17 on e11's views: setup -2.1 ps (1 endpoint). Run t18r on e12's views: setup +11.7 ps, hold -0.7 ps at SS on 1 endpoint, met at TT and FF. **Run e13 (clean run): +6.2 ps, +3.1 ps, SIGNOFF PASS.** Run t20c on e13's views: setup +6.6 ps, hold +3.0 ps at FF, every slack item met. Trial t22 on e11's views: setup +7.0 ps, hold -0.5 ps at FF on 1 endpoint. Trial t24 on e11's views: setup +4.8 ps, hold +3.1 ps at FF, every slack item met. **Runs e14 and t25c (clean run): engine +6.2 ps setup, +3.1 ps hold at FF; top +4.8 ps setup, +3.1 ps hold at FF (+13.1 ps at SS, +7.1 ps at TT); SIGNOFF PASS at both levels.** ECO trial t20e on t20c: +6.3 ps, +3.0 ps at FF, SIGNOFF PASS | e9, t13, 25e5547; e10; t15, 1a09c47; e11, 02ee516; t17; e12 and t18r, 9de5175; e13 and t20c, f1b053f; t22, fa56fc7; t24, 4ba5d58; **e14 and t25c, cd57f22**; t20e, b7fb41f |
 | rate | 128 tile bytes per cycle | 128.0 in every phase | bench workload, 60cc602 |
 | latency | at most 32 cycles | 26 cycles | bench workload, 60cc602 |
 | offset loop | one cycle, no multicycle path | window loop met, no exception in either SDC | e6 |
-| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 611.4 ps, 118.7 ps, 45.6 ps (at FF 346.8 ps, 87.4 ps, 33.2 ps), alike in func and shift; engine alone 295.4 to 356.6 ps at SS. Run t15 on e10's views: 549.6 ps, 67.0 ps, 9.8 ps at SS (met; the tap count check fails on a fifth spine tap). Run t17 on e11: 527.0 ps, 63.5 ps, 10.9 ps at SS and 288.0 ps, 46.6 ps, 6.6 ps at FF, tap count met. Run t18r on e12: 528.1 ps, 65.4 ps, 10.6 ps at SS and 287.9 ps, 46.6 ps, 6.4 ps at FF. Run t20c on e13: 526.4 ps, 63.2 ps, 10.6 ps at SS and 287.6 ps, 46.2 ps, 6.3 ps at FF. Trial t22 on e11: 538.2 ps, 69.0 ps, 13.2 ps at SS and 295.9 ps, 53.6 ps, 9.4 ps at FF. Trial t24 on e11: 532.5 ps, 62.7 ps, 12.9 ps at SS and 292.2 ps, 49.6 ps, 9.2 ps at FF, every item met in both modes | e9 and t13, 25e5547; t15, 1a09c47; e11 and t17; e12 and t18r, 9de5175; e13 and t20c, f1b053f; t22, fa56fc7; t24, 4ba5d58 |
-| hold buffers | under 10% of cell area | 1.79% over both levels (1,063 in the spine, 1.39% of its cells). Run t15: 818 in the spine (1.13% of its cells), plus 1,614 port budget delay cells that its cell mix did not count (about 2% more of the spine's cells, estimated). Run t17: 3,492 hold, inner margin and budget cells, 3.65% of the spine's cell area (final stage report). Runs e12 and t18r: 2.90% over both levels (4,691 at the top, 2,724 an engine). Runs e13 and t20c: 2.91%; e11 and t22: 3.00%; e11 and t24: 2.97% | e9 and t13; t15; t17; e12 and t18r; e13 and t20c; t22; t24 |
+| clock insertion, skew, tap spread | 590 ps, 100 ps, 15 ps | flat timing at SS: 611.4 ps, 118.7 ps, 45.6 ps (at FF 346.8 ps, 87.4 ps, 33.2 ps), alike in func and shift; engine alone 295.4 to 356.6 ps at SS. Run t15 on e10's views: 549.6 ps, 67.0 ps, 9.8 ps at SS (met; the tap count check fails on a fifth spine tap). Run t17 on e11: 527.0 ps, 63.5 ps, 10.9 ps at SS and 288.0 ps, 46.6 ps, 6.6 ps at FF, tap count met. Run t18r on e12: 528.1 ps, 65.4 ps, 10.6 ps at SS and 287.9 ps, 46.6 ps, 6.4 ps at FF. Run t20c on e13: 526.4 ps, 63.2 ps, 10.6 ps at SS and 287.6 ps, 46.2 ps, 6.3 ps at FF. Trial t22 on e11: 538.2 ps, 69.0 ps, 13.2 ps at SS and 295.9 ps, 53.6 ps, 9.4 ps at FF. Trial t24 on e11: 532.5 ps, 62.7 ps, 12.9 ps at SS and 292.2 ps, 49.6 ps, 9.2 ps at FF, every item met in both modes. **Runs e14 and t25c (clean run): 532.5 ps, 62.7 ps, 12.9 ps at SS, every item met in both modes** | e9 and t13, 25e5547; t15, 1a09c47; e11 and t17; e12 and t18r, 9de5175; e13 and t20c, f1b053f; t22, fa56fc7; t24, 4ba5d58; **e14 and t25c, cd57f22** |
+| hold buffers | under 10% of cell area | 1.79% over both levels (1,063 in the spine, 1.39% of its cells). Run t15: 818 in the spine (1.13% of its cells), plus 1,614 port budget delay cells that its cell mix did not count (about 2% more of the spine's cells, estimated). Run t17: 3,492 hold, inner margin and budget cells, 3.65% of the spine's cell area (final stage report). Runs e12 and t18r: 2.90% over both levels (4,691 at the top, 2,724 an engine). Runs e13 and t20c: 2.91%; e11 and t22: 3.00%; e11 and t24: 2.97%; **e14 and t25c (clean run): 2.97%** | e9 and t13; t15; t17; e12 and t18r; e13 and t20c; t22; t24; e14 and t25c, cd57f22 |
 | SLVT cells | at most 25% | 0% at both levels | e9 and t13 |
 | engine outline | about 1.4:1, 53% starting utilization | 196.128 x 140.4 um, frozen in the configuration, 1.40:1, 53.0% at the floorplan (e7) | e7, e9 |
 | channels between engines | at most 12 um | 12.0 um (band 60 um) | t13 |
 | layers | engines to M5, top to M7, power M8 and M9 | engine signals on M2 to M5 and its clock on M4 and M5; top to M7, the H-tree's trunk and columns on M6 and M7 and its bar 33 um on M4 and 181 um on M6 at global route | e9 and t13 |
-| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.227%; top 1.711%; both levels 1.937%. Run t15: top 1.713%. Runs e12 and t18r: 0.256% plus 1.714% = 1.970%; runs e13 and t20c, and e11 and t24: 0.256% plus 1.714% = 1.970% | e9; t13; t15; e12 and t18r; e13 and t20c; t24 |
+| static IR drop | 3% (0.5% engine, 2.5% top) | engine 0.227%; top 1.711%; both levels 1.937%. Run t15: top 1.713%. Runs e12 and t18r: 0.256% plus 1.714% = 1.970%; runs e13 and t20c, e11 and t24, and **e14 and t25c (clean run)**: 0.256% plus 1.714% = 1.970% | e9; t13; t15; e12 and t18r; e13 and t20c; t24; e14 and t25c, cd57f22 |
 | size | about 115,000 cells (planned) | 54,469 cells an engine at synthesis | e9 |
 
 The size estimate rested on about 4,500 flops an engine, and the engine holds about 9,700. The Chalet-ZC specification (Size) corrects the planned size, and no function was cut.
 
 ## Open items and weaknesses
 
-- Release 1.0 (e9 and t13) is not signed off at either level, and `signoff run --release` fails at both. The items below give the release figures first and then what later runs changed.
+- Release 1.0 (e9 and t13) is not signed off at either level, and `signoff run --release` fails at both. Commit cd57f22 is signed off (e14 and t25c); the items below say what stays open after it.
+- The head commits after cd57f22 were not built by one `make signoff` from a clean checkout (see the status above for what was compared instead).
 - Trial t22 missed hold by 0.5 ps at FF from `out_ready` into `read_slot`, the spine's latest flop, against sign-off's FF port reference register, which arrives 73 ps before it. The flow picks one port reference for both corners and sign-off one a corner (design review, S22). t24 gives the registers that input ports reach the boundary hold margin at global route where setup allows, and meets hold; the cause, one reference for both corners, remains. Trial t23 had given input port paths the inner margin at the tree repair instead, which left an `in_data` path at -12.0 ps at global route.
-- The clean run's top (t20c) missed slew by 3.5 ps on one pin, an inverter behind `u_egress.packed_sector[707]`, an LVT flop whose QN also drives a long scan hop, so the swap stage had no stronger twin to give. t22 and t24 have no such pin, but nothing in the flow stops the case from coming back.
+- The clean run of f1b053f (t20c) missed slew by 3.5 ps on one pin, an inverter behind `u_egress.packed_sector[707]`, an LVT flop whose QN also drives a long scan hop, so the swap stage had no stronger twin to give. t22, t24 and t25c have no such pin, and the default flow has nothing that stops the case from coming back; the ECO stage (`TOP_ECO=1`) repaired it in trial t20e, which then signed off.
 - The `rst_n` path into the four ingress `in_ready` registers misses setup before routing (-39.5 ps at global route in t17, -29.5 ps in t15). `rst_n` must stay at the middle of the south edge, so its wire runs about 140 um up the plain channel and then to the west edge. A low-resistance layer for that wire, or the clearing of `in_ready` one cycle later, is proposed (design review, R3) and not yet tried.
-- The ECO stage with a new route stops on DRT-1231 at pins of nets that the repair did not touch (record *ECO route tries on e10 and t14, DRT-1231*). Not tried again in this round. The Vt swap stage now takes the last setup, hold and slew misses without a route, but it cannot add a cell, so a miss that needs one still has no stage.
+- The ECO stage routes only the nets that it changes. At the top (trial t20e) its first try ended six passes with 13 shorts, and the second try, which also routed the 26 nets of those shorts, routed clean; sign-off then passed (record *The clean run of cd57f22 (e14 and t25c), and ECO trials t20e and e14e*). It is not in the default flow (`TOP_ECO=0`, `ENGINE_ECO=0`), and at the engine (trial e14e) its second try stopped on 298 violations, mostly M1 and M2 spacing, after the first had stopped on DRT-1231; a third try by hand, with the nets of both lists, ended on 2 violations, and a fourth was still routing when this was written. Its SS budget sizing's take-back was run only in a session stopped before routing.
 - The port budget check: in the clean run (t20c) engine 2's sector outputs reach 265.2 ps against 220 (38 pins) and engine 0's 255.5 ps (10 pins), and three engine 2 inputs 203.8 ps against 180. With the sector registers at their pins and the sizing pass, t22 missed one figure (engine 1's `sector_valid`, 220.8 ps), and t24, with the FF budget repair on the global route's parasitics, passes 66 of 66. Delaying the capture clock instead (trials t20 and t21) cost as much at FF as it gave at SS and was taken out.
-- Design review S12 to S15 (the chain hops between gate parts, the FF budget margin on outputs, the swap stage's guard, hold at TT in the flow) and S22 (one port reference for both corners in the flow) are open; see the ninth and tenth reviews. The ECO stage still reads its SDC before its SPEF.
+- Design review S12 to S15 (the chain hops between gate parts, the FF budget margin on outputs, the swap stage's guard, hold at TT in the flow) and S22 (one port reference for both corners in the flow) are open; see the ninth and tenth reviews.
 - The engine's register spread at SS is 56.6 ps in e11 against the aim of about 40. The flat skew target (100 ps) does not need less.
 - The engine's scan hold margin also reaches each chain's first flop, which is fed from `scan_in` (design review, S3). e11 shows no miss there.
 - The farthest scan wire, from the south-west corner to engine 0, is about 318 um; with the even repeaters the top uses at most 226.4 ps of its 255 ps in t18 (design review, S5).
-- The engine did not repeat to the last cell in the clean run of 9de5175 (e12 against e11); the clean run of f1b053f (e13) gave e11's figures again. Trials t18 to t24 used e11's views, t18r e12's and t20c e13's.
+- The engine did not repeat to the last cell in the clean run of 9de5175 (e12 against e11); the clean runs of f1b053f (e13) and cd57f22 (e14) gave e11's figures again. Trials t18 to t24 used e11's views, t18r e12's, t20c and t20e e13's, and t25c e14's.
+- The top's swap and ECO stages read their SPEF without parasitics on the 222 channel nets until commit b7fb41f, since the channel repeaters carried the nets' names (1,001 STA-1652 warnings). Sign-off and the flat run read the final stage's SPEF, whose names were already apart. The swap made the same swaps with the names apart on t20c and t25c.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. What is left cannot change any port behaviour that the specification fixes:
 
   | level | mutant | why it survives |
