@@ -559,6 +559,16 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,637
      - `clean run of cd57f22 and ECO trials <clean_e14_t25c.rst>`_
+   * - e14e
+     - czc_engine
+     - ECO stage on e14's routed database; tries 1 and 2 stopped (DRT-1231, 298 violations), tries 3 and 4 by hand, the fourth routes clean; no swap, GDS or sign-off
+     - +0.2 (stage's own)
+     - --
+     - +8.6 (stage's own)
+     - --
+     - 0 router violations
+     - --
+     - `clean run of cd57f22 and ECO trials <clean_e14_t25c.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

@@ -210,9 +210,19 @@ with the nets of both lists (1,263 nets to route again):
 * Third try: 5,066 violations after the first pass, then 126, 98, 30,
   26 and 2 after the sixth, and FLW-14 on 2 violations naming 4 untouched
   nets.
-* Fourth try, with the 4 nets added (1,265 nets): 5,118 violations after
-  the first pass and 134 after the second; it was still routing when this
-  record was written.
+* Fourth try, with the 4 nets added (1,265 nets): 5,118, 134, 96, 30, 26,
+  26 and 0 violations after its sixth pass, 25 min::
+
+    nets routed again 1265
+    cells added 578
+    cells new or changed 587
+    setup -16.3 to 0.2 ps, hold -4.3 to 8.6 ps
+    slew violations 0 to 0
+
+  These are the stage's own figures, with SS and FF in one session, on
+  the routed database before the swap stage. The swap, GDS and sign-off
+  were not run on it, so e14e is not signed off, and the figures are not
+  comparable with e14's sign-off (+6.2 ps, +3.1 ps after the swap).
 
 Each try takes about 25 min and peaks at 26 GB. The make rule keeps two
 incremental tries before the full route; more tries were not put into it,

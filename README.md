@@ -46,7 +46,7 @@ The size estimate rested on about 4,500 flops an engine, and the engine holds ab
 - Trial t22 missed hold by 0.5 ps at FF from `out_ready` into `read_slot`, the spine's latest flop, against sign-off's FF port reference register, which arrives 73 ps before it. The flow picks one port reference for both corners and sign-off one a corner (design review, S22). t24 gives the registers that input ports reach the boundary hold margin at global route where setup allows, and meets hold; the cause, one reference for both corners, remains. Trial t23 had given input port paths the inner margin at the tree repair instead, which left an `in_data` path at -12.0 ps at global route.
 - The clean run of f1b053f (t20c) missed slew by 3.5 ps on one pin, an inverter behind `u_egress.packed_sector[707]`, an LVT flop whose QN also drives a long scan hop, so the swap stage had no stronger twin to give. t22, t24 and t25c have no such pin, and the default flow has nothing that stops the case from coming back; the ECO stage (`TOP_ECO=1`) repaired it in trial t20e, which then signed off.
 - The `rst_n` path into the four ingress `in_ready` registers misses setup before routing (-39.5 ps at global route in t17, -29.5 ps in t15). `rst_n` must stay at the middle of the south edge, so its wire runs about 140 um up the plain channel and then to the west edge. A low-resistance layer for that wire, or the clearing of `in_ready` one cycle later, is proposed (design review, R3) and not yet tried.
-- The ECO stage routes only the nets that it changes. At the top (trial t20e) its first try ended six passes with 13 shorts, and the second try, which also routed the 26 nets of those shorts, routed clean; sign-off then passed (record *The clean run of cd57f22 (e14 and t25c), and ECO trials t20e and e14e*). It is not in the default flow (`TOP_ECO=0`, `ENGINE_ECO=0`), and at the engine (trial e14e) its second try stopped on 298 violations, mostly M1 and M2 spacing, after the first had stopped on DRT-1231; a third try by hand, with the nets of both lists, ended on 2 violations, and a fourth was still routing when this was written. Its SS budget sizing's take-back was run only in a session stopped before routing.
+- The ECO stage routes only the nets that it changes. At the top (trial t20e) its first try ended six passes with 13 shorts, and the second try, which also routed the 26 nets of those shorts, routed clean; sign-off then passed (record *The clean run of cd57f22 (e14 and t25c), and ECO trials t20e and e14e*). It is not in the default flow (`TOP_ECO=0`, `ENGINE_ECO=0`), and at the engine (trial e14e) its second try stopped on 298 violations, mostly M1 and M2 spacing, after the first had stopped on DRT-1231; third and fourth tries by hand, with the nets of the earlier lists, ended on 2 and then 0 violations (setup -16.3 to +0.2 ps, hold -4.3 to +8.6 ps in the stage's own figures; not signed off). The make rule still falls back to a full route after two tries. Its SS budget sizing's take-back was run only in a session stopped before routing.
 - The port budget check: in the clean run (t20c) engine 2's sector outputs reach 265.2 ps against 220 (38 pins) and engine 0's 255.5 ps (10 pins), and three engine 2 inputs 203.8 ps against 180. With the sector registers at their pins and the sizing pass, t22 missed one figure (engine 1's `sector_valid`, 220.8 ps), and t24, with the FF budget repair on the global route's parasitics, passes 66 of 66. Delaying the capture clock instead (trials t20 and t21) cost as much at FF as it gave at SS and was taken out.
 - Design review S12 to S15 (the chain hops between gate parts, the FF budget margin on outputs, the swap stage's guard, hold at TT in the flow) and S22 (one port reference for both corners in the flow) are open; see the ninth and tenth reviews.
 - The engine's register spread at SS is 56.6 ps in e11 against the aim of about 40. The flat skew target (100 ps) does not need less.
