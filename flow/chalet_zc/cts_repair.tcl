@@ -37,7 +37,8 @@ report_worst_slack -min -digits 1
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
+source [file dirname $::env(LIBS_TCL)]/mirror.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 check_supplies

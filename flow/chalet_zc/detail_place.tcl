@@ -10,7 +10,8 @@ set_global_routing_layer_adjustment M2-$::env(TOP_MAX_LAYER) 0.25
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
+source [file dirname $::env(LIBS_TCL)]/mirror.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 check_supplies

@@ -130,7 +130,8 @@ channel_nets_fixed 0
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
+source [file dirname $::env(LIBS_TCL)]/mirror.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 check_supplies

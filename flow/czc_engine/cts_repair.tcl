@@ -36,7 +36,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-optimize_mirroring
+source [file dirname $::env(LIBS_TCL)]/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # REPORTS

@@ -6,7 +6,8 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN
 
 # LEGALISATION
 detailed_placement
-optimize_mirroring
+source [file dirname $::env(LIBS_TCL)]/mirror.tcl
+mirror_cells
 check_placement -verbose
 
 # REPORTS
