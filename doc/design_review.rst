@@ -4,9 +4,13 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was raised later by
-reading the plan against the requirements. Every finding that held is
-listed below with its fix and the test or run that covers it. The
-specification carries each fix.
+reading the plan against the requirements. The later reviews worked each
+change through the scripts and the run reports before or while it was
+first built. Every finding that held is listed below with its fix and the
+test or run that covers it, and the specification carries each fix.
+Identifiers are unique in this document. The seventh review's rows are
+numbered on from the first review's (R11 to R17), and the eighth review's
+first six rows on from the tenth review's (S25 to S30).
 
 First review
 ============
@@ -83,11 +87,9 @@ First review
      - major
      - The spine is budgeted from its register list, with a band of about
        30 um and a port block at each end.
-     - trial synthesis (29,759 spine cells) and the first global route,
-       which set the band at 40.2 um (run record: spine band height); at
-       40.2 um the routed top overflowed 1,351 at the band centre (run t6),
-       at 50 um 7 and 307 at global route (runs t7 and t8), and at 60 um
-       none (runs t9 and t10, run record: both levels to GDS, third pass)
+     - trial synthesis (29,759 spine cells) and global route. The band is
+       60 um since runs t9 and t10, after 40.2 and 50 um overflowed in
+       runs t6 to t8.
    * - R8
      - An SRAM pair draws about 3.9 W/mm2, and a bump pitch of 50 um
        gives 3.1 to 6.5% drop over it.
@@ -95,9 +97,8 @@ First review
      - Bumps at most 40 um apart per rail with a pair over every SRAM
        pair and metadata SRAM, and the 3% budget split 0.5% engine and
        2.5% top.
-     - signoff ir at both levels and the flat drop script (engine 0.227%
-       in run e6; the top's run t10 reads 30.8%, from two supply rails at
-       the band's edges with 9 vias each to the grid, open)
+     - signoff ir at both levels and the total drop check (e14 0.256%
+       plus t25c 1.714%, 1.970%)
    * - R9
      - An average cell area under-sized the engine outline.
      - minor
@@ -110,9 +111,9 @@ First review
      - Hold on the boundary bits is fixed on the spine side, and the
        spine's boundary registers are balanced to the engine port
        registers' mean arrival.
-     - FF hold in the flat timing run, hold-buffer area script (runs e6
-       and t10: hold from the engines into the spine misses by 63.5 ps at
-       FF, open; into the engines +34.5 ps; hold buffers 2.33%)
+     - FF hold in the flat timing run and the cell mix check (t10 missed
+       by 63.5 ps at FF out of the engines; t25c holds +3.1 ps at FF with
+       2.97% hold and budget cells)
 
 Second review
 =============
@@ -181,11 +182,9 @@ Third review
 ============
 
 The re-timed east path and the spine's clock taps were reviewed before
-they were built, by working concrete cases through each plan. The east
-path cases ran in simulation against a model of the new slots, and the
-clock cases used the arrivals and positions of run t10. Neither change is
-in a layout yet, so every row below names the run or test that will cover
-it and says where that is still to come.
+they were built, with the east path cases run in simulation against a
+model of the new slots and the clock cases worked on the arrivals and
+positions of run t10.
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +202,10 @@ it and says where that is still to come.
      - critical
      - The east register and its skid entry become two equal slots with
        registered read and write pointers. ``out_ready`` then reaches only
-       the pointer copies, the slot valid bits and the stall copies. Over
-       random, toggling and stall-and-release ``out_ready`` the port
-       sequence equals the old one in every cycle.
-     - bench runs with random ``out_ready``, ``stall`` and the
-       incompressible phase; sign-off setup at SS (not yet built)
+       the pointer copies, the slot valid bits and the stall copies.
+     - bench runs with random, toggling and stall-and-release
+       ``out_ready`` (the port sequence equals the old one in every
+       cycle); sign-off setup at SS (t25c +4.8 ps)
    * - T2
      - Pointer copies that power up apart show different slots in
        different slices for as long as the design runs, and a write
@@ -217,8 +215,8 @@ it and says where that is still to come.
        apart in synthesis. Assertions check that the copies agree, that
        an arriving sector finds its slot empty and that the packed valid
        bits fill from lane 0.
-     - bench run ``reset``, the four-state reset check, gate-level
-       simulation (not yet built)
+     - bench run ``reset``, the four-state reset check (22 of 22 on
+       t25c), gate-level simulation
    * - T3
      - The slot select adds 40 to 55 ps to the east outputs, whose worst
        slack is -27.2 ps in run t10, because the east registers lie in the
@@ -236,50 +234,51 @@ it and says where that is still to come.
      - Two spine taps where the H-tree's stubs leave the bar, each feeding
        the half of the band beside one engine column. Registers go to a
        tap by position, and each clock gate is cloned per half.
-     - tap report of the top (register count, range and insertion per
-       tap), flat timing (not yet built)
+     - tap report of the top and flat timing (t25c: 8 taps within
+       12.9 ps at SS)
    * - T5
      - The balancing delay cells stand at their first load, and the
        clock pins behind them see 83.6 ps slew at TT against 60 ps.
      - major
      - The delay goes at each subtree's root, and the tree and its repair
        are held to 60 ps of clock transition at TT.
-     - sign-off slew at TT, tap report (not yet built)
+     - sign-off slew at TT and the tap report (t25c passes)
    * - T6
      - The engine clock pins see 128 to 145 ps slew at SS, because one
        BUFx24 drives the bar and all four stubs and the trunk has no
        buffer. The engine's view was made with an ideal clock edge.
      - major
      - The trunk and the column junctions are buffered.
-     - tap report slew column, flat timing (not yet built)
+     - tap report slew column and flat timing (t25c: insertion 532.5 ps,
+       skew 62.7 ps at SS)
    * - T7
      - The H-tree was routed on M4 and M5 in run t10, not on M6 and M7.
      - minor
-     - The tree nets are held to M6 and M7, and a flow check fails on any
-       H-tree wire below M6.
-     - the H-tree layer report of global route (not yet built)
+     - The tree nets are held to M6 and M7, and the global route stage
+       reports any H-tree guide below M6 away from a pin as a miss.
+     - the H-tree layer report of global route (t25c: none below M6)
    * - T8
      - Port registers balanced to the engines' mean at FF miss the port
        skew window at SS, since delay cells and the tree scale apart.
      - major
      - Port registers are balanced to the top's own mean and checked at
        SS, TT and FF.
-     - sign-off port skew at every corner (not yet built)
+     - sign-off port skew at every corner (t25c passes)
    * - T9
      - With two subtrees, scan hops between them see 16 to 35 ps of
        unshared variation.
      - minor
      - Chains are stitched within one subtree, or the crossings take hold
        cells.
-     - sign-off hold in shift at FF, scan shift simulation (not yet built)
+     - sign-off hold in shift at FF, scan shift simulation (t25c: 4 of 4
+       spine chains)
 
 Fourth review
 =============
 
 The leaf buffers at the engine pins were reviewed after they were built
-and before any layout with them was routed, by working insertion, tap,
-slew, OCV and layer cases through the scripts with the library tables and
-the tree stage's reports of a copy of run h5. Rows F7 to F9 were found by
+and before a layout with them was routed, with the library tables and the
+tree stage's reports of a copy of run h5. Rows F7 to F9 were found by
 runs and tests of the same pass.
 
 .. list-table::
@@ -299,8 +298,8 @@ runs and tests of the same pass.
      - The tap and leaf buffers, which drive one light load each, are
        BUFx12f (about 8 ps faster at SS). Routing takes about 30 ps off
        the estimate.
-     - tree stage tap report (engine taps 272.2 to 263.7 ps); flat timing
-       on run t12 reads 599.8 ps, still over the limit
+     - tree stage tap report; flat timing insertion (t12 599.8 ps, t25c
+       532.5 ps)
    * - F2
      - The flat script's walk up from an engine pin asked for the pin's
        own driver on every pass, so a buffer on a leaf net would loop, and
@@ -324,8 +323,8 @@ runs and tests of the same pass.
      - minor
      - The budget lines are recounted (168 and 208 ps against 180 and
        220).
-     - port budget check on run t12 (26 of 66 figures outside, the
-       hold side at FF among them)
+     - port budget check (t12 26 of 66 figures outside, t25c 66 of 66
+       inside)
    * - F5
      - With the clock range at M6 and M7, every non-leaf net of the
        spine's own tree needs a via stack to M6, where the band's grid
@@ -422,11 +421,8 @@ Seventh review
 ==============
 
 The east read pointer branch, the south channel repeaters and the engine
-port budget repair were reviewed against the requirements while run t15,
-the first build with all three, was routing. The cases were worked through
-the scripts and the reports of runs t14 and t15 up to global route. Run
-t15 itself was built before the review, so it carries R1 and R6, whose
-fixes are committed but not yet built.
+port budget repair were reviewed while run t15, the first build with all
+three, was routing, on the scripts and the reports of runs t14 and t15.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +433,7 @@ fixes are committed but not yet built.
      - Severity
      - Fix
      - Covered by
-   * - R1
+   * - R11
      - The copies' root hangs on the east column net, so with its group
        delay buffer the column has a third spine load, and the flat
        timing check, which expects four spine taps on two column nets,
@@ -445,8 +441,8 @@ fixes are committed but not yet built.
      - major
      - The root hangs on the east gate branch, whose root already stands
        beside the tap.
-     - flat timing on t15 (fails); the next top build
-   * - R2
+     - flat timing tap count (five taps on t15, fails; met from t17 on)
+   * - R12
      - With the copies now early (about -19 ps against the mean at global
        route), ``out_ready`` into ``read_copy`` keeps +2.3 ps at global
        route, against +39.0 ps at t14's sign-off.
@@ -454,71 +450,73 @@ fixes are committed but not yet built.
      - Balance the copies to the mean plus 15 to 20 ps, inside the
        window, or size the ``out_ready`` port buffer.
      - sign-off setup of t15
-   * - R3
-     - The ``rst_n`` repeaters give nothing: setup repair removed them
-       once their nets were released, and the unbuffered channel wire
-       from the pin (27.2 fF, 75.9 ps) dominates. ``rst_n`` into
-       ``in_ready`` reads -29.5 ps at global route in t15.
+   * - R13
+     - Setup repair removed the ``rst_n`` repeaters, and the unbuffered
+       channel wire from the pin (27.2 fF, 75.9 ps) dominates. ``rst_n``
+       into ``in_ready`` reads -29.5 ps at global route in t15.
      - major
-     - Route the channel wires on a low-resistance layer. If that is not
-       enough, the ``rst_n`` pin position or the clearing of ``in_ready``
-       in the first reset cycle goes back to the plan, with a bench reset
-       run.
-     - open
-   * - R4
+     - None. No layer or RTL change was made, and the path meets setup
+       at sign-off. Closed.
+     - sign-off setup of the release run t26
+       (@@FIG:t26 setup at SS, ps@@); t25c signed off with every setup
+       item met (+4.8 ps)
+   * - R14
      - Setup repair without ``-skip_buffer_removal`` can remove any
-       channel repeater on a failing path (R3 is such a case).
+       channel repeater on a failing path (R13 is such a case).
      - minor
-     - Hold the repeater cells rather than the nets, or skip buffer
-       removal in those repairs.
-     - open
-   * - R5
+     - Open in code. The tree repair and global route stages still
+       remove buffers, since holding the channel nets through
+       ``repair_timing`` stopped it with ODB-0372 (t15). Only the ECO
+       stage, off by default, skips buffer removal. t25c's final netlist
+       keeps no ``rst_n`` channel repeater and meets setup.
+     - sign-off setup of the release run t26, as R13
+   * - R15
      - The channel change was judged on slack at placement (+35.5 ps on
        ``scan_out[6]``), while the misses are routed and flat (-38.4 ps at
-       t14's sign-off, -63.7 ps flat into engine 3). The 140 um channel
-       wire on M3 is left as it was.
+       t14's sign-off, -63.7 ps flat into engine 3).
      - major
-     - As R3: a low-resistance layer for the channel wires, judged on the
-       routed sign-off and flat timing.
-     - sign-off and flat timing of t15
-   * - R6
+     - No layer change was made. The channel is judged on the routed
+       sign-off and flat timing.
+     - sign-off and flat timing (t25c: setup +4.8 ps in both)
+   * - R16
      - The budget repair runs once, at the tree stage with placement
        parasitics. On t15's routed database 210 engine inputs are short at
        FF again (worst 33.8 ps against 40).
      - major
      - The repair is repeated after global route's hold repair and in the
        ECO stage.
-     - t15's ECO stage (696 cells, no pin short at FF afterwards); the
-       next top build for global route
-   * - R7
+     - t15's ECO stage (696 cells, no pin short at FF afterwards); port
+       budget check (t24 and t25c: 66 of 66)
+   * - R17
      - The hold buffer share counts only ``hold<N>``, while the budget
        repair adds about 1,600 delay cells (t15 reads 1.05% without them,
        about 3% with them).
      - minor
      - ``port_budget_<N>`` cells count as hold buffers in the cell mix
        check and the tap report.
-     - cell mix check on the next build
+     - cell mix check (t25c: hold and budget cells 2.97%)
 
-The cases that held: the copies and the slots they select share only the
-east column net, and the only path between the branches
-(``slot_valid`` into ``read_copy``) keeps its hold after repair; nothing
-is dont_touch during hold repair; shift hold on the scan inputs keeps at
-least 70 ps at FF; no ``scan_in`` pin is nearer than one repeater spacing
-(100.6 um at least); the repeaters sit ahead of the reset stages, so the
-release order is unchanged; the budget cells do not break the engine's SS
-input budget where the step holds them; and t15's global route has no
-overflow.
+The cases that held:
+
+- The copies and the slots they select share only the east column net,
+  and the one path between the branches (``slot_valid`` into
+  ``read_copy``) keeps its hold after repair.
+- Nothing is dont_touch during hold repair.
+- Shift hold on the scan inputs keeps at least 70 ps at FF.
+- No ``scan_in`` pin is nearer than one repeater spacing (100.6 um at
+  least).
+- The repeaters sit ahead of the reset stages, and the release order is
+  unchanged.
+- The budget cells keep the engine's SS input budget where the step holds
+  them.
+- t15's global route has no overflow.
 
 Eighth review
 =============
 
-The changes made for runs e11 and t17 were reviewed against the
-requirements while trial run t16 (the top on e10's views) was at its tree
-stage: the scan pins at the foot of the port blocks, the four ``rst_n``
-stage copies, the engine port registers moved to their pins, the top's
-inner hold margin and second slew repair, and the engine's scan hold
-margin. The cases were worked through the commits and the reports of
-runs t15, e10, e11 and t16.
+The changes made for runs e11 and t17 were reviewed while trial t16 was at
+its tree stage, on the commits and the reports of runs t15, e10, e11 and
+t16.
 
 .. list-table::
    :header-rows: 1
@@ -529,47 +527,46 @@ runs t15, e10, e11 and t16.
      - Severity
      - Fix
      - Covered by
-   * - S1
-     - With the sector registers at the engine pins, the tap split moved
-       into engine 0 and 2's register rows, their gate was cloned across
-       it, and ``spine_valid[0]``, not moved, stood about 150 um from its
-       gate's other registers: clock pin slew 162.4 ps at TT and the
-       largest insertion 632.5 ps at SS.
+   * - S25
+     - With the sector registers at the engine pins, their gate was
+       cloned across the tap split and ``spine_valid[0]``, not moved,
+       stood about 150 um from its gate's other registers (clock pin slew
+       162.4 ps at TT, largest insertion 632.5 ps at SS).
      - major
-     - The move is taken out again. Engine 2's sector output budget stays
-       open.
-     - tree stage of t16 (second try) and t17
-   * - S2
+     - The move is taken out for t17. The registers went back to their
+       pins with their gate and ``spine_valid`` in t22 (S10, S19).
+     - tree stage of t16 (second try) and t17; port budget check (t24
+       and t25c: 66 of 66)
+   * - S26
      - The spine chains' ``scan_out`` buffers stayed in the band, 200 um
        from their pins: -261.8 ps on ``scan_out[33]`` at the tree stage.
      - major
      - The buffers move to the foot of their pins, and a returning chain
        ends at the bottom of its last column.
      - tree stage of t17, sign-off setup
-   * - S3
+   * - S27
      - A chain's first flop is fed from ``scan_in`` and is also an SI pin,
        so the scan hold margin would give it more delay cells on a path
        that has 162 ps.
      - major
      - Open in code: the scan margin still applies to it at global route.
-       e11's route showed no ``scan_in`` path among its setup misses, and
-       the engine's sign-off judges it.
-     - engine sign-off setup of e11
-   * - S4
+     - engine sign-off setup (e11's route had no ``scan_in`` path among
+       its misses; e14 +6.2 ps)
+   * - S28
      - A 25 ps SI margin at the tree stage took 10,130 delay cells and
        6.8 ps of setup at global route.
      - major
      - The scan margin applies at global route only, at 15 ps. The last
        misses are taken by the threshold swap stage.
      - e11 (540 SI cells at global route)
-   * - S5
+   * - S29
      - The farthest ``scan_in`` route, from the south-west corner to engine
        0, is 317 um against 306 um from the channel, with 255 ps allowed.
      - major
      - Repeaters stand in the port block's rows all along it. Judged on
        routed timing.
      - sign-off setup of t17, flat timing, port budget
-   * - S6
+   * - S30
      - Hold repair gives ``scan_in`` only what the engine's view asks for,
        not the 60 ps that the engine assumes in mode shift.
      - major
@@ -580,7 +577,7 @@ runs t15, e10, e11 and t16.
      - A moved sector register drives the whole wire into the compaction
        logic from an SDFHx1.
      - minor
-     - Void with S1.
+     - Void with S25.
      - none
    * - S8
      - The specification still placed the scan pins in the channel, gave
@@ -590,25 +587,22 @@ runs t15, e10, e11 and t16.
      - Text corrected (210 to 320 um, copies placed by the placer).
      - specification
 
-The cases that held: the plan and the requirements put the scan pins on
-the south edge without fixing their place on it, and the floorplan check
-still passes; the reset release order and the clearing of ``in_ready`` are
-unchanged, since ``ready_allow`` keeps the original stage 1; the five
-stage 1 registers keep their names through synthesis, so equivalence can
-pair them; the boundary hold margin is the same total as before.
+The cases that held:
+
+- The plan and the requirements put the scan pins on the south edge
+  without fixing their place on it, and the floorplan check still passes.
+- The reset release order and the clearing of ``in_ready`` are unchanged,
+  since ``ready_allow`` keeps the original stage 1.
+- The five stage 1 registers keep their names through synthesis, so
+  equivalence can pair them.
+- The boundary hold margin is the same total as before.
 
 Ninth review
 ============
 
-The changes made for runs t18 and t19 were reviewed against the
-requirements while t19 was at global route: the Vt swap stage's guard read
-after each swap, the engine scan wires, the sector output registers at
-their engine pins with their gate and ``spine_valid``, the clock gates
-split into parts of 40 um, the global route slew and budget margins, the
-hold margin on the spine chains' first flops, and the SDC read after the
-parasitics in the swap and final stages. The cases were worked through
-the commits and the reports of runs t17, t18, trial t18x and t19 up to
-global route.
+The changes made for runs t18 and t19 were reviewed while t19 was at
+global route, on the commits and the reports of runs t17, t18, trial t18x
+and t19.
 
 .. list-table::
    :header-rows: 1
@@ -620,68 +614,75 @@ global route.
      - Fix
      - Covered by
    * - S9
-     - The repair stages (tree repair, global route, ECO) still read the
-       SDC before the parasitics, so their port reference register is
-       picked from arrivals without wires, as the swap and final stages'
-       was when t18's ``scan_in[34]`` read 3.9 ps better than sign-off.
-       Sign-off also picks one register a corner, the flow one for both.
+     - The tree repair, global route and ECO stages read the SDC before
+       the parasitics, so their port reference register is picked from
+       arrivals without wires (in t18's swap stage ``scan_in[34]`` read
+       3.9 ps better than at sign-off).
      - major
-     - Fixed for the tree repair and global route stages (commit f1b053f):
-       the SDC is read again after each estimate and the chosen register is
-       printed. The ECO stage, which is off, still reads it before its
-       SPEF. See S22 for the corners.
+     - The SDC is read again after each estimate in the tree repair and
+       global route stages (commit f1b053f) and after the SPEF in the ECO
+       stage (commit 7ef55a3), and the chosen register is printed. See
+       S22 for the corners.
      - sign-off hold at SS and FF on port paths (clean run of f1b053f)
    * - S10
-     - The gate moved with ``spine_valid`` also takes ``spine_reset``, whose
-       net then reaches the four engines' pin rows: setup from
+     - The gate moved with ``spine_valid`` also takes ``spine_reset``,
+       whose net then reaches the four engines' pin rows. Setup from
        ``u_reset_pipe.stage3`` into stream 0's ingress control flops reads
-       -48.2 ps at t19's global route (35 endpoints), where t18x, without
-       the gate move, had none among its 20 worst paths.
+       -48.2 ps at t19's global route (35 endpoints).
      - major
-     - Routing took setup to +7.9 ps in t19, but t19 signed off worse than t18
-       (S17), so the move is taken out again. In t22 the moved gates take a
-       branch of ``spine_reset`` of their own, from a buffer beside the reset
-       pipe, and no reset path is among its 20 worst at global route.
-     - t19 and t22 routed and sign-off setup
+     - The moved gates take a branch of ``spine_reset`` of their own, from
+       a buffer beside the reset pipe (t22). The move had been taken out
+       after t19 (S17).
+     - t19 and t22 routed and sign-off setup (t22: no reset path among
+       the 20 worst at global route)
    * - S11
-     - ``spine_valid`` and the sector registers now drive the compaction
+     - ``spine_valid`` and the sector registers drive the compaction
        logic from the engines' pin rows, about 250 um from the egress for
-       engines 0 and 2: ``spine_valid[2]`` into ``packed_sector[591]`` read
-       -12.4 ps before repair at t18x's global route and +9.1 ps after it.
+       engines 0 and 2 (``spine_valid[2]`` into ``packed_sector[591]``
+       read -12.4 ps before repair at t18x's global route).
      - major
-     - t19's routed setup was +7.9 ps. Void while the move is taken out.
-     - t19 routed and sign-off setup
+     - None needed. The registers stand at their pins again since t22,
+       and the paths meet setup after routing.
+     - t19 routed setup (+7.9 ps); sign-off setup of t22, t24 and t25c
    * - S12
      - Chains are stitched by clock gate before the gates are split into
        parts, so a chain crosses between parts of one gate, whose arrivals
        differ by up to 24.2 ps at SS (t19 tree stage). Hold buffers at the
        tree repair rose from 411 (t18) to 577 (t19).
      - minor
-     - Open. Cut the parts at the stitch's column edges, or stitch by part.
-     - sign-off shift hold
+     - Void. The parts were taken out (S17, commit a05ba33), and no stage
+       splits a gate into parts. A gate cloned across the tap split is
+       T9's case.
+     - sign-off shift hold of the release run t26
+       (@@FIG:t26 worst shift hold, ps@@)
    * - S13
      - The 12 ps FF budget margin was derived from inputs (-8.6 ps from
        global route to sign-off in t18), but it also applies to outputs,
        which rose by 2.4 ps; t19 put 1,337 budget cells in at global route.
      - minor
-     - Open. Keep 12 ps for inputs and 5 ps for outputs.
+     - Open. The proposed split (12 ps for inputs, 5 ps for outputs) was
+       not made. The margin costs area only, since the port budget check
+       passes 66 of 66 and hold and budget cells stay at 2.97% of cell
+       area against 10% (t25c).
      - port budget check, cell mix
    * - S14
-     - The swap stage's guard took no swap back in t18s or t18, yet the last
-       setup pass still found 4 cells under target after the hold pass.
-       A twin's input pin capacitance changes its driver's delay to other
-       loads, and the slew swaps are not read again. The stage fails only
-       when the worst slack ends worse than the routed database's.
+     - The swap stage's guard took no swap back in t18s or t18, yet the
+       last setup pass still found 4 cells under target after the hold
+       pass, because a twin's input pin capacitance changes its driver's
+       delay to other loads and the slew swaps are not read again.
      - minor
-     - Open. Guard the drivers of the swapped cell's inputs too, and fail on
-       any endpoint newly under target.
+     - Open. The proposed fix (guard the drivers of the swapped cell's
+       inputs too, and fail on any endpoint newly under target) is not
+       made. ``vt_swap.tcl`` still guards only the swapped cell's outputs
+       and fails only on a worse worst slack or slew count.
      - swap stage report
    * - S15
      - The flow never judges hold at TT, where t18 also missed by 0.2 ps
        on its own TT reference register.
      - minor
-     - Open.
-     - sign-off hold at TT
+     - Open in the flow, which repairs hold at SS and FF only. Sign-off
+       judges TT.
+     - sign-off hold at TT (t25c +7.1 ps)
    * - S16
      - t19's tree repair ran with the hold repair script from before the
        spine chains' first flops joined the boundary margin (1,252 clock
@@ -690,39 +691,36 @@ global route.
      - Stated in t19's record. The next build reruns from the tree repair.
      - t19 record
    * - S17
-     - (found in t19's sign-off) The tree stage moves the sector gates and
-       their parts about 180 um west after ``scan_en`` was buffered for the
-       gates' old places, so one ``scan_en`` branch reached them: slew
-       0.354 ns at SS on three SE pins. The flat tap spread rose to 15.8 ps.
+     - (found in t19's sign-off) The tree stage moved the sector gates
+       and their parts about 180 um west after ``scan_en`` was buffered for
+       their old places, so three SE pins saw 0.354 ns of slew at SS and
+       the flat tap spread rose to 15.8 ps.
      - major
      - The move and the parts are taken out (commit a05ba33). The gates
-       now move with their registers at the repair stage (commit fa56fc7),
-       and t22 signed off with no slew miss. Its flat run reads a tap
-       spread of 13.2 ps at SS (limit 15).
-     - t19 and t22 sign-off electrical, flat timing
+       now move with their registers at the repair stage (commit fa56fc7).
+     - t19 and t22 sign-off electrical (t22: no slew miss), flat timing
+       (t22: tap spread 13.2 ps at SS, limit 15)
 
-The cases that held: the scan wires take 58 to 76 um steps, the top's
-share of the scan budget is at most 226.4 ps of 255 at SS in t18 and the
-FF minimum 79.8 ps of 60, and the 68 port buffers at the port blocks' foot
-stand in three rows without crowding; in t19 at global route the engines'
-sector outputs use at most 214.3 ps of their 220, with 4.18% hold and
-budget cells against the 10% limit; the gate parts keep the port
-registers within -19.6 to +23.7 ps of their mean at SS, the largest
-insertion at 564.9 ps and the clock pin slew at 52.9 ps at TT (limit 60);
-the first flop margin reached all four spine chains at the cost of one
-hold cell on their D paths; and nothing in the swap or final stage needs
-the SDC before the parasitics are read.
+The cases that held:
+
+- The scan wires take steps of 58 to 76 um, and the 68 port buffers at
+  the port blocks' foot stand in three rows without crowding.
+- The top uses at most 226.4 ps of its 255 ps scan budget at SS in t18,
+  and the FF minimum is 79.8 ps against 60.
+- At t19's global route the hold and budget cells are 4.18% of cell area
+  against the 10% limit, and with the gate parts the largest insertion is
+  564.9 ps.
+- The first flop margin reached all four spine chains at the cost of one
+  hold cell on their D paths.
+- Nothing in the swap or final stage needs the SDC before the parasitics
+  are read.
 
 Tenth review
 ============
 
 The changes made after the clean run of 9de5175 were reviewed while trial
-t20 ran: the SDC read again after each parasitics estimate, delay ahead of
-the clock gate of the sector registers that capture engine 0's and engine
-2's outputs (t20), and a sizing pass for port budget figures over their SS
-limit. The cases were worked on the clean run's sign-off database (t18r)
-with OpenSTA, and on t20's tree stage reports. The rows give what was done
-with each finding in trials t21 and t22 afterwards.
+t20 ran, on the clean run's sign-off database (t18r) with OpenSTA and on
+t20's tree stage reports. The fixes are those of trials t21 and t22.
 
 .. list-table::
    :header-rows: 1
@@ -735,38 +733,32 @@ with each finding in trials t21 and t22 afterwards.
      - Covered by
    * - S18
      - t20's tree repair stopped with ``EST-0104`` (inconsistent
-       parasitics state) in the sixth pass of the FF budget repair, which
-       t18r's tree repair never reached. The gate delay had raised the
-       outputs short at FF from 910 (worst -45.5 ps) to 1,051 (worst
-       -73.9 ps).
+       parasitics state) in the sixth pass of the FF budget repair, after
+       the gate delay had raised the outputs short at FF from 910 (worst
+       -45.5 ps) to 1,051 (worst -73.9 ps).
      - critical
-     - The delay is taken out (S19). The FF budget repair estimates again
-       after any take-back. t22's repair stage later stopped on the same
-       error where new nets made through OpenDB met ``buffer_ports``, and
-       an estimate after those edits cleared it. The call that raised the
-       error in t20 was not found.
+     - The delay is taken out (S19), and the FF budget repair estimates
+       again after any take-back. The tool's cause was not found.
      - t22 tree repair and repair stage logs
    * - S19
      - Delay ahead of the whole gate also delays the registers beside the
-       engine's pins, whose outputs have 8.8 to 82 ps at FF in t18r. Two
-       buffers take about 47.8 ps from the SS figure and 31.6 ps from the
-       FF figure, and FF repair cells cost about twice their FF delay at
-       SS, so 107 of 437 delayed pins would end worse at SS.
+       engine's pins (8.8 to 82 ps at FF in t18r), and FF repair cells
+       cost about twice their FF delay at SS, so 107 of 437 delayed pins
+       would end worse at SS.
      - major
-     - t21 put the delay on leaves alone, where every captured output kept
-       12 ps at FF. Only one of engine 2's 14 late leaves had that room at
-       the tree stage, and its tree repair read engine 2's outputs at up to
-       253.9 ps (25 pins over), so the delay was taken out. t22 places the
-       sector registers at their pins instead, with their clock gate and
-       a ``spine_reset`` branch (S10).
+     - The delay is taken out after t21, whose delay on leaves alone still
+       left 25 of engine 2's outputs over. t22 places the sector registers
+       at their pins instead, with their clock gate and a ``spine_reset``
+       branch (S10).
      - port budget check on t22
    * - S20
      - The sizing pass keeps sizes that gained nothing (149 resized, 72 of
        88 pins left as they were on t18's tree database), and it could
        resize the FF repair's own cells.
      - minor
-     - Delay and hold cells are now skipped. Sizes that gain nothing stay
-       and are not taken back.
+     - Delay and hold cells are skipped. Sizes that gain nothing stay in
+       the tree repair and global route stages and are taken back in the
+       ECO stage (commit cbe45bb).
      - global route log, cell report
    * - S21
      - A stage stamp did not list a script that the stage sources
@@ -780,12 +772,13 @@ with each finding in trials t21 and t22 afterwards.
        slot register at FF). On an SS session of the flow's SPEF
        ``scan_in[34]`` read +1.5 ps of hold, where sign-off read -0.7 ps.
      - minor
-     - Open at its cause. The spine chains' first flops keep the 10 ps
-       boundary margin (commit c30e7ef), and at global route the registers
-       that input ports reach take it too where setup allows (commit
-       4ba5d58). t22 missed hold by 0.5 ps at FF on ``out_ready`` into
-       ``read_slot`` without it, and t24 met hold with it.
-     - sign-off hold at SS and FF on port paths (t24)
+     - Open at its cause. The boundary hold margin covers it on the spine
+       chains' first flops (commit c30e7ef) and, where setup allows, on
+       the registers that input ports reach (commit 4ba5d58). Without the
+       latter t22 missed hold by 0.5 ps at FF on ``out_ready`` into
+       ``read_slot``.
+     - sign-off hold at SS and FF on port paths (t24 and t25c: +3.1 ps
+       at FF)
    * - S23
      - The specification's clocking section still said every spine group
        is balanced to the engines' mean.
@@ -802,12 +795,16 @@ with each finding in trials t21 and t22 afterwards.
        keeps the SS outputs 5 ps under their limit.
      - port budget check
 
-The cases that held: after the second read nothing names the first
-reference register; the clock gate enables of the delayed groups keep
-over 120 ps of setup at SS and about 185 ps of hold at FF; the compaction
-logic keeps about 69 ps of setup from the delayed registers; five scan
-hops into them lose up to 20 ps of hold at FF, which the hold repair
-covers; with two buffers the flat skew comes to about 97.6 ps against 100
-and the insertion to about 560 ps against 590; and the sizing pass took
-the engine inputs over 180 ps at the tree repair from 5 to 1 without
-touching their FF figures.
+The cases that held:
+
+- After the second read nothing names the first reference register.
+- With t20's gate delay, since taken out, the delayed groups' gate
+  enables keep over 120 ps of setup at SS and about 185 ps of hold at FF,
+  and the compaction logic keeps about 69 ps of setup from the delayed
+  registers.
+- Five scan hops into the delayed registers lose up to 20 ps of hold at
+  FF, which the hold repair covers.
+- With two delay buffers the flat skew comes to about 97.6 ps against 100
+  and the insertion to about 560 ps against 590.
+- The sizing pass took the engine inputs over 180 ps at the tree repair
+  from 5 to 1 without touching their FF figures.

@@ -233,7 +233,7 @@ Not done and weaknesses
 
 * The head commits were not built by one ``make signoff`` from a clean
   checkout (see above for what was compared instead).
-* Design review S12 to S15, S22 and R3 stay open.
+* Design review S12 to S15, S22 and R13 stay open.
 * The ECO stage's SS budget sizing was run on t20e before its take-back
   was added; the take-back was seen only in a session that stopped before
   routing.

@@ -77,7 +77,7 @@ Flat timing
      - pass
 
 The fifth tap is the read pointer branch's delay buffer on the east
-column net. The seventh review found it before the run ended (R1), and
+column net. The seventh review found it before the run ended (R11), and
 the branch now hangs on the east gate branch, which has not been built.
 
 ECO
@@ -101,7 +101,7 @@ figures (t14: 37). The FF outputs of the engines now hold (t14: up to
 
 * FF inputs down to 33.8 ps against 40 (108, 15, 85 and 3 pins of
   engines 0 to 3). The step left every input at 45.0 ps or more at the
-  tree stage, and the routes took the margin (review finding R6).
+  tree stage, and the routes took the margin (review finding R16).
 * ``rst_n`` of engines 1 and 3 at 266.7 and 265.2 ps against 180 at SS,
   from one reset register for four engines.
 * ``sector_addr`` and ``sector_data`` of engine 2 up to 280.0 ps against
