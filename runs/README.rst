@@ -2,6 +2,11 @@
 Runs
 ====
 
+Release 1.1 is commit 1c2a4ce, with runs e16 and t27 of its release run
+(record `Release 1.1 run, e16 and t27 <release_1_1_e16_t27.rst>`_).
+Release 1.0 is commit 25e5547, with runs e9 and t13, not signed off
+(record `Release 1.0 run, e9 and t13 <release_1_0_e9_t13.rst>`_).
+
 Each row is a run that decided something. Figures are at SS with 5% OCV and
 27 ps setup uncertainty, with ideal clocks before the clock tree. A dash is
 a figure that the stage does not produce yet.
@@ -569,6 +574,46 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - --
      - `clean run of cd57f22 and ECO trials <clean_e14_t25c.rst>`_
+   * - e15
+     - czc_engine
+     - clean run of 3255c8c (own mirroring pass) from an empty build folder; GDS and sign-off (PASS)
+     - +9.3
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 router violations
+     - 8,331
+     - `clean run of 3255c8c <clean_e15_t26.rst>`_
+   * - t26
+     - chalet_zc
+     - clean run of 3255c8c on e15's views; GDS and sign-off (FAIL: slew 0.328 ns on two pins of one net); port budget 63 of 66
+     - +6.7
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router violations
+     - 7,717
+     - `clean run of 3255c8c <clean_e15_t26.rst>`_
+   * - e16
+     - czc_engine
+     - release run of release 1.1 (1c2a4ce) from an empty build folder; GDS and sign-off (PASS), --release PASS
+     - +6.9
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 8,341
+     - `release 1.1 run <release_1_1_e16_t27.rst>`_
+   * - t27
+     - chalet_zc
+     - release run of release 1.1 on e16's views; GDS and sign-off (PASS), --release PASS, every own check passes
+     - +10.6
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 router violations
+     - 7,709
+     - `release 1.1 run <release_1_1_e16_t27.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's

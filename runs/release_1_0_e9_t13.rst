@@ -182,3 +182,112 @@ Not done
   branch's root away from its tap, in this run. Both are built in later
   commits and measured in run t14.
 * 25 of 66 port budget figures stay outside the engine's budgets.
+
+Figures and open items of release 1.0
+=====================================
+
+This section was moved here unchanged from the integration notes
+(Chalet-ZC integration) when they were rewritten for release 1.1.
+
+The figures come from runs e9 (engine) and t13 (top) of release 1.0, whose
+views were built by ``make views`` inside the release run (record
+*Release 1.0 run, e9 and t13*). The port budget and flat timing figures
+come from ``make port-budget`` and ``make flat-timing`` in the same run.
+No chip level tool has read the views yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 40 8 8
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+     - Status
+   * - Flat timing over both levels: insertion, skew, tap spread at SS
+     - 590, 100, 15 ps
+     - 611.4, 118.7, 45.6 ps (FF 346.8, 87.4, 33.2 ps)
+     - e9, t13
+     - open
+   * - Engine taps at SS and FF (from the ``clk`` pin)
+     -
+     - 202.8 to 234.2 ps; 111.6 to 134.9 ps (the east engines later)
+     - t13
+     -
+   * - Engine register insertion behind its ``clk`` pin, SS and FF
+     -
+     - 295.4 to 356.6 ps, mean 316.0; 149.7 to 195.0 ps, mean 163.1
+     - e9
+     -
+   * - Flat timing: setup at SS, hold at SS and FF
+     - 0
+     - -55.2 ps (``out_data``), -50.8 ps into an engine's first scan
+       flop in mode func; -35.9 and -29.8 ps (engine sector outputs into
+       the spine, the spine sector register into the packed sector
+       register)
+     - e9, t13
+     - open
+   * - Top setup at SS, output setup at SS, hold at FF
+     - 0
+     - -17.4 ps (5 endpoints, ``scan_in`` in mode func); -55.2 ps (647,
+       ``out_data``); -29.8 ps (403)
+     - t13
+     - open
+   * - Top port register skew at SS; clock pin slew at TT
+     - 44.45 ps; 60 ps
+     - 58.9 ps (140 registers); 164.8 ps on 6 pins
+     - t13
+     - open
+   * - Top slew at SS
+     - 0.32 ns
+     - 0.417 ns, 21 pins
+     - t13
+     - open
+   * - Top DRC, LVS
+     - none
+     - no judged marker; LVS passes
+     - t13
+     - met
+   * - Static drop, engine; top; both levels
+     - 0.5%; 2.5%; 3%
+     - 0.227%; 1.711%; 1.937% (estimates)
+     - e9, t13
+     - met
+   * - Engine setup at SS, hold at FF, clock pin slew at TT
+     - 0; 0; 60 ps
+     - -16.6 ps (11 endpoints); -2.3 ps (7); 105.8 ps (3 pins)
+     - e9
+     - open
+   * - Engine compare against the RTL
+     - every item
+     - passes
+     - e9
+     - met
+   * - Engine sign-off, which the top's levels check needs
+     - SIGNOFF PASS
+     - SIGNOFF OPEN
+     - e9
+     - open
+   * - Engine pin budgets at the top (``make port-budget``)
+     - inside every budget
+     - 25 of 66 figures outside: ``sector_stall`` up to 285.2 ps against
+       180 at SS; scan pins up to 742.3 ps against 700 in mode func;
+       inputs down to 25.6 ps against 40 at FF; outputs down to -80.4 ps
+       against 0 at FF
+     - e9, t13
+     - open
+
+Notes on the rows above:
+
+* The port budget rows are misses against the engines' budgets, not
+  negative slack by themselves. The hold side at FF shows up as slack in
+  flat timing (-29.8 ps on the sector paths).
+* The top's east outputs miss because the east slots and their selects
+  sit in the middle of the band in t13. Run t14 fences them into the east
+  port block (record *East port block and east clock branch*).
+* The east engines' taps arrive 31 ps after the west ones in t13, because
+  the east column also drives the east gate branch's root, 44 um from its
+  tap. Run t14 holds the root beside its tap.
+* The release run has no ECO stage at either level, so the last hold
+  misses stand as routed. The signed-off build (cd57f22) has none either;
+  its swap stage took the last misses without a new route.
