@@ -457,9 +457,9 @@ three, was routing, on the scripts and the reports of runs t14 and t15.
      - major
      - None. No layer or RTL change was made, and the path meets setup
        at sign-off. Closed.
-     - sign-off setup of the release run t26
-       (@@FIG:t26 setup at SS, ps@@); t25c signed off with every setup
-       item met (+4.8 ps)
+     - sign-off setup of the release run t27 (every setup item met,
+       worst +10.6 ps); ``rst_n`` into ``in_ready`` reads +58.2 ps at SS
+       on t27's final database and SPEF in the flow's own timing
    * - R14
      - Setup repair without ``-skip_buffer_removal`` can remove any
        channel repeater on a failing path (R13 is such a case).
@@ -469,7 +469,7 @@ three, was routing, on the scripts and the reports of runs t14 and t15.
        ``repair_timing`` stopped it with ODB-0372 (t15). Only the ECO
        stage, off by default, skips buffer removal. t25c's final netlist
        keeps no ``rst_n`` channel repeater and meets setup.
-     - sign-off setup of the release run t26, as R13
+     - sign-off setup of the release run t27, as R13
    * - R15
      - The channel change was judged on slack at placement (+35.5 ps on
        ``scan_out[6]``), while the misses are routed and flat (-38.4 ps at
@@ -653,8 +653,8 @@ and t19.
      - Void. The parts were taken out (S17, commit a05ba33), and no stage
        splits a gate into parts. A gate cloned across the tap split is
        T9's case.
-     - sign-off shift hold of the release run t26
-       (@@FIG:t26 worst shift hold, ps@@)
+     - sign-off shift hold of the release run t27 (+2.8 ps at FF,
+       +7.0 ps at TT, +13.4 ps at SS)
    * - S13
      - The 12 ps FF budget margin was derived from inputs (-8.6 ps from
        global route to sign-off in t18), but it also applies to outputs,
@@ -663,7 +663,7 @@ and t19.
      - Open. The proposed split (12 ps for inputs, 5 ps for outputs) was
        not made. The margin costs area only, since the port budget check
        passes 66 of 66 and hold and budget cells stay at 2.97% of cell
-       area against 10% (t25c).
+       area against 10% (t25c and the release run t27).
      - port budget check, cell mix
    * - S14
      - The swap stage's guard took no swap back in t18s or t18, yet the
@@ -682,7 +682,7 @@ and t19.
      - minor
      - Open in the flow, which repairs hold at SS and FF only. Sign-off
        judges TT.
-     - sign-off hold at TT (t25c +7.1 ps)
+     - sign-off hold at TT (t25c +7.1 ps, release run t27 +7.0 ps)
    * - S16
      - t19's tree repair ran with the hold repair script from before the
        spine chains' first flops joined the boundary margin (1,252 clock
