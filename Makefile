@@ -68,12 +68,13 @@ ENGINE_FILL_CELLS       ?= $(foreach vt,$(VT_TAGS),$(foreach size,x10 x6 x4 x2 x
 # Routing results repeat only at the same thread count.
 ROUTE_THREADS           ?= 12
 # The ECO stage routes only the nets that it changes. Where the router stops on DRT-1231, or ends its
-# passes with violations, a second try also routes the nets that it named, and a third routes every
-# net again on its guides.
+# passes with violations, the next try also routes the nets that it named. The stage fails with the
+# list once a try names no new net, or after ENGINE_ECO_TRIES tries.
 # ENGINE_ECO=0 takes the final database straight from detailed routing.
 ENGINE_ECO              ?= 0
 # Passes of the ECO stage's detailed route before the nets of any violation left are routed again.
 ENGINE_ECO_ROUTE_PASSES ?= 6
+ENGINE_ECO_TRIES        ?= 8
 ENGINE_ROUTED           := $(if $(filter 1,$(ENGINE_ECO)),6_3_eco,6_2_route)
 # The threshold swap stage takes the last setup and hold misses without a new route.
 ENGINE_SWAP             ?= 1
@@ -185,11 +186,14 @@ $(ENGINE_OUT)/6_2_route.odb: $(ENGINE_OUT)/6_1_grt.odb $(ENGINE_STAMP)/route.has
 $(ENGINE_OUT)/6_3_eco.odb: $(ENGINE_OUT)/6_2_route.odb $(ENGINE_STAMP)/eco.hash
 	$(call run_stage,ECO_PHASE=extract $(OPENROAD) flow/czc_engine/eco.tcl,6_3_eco_extract)
 	rm -f $(ENGINE_RPT)/6_3_eco_stranded_nets.txt
-	for try in 1 2; do \
-	  $(call run_stage,ECO_PHASE=repair ECO_ROUTE=incremental ECO_ROUTE_PASSES=$(ENGINE_ECO_ROUTE_PASSES) $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_$$try) && exit 0; \
+	listed=0; for try in $$(seq 1 $(ENGINE_ECO_TRIES)); do \
+	  $(call run_stage,ECO_PHASE=repair ECO_ROUTE_PASSES=$(ENGINE_ECO_ROUTE_PASSES) $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_$$try) && exit 0; \
 	  grep -q 'FLW-0014' $(ENGINE_LOG)/6_3_eco_$$try.log || exit 1; \
+	  named=$$(sort -u $(ENGINE_RPT)/6_3_eco_stranded_nets.txt | wc -l); \
+	  [ $$named -gt $$listed ] || break; \
+	  listed=$$named; \
 	done; \
-	$(call run_stage,ECO_PHASE=repair ECO_ROUTE=full $(OPENROAD_ROUTE) flow/czc_engine/eco.tcl,6_3_eco_full)
+	echo "eco: no clean route after try $$try; nets still named:"; sort -u $(ENGINE_RPT)/6_3_eco_stranded_nets.txt; exit 1
 
 $(ENGINE_OUT)/6_3_swap.odb: $(ENGINE_OUT)/$(ENGINE_ROUTED).odb $(ENGINE_STAMP)/swap.hash
 	$(call run_stage,SWAP_PHASE=extract SWAP_INPUT=$(ENGINE_ROUTED) $(OPENROAD) flow/czc_engine/swap.tcl,6_3_swap_extract)

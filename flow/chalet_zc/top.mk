@@ -43,6 +43,7 @@ TOP_ROUTE_THREADS ?= 12
 TOP_ECO ?= 0
 # Passes of the ECO stage's detailed route before the nets of any violation left are routed again.
 TOP_ECO_ROUTE_PASSES ?= 6
+TOP_ECO_TRIES ?= 8
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_route)
 # The threshold swap stage takes the last setup, hold and slew misses without a new route.
 TOP_SWAP ?= 1
@@ -204,16 +205,19 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/5_1_grt.odb $(TOP_OUT)/stamps/detail_route.ha
 # ECO
 # The last setup, hold and slew misses are repaired on the routed database with extracted
 # parasitics, and only the nets that the repair changed are routed again. Where the router stops
-# on DRT-1231, or ends its passes with violations, a second try also routes the nets that it named,
-# and a third every net on its guides.
+# on DRT-1231, or ends its passes with violations, the next try also routes the nets that it named.
+# The stage fails with the list once a try names no new net, or after TOP_ECO_TRIES tries.
 $(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_OUT)/stamps/eco.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/eco.tcl,5_3_eco_extract,ECO_PHASE=extract)
 	rm -f $(TOP_OUT)/reports/5_3_eco_stranded_nets.txt
-	for try in 1 2; do \
-	  ( $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE=incremental ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_$$try) ) && exit 0; \
+	listed=0; for try in $$(seq 1 $(TOP_ECO_TRIES)); do \
+	  ( $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_$$try) ) && exit 0; \
 	  grep -q 'FLW-0014' $(TOP_OUT)/logs/5_3_eco_$$try.log || exit 1; \
+	  named=$$(sort -u $(TOP_OUT)/reports/5_3_eco_stranded_nets.txt | wc -l); \
+	  [ $$named -gt $$listed ] || break; \
+	  listed=$$named; \
 	done; \
-	$(call top_run,$(TOP_ENV) TOP_INPUT_DB=$< ECO_PHASE=repair ECO_ROUTE=full openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW_DIR)/eco.tcl,5_3_eco_full)
+	echo "eco: no clean route after try $$try; nets still named:"; sort -u $(TOP_OUT)/reports/5_3_eco_stranded_nets.txt; exit 1
 
 # THRESHOLD SWAP
 $(TOP_OUT)/5_4_swap.odb: $(TOP_OUT)/$(TOP_ROUTED).odb $(TOP_OUT)/stamps/swap.hash

@@ -85,10 +85,6 @@ proc eco_changed_nets {} {
 # detailed routing saved as the untouched nets' congestion and writes new guides for the changed
 # nets. Every net that keeps its wire then loses its guides, because the detailed router routes
 # every net that has guides, over its old wires, which is a full route.
-#
-# With ECO_ROUTE=full, every net loses its wire after the incremental global route and keeps its
-# guides, and the detailed route is a full one on the guides. The stage's make rule takes that
-# second try when the first stops with FLW-14 below.
 proc eco_reroute {prefix} {
   set ::eco_added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $::eco_cells]}]
   set ::eco_nets 0
@@ -106,19 +102,6 @@ proc eco_reroute {prefix} {
   eco_stranded_nets ${prefix}_stranded_nets.txt
   puts "eco: $::eco_moved cells new or changed, $::eco_nets nets to route again"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-  set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
-  if {$mode eq "full"} {
-    set ::eco_nets 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr ::eco_nets
-    }
-    puts "eco: full route of $::eco_nets nets on their guides"
-  } elseif {$mode ne "incremental"} {
-    utl::error FLW 16 "eco: ECO_ROUTE is $mode, neither incremental nor full"
-  }
   eco_clear_guides
 }
 
