@@ -46,6 +46,9 @@ $(ENGINE_OUT)/%: export SETUP_MARGIN := $(ENGINE_SETUP_MARGIN)
 # The SRAM clock lead gives their 50 ps input hold without a buffer on every pin. The hold margin
 # covers flat timing at the top, which reads hold inside the engine 4 to 6 ps worse.
 ENGINE_SCAN_CHAINS      ?= 8
+# Spare cells: a share of the placed logic area, in groups of 17 cells and 3 ties.
+ENGINE_SPARE_SHARE      ?= 0.015
+ENGINE_SPARE_FLOPS      ?= 1
 ENGINE_CTS_BUFFER       ?= BUFx12_ASAP7_75t_$(PRIMARY_VT)
 ENGINE_CLOCK_MIN_LAYER  ?= M4
 ENGINE_PORT_BUFFER      ?= BUFx4_ASAP7_75t_$(PRIMARY_VT)
@@ -120,6 +123,7 @@ $(eval $(call content_stamp,floorplan,flow/common/libs.tcl flow/common/tracks.tc
 $(eval $(call content_stamp,pdn,flow/czc_engine/pdn.tcl flow/czc_engine/pins.py flow/czc_engine/supply_check.tcl,$(ENGINE_PIN_LAYER)))
 $(eval $(call content_stamp,gpl,flow/common/rc.tcl flow/czc_engine/sdc_check.tcl flow/czc_engine/global_place.tcl $(ENGINE_SDC_FUNC) $(ENGINE_SDC_SHIFT),$(ENGINE_DENSITY)))
 $(eval $(call content_stamp,repair,flow/czc_engine/repair.tcl,$(ENGINE_SETUP_MARGIN) $(ENGINE_PORT_BUFFER) $(ENGINE_SLEW_MARGIN) $(ENGINE_CAP_MARGIN)))
+$(eval $(call content_stamp,spares,flow/common/spares.py,$(ENGINE_SPARE_SHARE) $(ENGINE_SPARE_FLOPS)))
 $(eval $(call content_stamp,detail,flow/czc_engine/detail_place.tcl flow/common/mirror.tcl flow/czc_engine/picture.tcl,))
 $(eval $(call content_stamp,tree,flow/czc_engine/cts.tcl flow/czc_engine/clock_arrivals.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_CTS_BUFFER) $(ENGINE_DELAY_BUFFER) $(ENGINE_GATE_TAP_REACH) $(ENGINE_SKEW_TOLERANCE) $(ENGINE_SRAM_CLOCK_LEAD) $(ENGINE_SRAM_CLOCK_REACH) $(ENGINE_SRAM_BUFFER_DELAY)))
 $(eval $(call content_stamp,scan,flow/czc_engine/scan_stitch.py,$(ENGINE_SCAN_CHAINS) $(ENGINE_PORT_BUFFER)))
@@ -130,7 +134,7 @@ $(eval $(call content_stamp,route,flow/czc_engine/detail_route.tcl,$(ENGINE_CLOC
 $(eval $(call content_stamp,eco,flow/czc_engine/eco.tcl flow/common/eco_route.tcl flow/common/cell_names.tcl flow/czc_engine/scan_hold.tcl,$(ENGINE_CLOCK_MIN_LAYER) $(ENGINE_ROUTE_ADJUST) $(ENGINE_SCAN_HOLD_CELL) $(ENGINE_HOLD_MARGIN) $(ENGINE_SCAN_HOLD_MARGIN) $(ENGINE_ECO_SLEW_MARGIN) $(ENGINE_CAP_MARGIN) $(ENGINE_FILL_CELLS) $(ENGINE_ECO_ROUTE_PASSES)))
 $(eval $(call content_stamp,swap,flow/czc_engine/swap.tcl flow/common/vt_swap.tcl,$(ENGINE_ROUTED)))
 $(eval $(call content_stamp,final,flow/czc_engine/final.tcl flow/common/cell_names.tcl flow/czc_engine/clock_arrivals.tcl flow/czc_engine/gds.py,$(ENGINE_FINAL_INPUT)))
-$(eval $(call content_stamp,views,flow/czc_engine/views.tcl,))
+$(eval $(call content_stamp,views,flow/czc_engine/views.tcl flow/common/spare_list.tcl,))
 
 # ENGINE STAGES
 run_stage = mkdir -p $(ENGINE_LOG) $(ENGINE_RPT) && start=$$(date +%s) && \
@@ -159,7 +163,11 @@ $(ENGINE_OUT)/4_1_gpl.odb: $(ENGINE_OUT)/3_pdn.odb $(ENGINE_STAMP)/gpl.hash
 $(ENGINE_OUT)/4_2_repair.odb: $(ENGINE_OUT)/4_1_gpl.odb $(ENGINE_STAMP)/repair.hash
 	$(call run_stage,$(OPENROAD) flow/czc_engine/repair.tcl,4_2_repair)
 
-$(ENGINE_OUT)/4_place.odb: $(ENGINE_OUT)/4_2_repair.odb $(ENGINE_STAMP)/detail.hash
+# Spare cell groups go in after global placement and repair, ahead of legalisation and the tree.
+$(ENGINE_OUT)/4_2_spares.odb: $(ENGINE_OUT)/4_2_repair.odb $(ENGINE_STAMP)/spares.hash
+	$(call run_stage,SPARE_LEVEL=engine SPARE_SHARE=$(ENGINE_SPARE_SHARE) SPARE_FLOPS=$(ENGINE_SPARE_FLOPS) SPARE_IN_DB=$< SPARE_OUT_DB=$@ SPARE_REPORT=$(ENGINE_RPT)/4_2_spares.txt $(OPENROAD_PY) flow/common/spares.py,4_2_spares)
+
+$(ENGINE_OUT)/4_place.odb: $(ENGINE_OUT)/4_2_spares.odb $(ENGINE_STAMP)/detail.hash
 	$(call run_stage,$(OPENROAD) flow/czc_engine/detail_place.tcl,4_3_detail_place)
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/czc_engine/picture.tcl,4_4_picture)
 
@@ -205,7 +213,7 @@ $(ENGINE_OUT)/6_final.gds: $(ENGINE_OUT)/$(ENGINE_FINAL_INPUT).odb $(ENGINE_STAM
 
 # HAND-OFF VIEWS
 # Every view is written again, and the target fails if any of them is missing or empty.
-ENGINE_VIEWS := $(addprefix $(ENGINE_OUT)/views/czc_engine,.lef .v .gds _func.sdc _shift.sdc \
+ENGINE_VIEWS := $(addprefix $(ENGINE_OUT)/views/czc_engine,.lef .v .gds _func.sdc _shift.sdc _spares.txt \
                   $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
 
 $(ENGINE_OUT)/views/czc_engine.lef: $(ENGINE_OUT)/6_final.gds $(ENGINE_STAMP)/views.hash

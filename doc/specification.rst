@@ -1042,6 +1042,65 @@ floorplan, and stitched on the placed database into four chains on
 ``scan_in`` and ``scan_out`` bits 35 to 32, one clock gate's flops after
 another, never ending on a port register.
 
+Spare cells
+===========
+
+Both levels carry spare cell groups, so that a late logic change can be
+made in the metal layers alone. A group is the set of cells that the
+common late fixes need: a gate on a condition, one more term in an enable,
+a select between two values, a buffer on a slow net and a state bit.
+
+=========  ==============  =====  =============================================
+kind       cell            count  use
+=========  ==============  =====  =============================================
+nand2      NAND2x1         3      AND and OR with the inverters, a gated term
+nor2       NOR2x1          3      as NAND2, of the other polarity
+ao21       AO21x1          2      one more term in an enable or a set
+oa21       OA21x2          2      one more qualifier on a clear or a select
+ao22       AO22x1          1      a 2:1 multiplexer, with an inverter on its select
+inv        INVx2           3      polarity and select inversion
+buf        BUFx2           2      a repeater on a lengthened net
+flop       SDFHx1          1, 2   a state or pipeline bit (1 in the engine, 2 at the top)
+tie        TIELOx1         3      holds every spare input low
+=========  ==============  =====  =============================================
+
+ASAP7's library has no multiplexer cell, so AO22 with one spare inverter on
+its select stands in for one. The cells take the primary flavour (LVT), so
+that a change on a timed path gets the fastest gate.
+
+Each level's groups add up to 1.5% of the logic area placed after global
+placement and repair, rounded to whole groups (``ENGINE_SPARE_SHARE`` and
+``TOP_SPARE_SHARE``). They are placed by ``flow/common/spares.py`` after
+that repair and before legalisation and the clock tree:
+
+* In the engine, the core is cut into bins of about 15 um and each bin
+  takes groups in proportion to the logic area placed in it, so the groups
+  are denser where the logic is and absent over the SRAMs.
+* At the top, the groups go along the spine band in three equal regions:
+  around the mean x of the ingress registers at the west, at the band's
+  middle, and around the mean x of the egress registers at the east, each
+  region on a lattice of 8 um columns and three lanes across the band.
+
+Every gate input and the flops' D, SI and SE pins are tied low through the
+group's tie cells, at most 12 pins a tie. Outputs are left open. Gates,
+ties and tie nets are ``dont_touch``, so repair, hold repair and the
+threshold swap never size, buffer or remove them, and fill only fills the
+gaps around them. Spare flops are not ``dont_touch``, because the tree
+builder stops on a ``dont_touch`` sink. They are wired to ``clk`` before
+the tree, so the tree clocks them as it clocks any register, and they stay
+off the scan chains. SDFHx1 has no reset pin; a spare flop that needs a
+synchronous reset takes it through a spare gate on its D pin, as the
+synthesized registers do.
+
+An ECO that takes a spare gate disconnects the inputs that it needs from
+the tie net and connects them, and connects the output. An ECO that takes
+a spare flop moves its D pin from the tie net to the new next-state net and
+takes its QN output, which is inverted; its clock is already on a leaf of
+the tree, and its SE and SI stay tied, so the flop stays out of the chains.
+The views list every spare cell with its master, place and state
+(``czc_engine_spares.txt`` and ``chalet_zc_spares.txt``), and the cell mix
+check counts them apart from the logic.
+
 Measured figures
 ================
 

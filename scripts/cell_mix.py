@@ -40,6 +40,8 @@ physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 # those at engine pins short of their port budget at FF port_budget_<N>.
 hold_name = re.compile(r"(^|/)(hold\d+|hold_inner_[\d_]+|scan_hold_[a-z]+_\d+|port_budget_\d+)$")
 buffer_master = re.compile(r"^(BUF|HB)")
+# Spare cell groups are counted apart, outside both the cells and the area.
+spare_name = re.compile(r"(^|/)spare_\d+_")
 
 
 def tally(path, level):
@@ -54,7 +56,8 @@ def tally(path, level):
         item(False, f"{level}: no block in {path}")
         return None
     dbu = block.getDbUnitsPerMicron()
-    counts = {"cells": 0, "area": 0.0, "slvt": 0, "hold": 0, "hold_area": 0.0, "engines": 0, "odd_hold": []}
+    counts = {"cells": 0, "area": 0.0, "slvt": 0, "hold": 0, "hold_area": 0.0, "engines": 0, "odd_hold": [],
+              "spares": 0, "spare_area": 0.0}
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
@@ -64,6 +67,10 @@ def tally(path, level):
         if master.isBlock() or physical.match(name):
             continue
         area = master.getWidth() * master.getHeight() / dbu / dbu
+        if spare_name.search(inst.getName()):
+            counts["spares"] += 1
+            counts["spare_area"] += area
+            continue
         counts["cells"] += 1
         counts["area"] += area
         if name.endswith("_ASAP7_75t_SL"):
@@ -75,6 +82,9 @@ def tally(path, level):
                 counts["odd_hold"].append(f"{inst.getName()} ({name})")
     print(f"NOTE {level} {path}: {counts['cells']} cells, {counts['area']:.1f} um2, "
           f"{counts['slvt']} SLVT, {counts['hold']} hold buffers of {counts['hold_area']:.1f} um2")
+    share = 100.0 * counts["spare_area"] / counts["area"] if counts["area"] else 0.0
+    print(f"NOTE {level}: {counts['spares']} spare cells of {counts['spare_area']:.1f} um2 apart, "
+          f"{share:.2f}% of the cell area")
     item(not counts["odd_hold"], f"{level}: every hold<N> instance is a buffer or delay cell"
          + (f", not {' '.join(counts['odd_hold'][:5])}" if counts["odd_hold"] else ""))
     return counts

@@ -34,7 +34,9 @@ def is_tie(iterm):
 
 
 # ENABLES
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+# Spare flops stay off the chains.
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")]
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
 loose = [inst.getName() for inst in flops + gates if inst.findITerm("SE").getNet() != scan_enable]
 if loose:

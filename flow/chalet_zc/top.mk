@@ -36,11 +36,17 @@ TOP_HTREE_BUFFER ?= BUFx24_ASAP7_75t_L
 TOP_CTS_BUFFER ?= BUFx12_ASAP7_75t_L
 TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_HOLD_MARGIN ?= 10
+# Spare cells: a share of the spine's placed logic area, in groups of 18 cells and 3 ties.
+TOP_SPARE_SHARE ?= 0.015
+TOP_SPARE_FLOPS ?= 2
 TOP_INNER_HOLD_MARGIN ?= 10
 TOP_ROUTE_ADJUST ?= 0.25
 TOP_ROUTE_THREADS ?= 12
-# TOP_ECO=0 takes the final database straight from detailed routing.
-TOP_ECO ?= 0
+# Detailed routing can leave a weak driver over the slew limit or an engine pin just outside its
+# budget (run t26), which the repairs at global route cannot see. The ECO stage repairs them on
+# the extracted database and routes only the nets that it changed. TOP_ECO=0 takes the final
+# database straight from detailed routing.
+TOP_ECO ?= 1
 # Passes of the ECO stage's detailed route before the nets of any violation left are routed again.
 TOP_ECO_ROUTE_PASSES ?= 6
 TOP_ECO_TRIES ?= 8
@@ -101,6 +107,7 @@ $(eval $(call top_stamp,pdn,$(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/checks.tcl,)
 $(eval $(call top_stamp,bumps,$(TOP_FLOW_DIR)/bumps.py $(wildcard $(TOP_ENGINE_ODB)),))
 $(eval $(call top_stamp,sdc,$(CURDIR)/constraints/chalet_zc_func.sdc $(CURDIR)/constraints/chalet_zc_shift.sdc $(TOP_FLOW_DIR)/sdc_check.tcl $(TOP_FLOW_DIR)/checks.tcl $(TOP_ENGINE_VIEWS),))
 $(eval $(call top_stamp,repair,$(TOP_FLOW_DIR)/repair.tcl $(TOP_FLOW_DIR)/channel_repeaters.tcl $(TOP_FLOW_DIR)/channel_nets.tcl,))
+$(eval $(call top_stamp,spares,flow/common/spares.py,$(TOP_SPARE_SHARE) $(TOP_SPARE_FLOPS)))
 $(eval $(call top_stamp,detail_place,$(TOP_FLOW_DIR)/detail_place.tcl flow/common/mirror.tcl,))
 $(eval $(call top_stamp,picture,$(TOP_FLOW_DIR)/picture.py,))
 $(eval $(call top_stamp,congestion,$(TOP_FLOW_DIR)/congestion.tcl,))
@@ -165,7 +172,12 @@ $(TOP_OUT)/3_1_global_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/stamps/gl
 $(TOP_OUT)/3_2_repair.odb: $(TOP_OUT)/3_1_global_place.odb $(TOP_OUT)/stamps/repair.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/repair.tcl,3_2_repair)
 
-$(TOP_OUT)/3_3_detail_place.odb: $(TOP_OUT)/3_2_repair.odb $(TOP_OUT)/stamps/detail_place.hash
+# Spare cell groups go in along the band after global placement and repair, ahead of
+# legalisation, scan stitching and the tree.
+$(TOP_OUT)/3_2_spares.odb: $(TOP_OUT)/3_2_repair.odb $(TOP_OUT)/stamps/spares.hash
+	$(call top_python,$<,flow/common/spares.py,3_2_spares,SPARE_LEVEL=top SPARE_SHARE=$(TOP_SPARE_SHARE) SPARE_FLOPS=$(TOP_SPARE_FLOPS) SPARE_OUT_DB=$@ SPARE_REPORT=$(TOP_OUT)/reports/3_2_spares.txt)
+
+$(TOP_OUT)/3_3_detail_place.odb: $(TOP_OUT)/3_2_spares.odb $(TOP_OUT)/stamps/detail_place.hash
 	$(call top_openroad,$<,$(TOP_FLOW_DIR)/detail_place.tcl,3_3_detail_place)
 
 $(TOP_OUT)/3_place.odb: $(TOP_OUT)/3_3_detail_place.odb
@@ -268,11 +280,11 @@ top-clean:
 # Each corner's Liberty times the engines by their own view of that corner. The target fails if any
 # view is missing or empty, or if the merged GDS does not place the routed engine four times.
 TOP_ENGINE_LIB_TT ?= $(TOP_ENGINE_DIR)/czc_engine_TT.lib
-TOP_VIEWS := $(addprefix $(TOP_OUT)/views/chalet_zc,.lef .v .gds _func.sdc _shift.sdc \
+TOP_VIEWS := $(addprefix $(TOP_OUT)/views/chalet_zc,.lef .v .gds _func.sdc _shift.sdc _spares.txt \
                $(foreach corner,SS TT FF,_$(corner).lib _$(corner).spef))
 TOP_VIEW_ENV = VIEW_DIR=$(TOP_OUT)/views TOP_ENGINE_LIB_TT=$(TOP_ENGINE_LIB_TT) TT_LIBS="$(call corner_libs,TT)"
 
-$(eval $(call top_stamp,views,$(TOP_FLOW_DIR)/views.tcl $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_ENGINE_VIEWS) $(TOP_ENGINE_LIB_TT),))
+$(eval $(call top_stamp,views,$(TOP_FLOW_DIR)/views.tcl flow/common/spare_list.tcl $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_ENGINE_VIEWS) $(TOP_ENGINE_LIB_TT),))
 
 .PHONY: top-views
 top-views: $(TOP_OUT)/views/chalet_zc.lef

@@ -62,4 +62,6 @@ file copy -force $::env(OUT_DIR)/6_final.spef $views/chalet_zc_$suffix.spef
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/chalet_zc.lef
   write_verilog $views/chalet_zc.v
+  source [file dirname $::env(LIBS_TCL)]/spare_list.tcl
+  write_spare_list $views/chalet_zc_spares.txt
 }

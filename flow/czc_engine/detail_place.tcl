@@ -1,5 +1,5 @@
 source $::env(LIBS_TCL)
-read_db $::env(OUT_DIR)/4_2_repair.odb
+read_db $::env(OUT_DIR)/4_2_spares.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)

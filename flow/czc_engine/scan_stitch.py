@@ -26,7 +26,9 @@ def driver(net):
 
 
 # ENABLES
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+# Spare flops stay off the chains.
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")]
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
 
 

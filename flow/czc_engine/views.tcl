@@ -50,4 +50,6 @@ file copy -force $::env(OUT_DIR)/6_final.spef $views/czc_engine_$suffix.spef
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/czc_engine.lef
   write_verilog $views/czc_engine.v
+  source [file dirname $::env(LIBS_TCL)]/spare_list.tcl
+  write_spare_list $views/czc_engine_spares.txt
 }
