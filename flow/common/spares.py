@@ -143,6 +143,9 @@ else:
 # clocked from the clock port's net like any register, so the tree takes them, and their D, SI
 # and SE pins are tied low.
 clock = block.findBTerm("clk").getNet()
+supplies = {"POWER": block.findNet("VDD"), "GROUND": block.findNet("VSS")}
+if None in supplies.values():
+    raise SystemExit("spares: no VDD or VSS net")
 report = open(os.environ["SPARE_REPORT"], "w")
 report.write(f"level {level}, {groups} groups of {group_area:.3f} um2, {groups * group_area:.1f} um2 against "
              f"{logic_area:.1f} um2 of logic ({100 * groups * group_area / logic_area:.2f}%)\n")
@@ -175,6 +178,12 @@ for number, (region, x, y) in enumerate(places):
         inst.setLocation(cursor, y)
         inst.setPlacementStatus("PLACED")
         cursor += inst.getMaster().getWidth()
+    # global_connect passes over dont_touch cells, so the supplies are connected here.
+    for inst in members:
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind in ("POWER", "GROUND"):
+                iterm.connect(supplies[kind])
     # Gates, ties and tie nets are dont_touch, so that no repair sizes, buffers or removes them.
     # Flops stay free of it, since the tree builder stops on a dont_touch sink.
     for inst in members:
