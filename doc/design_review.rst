@@ -808,3 +808,59 @@ The cases that held:
   and the insertion to about 560 ps against 590.
 - The sizing pass took the engine inputs over 180 ps at the tree repair
   from 5 to 1 without touching their FF figures.
+
+Review of the reset change
+==========================
+
+The change of release 1.3, compression disabled at reset, was read by one
+reviewer who did not write it: the RTL and model patch, and the
+specification, interface and integration text, against the RTL of
+``czc_ingress``, ``czc_reset_pipe``, ``czc_plane_stats`` and
+``czc_tile_in`` and the requirements. The cycle claims were also run in the
+patched bench's ``cfg_reset`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The model's reset value changed and its tests did not: four model
+       tests expected compressed tiles with no packet after reset.
+     - major
+     - The tests send a packet first where they need compression, and the
+       reset test checks the new value, as a test patch of the ECO.
+     - model tests on the patched copy
+   * - C2
+     - The interface's table of meeting requests had no row for a packet
+       meeting a reset.
+     - minor
+     - Row added.
+     - the interface
+   * - C3
+     - The reset value of ``cfg_max_sectors`` cannot be seen at any port,
+       since every packet writes both fields.
+     - minor
+     - The specification says so.
+     - the specification
+   * - C4
+     - The specification named release 1.2, which was not yet recorded.
+     - minor
+     - Release 1.2 is recorded with its run.
+     - runs records
+   * - C5
+     - ``latency_cycles`` is defined on the first tile after reset, which
+       is now raw unless a packet comes first.
+     - minor
+     - The workload run sends every stream a packet first; the
+       specification says so.
+     - workload run of the patched bench (26 cycles)
+   * - C6
+     - The reset value was stated in three documents.
+     - minor
+     - Only the interface table gives it; the others cite it.
+     - the documents

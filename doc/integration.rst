@@ -425,7 +425,10 @@ again.
      - Framing starts from zero, and a fragment that ends in ``in_last``
        is dropped as a short frame (Chalet-ZC specification, Tile
        framing). The configuration registers hold their reset values
-       (``cfg_enable`` 1, ``cfg_max_sectors`` 3).
+       (Chalet-ZC interface, Configuration registers), so from release
+       1.3 a stream sends its tiles raw until its first configuration
+       packet (Chalet-ZC specification, Configuration). To have tiles
+       compressed, the sender must send that packet after every reset.
    * - ``out_valid``
      - may still be high until edge *a* + 1, and is low from then on,
        with ``out_ready`` low too

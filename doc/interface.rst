@@ -81,7 +81,7 @@ all of them at once from its ``in_data`` bits.
 ================  ======  =====  =====================================================
 register          bits    reset  function
 ================  ======  =====  =====================================================
-cfg_enable        0       1      compress the stream's tiles (0: every tile is raw)
+cfg_enable        0       0      compress the stream's tiles (0: every tile is raw)
 cfg_max_sectors   2:1     3      largest compressed size in sectors (0: every tile
                                  is raw)
 (reserved)        255:3   --     ignored
@@ -141,6 +141,10 @@ tile                              0, later tiles take the new values
 packets on several streams        independent, each stream has its own registers
 badly framed tile                 dropped whole, an abort undoes any beats sent
 reset in mid-tile                 every tile and sector in flight is dropped
+configuration packet meeting a    a packet taken at the first edge that samples
+reset                             ``rst_n`` low is lost; one taken when ``in_ready``
+                                  first rises after reset is kept (from release 1.3
+                                  the stream is raw until such a packet)
 east stall                        every sector stage holds, and the second east
                                   slot takes the set that was already moving;
                                   reset still clears them

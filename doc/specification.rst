@@ -127,10 +127,28 @@ interface document). A configuration packet is a single beat with
 beats, so they never count towards a tile's four beats and are never sent
 to an engine.
 
-The configuration values travel with every tile beat to the engine, which
-samples them on the tile's first beat. A packet therefore applies to every
-tile of its stream whose first beat arrives after it, and to no earlier
-tile, even when the packet arrives between two beats of one tile.
+A packet is written to the registers in the cycle after it is accepted.
+Their values travel with every tile beat to the engine, which samples them
+on the tile's first beat (beat 0) and ignores them on the other three.
+Reset returns the registers to their reset values (Chalet-ZC interface,
+Configuration registers), in which compression is disabled. The reset value
+of ``cfg_max_sectors`` therefore has no effect, because every packet writes
+both fields. A stream behaves as follows.
+
+* Every tile whose beat 0 is accepted before the first configuration packet
+  after a reset is sent raw.
+* ``in_ready`` rises in the first cycle after the spine leaves reset (see
+  Reset). A packet accepted in that cycle is written like any other and is
+  not overwritten by the reset. A packet accepted at the first edge that
+  samples ``rst_n`` low is lost with the rest of the traffic in flight.
+* A packet accepted while a tile is in flight, between two of its beats or
+  after its last beat, leaves that tile with the values that it took on
+  beat 0.
+* Every tile whose beat 0 is accepted after the packet uses the new values,
+  also when beat 0 is accepted in the cycle right after the packet.
+
+Compression is disabled at reset from release 1.3 on. Release 1.2 and the
+earlier releases reset ``cfg_enable`` to enable compression.
 
 Tile framing
 ============
@@ -181,6 +199,8 @@ from the pin at the same edge as stage 0, so ``in_ready`` is low in the
 first cycle in which stage 0 is low and no transfer is accepted in any cycle
 in which the spine is in reset, and
 ``out_valid`` stays low until a tile accepted after the reset is ready.
+The configuration registers are reset with the port logic (see
+Configuration).
 
 Every stage of the sector path up to the compacted register is clock gated
 by the registered stall. A synchronous reset cannot act on a flop whose
@@ -1126,6 +1146,10 @@ repeats every ``4P`` cycles, so it reads exactly 128.
 
 ``latency_cycles`` is the largest latency (see Latency) of the first tile
 after reset in an idle design and of every tile of the first two phases.
+From release 1.3, where compression is disabled at reset, the workload run
+first sends every stream a configuration packet that enables compression
+with a limit of three sectors, so that the first tile and the mixed phase
+are compressed as before.
 
 RTL freeze
 ==========
