@@ -1099,7 +1099,9 @@ that repair and before legalisation and the clock tree:
 * At the top, the groups go along the spine band in three equal regions:
   around the mean x of the ingress registers at the west, at the band's
   middle, and around the mean x of the egress registers at the east, each
-  region on a lattice of 8 um columns and three lanes across the band.
+  region on a lattice of 8 um columns and two lanes, at a quarter and three
+  quarters of the band's height. The band's middle row is left to the
+  H-tree's spine taps and the first buffers below them.
 
 Every gate input and the flops' D, SI and SE pins are tied low through the
 group's tie cells, at most 12 pins a tie. Outputs are left open. Gates,

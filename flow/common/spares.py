@@ -86,7 +86,7 @@ def share_out(total, weights):
 # PLACES
 # Engine: the core in bins of about 15 um, each taking groups in proportion to the logic area
 # placed in it. Top: three regions along the spine band, around the ingress registers, the
-# band's middle and the egress registers.
+# band's middle and the egress registers, each on a lattice of 8 um columns and two lanes.
 places = []
 if level == "engine":
     bin_size = int(15 * dbu)
@@ -125,8 +125,11 @@ else:
         ("middle", (core.xMin() + core.xMax()) / 2),
         ("east", sum(x for x, _ in egress) / len(egress)),
     ]
+    # Two lanes at a quarter and three quarters of the band. The H-tree's spine taps and their
+    # first buffers sit on the band's middle row, and a third lane there moved a gate branch's
+    # buffer 13 um and clocked the east sector registers 19 ps later (trial t29).
     pitch_x = int(8 * dbu)
-    lanes = 3
+    lanes = 2
     for (region, x_centre), count in zip(regions, share_out(groups, [1, 1, 1])):
         columns = math.ceil(count / lanes)
         for index in range(count):
