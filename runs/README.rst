@@ -614,6 +614,36 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,709
      - `release 1.1 run <release_1_1_e16_t27.rst>`_
+   * - e15s
+     - czc_engine
+     - spare cells (67 groups) on e15's repaired placement, to the tree repair
+     - +2.6
+     - 0
+     - +7.0
+     - --
+     - --
+     - --
+     - `spare cell trials <spare_trials_e15s_t29_t30.rst>`_
+   * - t29
+     - chalet_zc
+     - spare cells (48 groups, three lanes) on t26's placement, e15's views, to global route; 293 engine outputs over their SS budget
+     - -8.8
+     - --
+     - +1.8
+     - 0
+     - --
+     - --
+     - `spare cell trials <spare_trials_e15s_t29_t30.rst>`_
+   * - t30
+     - chalet_zc
+     - as t29 with two lanes, to global route (budgets inside), then routed as the ECO stage's development base
+     - -1.7
+     - -3.0
+     - +0.1
+     - 0
+     - --
+     - --
+     - `spare cell trials <spare_trials_e15s_t29_t30.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
