@@ -20,7 +20,7 @@ SIGNOFF PASS chalet_zc: 30 passed; not applicable: frozen, antenna, faults, reco
 | 1.1 | 1c2a4ce | e16, t27 | SIGNOFF PASS at both levels | *Release 1.1 run, e16 and t27* |
 | 1.0 | 25e5547 | e9, t13 | SIGNOFF OPEN at both levels, not signed off | *Release 1.0 run, e9 and t13* |
 
-The figures below are the release run's. The head of `main` adds the repeatable mirroring pass below (commit 66eb179) and documents. Its one clean run (e15, t26) signed off the engine but failed the top on slew at two pins of one net (0.328 ns against 0.32) and the port budget step on 3 of 66 figures (record *The clean run of 3255c8c, e15 and t26*), so it is not a release.
+The figures below are the release run's. The head of `main` adds the repeatable mirroring pass (commit 66eb179), spare cell groups at both levels (commit 503e27f, Chalet-ZC specification, Spare cells), the ECO stage at the top by default with a make rule that routes incrementally until clean or fails with the list, and release 1.3's change prepared as patches under `eco/`. The head's clean run of 3255c8c (e15, t26) failed the top on slew and port budgets (record *The clean run of 3255c8c, e15 and t26*). Release 1.2 (spare cells) has no finished run yet: the clean run of 503e27f signed off its engine with spares (e17, SIGNOFF PASS, 28 passed), but its top (t31) ended global route at -38.5 ps with 22 engine outputs over their SS budget and was stopped there (record *Release 1.2 attempts, e17 and t31*).
 
 ## Targets
 
@@ -52,8 +52,9 @@ The head mirrors cells with a pass of its own (`flow/common/mirror.tcl`) in name
 ## Open items and weaknesses
 
 - Design review rows still open (see the review table): S13 (the 12 ps FF budget margin also applies to outputs, which costs budget cells only), S14 (the swap stage guards only the swapped cell's own outputs), S15 (no flow stage repairs hold at TT; sign-off judges it, +7.0 ps in t27), S22 (the flow picks one port reference register for both corners, sign-off one per corner; the boundary hold margin covers it), R14 (setup repair may remove a channel repeater) and S27 (the scan hold margin also reaches each chain's first flop).
-- The default flow has nothing that stops a slew miss on a weak driver after detailed routing: a single LVT flop's QN was 3.5 ps over in t20c and 8 ps over in the head's clean run t26, which failed sign-off on it. Nor does the port budget repair see detailed routing: t26 ended 3 of 66 figures outside by up to 1.0 ps. The ECO stage (`TOP_ECO=1`) repaired t20c's miss in trial t20e, which then signed off.
-- The ECO stage is not in the default flow (`ENGINE_ECO=0`, `TOP_ECO=0`). At the top it routed clean on its second incremental try (t20e). At the engine (trial e14e) the make rule's two tries stopped and third and fourth tries by hand routed clean; the rule still falls back to a full route after two tries.
+- Detailed routing can leave a slew miss on a weak driver (3.5 ps over in t20c, 8 ps in t26) and engine pins just outside their budget (t26, 3 of 66 by up to 1.0 ps), which the repairs at global route do not see. The head therefore runs the top's ECO stage by default (`TOP_ECO=1`), which repaired t20c's miss in trial t20e; no clean run of the head has gone through it yet. The engine keeps `ENGINE_ECO=0`.
+- The ECO stage's make rule now routes incrementally, each try adding the nets that the last named, until a try is clean, names no new net, or eight tries have run, and then fails with the list; the full-route fall-back is gone. Its one run at the engine is in the record *The engine ECO rule, e15e*.
+- Spare cells: the top's lanes were moved off the band's middle row on one comparison (t29 against t30, record *Spare cell trials, e15s, t29 and t30*), without the mechanism shown. The spare flops are clocked by the tree and shift each spine group's mean arrival a little.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. None can change a port behaviour that the specification fixes:
 
   | level | mutant | why it survives |
@@ -94,7 +95,7 @@ Each stage writes its database under `build/`, and a stage reruns when the conte
 |---|---|
 | `make engine-place` | engine synthesized, floorplanned, scan-swapped and placed in `build/czc_engine/` |
 | `make engine-all` | the engine through its clock tree, scan chains, routing, GDS and views; `ENGINE_ECO=1` puts the ECO stage between routing and GDS |
-| `make top-final` | the top from synthesis to its merged GDS in `build/chalet_zc/` (needs the engine's views); `TOP_ECO=1` adds the top's ECO stage |
+| `make top-final` | the top from synthesis to its merged GDS in `build/chalet_zc/` (needs the engine's views), with the ECO stage between routing and GDS; `TOP_ECO=0` leaves it out |
 | `make views` | the hand-off views of both levels (below) |
 | `make engine-scan-shift`, `make top-scan-shift` | the scan shift simulation through every chain of each final netlist |
 | `make reset-check` | the four-state reset simulation in Icarus |
@@ -112,6 +113,7 @@ Each stage writes its database under `build/`, and a stage reruns when the conte
 | SPEF, one extraction under three names | `czc_engine_SS.spef`, `_TT.spef`, `_FF.spef` | `chalet_zc_SS.spef`, `_TT.spef`, `_FF.spef` (top's nets) | SS, TT, FF |
 | SDC as signed off | `czc_engine_func.sdc`, `czc_engine_shift.sdc` | `chalet_zc_func.sdc`, `chalet_zc_shift.sdc` | func, shift |
 | GDS | `czc_engine.gds` | `chalet_zc.gds` (engines merged) | any |
+| spare cells: instance, master, place, state | `czc_engine_spares.txt` | `chalet_zc_spares.txt` | any |
 
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts as signed off), OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest (Debian's python3-pytest, which `.ci/run` installs).
 
