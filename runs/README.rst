@@ -4,6 +4,8 @@ Runs
 
 Release 1.1 is commit 1c2a4ce, with runs e16 and t27 of its release run
 (record `Release 1.1 run, e16 and t27 <release_1_1_e16_t27.rst>`_).
+Release 1.2, the first with spare cells, has no finished run (record
+`Release 1.2 attempts, e17 and t31 <release_1_2_attempts_e17_t31.rst>`_).
 Release 1.0 is commit 25e5547, with runs e9 and t13, not signed off
 (record `Release 1.0 run, e9 and t13 <release_1_0_e9_t13.rst>`_).
 
@@ -644,6 +646,26 @@ a figure that the stage does not produce yet.
      - --
      - --
      - `spare cell trials <spare_trials_e15s_t29_t30.rst>`_
+   * - e17
+     - czc_engine
+     - clean run of 503e27f (spare cells, 67 groups) from an empty build folder; GDS and sign-off (PASS)
+     - +10.1
+     - 0
+     - +4.3
+     - 0
+     - 0 router violations
+     - 8,442
+     - `release 1.2 attempts <release_1_2_attempts_e17_t31.rst>`_
+   * - t31
+     - chalet_zc
+     - clean run of 503e27f on e17's views (48 spare groups); stopped at the end of global route, 22 engine outputs over their SS budget
+     - -38.5
+     - -132.8
+     - +0.4
+     - 0
+     - --
+     - --
+     - `release 1.2 attempts <release_1_2_attempts_e17_t31.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
