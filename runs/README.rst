@@ -666,6 +666,16 @@ a figure that the stage does not produce yet.
      - --
      - --
      - `release 1.2 attempts <release_1_2_attempts_e17_t31.rst>`_
+   * - e15e
+     - czc_engine
+     - ECO stage on e15's routed database with the incremental rule; the list grew in tries 1 to 4 (269 violations after try 3, 13 in try 4); not ended at the stop
+     - --
+     - --
+     - --
+     - --
+     - 13 router violations (try 4, pass 5)
+     - --
+     - `engine ECO rule <engine_eco_rule_e15e.rst>`_
 
 The top's timing in t2 rests on an estimated engine view (fixed 40 ps setup,
 20 ps hold and 120 ps clock to output). Run t3 repeats it with the engine's
