@@ -54,6 +54,7 @@ The head mirrors cells with a pass of its own (`flow/common/mirror.tcl`) in name
 - Design review rows still open (see the review table): S13 (the 12 ps FF budget margin also applies to outputs, which costs budget cells only), S14 (the swap stage guards only the swapped cell's own outputs), S15 (no flow stage repairs hold at TT; sign-off judges it, +7.0 ps in t27), S22 (the flow picks one port reference register for both corners, sign-off one per corner; the boundary hold margin covers it), R14 (setup repair may remove a channel repeater) and S27 (the scan hold margin also reaches each chain's first flop).
 - Detailed routing can leave a slew miss on a weak driver (3.5 ps over in t20c, 8 ps in t26) and engine pins just outside their budget (t26, 3 of 66 by up to 1.0 ps), which the repairs at global route do not see. The head therefore runs the top's ECO stage by default (`TOP_ECO=1`), which repaired t20c's miss in trial t20e; no clean run of the head has gone through it yet. The engine keeps `ENGINE_ECO=0`.
 - The ECO stage's make rule now routes incrementally, each try adding the nets that the last named, until a try is clean, names no new net, or eight tries have run, and then fails with the list; the full-route fall-back is gone. Its one run at the engine is in the record *The engine ECO rule, e15e*.
+- Release 1.3 (compression disabled at reset) is specified and its RTL, model, bench and model-test changes stand as patches under `eco/`, with the bench's four directed runs; the metal-only ECO stage that maps it onto spare cells, its make rules and its `[frozen]` sign-off configuration are not on `main` yet.
 - Spare cells: the top's lanes were moved off the band's middle row on one comparison (t29 against t30, record *Spare cell trials, e15s, t29 and t30*), without the mechanism shown. The spare flops are clocked by the tree and shift each spine group's mean arrival a little.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. None can change a port behaviour that the specification fixes:
 
