@@ -125,9 +125,9 @@ else:
         ("middle", (core.xMin() + core.xMax()) / 2),
         ("east", sum(x for x, _ in egress) / len(egress)),
     ]
-    # Two lanes at a quarter and three quarters of the band. The H-tree's spine taps and their
-    # first buffers sit on the band's middle row, and a third lane there moved a gate branch's
-    # buffer 13 um and clocked the east sector registers 19 ps later (trial t29).
+    # Two lanes at a quarter and three quarters of the band, off the middle row where the
+    # H-tree's spine taps and their first buffers sit. With a third lane on that row (trial t29),
+    # 293 engine outputs were over their SS budget at global route; with two (t30), none.
     pitch_x = int(8 * dbu)
     lanes = 2
     for (region, x_centre), count in zip(regions, share_out(groups, [1, 1, 1])):
