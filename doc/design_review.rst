@@ -850,8 +850,8 @@ patched bench's ``cfg_reset`` run.
    * - C4
      - The specification named release 1.2, which was not yet recorded.
      - minor
-     - Release 1.2 is recorded with its run.
-     - runs records
+     - Open: release 1.2 has attempts but no finished run yet.
+     - runs records (release 1.2 attempts)
    * - C5
      - ``latency_cycles`` is defined on the first tile after reset, which
        is now raw unless a packet comes first.
