@@ -668,12 +668,12 @@ a figure that the stage does not produce yet.
      - `release 1.2 attempts <release_1_2_attempts_e17_t31.rst>`_
    * - e15e
      - czc_engine
-     - ECO stage on e15's routed database with the incremental rule; the list grew in tries 1 to 4 (269 violations after try 3, 13 in try 4); not ended at the stop
+     - ECO stage on e15's routed database with the incremental rule; the list grew in tries 1 to 4 (269 violations after try 3, 2 after try 4); in its fifth try at the stop
      - --
      - --
      - --
      - --
-     - 13 router violations (try 4, pass 5)
+     - 2 router violations (after try 4)
      - --
      - `engine ECO rule <engine_eco_rule_e15e.rst>`_
 

@@ -16,7 +16,8 @@ at 12 router threads. The rule was started three times:
   the memory for the release attempt. Its first try gave the same counts
   as the first run's at 12 threads.
 * The third, at 12 threads, ran alone beside lighter work, and repeated
-  the first run try by try. It had not ended when the session stopped.
+  the first run try by try. It was in its fifth try when the session
+  stopped.
 
 Tries
 =====
@@ -28,7 +29,8 @@ changed nets and the list::
   try 1  909 nets   4,590, 432 violations, then DRT-1231 on one untouched net (net16004)
   try 2  910 nets   4,603, 444, then DRT-1231 on one more (u_stage_buf/_0412_)
   try 3  911 nets   4,597, 440, 330, 273, 270, 270, 269 after 6 passes; 340 nets named
-  try 4  1,038 nets 5,023, 195, 72, 15, 13, 13 ...
+  try 4  1,038 nets 5,023, 195, 72, 15, 13, 13, 2 after 6 passes; 4 nets named
+  try 5  1,040 nets 5,029, ... (running at the stop)
 
 The list grew in every try, so the rule went on, as it should. On e14's
 database the same stage routed clean in its fourth try, with the third
