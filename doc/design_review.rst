@@ -254,9 +254,10 @@ positions of run t10.
    * - T7
      - The H-tree was routed on M4 and M5 in run t10, not on M6 and M7.
      - minor
-     - The tree nets are held to M6 and M7, and the global route stage
-       reports any H-tree guide below M6 away from a pin as a miss.
-     - the H-tree layer report of global route (t25c: none below M6)
+     - The tree nets are held to M6 and M7, and the sign-off step
+       ``htree_layers`` fails on any routed wire of the tree below M6
+       away from a pin.
+     - ``htree_layers`` on the routed top of the release run
    * - T8
      - Port registers balanced to the engines' mean at FF miss the port
        skew window at SS, since delay cells and the tree scale apart.

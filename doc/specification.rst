@@ -937,9 +937,11 @@ about 8 ps faster at SS than a BUFx24 there. The tree's nets are named
 apart from its buffers (``htree_column_west_net`` and so on), because a
 net that shares its name with an instance loses its parasitics in SPEF. The global router keeps clock nets that drive no register clock on
 M6 and M7, and it counts an engine's ``clk`` pin as a register clock, so
-without the leaf buffers the stubs were routed on M2 to M5. The global
-route stage fails when a guide of the trunk, bar, columns or leaf nets
-lies below M6 more than 2 um from a pin of its net.
+without the leaf buffers the stubs were routed on M2 to M5. The sign-off
+step ``htree_layers`` fails ``make signoff`` when a routed wire or via of
+the trunk, bar, columns or leaf nets on the routed top lies below M6 more
+than 2 um from a pin of its net. The global route stage lists such guides
+in its reports and goes on.
 
 The spine's registers sit beside the engine that they serve, not in
 groups at the ends of the band. Each register goes to the tap on its side

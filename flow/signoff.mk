@@ -23,6 +23,7 @@ signoff:
 	{ $(call signoff_step,top_signoff,signoff run signoff/chalet_zc.toml --record); \
 	} > $(SIGNOFF_STATUS)/top_steps.out 2>&1 & \
 	$(call signoff_step,top_scan_shift,$(MAKE) top-scan-shift); \
+	$(call signoff_step,htree_layers,$(MAKE) top-htree-layers); \
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing); \
 	$(call signoff_step,port_budget,$(MAKE) port-budget); \
 	$(call signoff_step,cell_mix,$(OPENROAD_PY) scripts/cell_mix.py); \

@@ -239,3 +239,46 @@ def test_flat_timing_fails_without_clock(tmp_path):
     assert_fails(result, "FAIL func_ss setup WNS: no constrained path")
     assert "FAIL func_ss clock arrivals: 16 of 16 flop clock pins reach no clock" in result.stdout
     assert "PASS func_ss clock insertion" not in result.stdout
+
+
+# H-TREE LAYERS
+@pytest.fixture(scope="module")
+def tree_databases(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("htree")
+    text = (CASES / "htree_top.def").read_text()
+    bar = "NEW M6 ( 10200 20300 ) ( 40100 * ) ;"
+    assert bar in text
+    variants = {"intact": text,
+                "low_bar": text.replace(bar, bar[:-2] + "\n    NEW M4 ( 20000 20300 ) ( 30000 * ) ;"),
+                "renamed_leaf": text.replace("htree_leaf_east_net", "leaf_east_net")}
+    pairs = []
+    for name, variant in variants.items():
+        (folder / f"{name}.def").write_text(variant)
+        pairs += [str(folder / f"{name}.def"), str(folder / f"{name}.odb")]
+    script = folder / "build_databases.py"
+    script.write_text(BUILD_DATABASES)
+    result = run(OPENROAD_PY + [str(script), str(LEF), str(CASES / "cell_mix_engine.lef")] + pairs)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return folder
+
+
+def htree_layers(database):
+    return run(OPENROAD_PY + [str(SCRIPTS / "htree_layers.py"), "--odb", str(database)])
+
+
+def test_htree_layers_passes_tree_on_m6_m7(tree_databases):
+    result = htree_layers(tree_databases / "intact.odb")
+    assert_passes(result)
+    assert "PASS layers: 0 shape(s) below M6 away from a pin" in result.stdout
+
+
+def test_htree_layers_fails_bar_on_m4(tree_databases):
+    assert_fails(htree_layers(tree_databases / "low_bar.odb"), "FAIL layers: 1 shape(s) below M6 away from a pin, 10.0 um")
+
+
+def test_htree_layers_fails_without_leaf_nets(tree_databases):
+    assert_fails(htree_layers(tree_databases / "renamed_leaf.odb"), "FAIL nets: 0 leaf net(s)")
+
+
+def test_htree_layers_fails_missing_database(tmp_path):
+    assert_fails(htree_layers(tmp_path / "absent.odb"), "FAIL inputs:")

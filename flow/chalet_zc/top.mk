@@ -79,7 +79,7 @@ top_run = mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports && start=$$(date +%s) && \
 top_openroad = $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$(1) $(4) openroad -exit -no_init -threads $(NUM_THREADS) $(2),$(3))
 top_python = $(call top_run,$(TOP_ENV) TOP_INPUT_DB=$(1) $(4) openroad -python -exit -threads $(NUM_THREADS) $(2),$(3))
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-signoff top-scan-shift top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-signoff top-scan-shift top-htree-layers top-early top-clean
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-place: $(TOP_OUT)/3_place.odb $(TOP_OUT)/3_place.png $(TOP_OUT)/reports/3_place_congestion.txt
@@ -250,6 +250,10 @@ $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.odb $(TOP_OUT)/stamps/final_picture.h
 top-scan-shift: $(TOP_OUT)/6_final.odb
 	$(PYTHON_EXE) scripts/scan_shift.py --top chalet_zc --engine-lef $(TOP_ENGINE_LEF) --netlist $(TOP_OUT)/6_final.v \
 	  --chains $(TOP_OUT)/reports/4_scan_chains.rpt --work $(TOP_OUT)/scan_shift
+
+# H-TREE LAYERS
+top-htree-layers: $(TOP_OUT)/6_final.odb
+	$(OPENROAD_PY) scripts/htree_layers.py --odb $< --report $(TOP_OUT)/reports/6_htree_layers.txt
 
 # SIGN-OFF
 TOP_SIGNOFF_OUT ?= build/signoff/chalet_zc
