@@ -1137,8 +1137,8 @@ stream offering beats back to back and ``out_ready`` high:
   incompressible tiles so that no size effect hides a lost cycle, the streams
   still offering at full rate.
 
-Each phase sends a sequence of tile kinds that repeats with period ``P``
-tiles. With ``T[k]`` the cycle in which tile ``k`` of a stream has its last
+Each phase repeats the same ``P`` tiles, with a new address for each tile.
+With ``T[k]`` the cycle in which tile ``k`` of a stream has its last
 sector transferred, a stream's rate over ``N`` tiles (``N`` a multiple of
 ``P``, at least 128, starting after at least 16 tiles) is
 ``128 * N / (T[k+N] - T[k])`` bytes per cycle, and the phase's figure is

@@ -41,9 +41,10 @@ module chalet_zc_tb;
 
   // TYPES
   typedef struct packed {
-    logic          recipe;    // a tile still to be generated, from kind and param
+    logic          recipe;    // a tile still to be generated, from kind, param and seed
     logic [2:0]    kind;
     logic [15:0]   param;
+    logic [63:0]   seed;      // 0 draws a new seed
     logic          cfg;
     logic          last;
     logic [7:0]    tag;
@@ -495,10 +496,15 @@ module chalet_zc_tb;
   endfunction
 
   function automatic void expand_recipe(int s);
-    beat_t recipe;
-    beat_t beats [4];
+    beat_t       recipe;
+    beat_t       beats [4];
+    logic [63:0] tile_seed;
     recipe = send_q[s].pop_front();
-    make_beats(s, generate_tile(int'(recipe.kind), int'(recipe.param), seed64()), recipe.tag, beats);
+    if (recipe.seed != '0)
+      tile_seed = recipe.seed;
+    else
+      tile_seed = seed64();
+    make_beats(s, generate_tile(int'(recipe.kind), int'(recipe.param), tile_seed), recipe.tag, beats);
     for (int k = 3; k >= 0; k--)
       send_q[s].push_front(beats[k]);
   endfunction
@@ -520,12 +526,14 @@ module chalet_zc_tb;
     tiles_sent++;
   endtask
 
-  function automatic void send_tile(int s, int kind, int param, logic [7:0] tag = TAG_NONE);
+  function automatic void send_tile(int s, int kind, int param, logic [7:0] tag = TAG_NONE,
+                                    logic [63:0] tile_seed = '0);
     beat_t recipe;
     recipe = '0;
     recipe.recipe = 1'b1;
     recipe.kind = 3'(kind);
     recipe.param = 16'(param);
+    recipe.seed = tile_seed;
     recipe.tag = tag;
     send_q[s].push_back(recipe);
     tiles_sent++;
@@ -979,23 +987,33 @@ module chalet_zc_tb;
 
   // RUNS
   task automatic run_workload();
-    int  release_cycle;
-    real incompressible;
-    real mixed;
-    real recovery;
-    real lowest;
-    int  latency;
+    int          release_cycle;
+    real         incompressible;
+    real         mixed;
+    real         recovery;
+    real         lowest;
+    int          latency;
+    logic [63:0] raw_seed;
+    logic [63:0] mixed_seed [4];
+    logic [63:0] stall_seed;
 
     send_tile(0, KIND_SIZED, 1, TAG_IDLE);
     drain();
 
+    // Each stream repeats the same tiles in a phase, under new addresses. Fresh tiles of one size
+    // move a compressed tile's last sector with its plane counts, and the rate then jitters.
     for (int s = 0; s < 4; s++) begin
+      raw_seed = seed64();
+      for (int k = 0; k < 4; k++)
+        mixed_seed[k] = seed64();
+      stall_seed = seed64();
+
       for (int i = 0; i < MEASURE_SKIP + MEASURE_TILES + 4; i++)
-        send_tile(s, KIND_RANDOM, 0, TAG_RAW);
+        send_tile(s, KIND_RANDOM, 0, TAG_RAW, raw_seed);
       for (int i = 0; i < MEASURE_SKIP + MEASURE_TILES + 4; i++)
-        send_tile(s, KIND_SIZED, i % 4 + 1, TAG_MIXED);
+        send_tile(s, KIND_SIZED, i % 4 + 1, TAG_MIXED, mixed_seed[i % 4]);
       for (int i = 0; i < 200; i++)
-        send_tile(s, KIND_RANDOM, 0, TAG_STALL);
+        send_tile(s, KIND_RANDOM, 0, TAG_STALL, stall_seed);
     end
     while (done_at[TAG_MIXED * 4 + 0].size() + done_at[TAG_MIXED * 4 + 1].size() +
            done_at[TAG_MIXED * 4 + 2].size() + done_at[TAG_MIXED * 4 + 3].size() < 4 * (MEASURE_SKIP + MEASURE_TILES + 4))
