@@ -54,14 +54,14 @@ East bus
 --------
 
 All four lanes move together. ``out_valid`` is filled from lane 0 upward,
-so a valid lane never follows an invalid one. When ``out_ready`` is low the
-lanes hold their values. ``out_ready`` is sampled by registers only, and
-the east port has two slots per lane (the port register and one skid
-entry), so the bus accepts its full rate in every cycle in which
-``out_ready`` is high. A set that is on the bus in the first cycle in
-which the spine is in reset (specification, Reset) is still transferred
-when ``out_ready`` is high at the end of that cycle, and the bus is empty
-after it.
+so a valid lane never follows an invalid one. ``out_valid`` may rise while
+``out_ready`` is low. A set that is shown holds until it is transferred.
+``out_ready`` is sampled by registers only, and the east port has two
+slots per lane (the port register and one skid entry), so the bus accepts
+its full rate in every cycle in which ``out_ready`` is high. A set that is
+on the bus in the first cycle in which the spine is in reset
+(specification, Reset) is still transferred when ``out_ready`` is high at
+the end of that cycle, and the bus is empty after it.
 
 A tile's sectors leave in index order on its stream, and a stream's tiles
 leave in the order in which they were accepted. In one cycle the lanes are
