@@ -128,8 +128,9 @@ beats, so they never count towards a tile's four beats and are never sent
 to an engine.
 
 A packet is written to the registers in the cycle after it is accepted.
-Their values travel with every tile beat to the engine, which samples them
-on the tile's first beat (beat 0) and ignores them on the other three.
+A tile beat carries the values in force when it is accepted on the west
+edge, also while it waits in the skid buffer. The engine samples them on
+the tile's first beat (beat 0) and ignores them on the other three.
 Reset returns the registers to their reset values (Chalet-ZC interface,
 Configuration registers), in which compression is disabled. The reset value
 of ``cfg_max_sectors`` therefore has no effect, because every packet writes
