@@ -589,10 +589,11 @@ full rate, mixed sizes                   24
 full rate, R4 tile and one-sector tile   24
 =======================================  ======  =======
 
-Every figure is within the limit of 32 cycles. The engine's own share for
-the idle one-sector tile is 18 cycles (``tile_valid`` on its pins after E2,
-``sector_valid`` after E20), against 22. The plane word reaches pass 2
-three cycles after the last staging write.
+These are the cycle model's figures. The RTL takes 24 to 26 cycles in every
+case (see Latency). Every figure is within the limit of 32 cycles. The
+engine's own share for the idle one-sector tile is 18 cycles against 22
+(``tile_valid`` on its pins after E2, ``sector_valid`` after E20). The
+plane word reaches pass 2 three cycles after the last staging write.
 
 In the recovery the write buffer keeps its occupancy while the input stays
 backlogged, so tiles accepted then wait for the backlog. The latency limit
