@@ -33,7 +33,7 @@ The figures below are the release run's. The head of `main` adds the repeatable 
 | rate | 128 bytes a cycle, a tile every four cycles per engine | 128.0 bytes a cycle in the sustained run, when nothing compresses | bench |
 | offset loop | the 11-bit add and pointer select close in one cycle | one cycle in the RTL, and the engine meets setup at SS | e16 |
 | insertion | at most 590 ps at any flop | 537.8 ps at SS (flat, both levels) | e16, t27 |
-| skew | within 100 ps | 68.7 ps at SS (flat) | e16, t27 |
+| skew | within 100 ps | 68.7 ps at SS over every flop of both levels (flat). The SRAM clock pins lead by 63 to 85 ps by design and are not counted. | e16, t27 |
 | tap spread | within 15 ps | 12.9 ps at SS over 8 taps (flat) | t27 |
 | hold buffers | under 10% of cell area | 2.97% of cell area, hold and budget cells over both levels | e16, t27 |
 | Vt mix | SLVT at most 25% of cells | no SLVT cell (LVT and RVT only) | e16, t27 |
