@@ -114,13 +114,13 @@ clock arrival, in ps, with the maximum judged at SS and the minimum at FF
 (Chalet-ZC specification, Engine port budgets). These are the budgets of
 the engine's sign-off configuration and its SDC.
 
-==============================================  ==========  ==========
-ports and mode                                  input       output
-==============================================  ==========  ==========
-every port but the scan chains, both modes      40 to 180   0 to 220
-``scan_in``, ``scan_out`` in mode func          40 to 700   0 to 700
-``scan_in``, ``scan_out`` in mode shift         60 to 4000  0 to 4000
-==============================================  ==========  ==========
+==================================================  ==========  ==========
+ports and mode                                      input       output
+==================================================  ==========  ==========
+``tile_*``, ``sector_*``, ``rst_n``, both modes     40 to 180   0 to 220
+``scan_in``, ``scan_out`` in mode func              40 to 700   0 to 700
+``scan_in``, ``scan_out`` in mode shift             60 to 4000  0 to 4000
+==================================================  ==========  ==========
 
 The budgets assume the engine's own register insertion behind its ``clk``
 pin, which the engine's final stage writes to its clock report
@@ -292,7 +292,7 @@ and the clock uncertainty of 27 ps (setup) and 8 ps (hold).
      - east
      - 355 / 0
      - 3000 / 0
-   * - ``rst_n``, ``scan_en`` (inputs)
+   * - ``rst_n`` (input)
      - south
      - 445 / 0
      - 3000 / 0
@@ -301,12 +301,13 @@ and the clock uncertainty of 27 ps (setup) and 8 ps (hold).
      - 445 / 0
      - 3000 / 0
 
-``scan_en`` is also held by case analysis, at 0 in mode func and at 1 in
-mode shift. Mode func runs ``clk`` at 889 ps and mode shift at 10 ns. The
-west and east figures are the customer's targets (the L2 crossbar is far,
-the write queue is adjacent), and the south pins take the west figure. A
-minimum of 0 means that the chip must hold each input until the block's
-mean arrival, and that each output may change from that mean on.
+``scan_en`` is held constant in both modes (case analysis), so it is not
+timed and has no budget. Mode func runs ``clk`` at 889 ps and mode shift at
+10 ns. The west and east figures are the customer's targets (the L2
+crossbar is far, the write queue is adjacent), and the south pins take the
+west figure. A minimum of 0 means that the chip must hold each input until
+the block's mean arrival, and that each output may change from that mean
+on.
 
 Flat timing
 ===========

@@ -790,10 +790,13 @@ SS for the maximum and at FF for the minimum.
 ==========================================  ==============  ==============
 ports                                       input max/min   output max/min
 ==========================================  ==============  ==============
-tile_*, sector_*, rst_n, scan_en            180 / 40        220 / 0
+tile_*, sector_*, rst_n                     180 / 40        220 / 0
 scan_in, scan_out in mode func              700 / 40        700 / 0
 scan_in, scan_out in mode shift             4000 / 60       4000 / 0
 ==========================================  ==============  ==============
+
+``scan_en`` is held constant in both modes (case analysis), so it is not
+timed and has no budget.
 
 * Input maximum: spine clock to output 81, one buffer and the boundary
   wire 39, tap spread 15 and OCV on the unshared tree 33 give 168, so 180.
