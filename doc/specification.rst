@@ -128,8 +128,9 @@ beats, so they never count towards a tile's four beats and are never sent
 to an engine.
 
 A packet is written to the registers in the cycle after it is accepted.
-Their values travel with every tile beat to the engine, which samples them
-on the tile's first beat (beat 0) and ignores them on the other three.
+A tile beat carries the values in force when it is accepted on the west
+edge, also while it waits in the skid buffer. The engine samples them on
+the tile's first beat (beat 0) and ignores them on the other three.
 Reset returns the registers to their reset values (Chalet-ZC interface,
 Configuration registers), in which compression is disabled. The reset value
 of ``cfg_max_sectors`` therefore has no effect, because every packet writes
@@ -588,10 +589,11 @@ full rate, mixed sizes                   24
 full rate, R4 tile and one-sector tile   24
 =======================================  ======  =======
 
-Every figure is within the limit of 32 cycles. The engine's own share for
-the idle one-sector tile is 18 cycles (``tile_valid`` on its pins after E2,
-``sector_valid`` after E20), against 22. The plane word reaches pass 2
-three cycles after the last staging write.
+These are the cycle model's figures. The RTL takes 24 to 26 cycles in every
+case (see Latency). Every figure is within the limit of 32 cycles. The
+engine's own share for the idle one-sector tile is 18 cycles against 22
+(``tile_valid`` on its pins after E2, ``sector_valid`` after E20). The
+plane word reaches pass 2 three cycles after the last staging write.
 
 In the recovery the write buffer keeps its occupancy while the input stays
 backlogged, so tiles accepted then wait for the backlog. The latency limit
@@ -788,10 +790,13 @@ SS for the maximum and at FF for the minimum.
 ==========================================  ==============  ==============
 ports                                       input max/min   output max/min
 ==========================================  ==============  ==============
-tile_*, sector_*, rst_n, scan_en            180 / 40        220 / 0
+tile_*, sector_*, rst_n                     180 / 40        220 / 0
 scan_in, scan_out in mode func              700 / 40        700 / 0
 scan_in, scan_out in mode shift             4000 / 60       4000 / 0
 ==========================================  ==============  ==============
+
+``scan_en`` is held constant in both modes (case analysis), so it is not
+timed and has no budget.
 
 * Input maximum: spine clock to output 81, one buffer and the boundary
   wire 39, tap spread 15 and OCV on the unshared tree 33 give 168, so 180.
@@ -1139,8 +1144,8 @@ stream offering beats back to back and ``out_ready`` high:
   incompressible tiles so that no size effect hides a lost cycle, the streams
   still offering at full rate.
 
-Each phase sends a sequence of tile kinds that repeats with period ``P``
-tiles. With ``T[k]`` the cycle in which tile ``k`` of a stream has its last
+Each phase repeats the same ``P`` tiles, with a new address for each tile.
+With ``T[k]`` the cycle in which tile ``k`` of a stream has its last
 sector transferred, a stream's rate over ``N`` tiles (``N`` a multiple of
 ``P``, at least 128, starting after at least 16 tiles) is
 ``128 * N / (T[k+N] - T[k])`` bytes per cycle, and the phase's figure is
