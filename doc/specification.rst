@@ -590,7 +590,7 @@ full rate, R4 tile and one-sector tile   24
 =======================================  ======  =======
 
 These are the cycle model's figures. The RTL takes 24 to 26 cycles in every
-case (see Latency). Every figure is within the limit of 32 cycles. The
+case (see the section Latency below). Every figure is within the limit of 32 cycles. The
 engine's own share for the idle one-sector tile is 18 cycles against 22
 (``tile_valid`` on its pins after E2, ``sector_valid`` after E20). The
 plane word reaches pass 2 three cycles after the last staging write.
@@ -782,7 +782,7 @@ with its predictor (9,189), ``czc_window_pack`` (9,048) and
 Engine port budgets
 ===================
 
-Every engine port but the scan chains faces a spine register placed beside
+Every engine port but the scan chains and ``scan_en`` faces a spine register placed beside
 the engine's spine edge, on the spine's own branch of the clock tree.
 Budgets are counted from the engine's mean register clock arrival, in ps at
 SS for the maximum and at FF for the minimum.
