@@ -952,7 +952,8 @@ The spine's registers sit beside the engine that they serve, not in
 groups at the ends of the band. Each register goes to the tap on its side
 of a split line, which is the middle of the widest stretch between the
 two taps that holds no ungated register (x 154 um on run t11's placement,
-between the ingress of streams 0 and 2 and the rest of the band). A clock
+between the ingress of streams 0 and 2 and the rest of the band). Spare
+flops are not counted in that search. A clock
 gate whose registers lie on both sides, 32 or more on each, is cloned, and
 each copy is placed at the centre of its own registers. Each side has an
 ungated tree under its tap buffer and a branch for its clock gates, whose

@@ -64,11 +64,13 @@ foreach side {west east} {
 # the band. A split at the trunk left 129 registers of stream 1's ingress on the west tap, 100 um
 # from it, and the tree reached them 60 ps late. A clock gate goes by the mean position of its
 # registers, since the gates stand near the trunk. The split is kept on the block for the tree stage.
+# Spare flops are left out of the search. They stand in the gaps, and with them the split moved
+# west of the engine 0 and 2 sector registers, whose gates then hung on the east tap.
 set clock [$block findNet clk]
 set positions {}
 foreach iterm [$clock getITerms] {
   set inst [$iterm getInst]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend positions [lindex [$inst getLocation] 0]
   }
 }
