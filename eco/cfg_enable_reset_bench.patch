@@ -1,3 +1,5 @@
+diff --git a/design.json b/design.json
+index 18211f7..21650fa 100644
 --- a/design.json
 +++ b/design.json
 @@ -52,7 +52,8 @@
@@ -10,9 +12,11 @@
      ]
    },
    "spec": "doc/specification.rst",
+diff --git a/tb/chalet_zc_tb.sv b/tb/chalet_zc_tb.sv
+index 02762ba..8ce8186 100644
 --- a/tb/chalet_zc_tb.sv
 +++ b/tb/chalet_zc_tb.sv
-@@ -81,6 +81,12 @@
+@@ -82,6 +82,12 @@ module chalet_zc_tb;
    localparam logic [7:0] TAG_STALL  = 8'd4;
    localparam logic [7:0] TAG_PAIR   = 8'd5;
    localparam logic [7:0] TAG_LEVEL  = 8'd6;
@@ -25,7 +29,7 @@
  
    localparam int READY_HIGH   = 0;
    localparam int READY_LOW    = 1;
-@@ -109,6 +115,8 @@
+@@ -110,6 +116,8 @@ module chalet_zc_tb;
    bit          checking;
    logic [3:0]  reset_history;   // rst_n at the last four edges, newest in bit 0
    int          reset_edges;
@@ -34,7 +38,7 @@
  
    // DRIVER STATE
    beat_t       send_q [4][$];
-@@ -139,7 +147,7 @@
+@@ -140,7 +148,7 @@ module chalet_zc_tb;
    tile_t       expected [4][$];
    int          next_sector [4];
    logic [767:0] received [4];
@@ -43,7 +47,7 @@
    bit          hold_pending;
    logic [3:0]  hold_valid;
    logic [1023:0] hold_data;
-@@ -159,7 +167,7 @@
+@@ -160,7 +168,7 @@ module chalet_zc_tb;
    int          tiles_lost_to_reset;
    int          resets_seen;
    int          size_seen [4];
@@ -52,7 +56,7 @@
    int          latency_all_max;
    int          ready_low_cycles;
    int          bus_ready_cycles;
-@@ -512,11 +520,11 @@
+@@ -518,11 +526,11 @@ module chalet_zc_tb;
      end
    end
  
@@ -66,7 +70,7 @@
      tiles_sent++;
    endtask
  
-@@ -558,6 +566,50 @@
+@@ -566,6 +574,50 @@ module chalet_zc_tb;
      send_q[s].push_back(config_beat(enable, max_sectors, last));
    endfunction
  
@@ -117,7 +121,7 @@
    function automatic bit inputs_idle();
      for (int s = 0; s < 4; s++)
        if (send_q[s].size() != 0 || offering[s])
-@@ -662,7 +714,7 @@
+@@ -670,7 +722,7 @@ module chalet_zc_tb;
        else if ((received[s] >> length) != '0)
          fail($sformatf("stream %0d tile %h: padding after bit %0d is not zero", s, t.addr, length));
      end
@@ -126,7 +130,7 @@
      size_seen[t.size]++;
      tiles_checked++;
      expected[s].pop_front();
-@@ -670,6 +722,17 @@
+@@ -678,6 +730,17 @@ module chalet_zc_tb;
      received[s] = '0;
    endfunction
  
@@ -144,7 +148,7 @@
    function automatic void check_lanes();
      int           previous;
      bit           gap;
-@@ -727,10 +790,11 @@
+@@ -735,10 +798,11 @@ module chalet_zc_tb;
          continue;
        if (next_sector[s] == 0) begin
          latency = cycle - int'(t.first_cycle);
@@ -158,7 +162,7 @@
        end
        if (next_sector[s] < 3)
          received[s][256*next_sector[s] +: 256] = data;
-@@ -763,8 +827,8 @@
+@@ -771,8 +835,8 @@ module chalet_zc_tb;
        next_sector[s] = 0;
        received[s] = '0;
        frame_length[s] = 0;
@@ -169,7 +173,7 @@
      end
    endfunction
  
-@@ -798,14 +862,19 @@
+@@ -806,14 +870,19 @@ module chalet_zc_tb;
      accepted = in_valid & in_ready;
      if (checking && !spine_reset)
        for (int s = 0; s < 4; s++)
@@ -190,7 +194,7 @@
        reset_edges++;
        if (reset_edges == 2)
          checking = 1;
-@@ -814,6 +883,7 @@
+@@ -822,6 +891,7 @@ module chalet_zc_tb;
        if (reset_edges >= 2)
          resets_seen++;
        reset_edges = 0;
@@ -198,15 +202,15 @@
      end
      reset_history = {reset_history[2:0], rst_n};
  
-@@ -986,6 +1056,7 @@
-     real lowest;
-     int  latency;
+@@ -997,6 +1067,7 @@ module chalet_zc_tb;
+     logic [63:0] mixed_seed [4];
+     logic [63:0] stall_seed;
  
 +    configure_all();
      send_tile(0, KIND_SIZED, 1, TAG_IDLE);
      drain();
  
-@@ -1061,6 +1132,7 @@
+@@ -1079,6 +1150,7 @@ module chalet_zc_tb;
    task automatic run_special();
      int sums [8] = '{0, 28, 29, 92, 93, 156, 157, 256};
      logic [1:0] limits [5] = '{2'd1, 2'd2, 2'd3, 2'd3, 2'd0};
@@ -214,7 +218,7 @@
      for (int s = 0; s < 4; s++) begin
        for (int k = 0; k < SPECIAL_KINDS; k++)
          send_tile(s, KIND_SPECIAL, (k + 5 * s) % SPECIAL_KINDS);
-@@ -1164,11 +1236,13 @@
+@@ -1182,11 +1254,13 @@ module chalet_zc_tb;
    endtask
  
    task automatic run_resume(int length);
@@ -228,7 +232,7 @@
      wait_inputs();
      drain();
    endtask
-@@ -1178,6 +1252,7 @@
+@@ -1196,6 +1270,7 @@ module chalet_zc_tb;
      int    lengths [7] = '{1, 2, 3, 5, 6, 7, 9};
  
      // short and long frames
@@ -236,7 +240,7 @@
      for (int s = 0; s < 4; s++)
        for (int k = 0; k < 7; k++) begin
          send_frame(s, lengths[(k + s) % 7]);
-@@ -1241,6 +1316,7 @@
+@@ -1259,6 +1334,7 @@ module chalet_zc_tb;
      pulse_reset(1);
      step(2);
      pulse_reset(1);
@@ -244,7 +248,7 @@
      drain();
  
      // reset during an east stall, released later and released at once
-@@ -1249,6 +1325,7 @@
+@@ -1267,6 +1343,7 @@ module chalet_zc_tb;
        send_mixed(s, 40);
      step(150);
      pulse_reset(1);
@@ -252,7 +256,7 @@
      step(12);
      ready_mode = READY_HIGH;
      for (int s = 0; s < 4; s++)
-@@ -1261,6 +1338,7 @@
+@@ -1279,6 +1356,7 @@ module chalet_zc_tb;
      rst_n = 1'b0;
      step(4);
      rst_n = 1'b1;
@@ -260,7 +264,7 @@
      ready_mode = READY_HIGH;
      drain();
  
-@@ -1274,6 +1352,7 @@
+@@ -1292,6 +1370,7 @@ module chalet_zc_tb;
        end
        step(50 + k);
        pulse_reset(1);
@@ -268,7 +272,7 @@
        drain();
      end
  
-@@ -1286,7 +1365,7 @@
+@@ -1304,7 +1383,7 @@ module chalet_zc_tb;
      rst_n = 1'b1;
      hold_stream = 4'b0000;
      send_tile(0, KIND_SIZED, 2);
@@ -277,7 +281,7 @@
      send_tile(1, KIND_SIZED, 1);
      send_config(2, 1'b1, 2'd1);
      send_tile(2, KIND_SIZED, 2);
-@@ -1307,6 +1386,7 @@
+@@ -1325,6 +1404,7 @@ module chalet_zc_tb;
        if (rand_below(3) == 0)
          ready_mode = READY_LOW;
        pulse_reset(1 + rand_below(6));
@@ -285,7 +289,7 @@
        step(rand_below(8));
        ready_mode = READY_RANDOM;
      end
-@@ -1322,6 +1402,7 @@
+@@ -1340,6 +1420,7 @@ module chalet_zc_tb;
  
    task automatic run_pair();
      real rate;
@@ -293,7 +297,7 @@
      for (int s = 0; s < 4; s++)
        for (int i = 0; i < MEASURE_SKIP + MEASURE_TILES + 4; i++)
          send_tile(s, KIND_PAIR, 0, TAG_PAIR);
-@@ -1338,6 +1419,7 @@
+@@ -1356,6 +1437,7 @@ module chalet_zc_tb;
      int release_cycle;
  
      // out_ready low from power-up until storage is full
@@ -301,7 +305,7 @@
      for (int s = 0; s < 4; s++)
        send_mixed(s, 120);
      quiet = 0;
-@@ -1401,11 +1483,169 @@
+@@ -1419,11 +1501,169 @@ module chalet_zc_tb;
      end
    endtask
  
@@ -471,7 +475,7 @@
      tiles_sent = 0;
      frames_sent_bad = 0;
      tiles_accepted = 0;
-@@ -1449,10 +1689,11 @@
+@@ -1467,10 +1707,11 @@ module chalet_zc_tb;
        next_sector[s] = 0;
        received[s] = '0;
        frame_length[s] = 0;
@@ -486,7 +490,7 @@
        latency_max[t] = 0;
      for (int k = 0; k < 4; k++)
        size_seen[k] = 0;
-@@ -1472,6 +1713,7 @@
+@@ -1490,6 +1731,7 @@ module chalet_zc_tb;
        "reset":    cycle_limit = 8000;
        "framing":  cycle_limit = 8000;
        "stall":    cycle_limit = 10000;
@@ -494,7 +498,7 @@
        default:    cycle_limit = 5000;
      endcase
  
-@@ -1490,6 +1732,11 @@
+@@ -1508,6 +1750,11 @@ module chalet_zc_tb;
        "reset":    run_reset();
        "r4":       run_pair();
        "stall":    run_stalls();
