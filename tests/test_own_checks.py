@@ -63,6 +63,57 @@ def test_scan_shift_fails_missing_netlist(tmp_path):
     assert_fails(scan_shift(tmp_path, tmp_path / "absent.v", CASES / "scan_chains.rpt"), "FAIL scan shift: missing")
 
 
+def top_scan_shift(tmp_path, netlist=CASES / "scan_top.v", engine_chains=CASES / "scan_chains.rpt"):
+    return run([sys.executable, str(SCRIPTS / "scan_shift.py"), "--top", "chalet_zc", "--netlist", str(netlist),
+                "--chains", str(CASES / "scan_top_chains.rpt"), "--engine-netlist", str(CASES / "scan_engine.v"),
+                "--engine-chains", str(engine_chains), "--work", str(tmp_path / "scan"), "--pattern", "32"])
+
+
+def test_top_scan_shift_passes_every_chain(tmp_path):
+    result = top_scan_shift(tmp_path)
+    assert_passes(result)
+    assert "scan shift: 36 of 36 chains pass" in result.stdout
+    assert "chain 13: u_engine1 chain 5, 6 flops, 2 cells in and 2 out with 1 inverter, inverting, pass" in result.stdout
+
+
+def test_top_scan_shift_fails_crossed_engine_nets(tmp_path):
+    result = run([sys.executable, str(SCRIPTS / "scan_shift_crossed.py"), "--netlist", str(CASES / "scan_top.v"),
+                  "--chains", str(CASES / "scan_top_chains.rpt"), "--engine-netlist", str(CASES / "scan_engine.v"),
+                  "--engine-chains", str(CASES / "scan_chains.rpt"), "--work", str(tmp_path / "crossed"),
+                  "--pattern", "32"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan_in[3] reaches u_engine0 scan_in[4], not u_engine0 scan_in[3]" in result.stdout
+    assert "scan shift: 34 of 36 chains pass" in result.stdout
+
+
+def test_top_scan_shift_fails_open_repeater(tmp_path):
+    text = (CASES / "scan_top.v").read_text()
+    assert ".A(net117)" in text
+    netlist = tmp_path / "open.v"
+    netlist.write_text(text.replace(".A(net117)", ".A()"))
+    result = top_scan_shift(tmp_path, netlist)
+    assert_fails(result, "chain 17: u_engine2 chain 1, 2 flops, 1 cells in and 2 out, upright, FAIL")
+    assert "X or Z" in result.stdout
+
+
+def test_top_scan_shift_fails_wrong_engine_length(tmp_path):
+    chains = tmp_path / "chains.rpt"
+    chains.write_text((CASES / "scan_chains.rpt").read_text().replace("    6      7        70       yes",
+                                                                       "    6      9        70       yes"))
+    result = top_scan_shift(tmp_path, engine_chains=chains)
+    assert_fails(result, "scan shift: 32 of 36 chains pass")
+    for bit in (6, 14, 22, 30):
+        assert f"chain {bit}: u_engine{bit // 8} chain 6, 9 flops" in result.stdout
+
+
+def test_top_scan_shift_fails_missing_engine_netlist(tmp_path):
+    result = run([sys.executable, str(SCRIPTS / "scan_shift.py"), "--top", "chalet_zc",
+                  "--netlist", str(CASES / "scan_top.v"), "--chains", str(CASES / "scan_top_chains.rpt"),
+                  "--engine-netlist", str(tmp_path / "absent.v"), "--engine-chains", str(CASES / "scan_chains.rpt"),
+                  "--work", str(tmp_path / "scan")])
+    assert_fails(result, "FAIL scan shift: missing")
+
+
 # FOUR-STATE RESET
 def reset_fourstate(tmp_path, engine):
     return run([sys.executable, str(SCRIPTS / "reset_fourstate.py"), "--top-netlist", str(CASES / "reset_top.v"),

@@ -247,9 +247,17 @@ $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.odb $(TOP_OUT)/stamps/final_picture.h
 	$(call top_python,$<,$(TOP_FLOW_DIR)/picture.py,6_3_picture,TOP_PICTURE=$@)
 
 # SCAN SHIFT
+# Every chain is shifted from the top's pins, with the engine's final netlist in each engine instance.
+# top-scan-shift-crossed crosses two engine scan_in nets in a copy of the top netlist and passes
+# only when the shift fails on exactly those two chains.
+TOP_SCAN_ARGS = --netlist $(TOP_OUT)/6_final.v --chains $(TOP_OUT)/reports/4_scan_chains.rpt \
+  --engine-netlist $(TOP_ENGINE_BUILD)/6_final.v --engine-chains $(TOP_ENGINE_BUILD)/reports/5_scan_chains.rpt
 top-scan-shift: $(TOP_OUT)/6_final.odb
-	$(PYTHON_EXE) scripts/scan_shift.py --top chalet_zc --engine-lef $(TOP_ENGINE_LEF) --netlist $(TOP_OUT)/6_final.v \
-	  --chains $(TOP_OUT)/reports/4_scan_chains.rpt --work $(TOP_OUT)/scan_shift
+	$(PYTHON_EXE) scripts/scan_shift.py --top chalet_zc $(TOP_SCAN_ARGS) --work $(TOP_OUT)/scan_shift
+
+.PHONY: top-scan-shift-crossed
+top-scan-shift-crossed: $(TOP_OUT)/6_final.odb
+	$(PYTHON_EXE) scripts/scan_shift_crossed.py $(TOP_SCAN_ARGS) --work $(TOP_OUT)/scan_shift_crossed
 
 # SIGN-OFF
 TOP_SIGNOFF_OUT ?= build/signoff/chalet_zc
