@@ -471,9 +471,11 @@ engine chains 1 to 7 and spine chain 34 invert their data end to end.
 
 All 36 chains shift together with ``scan_en`` at 1, at up to 100 MHz
 (mode shift, 10 ns). A load of the longest chain takes 2,811 cycles,
-which is 28.1 us at 100 MHz. ``make engine-scan-shift`` and
-``make top-scan-shift`` shift a pattern through every chain of the final
-netlists.
+which is 28.1 us at 100 MHz. ``make engine-scan-shift`` shifts a pattern
+through the engine's 8 chains on its final netlist. ``make top-scan-shift``
+shifts all 36 chains from the top's pins, through the top's final netlist
+with the engine's final netlist in each engine instance, and holds each
+chain to the length and inversion of the two levels' chain reports.
 
 Hand-off views
 ==============

@@ -27,7 +27,7 @@ The figures below are the release run's. The head of `main` adds the repeatable 
 | target | limit | release run | run |
 |---|---|---|---|
 | clock and corners | 889 ps, one domain; setup at SS (0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, hold also at FF with 8 ps | top setup +10.6 ps at SS, hold +13.4, +7.0 and +2.8 ps at SS, TT and FF; engine setup +6.9 ps, hold +9.0, +5.9 and +3.1 ps | t27, e16 |
-| modes | functional, and scan shift at 100 MHz | both modes signed off at every corner at both levels; scan shift shifts every chain (8 an engine, 4 in the spine) on the final netlists | e16, t27 |
+| modes | functional, and scan shift at 100 MHz | both modes signed off at every corner at both levels; scan shift through the engine's 8 chains on its final netlist and, at the top, the spine's 4 | e16, t27 |
 | I/O delays | 445 ps into the west edge, 355 ps out of the east edge | applied in the top's SDC against the mean register arrival; every port path meets setup and hold | t27 |
 | latency | at most 32 cycles from a west beat to its first east sector | 26 cycles in every sustained bench run | bench |
 | rate | 128 bytes a cycle, a tile every four cycles per engine | 128.0 bytes a cycle in the sustained run, when nothing compresses | bench |
@@ -98,7 +98,8 @@ Each stage writes its database under `build/`, and a stage reruns when the conte
 | `make engine-all` | the engine through its clock tree, scan chains, routing, GDS and views; `ENGINE_ECO=1` puts the ECO stage between routing and GDS |
 | `make top-final` | the top from synthesis to its merged GDS in `build/chalet_zc/` (needs the engine's views), with the ECO stage between routing and GDS; `TOP_ECO=0` leaves it out |
 | `make views` | the hand-off views of both levels (below) |
-| `make engine-scan-shift`, `make top-scan-shift` | the scan shift simulation through every chain of each final netlist |
+| `make engine-scan-shift`, `make top-scan-shift` | the scan shift simulation: the engine's 8 chains on its final netlist, and all 36 chains (8 an engine, 4 in the spine) from the top's pins through the top's final netlist with the engine's in each engine instance |
+| `make top-scan-shift-crossed` | the top scan shift on a copy of the top netlist with two engine `scan_in` nets crossed, which passes only when the shift fails on those two chains |
 | `make reset-check` | the four-state reset simulation in Icarus |
 | `make flat-timing`, `make port-budget` | flat timing of both levels with parasitics and the clock targets; the engine pins against the engine's budgets |
 | `make signoff` | both levels to GDS, `signoff` at both levels and every own check; fails at the end if any of them failed |
