@@ -376,7 +376,7 @@ if len(response) != cycles:
 short = [cycle for cycle, row in enumerate(response) if len(row) != bits]
 if short:
     fail(f"response in cycle {short[0]} has {len(response[short[0]])} bits, {bits} expected")
-failed = 0
+failed = []
 for chain, length in sorted(lengths.items()):
     inverting = (length + (paths[chain][4] if chain in paths else 0)) & 1
     errors = []
@@ -405,7 +405,8 @@ for chain, length in sorted(lengths.items()):
         cycle, seen, expected = errors[0]
         print(f"  first at cycle {cycle}: scan_out[{chain}] {seen}, expected {expected}")
     if errors or faults:
-        failed += 1
-print(f"scan shift: {len(lengths) - failed} of {len(lengths)} chains pass, {args.pattern} random bits each, "
+        failed.append(chain)
+print(f"scan shift: {len(lengths) - len(failed)} of {len(lengths)} chains pass, {args.pattern} random bits each, "
       f"{cycles} cycles; compile {compiled - started:.0f} s, run {finished - compiled:.0f} s")
-sys.exit(1 if failed else 0)
+if failed:
+    fail(f"chains {' '.join(map(str, failed))} do not shift as their chain reports expect")
