@@ -294,12 +294,33 @@ with open(shims, "w") as handle:
         connections = ", ".join(f".{name}({name}_model)" if name in outputs else f".{name}({name})" for name in names)
         handle.write(f"  {base}_ASAP7_75t_R model ({connections});\nendmodule\n")
 flop_cell = re.compile(r"^(\s*)((?:" + "|".join(flops) + r")_ASAP7_75t_R)(\s)", re.M)
+
+# Fill, decap and tap cells have no ports. They are left out of the copies, because the engine
+# alone holds about 98,000 of them, which cost the top's compile 0.6 GB.
+physical = [base for base, pairs in ports.items() if not pairs]
+physical_cell = re.compile(r"^\s*(?:" + "|".join(physical) + r")_ASAP7_75t_R\s+\S+\s*\(\s*\)\s*;\n", re.M)
 copies = []
 for (_, name), text in zip(netlists, texts):
     copy = os.path.join(work, name)
     with open(copy, "w") as target:
-        target.write(flop_cell.sub(r"\1\2_clocked\3", text))
+        target.write(flop_cell.sub(r"\1\2_clocked\3", physical_cell.sub("", text)))
     copies.append(copy)
+
+# The sequential models drive their timing-check conditions with gates of their own, more than
+# the function has. Copies of those models leave the gates out, because the conditions serve
+# only the timing checks, which this simulation does not run. With the gates the top took
+# 4.7 GB to compile and 12.4 min to run, without them 3.5 GB and 10.3 min.
+models_used = []
+for path in cell_models:
+    if "_SEQ_" in os.path.basename(path):
+        with open(path) as source:
+            text, count = re.subn(r"(// Additional timing gates\n).*?(\n\s*specify\b)", r"\1\2", source.read(), flags=re.S)
+        if not count:
+            fail(f"no timing-check gates found in {path}")
+        path = os.path.join(work, os.path.basename(path))
+        with open(path, "w") as target:
+            target.write(text)
+    models_used.append(path)
 
 # TOP BENCH
 bench = os.path.join(root, "tests/scan/scan_shift_tb.sv")
@@ -339,7 +360,7 @@ endmodule
 # and no zero-delay path is built in front of the shims' delay.
 sources = [bench, shims] + copies + [
            os.path.join(root, "tb/models/fakeram7_64x256.sv"), os.path.join(root, "tb/models/fakeram7_128x64.sv"),
-           os.path.join(models, "empty.v")] + cell_models
+           os.path.join(models, "empty.v")] + models_used
 compile_log = os.path.join(work, "compile.log")
 for name in ("shift.vvp", "response.txt"):
     if os.path.exists(os.path.join(work, name)):
