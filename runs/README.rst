@@ -4,8 +4,9 @@ Runs
 
 Release 1.1 is commit 1c2a4ce, with runs e16 and t27 of its release run
 (record `Release 1.1 run, e16 and t27 <release_1_1_e16_t27.rst>`_).
-Release 1.2, the first with spare cells, has no finished run (record
-`Release 1.2 attempts, e17 and t31 <release_1_2_attempts_e17_t31.rst>`_).
+Release 1.2, the first with spare cells, has no finished run (records
+`Release 1.2 attempts, e17 and t31 <release_1_2_attempts_e17_t31.rst>`_ and
+`Release 1.2 attempt, e18, t32 and t33 <release_1_2_attempt_e18_t33.rst>`_).
 Release 1.0 is commit 25e5547, with runs e9 and t13, not signed off
 (record `Release 1.0 run, e9 and t13 <release_1_0_e9_t13.rst>`_).
 
@@ -666,6 +667,36 @@ a figure that the stage does not produce yet.
      - --
      - --
      - `release 1.2 attempts <release_1_2_attempts_e17_t31.rst>`_
+   * - e18
+     - czc_engine
+     - clean run of 4e0ef38 from an empty build folder; GDS and sign-off (PASS), e17's figures again
+     - +10.1
+     - 0
+     - +4.3
+     - 0
+     - 0 router violations
+     - 8,442
+     - `release 1.2 attempt <release_1_2_attempt_e18_t33.rst>`_
+   * - t32
+     - chalet_zc
+     - top of the same run on e18's views; stopped by hand in the global route stage with t31's 22 engine outputs over their SS budget (split line at x 132.9 um); timing before the stage's repair
+     - -89.5
+     - -2336.6
+     - -3.3
+     - 0
+     - --
+     - --
+     - `release 1.2 attempt <release_1_2_attempt_e18_t33.rst>`_
+   * - t33
+     - chalet_zc
+     - t32 from the H-tree build stage on, with spare flops left out of the split search (x 189.2 um); budgets inside at global route, routed clean (-12.3 ps setup, -15.6 ps hold extracted); the ECO stage's result read -107.2 ps and was rejected, so the run stopped
+     - -12.2
+     - -33.3
+     - +0.1
+     - 0
+     - 0 router violations
+     - --
+     - `release 1.2 attempt <release_1_2_attempt_e18_t33.rst>`_
    * - e15e
      - czc_engine
      - ECO stage on e15's routed database with the incremental rule; the list grew in tries 1 to 4 (269 violations after try 3, 2 after try 4); in its fifth try at the stop

@@ -20,7 +20,7 @@ SIGNOFF PASS chalet_zc: 30 passed; not applicable: frozen, antenna, faults, reco
 | 1.1 | 1c2a4ce | e16, t27 | SIGNOFF PASS at both levels | *Release 1.1 run, e16 and t27* |
 | 1.0 | 25e5547 | e9, t13 | SIGNOFF OPEN at both levels, not signed off | *Release 1.0 run, e9 and t13* |
 
-The figures below are the release run's. The head of `main` adds the repeatable mirroring pass (commit 66eb179), spare cell groups at both levels (commit 503e27f, Chalet-ZC specification, Spare cells), the ECO stage at the top by default with a make rule that routes incrementally until clean or fails with the list, and release 1.3's change prepared as patches under `eco/`. The head's clean run of 3255c8c (e15, t26) failed the top on slew and port budgets (record *The clean run of 3255c8c, e15 and t26*). Release 1.2 (spare cells) has no finished run yet: the clean run of 503e27f signed off its engine with spares (e17, SIGNOFF PASS, 28 passed), but its top (t31) ended global route at -38.5 ps with 22 engine outputs over their SS budget and was stopped there (record *Release 1.2 attempts, e17 and t31*).
+The figures below are the release run's. The head of `main` adds the repeatable mirroring pass (commit 66eb179), spare cell groups at both levels (commit 503e27f, Chalet-ZC specification, Spare cells), the ECO stage at the top by default with a make rule that routes incrementally until clean or fails with the list, and release 1.3's change prepared as patches under `eco/`. The head's clean run of 3255c8c (e15, t26) failed the top on slew and port budgets (record *The clean run of 3255c8c, e15 and t26*). Release 1.2 (spare cells, and the H-tree layer and 36-chain scan shift checks) has no finished run yet. The clean run of 4e0ef38 signed off its engine (e18, SIGNOFF PASS, 28 passed). Its top repeated t31's 22 engine outputs over their SS budget, whose cause was the spare flops moving the spine taps' split line (fixed in cabcfb2). From that fix on, the top (t33) kept every budget and routed clean at -12.3 ps setup and -15.6 ps hold. Its ECO stage then put a hold cell on `out_ready` and read -107.2 ps, rejected its result, and the run stopped before the top's GDS (record *Release 1.2 attempt, e18, t32 and t33*).
 
 ## Targets
 
@@ -54,7 +54,10 @@ The head mirrors cells with a pass of its own (`flow/common/mirror.tcl`) in name
 - Design review rows still open (see the review table): S13 (the 12 ps FF budget margin also applies to outputs, which costs budget cells only), S14 (the swap stage guards only the swapped cell's own outputs), S15 (no flow stage repairs hold at TT; sign-off judges it, +7.0 ps in t27), S22 (the flow picks one port reference register for both corners, sign-off one per corner; the boundary hold margin covers it), R14 (setup repair may remove a channel repeater) and S27 (the scan hold margin also reaches each chain's first flop).
 - Detailed routing can leave a slew miss on a weak driver (3.5 ps over in t20c, 8 ps in t26) and engine pins just outside their budget (t26, 3 of 66 by up to 1.0 ps), which the repairs at global route do not see. The head therefore runs the top's ECO stage by default (`TOP_ECO=1`), which repaired t20c's miss in trial t20e; no clean run of the head has gone through it yet. The engine keeps `ENGINE_ECO=0`.
 - The ECO stage's make rule now routes incrementally, each try adding the nets that the last named, until a try is clean, names no new net, or eight tries have run, and then fails with the list; the full-route fall-back is gone. Its one run at the engine is in the record *The engine ECO rule, e15e*.
-- Release 1.3 (compression disabled at reset) is specified and its RTL, model, bench and model-test changes stand as patches under `eco/`, with the bench's four directed runs; the metal-only ECO stage that maps it onto spare cells, its make rules and its `[frozen]` sign-off configuration are not on `main` yet.
+- Release 1.3 (compression disabled at reset) is specified and its RTL, model, bench and model-test changes stand as patches under `eco/`, with the bench's four directed runs. They apply to the sources of commit 5e2322b and of the head, and lie outside the build and CI. The metal-only ECO stage that maps them onto spare cells, its make rules and its `[frozen]` sign-off configuration are not on `main`.
+- The top's ECO stage gives the input port registers the boundary hold margin. In t33 that put a 187 ps delay cell on `out_ready`, which every east slot valid bit shares, and turned +80.5 ps of setup into -107.2 ps. The inner hold repair leaves input ports out for this reason, and the boundary repair does not. The stage rejected its own result, so nothing wrong was kept, but no route of the head has passed the stage.
+- The spine reset is distributed through a chain of synthesis buffers that the placer spreads along the band (from the reset pipe at x 163 um to the east port block and back to stream 0's ingress, about 800 ps). It carries the top's worst setup paths after the tree. The engine removes its synthesis buffers before placement, and the top does not.
+- The H-tree layer check (`htree_layers`) and the 36-chain top scan shift have run only on t33's routed database and on netlists written from it, before the ECO stage (record *Release 1.2 attempt, e18, t32 and t33*). No release run has gone through them yet. The targets table still gives release 1.1's results.
 - Spare cells: the top's lanes were moved off the band's middle row on one comparison (t29 against t30, record *Spare cell trials, e15s, t29 and t30*), without the mechanism shown. The spare flops are clocked by the tree and shift each spine group's mean arrival a little.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. None can change a port behaviour that the specification fixes:
 
@@ -77,7 +80,7 @@ The test command is `make check`. It runs the model tests and the tests of the p
 
 | check | result |
 |---|---|
-| model and own-check tests (pytest) | 206 pass |
+| model and own-check tests (pytest) | 215 pass |
 | testbench, eleven runs | BENCH PASS in every run at both levels |
 | coverage | 100% of lines and branches at both levels (engine 614 and 273, top 711 and 303; 90% required) |
 | mutants | pass at both levels: engine 29 of 30 and every control mutant caught, top 30 of 30 and 17 of 20 control mutants (85%, 70% required); survivors under Open items |
