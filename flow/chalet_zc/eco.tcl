@@ -30,6 +30,64 @@ set before [eco_parasitics $::env(OUT_DIR)/5_3_eco_input.spef $reports/5_3_eco_b
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_3_eco_before_hold.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/5_3_eco_before_setup.rpt
 
+# HOLD CELLS THAT TAKE SETUP
+# repair_timing -hold weighs a hold cell's delay at FF against the setup slack at SS, where an HB
+# cell is about three times as slow, and it puts the cell on the first net of the path that seems
+# to allow it. On the routed top of run t33 it put an HB4xp67 (187 ps at SS) on the out_ready net,
+# ahead of the gate that every east slot valid bit shares, and took u_egress.slot_valid[6] from
+# +80.5 to -107.2 ps. Here a new cell whose output is left with negative setup slack is taken
+# out, the net that drives it is held, and the repair runs again, so that the delay goes further
+# down the path. Three rounds at most; the held nets are let go at the end.
+proc eco_guarded_hold {margin} {
+  set block [ord::get_db_block]
+  set held {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
+    repair_boundary_hold $margin 0 1
+    set taken {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name]} continue
+      set output [get_pins -quiet $name/Y]
+      if {$output ne "" && [get_property $output slack_max] < 0} {
+        lappend taken $name
+      }
+    }
+    puts "eco hold round $round: [llength $taken] new cells leave setup slack below 0"
+    if {![llength $taken]} break
+    # The net that drives the first cell of each chain stays once the cells are out.
+    set drivers {}
+    foreach name $taken {
+      set net [[[$block findInst $name] findITerm A] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $taken [[$iterm getInst] getName]] < 0} {
+          lappend drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend drivers [$bterm getName]
+      }
+      puts "eco hold round $round: $name ([[[$block findInst $name] getMaster] getName]) taken out"
+    }
+    remove_buffers {*}[get_cells $taken]
+    foreach driver [lsort -unique $drivers] {
+      set pin [get_pins -quiet $driver]
+      set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets -quiet $driver]}]
+      if {$net ne ""} {
+        set_dont_touch $net
+        lappend held $net
+        puts "eco hold round $round: net [get_full_name $net] held"
+      }
+    }
+  }
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
+}
+
 # SNAPSHOT
 remove_fillers
 eco_snapshot
@@ -55,7 +113,7 @@ repair_design -slew_margin 20 -cap_margin 20
 channel_nets_fixed 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50 -skip_buffer_removal
 source $::env(TOP_FLOW_DIR)/hold_repair.tcl
-repair_boundary_hold $::env(TOP_HOLD_MARGIN) 0 1
+eco_guarded_hold $::env(TOP_HOLD_MARGIN)
 source $::env(TOP_FLOW_DIR)/port_budget_repair.tcl
 repair_port_budgets_late 5 -changed 4 1
 repair_port_budgets 5 5 -changed
