@@ -11,21 +11,21 @@ enable pins sit at the middle of the south edge, and the scan chain pins
 at its two ends. The ports and their behaviour are given in the interface
 document (Chalet-ZC interface, Top-level ports).
 
-Every figure in these notes comes from the release run of release 1.1,
-one ``make signoff`` in a clone of commit 1c2a4ce that built both levels
-from synthesis (record *Release 1.1 run, e16 and t27*). Its engine is run
-e16 and its top is run t27, and the hand-off views are those that it
-wrote with ``make views``. Settings, budgets and port delays are those of
-commit 1c2a4ce. Both levels sign off (see Sign-off).
+Every figure in these notes comes from the build of release 1.2 at
+commit 7a719c9, made by three ``make signoff`` invocations in one clone
+(record *Release 1.2 run, e18 and t33e*). Its engine is run e18 and its
+top is run t33e, and the hand-off views are those that it wrote with
+``make views``. Settings, budgets and port delays are those of commit
+7a719c9. Both levels sign off (see Sign-off).
 
 Outline and pins
 ================
 
-The die of t27 is 444.000 x 341.010 um, with the engines in the four
+The die of t33e is 444.000 x 341.010 um, with the engines in the four
 corners and the 60.210 um spine band between them (Chalet-ZC specification,
 Floorplan). Signals route on M2 to M7, and M8 and M9 carry power only. The
 north edge has no pins. The table is read from ``chalet_zc.lef`` of the
-views, and it agrees with the pin stage's report of t27.
+views, and it agrees with the pin stage's report of t33e.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Power).
 Engine abstract and budgets
 ===========================
 
-The engine abstract of e16 (``czc_engine.lef``) is 196.128 x 140.400 um.
+The engine abstract of e18 (``czc_engine.lef``) is 196.128 x 140.400 um.
 Every signal pin is on its south edge, which faces the spine, and the
 supply pins are its M5 straps. The north engines are placed
 R0 and the south ones MX, so the pins of all four face the band.
@@ -130,43 +130,46 @@ that report as least, mean and most, and the top's tree and tap report
 take the mean as the engine's latency behind each tap.
 
 ==============================  ===============  ===============
-figure (e16)                    SS, late (ps)    FF, early (ps)
+figure (e18)                    SS, late (ps)    FF, early (ps)
 ==============================  ===============  ===============
-register insertion, least       292.8            145.7
-register insertion, mean        313.2            161.2
-register insertion, most        350.0            190.6
-SRAM clock lead over the mean   63.0 to 85.0     26.9 to 41.0
+register insertion, least       290.7            145.4
+register insertion, mean        305.2            156.1
+register insertion, most        333.9            179.6
+SRAM clock lead over the mean   61.1 to 91.1     25.3 to 41.2
 ==============================  ===============  ===============
 
-Top run t27 was built with ``TOP_ENGINE_INSERTION_SS`` = ``292.8 313.2
-350.0`` and ``TOP_ENGINE_INSERTION_FF`` = ``145.7 161.2 190.6``, as its
-command lines show. The SDC views of e16 name the budgets' reference
-register, which is the one nearest the mean arrival:
-``u_window_pack/place_bits[304]$_DFF_P_/CLK`` in mode func and
-``u_residual/plane_head[1]$_SDFFE_PN0P_/CLK`` in mode shift.
+Top run t33e was built with ``TOP_ENGINE_INSERTION_SS`` = ``290.7 305.2
+333.9`` and ``TOP_ENGINE_INSERTION_FF`` = ``145.4 156.1 179.6``. The stage
+logs do not show the command lines, and the content stamps of the tree
+and final stages match a hash of these values. The SDC views of e18
+name the budgets' reference register, which is the one nearest the mean
+arrival: ``u_window_pack/word_data[122]$_DFF_P_/CLK`` in mode func and
+``u_plane_stats/predict/gy[1]$_DFFE_PP_/CLK`` in mode shift.
 
 ``make port-budget`` times every engine pin at the top with the engines'
-Liberty views of e16 at SS and FF and the SPEF of t27, counts each figure
+Liberty views of e18 at SS and FF and the SPEF of t33e, counts each figure
 from the engine's tap plus its mean insertion, and holds it to the
-budgets above in both modes. All 66 of its figures are inside. The table
-gives the worst pin of the four engines for each budget, in ps.
+budgets above in both modes. All 66 of its items pass, 64 of them budget
+figures. The table gives the worst pin of the four engines for each
+budget, in ps.
 
 ===================================  =================  =================
 budget                               mode func          mode shift
 ===================================  =================  =================
-input, at most 180 at SS             163.1              163.1
-input, at least 40 at FF             41.6               41.6
-output, at most 220 at SS            218.7              202.8
-output, at least 0 at FF             12.4               22.6
-``scan_in``, at most 700 or 4000     651.9              3205.3
-``scan_in``, at least 40 or 60       77.6               76.9
-``scan_out``, at most 700 or 4000    679.3              3235.9
-``scan_out``, at least 0             85.2               86.0
+input, at most 180 at SS             166.4              166.4
+input, at least 40 at FF             45.1               45.1
+output, at most 220 at SS            215.1              207.7
+output, at least 0 at FF             0.0                14.6
+``scan_in``, at most 700 or 4000     657.8              3201.0
+``scan_in``, at least 40 or 60       81.4               76.6
+``scan_out``, at most 700 or 4000    683.1              3249.9
+``scan_out``, at least 0             81.7               86.5
 ===================================  =================  =================
 
-The closest are ``sector_data[207]`` of ``u_engine2`` at SS, 1.3 ps
-inside its 220 ps, and ``tile_data[210]`` of ``u_engine2`` at FF, 1.6 ps
-over its 40 ps.
+The closest is ``sector_data[175]`` of ``u_engine2`` at FF, only 0.01 ps
+over its 0 ps. Next come ``sector_data[243]`` of ``u_engine2`` at SS,
+4.9 ps inside its 220 ps, and ``tile_data[230]`` of ``u_engine2`` at FF,
+5.1 ps over its 40 ps.
 
 Clock
 =====
@@ -189,7 +192,7 @@ each engine's ``clk`` pin, with M7 stubs north and south to those pins
 
 Each spine tap's tree reaches the spine registers on its side of the band,
 with the side's clock gates on a branch of their own, and each engine has
-its own balanced tree behind its pin. The segments of t27:
+its own balanced tree behind its pin. The segments of t33e:
 
 ================  =====  ================  ================  ===========
 segment           layer  from (um)         to (um)           length (um)
@@ -211,38 +214,44 @@ output of a buffer on a column net.
 ==================  ========  ========  =========  =======  =======  =========
 tap                 x (um)    y (um)    wire (um)  SS (ps)  FF (ps)  slew, SS
 ==================  ========  ========  =========  =======  =======  =========
-u_engine0           117.948   200.706   306.9      182.1    98.8     8.1
-u_engine1           326.076   200.706   305.2      187.9    103.6    8.2
-u_engine2           117.948   140.304   306.9      181.8    98.5     8.0
-u_engine3           326.076   140.304   305.2      187.8    103.6    8.1
-spine_west          118.136   171.585   277.6      181.0    97.2     10.1
-spine_west_gates    118.026   171.855   277.9      187.6    101.0    13.3
-spine_east          326.252   171.585   275.9      186.1    102.0    7.8
-spine_east_gates    326.142   171.855   276.2      193.9    106.3    13.2
+u_engine0           117.948   200.706   306.9      182.5    99.0     8.1
+u_engine1           326.076   200.706   305.2      189.4    104.7    8.2
+u_engine2           117.948   140.304   306.9      182.2    98.8     8.0
+u_engine3           326.076   140.304   305.2      189.0    104.3    8.2
+spine_west          118.136   171.585   277.6      181.1    97.3     9.4
+spine_west_gates    118.026   171.855   277.9      188.0    101.2    13.3
+spine_east          326.252   171.585   275.9      187.9    103.1    8.8
+spine_east_gates    326.142   171.855   276.2      195.2    107.2    13.2
 ==================  ========  ========  =========  =======  =======  =========
 
 The wire is counted along the tree from the ``clk`` pin, between pin
 centres. The gate taps are the roots of each side's clock gate branch.
 
-The same report sums each engine tap and e16's insertion for the engine
+The same report sums each engine tap and e18's insertion for the engine
 registers, and reads the spine registers directly:
 
 ==============================  ======================  ======================
-figure (t27)                    SS (ps)                 FF (ps)
+figure (t33e)                   SS (ps)                 FF (ps)
 ==============================  ======================  ======================
-tap spread (limit 15)           12.9                    9.2
-spine registers, mean (range)   495.8 (472.6 to 537.8)  261.9 (246.2 to 295.8)
-engine registers, mean (range)  498.1 (474.6 to 537.9)  262.4 (244.2 to 294.2)
-spine mean less engine mean     -2.3                    -0.5
-skew, both levels (limit 100)   65.3                    51.6
-largest insertion (limit 590)   537.9                   295.8
+tap spread (limit 15)           14.1                    10.0
+spine registers, mean (range)   487.5 (450.0 to 530.4)  257.9 (237.4 to 294.1)
+engine registers, mean (range)  491.0 (472.9 to 523.3)  257.8 (244.2 to 284.3)
+spine mean less engine mean     -3.5                    0.1
+skew, both levels (limit 100)   80.4                    56.7
+largest insertion (limit 590)   530.4                   294.1
 ==============================  ======================  ======================
 
-Three of the top's 11,271 clock pins have 40 ps of slew or more at SS,
-at most 43.8 ps (``g_stream[2].u_ingress.skid_tail[282]``, 34.3 ps at
-FF); sign-off's clock slew limit is 60 ps at TT. The spine's hold and
-budget buffers are 4,845 cells of 391.2 um2, 5.07% of its 7,709.5 um2 of
-cells.
+The tap spread at SS is 0.9 ps inside its limit. Three of the top's
+11,367 clock pins have 40 ps of slew or more at SS, at most 42.7 ps
+(``g_stream[2].u_ingress.skid_tail[282]``, 32.3 ps at FF). Sign-off's
+clock slew limit is 60 ps at TT. The spine's hold and budget buffers are
+6,052 cells of 487.8 um2, 6.16% of its 7,924.1 um2 of cells.
+
+``make top-htree-layers`` reads the top's final database and fails if a
+shape of the tree lies below M6 more than 2 um from a pin. On t33e it
+found none. The bar has 206.7 um of wire on M6, the trunk 170.1 um on M7
+and each column about 55 um on M7, and the leaf nets stay on M3 to M5
+beside the engine ``clk`` pins.
 
 The chip sees one clock sink with a long insertion behind it. The Liberty
 views give it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on
@@ -260,9 +269,9 @@ Every functional port is registered beside its edge, and the scan ports
 run to the first and last flops of their chains. The top's SDC of each
 mode sets its input and output delays against the block's mean register
 clock arrival, with the register nearest that mean named as the reference
-pin of every delay. In the SDC views of t27 that register is
-``g_stream[1].u_ingress.stage_a[178]$_DFF_P_/CLK`` in mode func and
-``g_stream[1].u_ingress.west_data[203]$_DFF_P_/CLK`` in mode shift.
+pin of every delay. In the SDC views of t33e that register is
+``g_stream[2].u_ingress.skid_head[35]$_DFF_P_/CLK`` in mode func and
+``g_stream[1].u_ingress.stage_b[182]$_DFF_P_/CLK`` in mode shift.
 Maximum delays are judged at SS and minimum delays at FF, each with 5% OCV
 and the clock uncertainty of 27 ps (setup) and 8 ps (hold).
 
@@ -319,31 +328,31 @@ judged at SS and hold at SS and FF. The clock figures are taken at every
 flop of both levels, late at SS and early at FF, and the tap spread is
 taken over the engine ``clk`` pins and the spine taps.
 
-Figures of e16 and t27, in ps:
+Figures of e18 and t33e, in ps:
 
 ============================  ==========  ==========  ==========  ==========
 figure                        func, SS    func, FF    shift, SS   shift, FF
 ============================  ==========  ==========  ==========  ==========
-setup WNS                     +6.9        (+148.6)    +6489.3     (+6704.6)
-hold WNS                      +9.0        +2.8        +9.0        +2.8
-setup into the engines        +26.2       --          +6582.2     --
-setup out of the engines      +74.8       --          +6630.8     --
-hold into the engines         +90.7       +26.3       +90.7       +26.3
-hold out of the engines       +118.2      +57.0       +118.2      +57.0
-clock insertion (limit 590)   537.8       295.8       537.8       295.8
-clock skew (limit 100)        68.7        53.5        68.7        53.5
-tap spread (limit 15)         12.9        9.2         12.9        9.2
-spine flops, mean             495.8       261.9       495.8       261.9
-engine flops, mean            492.6       260.5       492.6       260.5
+setup WNS                     +4.6        (+142.1)    +6488.8     (+6698.1)
+hold WNS                      +15.6       +3.0        +15.6       +3.0
+setup into the engines        +48.4       --          +6604.4     --
+setup out of the engines      +72.9       --          +6628.9     --
+hold into the engines         +76.6       +21.5       +76.6       +21.5
+hold out of the engines       +115.3      +52.7       +115.3      +52.7
+clock insertion (limit 590)   530.4       294.1       530.4       294.1
+clock skew (limit 100)        80.4        56.7        80.4        56.7
+tap spread (limit 15)         14.1        10.0        14.1        10.0
+spine flops, mean             487.5       257.9       487.5       257.9
+engine flops, mean            485.5       255.9       485.5       255.9
 items passed                  16 of 16    13 of 13    16 of 16    13 of 13
 ============================  ==========  ==========  ==========  ==========
 
 Setup at FF is printed but not judged. The worst setup path into the
-engines runs from ``scan_in[0]`` to the first flop of an engine 0 chain.
+engines runs from ``scan_in[7]`` to the first flop of engine 0's chain 7.
 The worst hold path into them at FF runs from the spine's stream 2 stage
-register to ``u_engine2/u_tile_in/port_data[252]``. The latest flop at SS
-is in the spine (``u_egress.read_slot``) and the earliest in
-``u_engine2``.
+register to ``u_engine2/u_tile_in/port_data[171]``. The latest and the
+earliest flop at SS are both in the spine (``u_egress.read_slot`` and
+``g_stream[0].u_ingress.west_data[175]``).
 
 Power
 =====
@@ -368,13 +377,16 @@ top     M9     straps, bump pins                      1.6         10.8
 
 The pitch is that of a VDD and VSS pair.
 
-The bump map of t27 (``bumps.csv`` in the top's build folder) has 130
+The bump map of t33e (``bumps.csv`` in the top's build folder) has 130
 bumps of 16 um on each rail, on a lattice of 34.15 x 34.10 um with VSS
 offset by half a step in both axes. Every SRAM pair and every metadata
 SRAM of the four engines has a bump of each rail over it, and no bump
 was moved off the lattice to reach one. No point of the die is more than
-35.5 um from a VDD bump or 36.2 um from a VSS bump. Sign-off feeds each
-net from 630 points on the M9 straps under its pads.
+36.2 um from a bump of either rail, the farthest being the north-east
+corner for VDD and the south-west corner for VSS. The bump stage's log
+gives 35.5 um for VDD, because its 2 um grid stops at y 340 um and misses
+that corner. Sign-off feeds each net from 630 points on the M9 straps
+under its pads.
 
 The static drop limit of 3% of the supply is counted from the bumps to the
 cells, so the package and the chip's network above the bumps are the
@@ -387,15 +399,15 @@ estimates (see Estimates).
 ================================  =====  ========================
 level                             limit  worst drop
 ================================  =====  ========================
-engine, from its M5 pins (e16)    0.5%   0.256% (1.79 mV, VSS)
-top, from the bumps (t27)         2.5%   1.714% (12.0 mV, VSS)
-both levels                       3%     1.970%
+engine, from its M5 pins (e18)    0.5%   0.227% (1.59 mV, VDD)
+top, from the bumps (t33e)        2.5%   1.705% (11.9 mV, VSS)
+both levels                       3%     1.931%
 ================================  =====  ========================
 
-The engine's worst drop is at a clock buffer (``clk_feed_25``, VSS; on
-VDD 0.227% at its metadata SRAM), and the top's at a pin of
-``u_engine2``. The top's drop is counted to the engine pins and the
-spine's cells.
+The engine's worst drop is at its metadata SRAM on VDD. On VSS it is
+0.221% (1.55 mV), at the clock buffer ``clk_feed_6``. The top's worst
+drop is at a pin of ``u_engine2``, and it is counted to the engine pins
+and the spine's cells.
 
 Reset
 =====
@@ -458,13 +470,15 @@ crosses between the levels, so there is no lockup latch. Each chain runs
 from its own ``scan_in`` bit to its own ``scan_out`` bit. Clock gates take
 ``scan_en`` on their test enable, so every register is clocked in mode
 shift. ``SDFHx1`` has only an inverted output, so a chain inverts once for
-each flop and a chain of odd length inverts its data end to end.
+each flop and a chain of odd length inverts its data end to end. The
+spare flops are scan flops too, but they stay off the chains (67 in each
+engine and 96 in the spine).
 
 ==========  ===========================  ======  ==========================
 owner       ``scan_in``, ``scan_out``    chains  flops a chain
 ==========  ===========================  ======  ==========================
-engine *e*  bits 8\ *e* + 7 to 8\ *e*    8       1,226 or 1,227 (e16)
-spine       bits 35 to 32                4       2,810 or 2,811 (t27)
+engine *e*  bits 8\ *e* + 7 to 8\ *e*    8       1,226 or 1,227 (e18)
+spine       bits 35 to 32                4       2,810 or 2,811 (t33e)
 ==========  ===========================  ======  ==========================
 
 Chain 0 of each engine has 1,226 flops and spine chain 34 has 2,811, so
@@ -487,7 +501,7 @@ by hand, and fails if any view is missing or empty. It runs
 ``make top-final`` and ``make top-views`` (folder
 ``build/chalet_zc/views/``), and ``make signoff`` runs the same targets.
 
-The views of e16 and t27 are these files:
+The views of e18 and t33e are these files:
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +539,12 @@ The views of e16 and t27 are these files:
      - ``czc_engine.gds``
      - ``chalet_zc.gds``, with the engines merged
      - any
+   * - spare cells
+     - ``czc_engine_spares.txt``
+     - ``chalet_zc_spares.txt``, the spine's spares only
+     - any
 
-The views target of t27 found four placements of the routed engine cell
+The views target of t33e found four placements of the routed engine cell
 in the top's GDS.
 
 * Each Liberty view is written by ``write_timing_model`` in an OpenROAD
@@ -553,6 +571,10 @@ in the top's GDS.
 * ``chalet_zc.gds`` is the top's ``6_final.gds``. The target checks that
   it places the routed engine cell four times. The fakeram SRAMs stay
   empty cells, since the kit has no layout for them.
+* Each spare cell list gives every spare cell's instance, master,
+  position and state, with a count by master, and the views target fails
+  on a level without spares. e18 has 1,340 spare cells in 67 groups and
+  t33e's spine 1,056 in 48 groups.
 
 Estimates
 =========
@@ -573,9 +595,10 @@ registered.
 Sign-off
 ========
 
-The release run ended after 3 h 14 min with exit status 0, and
-``signoff run --release`` passed at both levels on its results. The steps
-of ``make signoff`` gave:
+Every step of the last ``make signoff`` invocation passed at both levels.
+The runs of ``signoff run --release`` on these results had not finished
+when these figures were read, so their verdicts are not given here. The
+steps of ``make signoff`` gave:
 
 .. list-table::
    :header-rows: 1
@@ -584,26 +607,30 @@ of ``make signoff`` gave:
    * - Step
      - Result
    * - engine sign-off
-     - SIGNOFF PASS ``czc_engine`` (e16), 28 checks pass. Setup +6.9 ps
-       at SS, hold +9.0, +5.9 and +3.1 ps at SS, TT and FF.
+     - SIGNOFF PASS ``czc_engine`` (e18), 28 checks pass. Setup +10.1 ps
+       at SS, hold +15.6, +11.8 and +4.3 ps at SS, TT and FF.
    * - engine scan shift
      - pass, 8 of 8 chains
    * - engine floorplan
      - pass, 24 of 24 items
    * - top sign-off
-     - SIGNOFF PASS ``chalet_zc`` (t27), 30 checks pass. Setup +10.6 ps
-       at SS, hold +13.4, +7.0 and +2.8 ps at SS, TT and FF.
+     - SIGNOFF PASS ``chalet_zc`` (t33e), 30 checks pass. Setup +4.6 ps
+       at SS, hold +19.4, +8.6 and +3.0 ps at SS, TT and FF.
    * - top scan shift
-     - pass, 4 of 4 chains
+     - pass, 36 of 36 chains from the top's pins
+   * - H-tree layers
+     - pass, 6 of 6 items, no shape of the tree below M6 away from a pin
+       (see Clock)
    * - flat timing
      - pass, every item in all four sessions (see Flat timing)
    * - port budget
-     - pass, 66 of 66 figures inside (see Engine abstract and budgets)
+     - pass, 66 of 66 items (see Engine abstract and budgets)
    * - cell mix
-     - pass, hold buffers 2.97% of cell area (limit 10%), no SLVT cell
+     - pass, hold and budget buffers 2.98% of cell area (limit 10%), no
+       SLVT cell among 281,554
    * - top floorplan
      - pass, 11 of 11 items
    * - four-state reset
      - pass, 22 of 22 items
    * - total IR drop
-     - pass, 1.970% against 3% (see Power)
+     - pass, 1.931% against 3% (see Power)
