@@ -257,7 +257,8 @@ positions of run t10.
      - The tree nets are held to M6 and M7, and the sign-off step
        ``htree_layers`` fails on any routed wire of the tree below M6
        away from a pin.
-     - ``htree_layers`` on the routed top of the release run
+     - ``htree_layers`` on the final top of release 1.2 (t33e: 6 of 6,
+       no shape below M6 away from a pin)
    * - T8
      - Port registers balanced to the engines' mean at FF miss the port
        skew window at SS, since delay cells and the tree scale apart.
@@ -418,6 +419,45 @@ each gives the run that covers its fix.
      - track assignment on 9,316 wires in run t14e, against 238,959 with
        every guide kept on e9
 
+Findings of the release 1.2 runs
+================================
+
+No review was held for these rows. They were found by the release 1.2
+runs, and each gives the run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F14
+     - The spare flops stood in the search for the spine taps' split line
+       and moved it from x 189.2 to 132.9 um, so engine 0's and 2's sector
+       gates hung on the east tap and were about 45 ps late at FF. The FF
+       budget repair's delay cells then put 22 engine outputs over their
+       SS budget (runs t31 and t32).
+     - major
+     - Spare flops are left out of the split-line search.
+     - run t33: split at x 189.2 um, no budget outside at global route
+       (worst SS output 211.6 ps)
+   * - F15
+     - The ECO stage's hold repair weighs a hold cell's delay at FF
+       against setup slack at SS, where an HB cell is about three times as
+       slow, and puts it on the first net of the path that seems to allow
+       it. On t33's routed top it put an HB4xp67 (187 ps at SS) on
+       ``out_ready`` ahead of the gate that every east slot valid bit
+       shares, and took ``slot_valid[6]`` from +80.5 to -107.2 ps.
+     - major
+     - A new hold cell whose output is left with negative setup slack is
+       taken out, the net that drove it is held, and the repair runs
+       again, three rounds at most.
+     - run t33e: two cells taken out, the ECO stage at -0.5 ps setup
+       and +0.1 ps hold from -12.3 and -15.6; sign-off setup +4.6 ps
+
 Seventh review
 ==============
 
@@ -502,7 +542,9 @@ The cases that held:
 - The copies and the slots they select share only the east column net,
   and the one path between the branches (``slot_valid`` into
   ``read_copy``) keeps its hold after repair.
-- Nothing is dont_touch during hold repair.
+- Nothing is dont_touch during hold repair, apart from the nets that the
+  ECO stage holds once it has taken out a hold cell that cost setup (row
+  F15).
 - Shift hold on the scan inputs keeps at least 70 ps at FF.
 - No ``scan_in`` pin is nearer than one repeater spacing (100.6 um at
   least).
@@ -851,8 +893,8 @@ patched bench's ``cfg_reset`` run.
    * - C4
      - The specification named release 1.2, which was not yet recorded.
      - minor
-     - Open: release 1.2 has attempts but no finished run yet.
-     - runs records (release 1.2 attempts)
+     - Release 1.2 is recorded.
+     - runs records (Release 1.2 run, e18 and t33e)
    * - C5
      - ``latency_cycles`` is defined on the first tile after reset, which
        is now raw unless a packet comes first.

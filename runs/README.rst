@@ -2,11 +2,13 @@
 Runs
 ====
 
+Release 1.2 is commit 7a719c9, the first with spare cells, with runs e18
+and t33e (record `Release 1.2 run, e18 and t33e <release_1_2_e18_t33e.rst>`_;
+its attempts are in `Release 1.2 attempts, e17 and t31
+<release_1_2_attempts_e17_t31.rst>`_ and `Release 1.2 attempt, e18, t32 and
+t33 <release_1_2_attempt_e18_t33.rst>`_).
 Release 1.1 is commit 1c2a4ce, with runs e16 and t27 of its release run
 (record `Release 1.1 run, e16 and t27 <release_1_1_e16_t27.rst>`_).
-Release 1.2, the first with spare cells, has no finished run (records
-`Release 1.2 attempts, e17 and t31 <release_1_2_attempts_e17_t31.rst>`_ and
-`Release 1.2 attempt, e18, t32 and t33 <release_1_2_attempt_e18_t33.rst>`_).
 Release 1.0 is commit 25e5547, with runs e9 and t13, not signed off
 (record `Release 1.0 run, e9 and t13 <release_1_0_e9_t13.rst>`_).
 
@@ -669,14 +671,14 @@ a figure that the stage does not produce yet.
      - `release 1.2 attempts <release_1_2_attempts_e17_t31.rst>`_
    * - e18
      - czc_engine
-     - clean run of 4e0ef38 from an empty build folder; GDS and sign-off (PASS), e17's figures again
+     - clean run of 4e0ef38 from an empty build folder; GDS and sign-off (PASS), e17's figures again; the engine of release 1.2, --release PASS
      - +10.1
      - 0
      - +4.3
      - 0
      - 0 router violations
      - 8,442
-     - `release 1.2 attempt <release_1_2_attempt_e18_t33.rst>`_
+     - `release 1.2 run <release_1_2_e18_t33e.rst>`_
    * - t32
      - chalet_zc
      - top of the same run on e18's views; stopped by hand in the global route stage with t31's 22 engine outputs over their SS budget (split line at x 132.9 um); timing before the stage's repair
@@ -697,6 +699,16 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - --
      - `release 1.2 attempt <release_1_2_attempt_e18_t33.rst>`_
+   * - t33e
+     - chalet_zc
+     - t33's routed database through the ECO stage with the hold guard (-12.3 to -0.5 ps setup, -15.6 to +0.1 ps hold), swap, GDS and views; sign-off (PASS), --release PASS, every own check passes, htree_layers 6 of 6, top scan shift 36 of 36; the top of release 1.2
+     - +4.6
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router violations
+     - 7,924
+     - `release 1.2 run <release_1_2_e18_t33e.rst>`_
    * - e15e
      - czc_engine
      - ECO stage on e15's routed database with the incremental rule; the list grew in tries 1 to 4 (269 violations after try 3, 2 after try 4); in its fifth try at the stop
