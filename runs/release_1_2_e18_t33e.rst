@@ -98,9 +98,14 @@ last half picosecond::
   5_4_swap  setup -0.5 to 5.4 ps, hold 0.1 to 3.0 ps       (25 cells to LVT, 18 to RVT)
 
 The swap stage's first setup pass printed a worst slack of -878.8 ps
-right after its 25 swaps, and its closing figure, read the same way
-after the hold and last setup passes, is +5.4 ps. The first figure was
-not explained; sign-off reads +4.6 ps.
+right after its 25 swaps. The stage was rerun by hand on the same
+database: ``sta::worst_slack_cmd max`` read -878.8 ps there, and
+``report_checks`` in the same state gave +5.4 ps (a clock gate enable
+behind ``u_reset_pipe.stage0``). Swapping the same 25 cells with the
+worst slack read after each swap gave +5.4 ps throughout. The query's
+figure goes stale after a run of swaps read only for hold, and the
+closing figure, read after the hold passes, is +5.4 ps. Sign-off reads
++4.6 ps.
 
 Own steps
 =========

@@ -62,7 +62,7 @@ The head mirrors cells with a pass of its own (`flow/common/mirror.tcl`) in name
 - The spine reset is distributed through a chain of synthesis buffers that the placer spreads along the band (from the reset pipe at x 163 um to the east port block and back to stream 0's ingress, about 800 ps). It carries the top's worst setup paths after the tree. The engine removes its synthesis buffers before placement, and the top does not.
 - The port budget check passes `u_engine2/sector_data[175]` 0.01 ps above its FF least of 0 ps, and the ECO stage's own estimate read it 0.1 ps under. A few picoseconds of change on that path would fail the check.
 - The flat tap spread is 14.1 ps at SS against its limit of 15, and the flat skew 80.4 ps against 100 (68.7 ps in release 1.1). Both grew with the spare flops and the later split line of the spine taps.
-- The top's swap stage printed a worst slack of -878.8 ps after its first setup pass in t33e and +5.4 ps at its end, read the same way. The first figure was not explained. Sign-off reads +4.6 ps.
+- The swap stage's figures come from OpenSTA's worst slack query (`sta::worst_slack_cmd`), which can go stale. On t33e's ECO database it read -878.8 ps after the first setup pass's 25 swaps, while `report_checks` in the same state read +5.4 ps, and it read +5.4 ps again after the hold passes (rerun by hand). The stage's own check against its input rests on that query, so a stale figure could pass or fail it wrongly. Sign-off times the result on its own.
 - Spare cells: the top's lanes were moved off the band's middle row on one comparison (t29 against t30, record *Spare cell trials, e15s, t29 and t30*), without the mechanism shown. The spare flops are clocked by the tree and shift each spine group's mean arrival a little.
 - Surviving mutants. Each was given a directed scenario or a stricter check first. None can change a port behaviour that the specification fixes:
 
