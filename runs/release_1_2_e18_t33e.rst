@@ -182,10 +182,11 @@ invocation. Its databases were compared with the release build's with
 * Engine: every database from synthesis to ``6_final.odb``, and the final
   netlist, are the same byte for byte (22 files). The GDS differs only in
   the time stamps of its library and structure records (966 bytes).
-* Top: every database from synthesis through global route (``5_1_grt.odb``, 17 files) is the same byte
-  for byte.
+* Top: every database from synthesis through detailed routing
+  (``5_route.odb``, 19 files) is the same byte for byte, and the ECO
+  stage's extraction differs only in the SPEF's date line.
 
-It was still routing when this record was written, so it has reached no
+It was in the ECO stage when this record was written, so it has reached no
 sign-off step.
 
 Not checked
