@@ -179,9 +179,11 @@ It ran at the same thread counts as the release build, beside it, in one
 invocation. Its databases were compared with the release build's with
 ``cmp`` as they appeared:
 
-* Engine: every database from synthesis to ``6_final.odb``, and the final
-  netlist, are the same byte for byte (22 files). The GDS differs only in
-  the time stamps of its library and structure records (966 bytes).
+* Engine: every database from synthesis to ``6_final.odb``, the final
+  netlist, and the views' Liberty, LEF, netlist, SDC and spare list are
+  the same byte for byte. The GDS differs only in the time stamps of its
+  library and structure records (966 bytes), and the SPEF in its date
+  line.
 * Top: every database from synthesis through detailed routing
   (``5_route.odb``, 19 files) is the same byte for byte, and the ECO
   stage's extraction differs only in the SPEF's date line.
