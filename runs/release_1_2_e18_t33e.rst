@@ -184,12 +184,16 @@ invocation. Its databases were compared with the release build's with
   the same byte for byte. The GDS differs only in the time stamps of its
   library and structure records (966 bytes), and the SPEF in its date
   line.
-* Top: every database from synthesis through detailed routing
-  (``5_route.odb``, 19 files) is the same byte for byte, and the ECO
-  stage's extraction differs only in the SPEF's date line.
+* Top: every database from synthesis to ``6_final.odb`` (21 files, the
+  ECO, swap and final stages included) and the final netlist are the
+  same byte for byte. The ECO stage's two route tries named the same
+  nets. The SPEFs differ only in their date lines, and the GDS only in
+  its library and structure dates (198 records, read with a record
+  walk).
 
-It was in the ECO stage when this record was written, so it has reached no
-sign-off step.
+The single run reached its sign-off steps at 01:53, and the session's
+stop ended it before any of them finished. Its sign-off and ``--release``
+runs are therefore still to be made.
 
 Not checked
 ===========
