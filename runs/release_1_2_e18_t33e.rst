@@ -185,7 +185,7 @@ invocation. Its databases were compared with the release build's with
   library and structure records (966 bytes), and the SPEF in its date
   line.
 * Top: every database from synthesis to ``6_final.odb`` (21 files, the
-  ECO, swap and final stages included) and the final netlist are the
+  ECO, swap and final stages included) and both netlists are the
   same byte for byte. The ECO stage's two route tries named the same
   nets. The SPEFs differ only in their date lines, and the GDS only in
   its library and structure dates (198 records, read with a record
