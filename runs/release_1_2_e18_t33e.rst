@@ -191,9 +191,9 @@ invocation. Its databases were compared with the release build's with
   its library and structure dates (198 records, read with a record
   walk).
 
-The single run reached its sign-off steps at 01:53, and the session's
-stop ended it before any of them finished. Its sign-off and ``--release``
-runs are therefore still to be made.
+The single run reached its sign-off steps at 01:53 and was stopped
+before any of them finished. Its sign-off and ``--release`` runs are
+therefore still to be made.
 
 Not checked
 ===========

@@ -15,7 +15,7 @@ SIGNOFF PASS czc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, le
 SIGNOFF PASS chalet_zc: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-The build is not one `make signoff` from an empty folder, as release 1.1's was. A single invocation of 7a719c9 from an empty folder, started beside it, gave the same databases byte for byte through the top's final database (GDS and SPEF apart from their dates), but was ended by the session's stop before its sign-off steps finished (record *Release 1.2 run, e18 and t33e*, The single run).
+The build is not one `make signoff` from an empty folder, as release 1.1's was. A single invocation of 7a719c9 from an empty folder, started beside it, gave the same databases byte for byte through the top's final database (GDS and SPEF apart from their dates), but was stopped before its sign-off steps finished, so its sign-off and `--release` runs are still to be made (record *Release 1.2 run, e18 and t33e*, The single run).
 
 | release | commit | runs | verdict | record |
 |---|---|---|---|---|
