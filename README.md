@@ -50,7 +50,7 @@ The figures below are release 1.2's. The head of `main` adds records and documen
 
 Two clean runs of one commit, at the pinned thread counts (12 for detailed routing, 4 for every other stage), parted at the engine's first detailed placement, with every database before it the same byte for byte. The legal placement was the same, but OpenROAD's `optimize_mirroring` flipped 15,151 cells in one run and 15,152 in the other, and rerun on one database its result moved with the length of the environment and with the working folder. It follows the session's memory layout, not a thread count, an unordered input, a path or a time stamp. The engine's tree repair and the top's detailed placement moved the same way. Between clean runs with that command the engine gave +6.2 or +6.9 ps setup and 458,520 or 458,506 um of wire, and the top +4.8 or +8.9 ps setup, +3.1 or +2.7 ps hold at FF, 532.5 or 537.1 ps flat insertion and 62.7 or 67.8 ps skew; the release run's top, a third sample, gave +10.6 ps, +2.8 ps, 537.8 ps and 68.7 ps. Release 1.1 uses that command; release 1.2 uses the pass below.
 
-The head mirrors cells with a pass of its own (`flow/common/mirror.tcl`) in name order. A second build of the head in a clone with another path and a 7,000-character longer environment gave e15's engine databases byte for byte up to global route (15 databases), and the top's three mirroring stages, rerun there from t26's inputs, gave t26's databases. Detailed routing and later stages were not rebuilt there. The record *The clean run of 3255c8c, e15 and t26* gives the stage tests.
+The head mirrors cells with a pass of its own (`flow/common/mirror.tcl`) in name order. A second build of the head in a clone with another path and a 7,000-character longer environment gave e15's engine databases byte for byte up to global route (15 databases), and the top's three mirroring stages, rerun there from t26's inputs, gave t26's databases. Detailed routing and later stages were not rebuilt there. The record *The clean run of 3255c8c, e15 and t26* gives the stage tests. For release 1.2, a single `make signoff` of 7a719c9 in a second clone gave the release build's databases byte for byte at every stage of both levels through the top's final database, detailed routing and the ECO stage's two route tries included (record *Release 1.2 run, e18 and t33e*, The single run).
 
 ## Open items and weaknesses
 
