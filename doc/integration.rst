@@ -11,12 +11,16 @@ enable pins sit at the middle of the south edge, and the scan chain pins
 at its two ends. The ports and their behaviour are given in the interface
 document (Chalet-ZC interface, Top-level ports).
 
-Every figure in these notes comes from the build of release 1.2 at
-commit 7a719c9, made by three ``make signoff`` invocations in one clone
-(record *Release 1.2 run, e18 and t33e*). Its engine is run e18 and its
-top is run t33e, and the hand-off views are those that it wrote with
-``make views``. Settings, budgets and port delays are those of commit
-7a719c9. Both levels sign off (see Sign-off).
+Every figure in these notes comes from the first build of release 1.2,
+made by three ``make signoff`` invocations in one clone (record *Release
+1.2 run, e18 and t33e*). Its engine is run e18 and its top is run t33e,
+and the hand-off views are those that it wrote with ``make views``. The
+release build, one ``make signoff`` of commit 841398a from an empty build
+folder (runs e18c and t33c, record *Release 1.2 single run of 841398a,
+e18c and t33c*), gave the same databases and views byte for byte, GDS and
+SPEF apart from their dates, so the figures are its figures too. Settings,
+budgets and port delays are those of commit 841398a, which are 7a719c9's.
+Both levels sign off (see Sign-off).
 
 Outline and pins
 ================
@@ -595,10 +599,10 @@ registered.
 Sign-off
 ========
 
-Every step of the last ``make signoff`` invocation passed at both levels,
+Every step of the release build's ``make signoff`` passed at both levels,
 and ``signoff run --release`` passes on the same results at both levels
-(29 checks at the engine, 31 at the top). The steps of ``make signoff``
-gave:
+(29 checks at the engine, 31 at the top). The steps gave the same results
+in the first build's last invocation and in the release build:
 
 .. list-table::
    :header-rows: 1

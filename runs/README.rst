@@ -2,8 +2,11 @@
 Runs
 ====
 
-Release 1.2 is commit 7a719c9, the first with spare cells, with runs e18
-and t33e (record `Release 1.2 run, e18 and t33e <release_1_2_e18_t33e.rst>`_;
+Release 1.2 is commit 841398a, the first with spare cells, with runs e18c
+and t33c of its single release run (record `Release 1.2 single run of
+841398a, e18c and t33c <release_1_2_single_e18c_t33c.rst>`_), which gave
+the databases of its first build, runs e18 and t33e, byte for byte (record
+`Release 1.2 run, e18 and t33e <release_1_2_e18_t33e.rst>`_;
 its attempts are in `Release 1.2 attempts, e17 and t31
 <release_1_2_attempts_e17_t31.rst>`_ and `Release 1.2 attempt, e18, t32 and
 t33 <release_1_2_attempt_e18_t33.rst>`_).
@@ -709,6 +712,26 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,924
      - `release 1.2 run <release_1_2_e18_t33e.rst>`_
+   * - e18c
+     - czc_engine
+     - single clean run of 841398a (7a719c9's sources) from an empty build folder; every database the same byte for byte as e18's; sign-off (PASS), --release PASS; the engine of release 1.2
+     - +10.1
+     - 0
+     - +4.3
+     - 0
+     - 0 router violations
+     - 8,442
+     - `release 1.2 single run <release_1_2_single_e18c_t33c.rst>`_
+   * - t33c
+     - chalet_zc
+     - top of the same invocation on e18c's views, through the ECO stage (two route tries), swap, GDS and views; every database the same byte for byte as t33's and t33e's; sign-off (PASS), --release PASS, every own check passes; the top of release 1.2
+     - +4.6
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router violations
+     - 7,924
+     - `release 1.2 single run <release_1_2_single_e18c_t33c.rst>`_
    * - e15e
      - czc_engine
      - ECO stage on e15's routed database with the incremental rule; the list grew in tries 1 to 4 (269 violations after try 3, 2 after try 4); in its fifth try at the stop

@@ -192,8 +192,10 @@ invocation. Its databases were compared with the release build's with
   walk).
 
 The single run reached its sign-off steps at 01:53 and was stopped
-before any of them finished. Its sign-off and ``--release`` runs are
-therefore still to be made.
+before any of them finished, so it made no sign-off. The release build of
+release 1.2 is a later single run, of 841398a, with its sign-off and
+``--release`` runs (record *Release 1.2 single run of 841398a, e18c and
+t33c*).
 
 Not checked
 ===========

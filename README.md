@@ -8,22 +8,22 @@ The routed top level of run t33e, release 1.2: the four engines as macros under 
 
 ## Status
 
-**Release 1.2 is commit 7a719c9, signed off at both levels.** It is the first release with spare cells at both levels, and the first whose sign-off includes the H-tree layer check and the scan shift of all 36 chains from the top's pins. Its build was made in one clone beside the lock, from an empty build folder at the pinned thread counts, by three `make signoff` invocations, each reusing the stages whose inputs had not changed. The last, at 7a719c9, ran the top from its ECO stage on and every sign-off step and own check of both levels, and every one passed. `signoff run --release` passes at both levels (record *Release 1.2 run, e18 and t33e*):
+**Release 1.2 is commit 841398a, signed off at both levels.** Its design, constraints and flow are those of commit 7a719c9; the commits between them change records and documents only. It is the first release with spare cells at both levels, and the first whose sign-off includes the H-tree layer check and the scan shift of all 36 chains from the top's pins. Its release build is one `make signoff` of 841398a in a fresh clone beside the lock, from an empty build folder at the pinned thread counts, with nothing done by hand. It ended with exit status 0, and every sign-off step and own check of both levels passed. `signoff run --release` passed at both levels on its results (record *Release 1.2 single run of 841398a, e18c and t33c*):
 
 ```
 SIGNOFF PASS czc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS chalet_zc: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-The build is not one `make signoff` from an empty folder, as release 1.1's was. A single invocation of 7a719c9 from an empty folder, started beside it, gave the same databases byte for byte through the top's final database (GDS and SPEF apart from their dates), but was stopped before its sign-off steps finished, so its sign-off and `--release` runs are still to be made (record *Release 1.2 run, e18 and t33e*, The single run).
+Every database of that run, at every stage of both levels, is the same byte for byte as the first release 1.2 build's (runs e18 and t33e, made by three `make signoff` invocations; record *Release 1.2 run, e18 and t33e*); its GDS and SPEF files differ only in their dates. Its engine and top are named e18c and t33c, and the figures below, which name e18 and t33e, are theirs too.
 
 | release | commit | runs | verdict | record |
 |---|---|---|---|---|
-| 1.2 | 7a719c9 | e18, t33e | SIGNOFF PASS at both levels | *Release 1.2 run, e18 and t33e* |
+| 1.2 | 841398a | e18c, t33c (the same as e18, t33e) | SIGNOFF PASS at both levels | *Release 1.2 single run of 841398a, e18c and t33c* |
 | 1.1 | 1c2a4ce | e16, t27 | SIGNOFF PASS at both levels | *Release 1.1 run, e16 and t27* |
 | 1.0 | 25e5547 | e9, t13 | SIGNOFF OPEN at both levels, not signed off | *Release 1.0 run, e9 and t13* |
 
-The figures below are release 1.2's. The head of `main` adds records and documents to 7a719c9. Release 1.3's change stands as patches under `eco/` (see Open items).
+The figures below are release 1.2's. The head of `main` adds records and documents to 841398a. Release 1.3's change stands as patches under `eco/` (see Open items).
 
 ## Targets
 
@@ -50,14 +50,14 @@ The figures below are release 1.2's. The head of `main` adds records and documen
 
 Two clean runs of one commit, at the pinned thread counts (12 for detailed routing, 4 for every other stage), parted at the engine's first detailed placement, with every database before it the same byte for byte. The legal placement was the same, but OpenROAD's `optimize_mirroring` flipped 15,151 cells in one run and 15,152 in the other, and rerun on one database its result moved with the length of the environment and with the working folder. It follows the session's memory layout, not a thread count, an unordered input, a path or a time stamp. The engine's tree repair and the top's detailed placement moved the same way. Between clean runs with that command the engine gave +6.2 or +6.9 ps setup and 458,520 or 458,506 um of wire, and the top +4.8 or +8.9 ps setup, +3.1 or +2.7 ps hold at FF, 532.5 or 537.1 ps flat insertion and 62.7 or 67.8 ps skew; the release run's top, a third sample, gave +10.6 ps, +2.8 ps, 537.8 ps and 68.7 ps. Release 1.1 uses that command; release 1.2 uses the pass below.
 
-The head mirrors cells with a pass of its own (`flow/common/mirror.tcl`) in name order. A second build of the head in a clone with another path and a 7,000-character longer environment gave e15's engine databases byte for byte up to global route (15 databases), and the top's three mirroring stages, rerun there from t26's inputs, gave t26's databases. Detailed routing and later stages were not rebuilt there. The record *The clean run of 3255c8c, e15 and t26* gives the stage tests. For release 1.2, a single `make signoff` of 7a719c9 in a second clone gave the release build's databases byte for byte at every stage of both levels through the top's final database, detailed routing and the ECO stage's two route tries included (record *Release 1.2 run, e18 and t33e*, The single run).
+The head mirrors cells with a pass of its own (`flow/common/mirror.tcl`) in name order. A second build of the head in a clone with another path and a 7,000-character longer environment gave e15's engine databases byte for byte up to global route (15 databases), and the top's three mirroring stages, rerun there from t26's inputs, gave t26's databases. Detailed routing and later stages were not rebuilt there. The record *The clean run of 3255c8c, e15 and t26* gives the stage tests. Release 1.2 was built twice in clones of their own from empty build folders: first by three `make signoff` invocations (e18, t33e), then by one of 841398a (e18c, t33c). Every database of both levels is the same byte for byte in the two builds, detailed routing and the ECO stage's two route tries included, and the GDS and SPEF files differ only in their dates (record *Release 1.2 single run of 841398a, e18c and t33c*).
 
 ## Open items and weaknesses
 
 - Design review rows still open (see the review table): S13 (the 12 ps FF budget margin also applies to outputs, which costs budget cells only), S14 (the swap stage guards only the swapped cell's own outputs), S15 (no flow stage repairs hold at TT; sign-off judges it, +8.6 ps in t33e), S22 (the flow picks one port reference register for both corners, sign-off one per corner; the boundary hold margin covers it), R14 (setup repair may remove a channel repeater) and S27 (the scan hold margin also reaches each chain's first flop).
 - Detailed routing can leave a slew miss on a weak driver (3.5 ps over in t20c, 8 ps in t26), engine pins just outside their budget (t26, 3 of 66 by up to 1.0 ps) and setup and hold misses (t33, -12.3 and -15.6 ps), which the repairs at global route do not see. The top's ECO stage therefore runs by default (`TOP_ECO=1`). In t33e it took t33's routed top to -0.5 ps setup and +0.1 ps hold, and the swap stage to +5.4 and +3.0 ps. The engine keeps `ENGINE_ECO=0`.
 - The ECO stage's make rule now routes incrementally, each try adding the nets that the last named, until a try is clean, names no new net, or eight tries have run, and then fails with the list; the full-route fall-back is gone. Its one run at the engine is in the record *The engine ECO rule, e15e*.
-- Release 1.3 (compression disabled at reset) is specified and its RTL, model, bench and model-test changes stand as patches under `eco/`, with the bench's four directed runs. They apply to the sources of release 1.2 (commit 7a719c9) and of the head, and lie outside the build and CI. The metal-only ECO stage that maps them onto spare cells, its make rules and its `[frozen]` sign-off configuration are not on `main`.
+- Release 1.3 (compression disabled at reset) is specified and its RTL, model, bench and model-test changes stand as patches under `eco/`, with the bench's four directed runs. They apply to the sources of release 1.2 (commit 841398a, whose sources are 7a719c9's) and of the head, and lie outside the build and CI. The metal-only ECO stage that maps them onto spare cells, its make rules and its `[frozen]` sign-off configuration are not on `main`.
 - The top's ECO stage takes out a new hold cell that leaves setup slack below 0 at its output, holds the net that drove it, and repairs again, three rounds at most (design review F15). It reads setup on estimated parasitics for the new nets, so routing can still take a few picoseconds (t33e: +0.6 ps estimated, -0.5 ps routed, which the swap stage took). A hold miss still open after the third round would be left to the swap stage and sign-off. The boundary repair at global route has no such guard; no run has shown the hazard there.
 - The spine reset is distributed through a chain of synthesis buffers that the placer spreads along the band (from the reset pipe at x 163 um to the east port block and back to stream 0's ingress, about 800 ps). It carries the top's worst setup paths after the tree. The engine removes its synthesis buffers before placement, and the top does not.
 - The port budget check passes `u_engine2/sector_data[175]` 0.01 ps above its FF least of 0 ps, and the ECO stage's own estimate read it 0.1 ps under. A few picoseconds of change on that path would fail the check.
@@ -94,7 +94,7 @@ The test command is `make check`. It runs the model tests and the tests of the p
 | top early sign-off | exceptions, constrained, sdc pass |
 | four-state reset | no control output unknown after reset, 22 of 22 (synthesized netlists in `make check`, final netlists in the release run) |
 
-These are the results of `make check` on 72598f7 in a fresh clone with an empty `HOME`, run as CI runs it (`.ci/run`, 9 of 9 steps). The release build's own steps (scan shift, H-tree layers, flat timing, port budget, cell mix, floorplan, total IR drop, four-state reset) are in the record *Release 1.2 run, e18 and t33e* and in the targets above.
+These are the results of `make check` on 841398a in a fresh clone with an empty `HOME`, run as CI runs it (`.ci/run`, 9 of 9 steps). The release build's own steps (scan shift, H-tree layers, flat timing, port budget, cell mix, floorplan, total IR drop, four-state reset) are in the record *Release 1.2 single run of 841398a, e18c and t33c* and in the targets above.
 
 ## Building
 
