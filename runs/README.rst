@@ -9,7 +9,10 @@ the databases of its first build, runs e18 and t33e, byte for byte (record
 `Release 1.2 run, e18 and t33e <release_1_2_e18_t33e.rst>`_;
 its attempts are in `Release 1.2 attempts, e17 and t31
 <release_1_2_attempts_e17_t31.rst>`_ and `Release 1.2 attempt, e18, t32 and
-t33 <release_1_2_attempt_e18_t33.rst>`_).
+t33 <release_1_2_attempt_e18_t33.rst>`_). A rebuild on a newly set-up machine,
+runs e18d and t33d, gave the same sign-off figures and layout picture
+(record `Release 1.2 rebuild on a new machine, e18d and t33d
+<release_1_2_rebuild_e18d_t33d.rst>`_).
 Release 1.1 is commit 1c2a4ce, with runs e16 and t27 of its release run
 (record `Release 1.1 run, e16 and t27 <release_1_1_e16_t27.rst>`_).
 Release 1.0 is commit 25e5547, with runs e9 and t13, not signed off
@@ -732,6 +735,26 @@ a figure that the stage does not produce yet.
      - 0 router violations
      - 7,924
      - `release 1.2 single run <release_1_2_single_e18c_t33c.rst>`_
+   * - e18d
+     - czc_engine
+     - clean run of cdd2f0a (7a719c9's sources) on a newly set-up machine from an empty build folder; the same sign-off figures as e18c (``runs/signoff.csv`` unchanged); sign-off (PASS), --release PASS
+     - +10.1
+     - 0
+     - +4.3
+     - 0
+     - 0 router violations
+     - 8,442
+     - `release 1.2 rebuild <release_1_2_rebuild_e18d_t33d.rst>`_
+   * - t33d
+     - chalet_zc
+     - top of the same invocation on e18d's views; the same sign-off figures as t33c and the same final layout picture byte for byte; sign-off (PASS), --release PASS, every own check passes
+     - +4.6
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router violations
+     - 7,924
+     - `release 1.2 rebuild <release_1_2_rebuild_e18d_t33d.rst>`_
    * - e15e
      - czc_engine
      - ECO stage on e15's routed database with the incremental rule; the list grew in tries 1 to 4 (269 violations after try 3, 2 after try 4); in its fifth try at the stop

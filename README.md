@@ -15,7 +15,7 @@ SIGNOFF PASS czc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, le
 SIGNOFF PASS chalet_zc: 31 passed; not applicable: frozen, antenna, faults
 ```
 
-Every database of that run, at every stage of both levels, is the same byte for byte as the first release 1.2 build's (runs e18 and t33e, made by three `make signoff` invocations; record *Release 1.2 run, e18 and t33e*); its GDS and SPEF files differ only in their dates. Its engine and top are named e18c and t33c, and the figures below, which name e18 and t33e, are theirs too.
+Every database of that run, at every stage of both levels, is the same byte for byte as the first release 1.2 build's (runs e18 and t33e, made by three `make signoff` invocations; record *Release 1.2 run, e18 and t33e*); its GDS and SPEF files differ only in their dates. Its engine and top are named e18c and t33c, and the figures below, which name e18 and t33e, are theirs too. A third build, one `/usr/bin/time make signoff` of commit cdd2f0a (841398a's sources) on a newly set-up machine from an empty build folder (runs e18d and t33d), ended with exit status 0 after 5 h 17 min, with every step passing, the same sign-off figures, the same layout picture byte for byte and a peak of 25.0 GB in one process; `signoff run --release` passed again at both levels (record *Release 1.2 rebuild on a new machine, e18d and t33d*).
 
 | release | commit | runs | verdict | record |
 |---|---|---|---|---|
@@ -94,7 +94,7 @@ The test command is `make check`. It runs the model tests and the tests of the p
 | top early sign-off | exceptions, constrained, sdc pass |
 | four-state reset | no control output unknown after reset, 22 of 22 (synthesized netlists in `make check`, final netlists in the release run) |
 
-These are the results of `make check` on 841398a in a fresh clone with an empty `HOME`, run as CI runs it (`.ci/run`, 9 of 9 steps). The release build's own steps (scan shift, H-tree layers, flat timing, port budget, cell mix, floorplan, total IR drop, four-state reset) are in the record *Release 1.2 single run of 841398a, e18c and t33c* and in the targets above.
+These are the results of `make check` on 841398a, and again on cdd2f0a on the new machine, in a fresh clone with an empty `HOME`, run as CI runs it (`.ci/run`, 9 of 9 steps). The release build's own steps (scan shift, H-tree layers, flat timing, port budget, cell mix, floorplan, total IR drop, four-state reset) are in the record *Release 1.2 single run of 841398a, e18c and t33c* and in the targets above.
 
 ## Building
 
